@@ -1,0 +1,159 @@
+=========================
+Bobolink-QU design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and read only the
+requirements and the plan. They worked concrete cases through it and reported faults that they could
+show. Rows R1 to R11 are that review. Rows S1 to S6 are cases from a second pass over the plan, with
+the way this design handles each. Every fix is now part of the Bobolink-QU plan and the Bobolink-QU
+interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Queue 5 empty. Core 7 pushes into a slot of slice 0 in cycle t and core 0 pops it in t+1. Push
+       data waited in the port for the grant, so the write reached the SRAM after the read, and the pop
+       returned the old word.
+     - serious
+     - Push data travels to the centre with its request. The write then takes the same stages as a
+       read command and lands before any later read of its slot.
+     - bench run back_to_back (both far ends, both orders), an assertion in the slice that no read
+       meets a pending write of its row, Murphi pipeline model
+   * - R2
+     - Two pops parked on empty queue 4 in two slices. Waking on a change of state wakes one on the
+       first push, and the second push raises no change, so the other sleeps beside an entry. Waking
+       every waiter instead gives 128 replays per push and cuts a streaming consumer to 7.5 Gb/s.
+     - serious
+     - Tickets per queue and direction at the sequencer, and a wake for exactly one parked request per
+       entry or free slot, oldest first (see S1 for the wake rule).
+     - bench run park_wake, bench run workload (many warps parked on other queues, still 60 Gb/s),
+       Murphi message model
+   * - R3
+     - Warp 12 pushes A, then B, to a full queue. A parks beside a pop, B takes the freed slot in the
+       next cycle, and the consumer gets B before A. A try-pop polling every cycle starves a woken
+       waiter. A pop that parks in the cycle of a push to its queue is never woken.
+     - serious
+     - A new request on a queue and direction with parked or woken requests parks behind them, and a
+       try answers FULL or EMPTY. A request that parks in the cycle of a grant on its queue is woken
+       from the queue's state.
+     - bench run ordering, bench run park_wake, Murphi pipeline model
+   * - R4
+     - WAITERS = 32 and 32 warps of core 2 parked on a pop of empty queue 7. The port accepted only
+       with waiter room for every request in flight, so core 2's own producer could never push.
+     - serious
+     - Acceptance never waits on waiter room. A request is marked as allowed to park only while room
+       is reserved for it, and an unmarked request that must park answers RETRY.
+     - bench run retry_room, bench run workload at the smallest WAITERS with the tables nearly full
+   * - R5
+     - Remote push P1 to full queue 3 waits at the ingress head. P2 behind it would push queue 9, on
+       which queue 3's only consumer is parked. P1, P2 and the consumer wait on each other, and the
+       held credits stop the link.
+     - serious
+     - A remote push that finds its queue full, or pushes held back, is refused and its credits are
+       returned. The ingress never waits on a queue.
+     - bench run remote
+   * - R6
+     - Queues holding zero or one entry change full or empty state twice per cycle, against one flit
+       per cycle. An event FIFO fills, and the notifier must stall the sequencer or drop events.
+     - serious
+     - One pending bit per queue, and each event flit carries the queue's present state.
+     - bench run events (credits withheld, last flit per queue equals the final state), bench run
+       workload
+   * - R7
+     - ``rst_n`` alone cleared the ingress while the partner kept its credits, and the output counter
+       reset to full while the receiver held flits. ``ring_rst_n`` alone cleared one half of a toggle
+       handshake, and the core side wrote address 0 with data 0.
+     - serious
+     - ``rst_n`` resets both links and the partner resets with it. Both credit counts start at 0 and
+       each receiver grants its depth after reset. Each handshake is reset from both domains' resets,
+       and core-domain registers answer ERROR while the core domain is in reset.
+     - bench run resets (each reset alone in mid-traffic, an access in the first cycle after each
+       reset on every port)
+   * - R8
+     - Scaled from known ASAP7 blocks, the SRAMs alone take 1.3 to 1.6% at the top with point-fed
+       bumps, leaving almost nothing of the top's 1.7%, while a slice's grid needed about 0.2% of its
+       0.8%.
+     - serious
+     - The limit is split as 0.5% in a slice and 2.0% at the top, at SS, and each bump feeds the M9
+       straps over its pad footprint.
+     - signoff ir at both levels, with the bump map of the integration notes
+   * - R9
+     - The size check allows 1.5 times the cells figure, so 36,000 admits 54,000 synthesized cells,
+       which the outline could not hold.
+     - not adopted
+     - The figure is a ceiling of twice each level's estimate on purpose, because synthesis settings
+       alone move the count by half. Size is held by setting WAITERS after the first synthesis and
+       reporting each level against 18,000 cells. The outline is fixed at RTL freeze from the
+       measured area.
+     - first synthesis (cell count per level)
+   * - R10
+     - M7 is vertical in ASAP7, so it cannot carry the crossbars east-west over the sensor. Only M4 and
+       M6 run east-west, and M4 has about 23 um below the keep-out.
+     - minor
+     - M6 over the sensor, M4 below it, and M7 only for north-south hops.
+     - global-route congestion map at the sensor
+   * - R11
+     - The clock trunk was balanced to the slices' clock pins. Each slice adds its own insertion delay
+       after the pin, so top-to-slice paths lose that much hold at FF, and slice-to-top paths as much
+       setup, in all eight placements.
+     - minor
+     - Each slice is tapped earlier by the clock latency of its own timing view.
+     - flat timing run at SS and FF in both modes
+   * - S1
+     - Queue 5 empty, pop P1 parked. Push A wakes P1 and push B, a cycle later, wakes nobody. New pop
+       P2 parks behind the unserved P1, P1 takes A, and P2 sleeps beside B for ever. The mirror case
+       leaves a push parked beside free slots.
+     - serious
+     - Wake on state: the sequencer wakes the oldest parked pop whenever the queue holds more entries
+       than woken, unserved pops, including one that has just parked. Pushes are woken on free slots
+       in the same way.
+     - bench run park_wake (this sequence and its mirror), Murphi message model, Murphi pipeline model
+   * - S2
+     - Core 2 holds ``rsp_ready`` low with one free response entry. Its pop is granted against that
+       entry and its push a cycle later without a check. The push status reaches the port first, and
+       the pop data finds no room after the head pointer has moved.
+     - serious
+     - The centre takes a response credit for every grant, whatever the request or outcome. The port
+       returns it when the response leaves or the result is a park or a bounce.
+     - bench run ordering (mixed pushes and pops with ``rsp_ready`` held low)
+   * - S3
+     - Pops P0 (core 0, ticket 0) and P1 (core 7, ticket 1) parked on one queue. Pushes A and B wake
+       both. Core 0's response buffer is full, P1 is granted first and takes A, and P0 later takes B.
+     - serious
+     - A replay is granted only when its ticket is the queue's and direction's serve ticket. Any other
+       replay is bounced with no state change and presented again, and other requests pass it.
+     - bench run ordering (this case and its push mirror), Murphi pipeline model
+   * - S4
+     - Buffer depth 4. The ingress leaves reset in cycle 3 and grants its credits in cycles 3 to 6,
+       while the partner leaves reset in cycle 7 and loses all four. A skew of one cycle loses one
+       credit until the next reset.
+     - serious
+     - Each receiver grants its depth 32 cycles after its reset ends, one credit per cycle. The
+       partners' reset releases must lie within 16 cycles of each other.
+     - bench run resets (partner released up to 16 cycles before and after), bench run remote
+   * - S5
+     - ``ring_rst_n`` alone falls inside the setup window of a ``clk`` edge. One flop of the core-side
+       toggle receiver resets and the other does not, and the running core domain takes a register
+       access that nobody sent.
+     - serious
+     - Every foreign reset reaches a domain's handshake flops through that domain's own synchronizer,
+       which synchronizes assertion as well as release. The source holds its toggle until the
+       receiving side is in reset, and starts no transfer until that side is out of reset.
+     - bench run resets (no register changes without a request), the clock-domain crossing check of
+       sign-off
+   * - S6
+     - Queue 5 full and no ``net_out`` credit. Remote pushes to queue 5 keep arriving and each needs a
+       refusal flit. Refusals cannot be merged, so their storage overflows, or, if the ingress holds
+       its credits instead, two clusters can block each other for ever.
+     - serious
+     - Every remote push is answered, accepted or refused, and each other cluster may have one
+       unanswered push. Answers wait in a store with one pending bit and one outcome bit per source
+       cluster, so the ingress drains without output credit.
+     - bench run remote (all 17 sources refused while credits are withheld), bench run events

@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+cells = 36000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+corner = "SS"
+macro_mw = { fakeregfile_128x64 = 3.0 }
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0666
+uncertainty_ns = [0.008, 0.032]
+
+[[timing.clock]]
+name = "*"
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.032]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.032]
