@@ -1,0 +1,32 @@
+// Behavioural model of the 128 x 64 register-file macro, with the pins of its LEF and Liberty views.
+module fakeregfile_128x64 (
+  output logic [63:0] rdata_out,
+  input  logic [6:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic [63:0] wdata_in,
+  input  logic        wen_in,
+  input  logic [63:0] wmask_in,
+  input  logic [6:0]  waddr_in
+);
+
+  logic [63:0] memory [128];
+
+  // WRITE PORT
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ PORT
+  // A read and a write of one address on the same edge return the old word.
+  // The output holds its last value while ren_in is low.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,58 @@
+// Small FIFO for the new requests of one port, sized by the port's request credits.
+module qu_request_buffer #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             write,
+  input  logic [WIDTH-1:0] write_data,
+  input  logic             read,          // head consumed this cycle
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data
+);
+
+  localparam int PTR_W = $clog2(DEPTH);
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [PTR_W-1:0]            write_ptr;
+  logic [PTR_W-1:0]            read_ptr;
+  logic [PTR_W:0]              fill;
+
+  assign head_valid = fill != '0;
+  assign head_data = entry[read_ptr];
+
+  // STORAGE
+  // Entries carry no reset, because the fill count qualifies them.
+  always_ff @(posedge clk) begin
+    if (write) begin
+      entry[write_ptr] <= write_data;
+    end
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      fill <= '0;
+    end else begin
+      if (write) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (read) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      if (write && !read) begin
+        fill <= fill + 1'b1;
+      end else if (read && !write) begin
+        fill <= fill - 1'b1;
+      end
+    end
+  end
+
+  // CHECKS
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !write || read || fill != (PTR_W + 1)'(DEPTH));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !read || head_valid);
+
+endmodule
