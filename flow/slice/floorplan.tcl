@@ -1,0 +1,69 @@
+source flow/common/kit.tcl
+set build build/slice
+
+# NETLIST
+read_lef $kit_tech_lef
+foreach lef $kit_cell_lefs {
+  read_lef $lef
+}
+read_lef $kit_sram_lef
+foreach lib $kit_libs(SS) {
+  read_liberty $lib
+}
+read_liberty $kit_sram_lib
+read_verilog build/synth/qu_slice/qu_slice.v
+link_design qu_slice
+
+set ::env(SDC_MODE) layout
+read_sdc constraints/qu_slice.sdc
+source $kit_dir/setRC.tcl
+set_dont_use $kit_dont_use
+
+# OUTLINE
+# The slice is 64.8 um wide to fit its bay above the spine, and its height gives 52% utilization.
+set die_width 64.8
+set die_height 119.88
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# SRAMS
+# Both SRAMs sit on the south edge, one flush with each side, with their pin edge facing the
+# logic between them. The west one is mirrored for that.
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [$inst getName]
+  }
+}
+set srams [lsort $srams]
+set sram_width [ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex $srams 0]] getMaster] getWidth]]
+place_macro -macro_name [lindex $srams 0] -location [list 0 0] -orientation MY -exact
+place_macro -macro_name [lindex $srams 1] -location [list [expr {$die_width - $sram_width}] 0] -orientation R0 -exact
+foreach name $srams {
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# TAPS
+tapcell -distance 25 -tapcell_master $kit_tap -endcap_master $kit_tap -halo_width_x 2 -halo_width_y 2
+
+# ROUTING LAYERS
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# PINS
+# Every signal pin is on the south edge between the SRAMs, facing the spine. Port-bound pins
+# (park, replay, done) take the west half, centre-bound pins (store, wake) the east half, and
+# the clock, reset and scan pins lie between them.
+set pin_left [expr {$sram_width + 2.0}]
+set pin_right [expr {$die_width - $sram_width - 2.0}]
+set pin_middle [expr {$die_width / 2}]
+set port_pins [get_ports {park_* done_* replay_*}]
+set control_pins [get_ports {clk rst_n scan_en test_mode scan_in* scan_out*}]
+set centre_pins [get_ports {write_* read_* wake_*}]
+set_io_pin_constraint -pin_names $port_pins -region bottom:$pin_left-[expr {$pin_middle - 2.5}]
+set_io_pin_constraint -pin_names $control_pins -region bottom:[expr {$pin_middle - 2.5}]-[expr {$pin_middle + 2.5}]
+set_io_pin_constraint -pin_names $centre_pins -region bottom:[expr {$pin_middle + 2.5}]-$pin_right
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+
+write_db $build/1_floorplan.odb

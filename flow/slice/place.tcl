@@ -1,0 +1,23 @@
+set build build/slice
+set stage_in $build/4_global.odb
+set sdc_file constraints/qu_slice.sdc
+source flow/common/open.tcl
+
+# PORT BUFFERS AND DESIGN RULES
+estimate_parasitics -placement
+buffer_ports -buffer_cell $kit_port_buffer
+repair_design
+
+# SETUP REPAIR
+# Clocks are still ideal, so hold waits for the clock tree.
+repair_timing -setup -setup_margin 10
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+source flow/common/report_stage.tcl
+
+write_db $build/5_place.odb
+write_def $build/5_place.def
+write_verilog $build/5_place.v

@@ -1,0 +1,12 @@
+# Times a saved stage in one sign-off mode at one corner: REPORT_STAGE, REPORT_MODE, REPORT_CORNER.
+set build build/slice
+set stage_in $build/$::env(REPORT_STAGE).odb
+set sdc_file constraints/qu_slice.sdc
+set sdc_mode $::env(REPORT_MODE)
+set corner $::env(REPORT_CORNER)
+# Stages from the clock tree on (6 and up) time propagated clocks.
+set ::clock_tree_built [expr {[scan $stage_in $build/%d] >= 6}]
+source flow/common/open.tcl
+
+estimate_parasitics -placement
+source flow/common/report_stage.tcl

@@ -1,0 +1,8 @@
+set build build/slice
+set stage_in $build/1_floorplan.odb
+set sdc_file constraints/qu_slice.sdc
+source flow/common/open.tcl
+
+source flow/common/scan_swap.tcl
+
+write_db $build/2_scan.odb

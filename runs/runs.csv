@@ -1,0 +1,10 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2
+synth_first,uncommitted,qu_slice,synthesis,-0.130,-19.066,,,,14494,3458.9
+synth_first,uncommitted,bobolink_qu,synthesis,-0.083,-16.564,,,,65332,9438.9
+top_constraints_first,uncommitted,bobolink_qu,synthesis,-4.410,-134.092,,,,68805,9604.8
+slice_place_first,uncommitted,qu_slice,placement,0.059,0.000,0.002,0.0999,,16558,4177
+top_place_spine30,uncommitted,bobolink_qu,placement,-5.736,-109.717,-0.005,278102,,77902,74584
+top_place_spine40,uncommitted,bobolink_qu,placement,-5.736,-108.684,-0.005,31211,,75488,74458
+top_place_spine45,uncommitted,bobolink_qu,placement,-5.747,-108.557,-0.003,15892,,74853,74420
+top_place_first,uncommitted,bobolink_qu,placement,-5.705,-108.231,-0.005,13275,,74125,74522
+slice_cts_first,uncommitted,qu_slice,cts,-0.012,-0.178,0.007,,,17471,4338
