@@ -442,8 +442,8 @@ Resets
 
 ``rst_n`` resets the core domain and both network links. ``ring_rst_n`` resets the ring domain and
 the sensor domain. Each is asserted asynchronously and released through a two-stage synchronizer in
-its domain. Each reset must be held low for at least 30 ns (3 ``ring_clk`` cycles), so that the
-other domains see it. Let edge E be the first rising edge of the domain's clock at which the reset input is 1.
+its domain. Each reset must be held low for at least 100 ns (10 ``ring_clk`` cycles) with all clocks running, so
+that the other domains see it and the crossing handshakes finish their reset exchange. Let edge E be the first rising edge of the domain's clock at which the reset input is 1.
 The domain stays in reset through edge E+1. The first cycle out of reset (cycle 0) is the one that
 ends at edge E+2, and a transfer in that cycle is accepted as in any other.
 
