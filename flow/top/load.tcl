@@ -1,0 +1,43 @@
+source flow/common/kit.tcl
+
+set top_build $::env(TOP_BUILD)
+
+# VIEWS
+read_lef -tech $kit_tech_lef
+foreach lef $kit_cell_lefs {
+  read_lef -library $lef
+}
+read_lef -library $::env(SLICE_LEF)
+read_lef -library views/thermal_droop_sensor.lef
+
+foreach lib $kit_libs(SS) {
+  read_liberty $lib
+}
+read_liberty $::env(SLICE_LIB)
+read_liberty views/thermal_droop_sensor_ss.lib
+
+# DESIGN
+if {$top_stage_in eq ""} {
+  read_verilog $::env(TOP_NETLIST)
+  link_design bobolink_qu
+} else {
+  read_db $top_build/$top_stage_in.odb
+}
+
+set ::env(SDC_MODE) layout
+read_sdc $::env(TOP_SDC)
+source $kit_dir/setRC.tcl
+set_dont_use $kit_dont_use
+
+# Signals route on M2 to M7. M8 and M9 carry only power. The floorplan sets them once its
+# tracks exist.
+proc set_top_routing_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+if {$top_stage_in ne ""} {
+  set_top_routing_layers
+}
+
+proc save_stage {name} {
+  write_db $::top_build/$name.odb
+}

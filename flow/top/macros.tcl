@@ -1,0 +1,53 @@
+set top_stage_in floorplan
+source flow/top/load.tcl
+
+set block [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+
+source flow/top/outline.tcl
+
+proc master_size {inst} {
+  set master [[ord::get_db_block] findInst [get_full_name $inst]]
+  set master [$master getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# SENSOR
+# The sensor's centre lies at half the width, across the spine's north edge. Its origin
+# snaps to the M6 pitch so that its east pins meet the M6 tracks.
+set sensor [get_cells -filter "ref_name == thermal_droop_sensor"]
+lassign [master_size $sensor] sensor_width sensor_height
+set sensor_x [snap [expr {$die_width / 2 - $sensor_width / 2}] 0.144]
+set sensor_y [snap [expr {$sensor_centre_y - $sensor_height / 2}] 0.064]
+place_macro -macro_name [get_full_name $sensor] -location [list $sensor_x $sensor_y] -orientation R0 -exact
+
+# Rows end at the sensor's 5 um halo, so no rail is drawn in its keep-out. Beneath it they
+# stop one row lower, since a rail that touches the keep-out gets no via stack to M5.
+cut_rows -halo_width_x $sensor_halo -halo_width_y [expr {$sensor_halo + 0.27}]
+
+# SLICES
+# Slice k sits above core k's pins. The origins snap to 0.144 um, a common step of the
+# M3 and M5 tracks, so that the slice pins land on the top's tracks.
+set slice_y [snap $spine 0.27]
+set slices [get_cells -filter "ref_name == qu_slice"]
+if {[llength $slices] != 8} {
+  error "expected eight slices, found [llength $slices]"
+}
+foreach slice $slices {
+  regexp {(\d+)$} [get_full_name $slice] -> k
+  lassign [master_size $slice] slice_width
+  set x [expr {$edge + $k * ($slice_width + $channel)}]
+  if {$k >= 4} {
+    set x [expr {$x + $bay - $channel}]
+  }
+  place_macro -macro_name [get_full_name $slice] -location [list [snap $x 0.144] $slice_y] -orientation R0 -exact
+}
+
+# Rows end 3 um beside the slices, which keeps the 6 um channels free of cells.
+cut_rows -halo_width_x 3 -halo_width_y 0.54
+
+foreach inst [concat $slices $sensor] {
+  [$block findInst [get_full_name $inst]] setPlacementStatus LOCKED
+}
+
+save_stage macros

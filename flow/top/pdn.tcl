@@ -1,0 +1,75 @@
+set top_stage_in pins
+source flow/top/load.tcl
+
+set block [ord::get_db_block]
+set sensor [get_full_name [get_cells -filter "ref_name == thermal_droop_sensor"]]
+
+# TAPS
+tapcell -tapcell_master $kit_tap -endcap_master $kit_tap -distance 25 -halo_width_x 0 -halo_width_y 0
+
+# SUPPLY NETS
+# VDDA reaches only the sensor. Its ground is the common VSS.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDA -inst_pattern "^$sensor\$" -pin_pattern {^VDDA$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
+
+# CORE GRID
+# Rails on M1 and M2, M5 and M6 straps over the cell rows, M7 to M9 over everything.
+# M8 and M9 carry only power. Their straps of one net lie closer than a bump pad is wide,
+# so every VDD or VSS bump on the 50 um grid lands on straps of its net.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.5 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0 -nets {VDD VSS}
+
+# The M9 pattern is anchored to the sensor. Two of its gaps, 30.6 um apart at the sensor's
+# west and east edges, take the VDDA straps that run from the VDDA bumps to the sensor.
+set sensor_x [ord::dbu_to_microns [[[$block findInst $sensor] getBBox] xMin]]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set vdda_west [expr {$sensor_x - 0.2}]
+set vdda_east [expr {$vdda_west + 30.6}]
+set m9_offset [expr {fmod($vdda_west - 3.06 - $core_x, 12.24)}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.52 -pitch 12.24 -offset $m9_offset -nets {VDD VSS}
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SLICES
+# Each slice brings its supply up on M6, joined by the top's M7 straps.
+define_pdn_grid -name slices -macro -cells {^qu_slice$} -grid_over_boundary -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SENSOR
+# The sensor's VDDA and VSS bars run north-south on M7. M8 straps cross them, and two M9
+# straps, one on each side of the body under the VDDA bumps, feed the M8 straps.
+define_pdn_grid -name sensor -macro -instances "^$sensor\$" -grid_over_boundary -halo 5 -voltage_domains CORE
+add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.0 -nets {VDDA VSS}
+add_pdn_connect -grid sensor -layers {M7 M8}
+
+# VDDA straps
+# The grid generator draws no strap of a secondary net, so the two M9 straps are drawn
+# here and joined as an existing grid.
+set vdda [$block findNet VDDA]
+set vdda_wire [odb::dbSWire_create $vdda ROUTED]
+set m9 [[ord::get_db_tech] findLayer M9]
+set sensor_box [[$block findInst $sensor] getBBox]
+foreach centre [list $vdda_west $vdda_east] {
+  odb::dbSBox_create $vdda_wire $m9 \
+    [ord::microns_to_dbu [expr {$centre - 1.2}]] [expr {[$sensor_box yMin] - [ord::microns_to_dbu 5.0]}] \
+    [ord::microns_to_dbu [expr {$centre + 1.2}]] [expr {[$sensor_box yMax] + [ord::microns_to_dbu 5.0]}] STRIPE
+}
+define_pdn_grid -existing -name vdda_straps
+add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+pdngen
+
+save_stage pdn

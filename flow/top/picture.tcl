@@ -1,0 +1,22 @@
+source flow/common/kit.tcl
+set top_build $::env(TOP_BUILD)
+
+read_lef $kit_tech_lef
+foreach lef $kit_cell_lefs {
+  read_lef $lef
+}
+read_lef $::env(SLICE_LEF)
+read_lef views/thermal_droop_sensor.lef
+read_def $top_build/place.def
+
+# Whole block, then the sensor bay at a finer scale.
+save_image -resolution 0.6 $top_build/place.png
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "thermal_droop_sensor"} {
+    set box [$inst getBBox]
+  }
+}
+set area [list \
+  [expr {[ord::dbu_to_microns [$box xMin]] - 25}] [expr {[ord::dbu_to_microns [$box yMin]] - 25}] \
+  [expr {[ord::dbu_to_microns [$box xMax]] + 25}] [expr {[ord::dbu_to_microns [$box yMax]] + 25}]]
+save_image -area $area -resolution 0.08 $top_build/sensor_bay.png

@@ -1,0 +1,23 @@
+set top_stage_in global_place
+source flow/top/load.tcl
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+source flow/common/report_stage.tcl
+
+# Worst endpoints of each clock, the core clock first
+foreach group {clk ring_clk sensor_clk} {
+  report_checks -path_delay max -path_group $group -group_path_count 20 -endpoint_path_count 1 -format end
+}
+
+save_stage place
+write_def $top_build/place.def

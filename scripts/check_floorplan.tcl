@@ -1,0 +1,468 @@
+source flow/common/kit.tcl
+
+# INPUT
+# CHECK_ODB names a saved database, or CHECK_DEF a DEF, which needs the kit's LEF, the
+# SRAM's, the sensor's and the slice abstract (SLICE_LEF).
+if {[info exists ::env(CHECK_ODB)]} {
+  read_db $::env(CHECK_ODB)
+} else {
+  read_lef -tech $kit_tech_lef
+  foreach lef $kit_cell_lefs {
+    read_lef -library $lef
+  }
+  read_lef -library $kit_sram_lef
+  read_lef -library views/thermal_droop_sensor.lef
+  if {[info exists ::env(SLICE_LEF)]} {
+    read_lef -library $::env(SLICE_LEF)
+  }
+  read_def $::env(CHECK_DEF)
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set level [$block getName]
+set die [$block getDieArea]
+set failures 0
+
+proc um {value} {
+  return [format %.3f [ord::dbu_to_microns $value]]
+}
+
+proc result {check pass text} {
+  if {$pass eq "n/a"} {
+    puts [format "N/A   %-18s %s" $check $text]
+    return
+  }
+  puts [format "%-5s %-18s %s" [expr {$pass ? "PASS" : "FAIL"}] $check $text]
+  if {!$pass} {
+    incr ::failures
+  }
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+  return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
+}
+
+proc block_insts {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -index 0 [lmap inst $found { list [$inst getName] $inst }]]
+}
+
+# Shapes of the signal wires as {layer box}; vias count on both of their layers.
+proc signal_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach layer [list [$via getTopLayer] [$via getBottomLayer]] {
+        lappend shapes [list [$layer getName] [$shape getBox]]
+      }
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape getBox]]
+    }
+  }
+  return $shapes
+}
+
+# LEVEL TARGETS
+# The top's signals reach M7 and its supply M9; the slice stops at M6. Rows count as full
+# beyond these shares, which leave room for the clock tree and repair.
+if {$level eq "bobolink_qu"} {
+  set signal_layers {M2 M3 M4 M5 M6 M7}
+  set supply_only_layers {M8 M9}
+  set row_limit 0.70
+  set chain_count 20
+} else {
+  set signal_layers {M2 M3 M4 M5 M6}
+  set supply_only_layers {}
+  set row_limit 0.65
+  set chain_count 2
+}
+
+# UTILIZATION
+# Standard cells, taps included, over the area of the rows.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER}} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+if {$row_area > 0} {
+  set share [expr {$cell_area / $row_area}]
+  result utilization [expr {$share <= $row_limit}] [format "%.1f%% of %.0f um2 of rows (limit %.0f%%)" \
+    [expr {100 * $share}] [expr {$row_area / pow([$block getDbUnitsPerMicron], 2)}] [expr {100 * $row_limit}]]
+} else {
+  result utilization 0 "no rows"
+}
+
+# SENSOR KEEP-OUT
+if {$level eq "bobolink_qu"} {
+  set sensors [block_insts thermal_droop_sensor]
+  if {[llength $sensors] != 1} {
+    result keepout_cells 0 "found [llength $sensors] sensors"
+    result keepout_wires 0 "found [llength $sensors] sensors"
+    result sensor_centre 0 "found [llength $sensors] sensors"
+  } else {
+    set sensor [lindex $sensors 0 1]
+    set body [$sensor getBBox]
+    set halo [ord::microns_to_dbu 5.0]
+    set x1 [expr {[$body xMin] - $halo}]
+    set y1 [expr {[$body yMin] - $halo}]
+    set x2 [expr {[$body xMax] + $halo}]
+    set y2 [expr {[$body yMax] + $halo}]
+
+    set intruders {}
+    foreach inst [$block getInsts] {
+      if {$inst ne $sensor && [$inst isPlaced] && [overlaps [$inst getBBox] $x1 $y1 $x2 $y2]} {
+        lappend intruders [$inst getName]
+      }
+    }
+    result keepout_cells [expr {[llength $intruders] == 0}] \
+      "[llength $intruders] instances in ([um $x1] [um $y1]) ([um $x2] [um $y2]) [lrange $intruders 0 2]"
+
+    set low_layers {M1 M2 M3 M4 M5}
+    set wires {}
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] in $low_layers && [overlaps $box $x1 $y1 $x2 $y2]} {
+            lappend wires "[$net getName]/[[$box getTechLayer] getName]"
+          }
+        }
+      }
+      if {[$net isSpecial]} {
+        continue
+      }
+      foreach shape [signal_shapes $net] {
+        lassign $shape layer box
+        if {$layer in $low_layers && [overlaps $box $x1 $y1 $x2 $y2]} {
+          lappend wires "[$net getName]/$layer"
+        }
+      }
+    }
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+        lappend blocked [[$box getTechLayer] getName]
+      }
+    }
+    set unblocked [lmap layer $low_layers { expr {$layer in $blocked ? [continue] : $layer} }]
+    result keepout_wires [expr {[llength $wires] == 0 && [llength $unblocked] == 0}] \
+      "[llength $wires] M1-M5 wires [lrange [lsort -unique $wires] 0 2], layers not blocked: $unblocked"
+
+    set dx [expr {([$body xMin] + [$body xMax] - [$die xMin] - [$die xMax]) / 2.0}]
+    set dy [expr {([$body yMin] + [$body yMax] - [$die yMin] - [$die yMax]) / 2.0}]
+    set distance [expr {sqrt($dx * $dx + $dy * $dy) / [$block getDbUnitsPerMicron]}]
+    result sensor_centre [expr {$distance <= 40.0}] [format "%.1f um from the block's centre (limit 40)" $distance]
+  }
+} else {
+  result keepout_cells n/a "no sensor in $level"
+  result keepout_wires n/a "no sensor in $level"
+  result sensor_centre n/a "no sensor in $level"
+}
+
+# PIN SIDES
+proc pin_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0 || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+    return none
+  }
+  set box [[lindex $bpins 0] getBBox]
+  if {[$box yMin] == [$die yMin]} {
+    return south
+  } elseif {[$box xMin] == [$die xMin]} {
+    return west
+  } elseif {[$box yMax] == [$die yMax]} {
+    return north
+  } elseif {[$box xMax] == [$die xMax]} {
+    return east
+  }
+  return inside
+}
+
+set misplaced {}
+set south {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set side [pin_side $bterm]
+  if {$level eq "bobolink_qu"} {
+    set wanted [expr {[regexp {^(core[0-7]_|net_)} $name] ? "south" : "west"}]
+  } else {
+    set wanted south
+  }
+  if {$side ne $wanted} {
+    lappend misplaced "$name:$side"
+  }
+  if {$side eq "south"} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend south [list $name [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+}
+result pin_sides [expr {[llength $misplaced] == 0}] \
+  "[llength [$block getBTerms]] ports, [llength $misplaced] off their edge [lrange $misplaced 0 2]"
+
+# SOUTH-EDGE ORDER
+# West to east: cores 0 to 3, the network, cores 4 to 7. Each core's pins lie beneath its
+# slice in one order shared by all cores, and the network's beneath the sensor bay.
+if {$level eq "bobolink_qu"} {
+  set south [lsort -integer -index 1 $south]
+  set groups {}
+  set faults {}
+  foreach pin $south {
+    lassign $pin name x
+    if {[regexp {^core([0-7])_(.*)$} $name -> core field]} {
+      set group core$core
+      lappend fields($group) $field
+    } else {
+      set group net
+    }
+    if {[lindex $groups end] ne $group} {
+      lappend groups $group
+    }
+    lappend positions($group) $x
+  }
+  set expected {core0 core1 core2 core3 net core4 core5 core6 core7}
+  if {$groups ne $expected} {
+    lappend faults "groups $groups"
+  }
+  set slices [block_insts qu_slice]
+  foreach entry $slices {
+    lassign $entry name inst
+    regexp {(\d+)$} $name -> k
+    set box [$inst getBBox]
+    set span(core$k) [list [$box xMin] [$box xMax]]
+  }
+  if {[info exists span(core3)] && [info exists span(core4)]} {
+    set span(net) [list [lindex $span(core3) 1] [lindex $span(core4) 0]]
+  }
+  foreach group $expected {
+    if {![info exists positions($group)]} {
+      continue
+    }
+    if {[info exists fields($group)] && [info exists fields(core0)] && $fields($group) ne $fields(core0)} {
+      lappend faults "$group order differs from core0"
+    }
+    if {[info exists span($group)]} {
+      lassign $span($group) from to
+      set outside [llength [lmap x $positions($group) { expr {$x < $from || $x > $to ? $x : [continue]} }]]
+      if {$outside} {
+        lappend faults "$group: $outside pins outside ([um $from] [um $to])"
+      }
+    }
+  }
+  result pin_order [expr {[llength $faults] == 0}] "[llength $south] south pins; [join [lrange $faults 0 2] {; }]"
+} else {
+  result pin_order n/a "the slice's own order is free"
+}
+
+# MACRO ORIENTATION
+set faults {}
+if {$level eq "bobolink_qu"} {
+  set previous -1
+  foreach entry [block_insts qu_slice] {
+    lassign $entry name inst
+    if {[$inst getOrient] ne "R0"} {
+      lappend faults "$name [$inst getOrient]"
+    }
+    set x [[$inst getBBox] xMin]
+    if {$x <= $previous} {
+      lappend faults "$name out of index order"
+    }
+    set previous $x
+  }
+  foreach entry [block_insts thermal_droop_sensor] {
+    lassign $entry name inst
+    if {[$inst getOrient] ne "R0"} {
+      lappend faults "$name [$inst getOrient]"
+    }
+  }
+  set count [expr {[llength [block_insts qu_slice]] + [llength [block_insts thermal_droop_sensor]]}]
+  if {$count != 9} {
+    lappend faults "$count blocks, not 9"
+  }
+} else {
+  # One SRAM flush with each side edge, pins facing inwards: the west one mirrored.
+  set srams [lsort -integer -index 0 [lmap entry [block_insts fakeregfile_128x64] {
+    list [[[lindex $entry 1] getBBox] xMin] [lindex $entry 1]
+  }]]
+  set core [$block getCoreArea]
+  if {[llength $srams] != 2} {
+    lappend faults "[llength $srams] SRAMs, not 2"
+  } else {
+    set west [lindex $srams 0 1]
+    set east [lindex $srams 1 1]
+    if {[$west getOrient] ne "MY" || [[$west getBBox] xMin] != [$core xMin]} {
+      lappend faults "[$west getName] [$west getOrient] at [um [[$west getBBox] xMin]]"
+    }
+    if {[$east getOrient] ne "R0" || [[$east getBBox] xMax] != [$core xMax]} {
+      lappend faults "[$east getName] [$east getOrient] at [um [[$east getBBox] xMax]]"
+    }
+  }
+}
+result macro_orientation [expr {[llength $faults] == 0}] [join [lrange $faults 0 3] {; }]
+
+# SCAN CHAINS
+# Each chain is traced from scan_in[i] through SI and QN, buffers and inverters, and the
+# slices' own chains, to scan_out[i].
+proc chain_next {net} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[lsearch -exact $seen $net] >= 0} {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        return [list flop [[$inst findITerm QN] getNet]]
+      }
+      if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        return [list block [[$inst findITerm "scan_out\[$bit\]"] getNet]]
+      }
+      # Buffers and inverters, which repair may put on any net, have one signal input.
+      set inputs [llength [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]]
+      if {$inputs == 1 && ![$master isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} {
+        return [list port $bit]
+      }
+    }
+  }
+  return {}
+}
+
+set complete 0
+set faults {}
+set stitched 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    lappend faults "scan_in\[$chain\] missing"
+    continue
+  }
+  set net [$scan_in getNet]
+  set flops 0
+  set blocks 0
+  set end ""
+  while {$flops + $blocks < 100000} {
+    set hop [chain_next $net]
+    if {[llength $hop] == 0} {
+      break
+    }
+    lassign $hop kind next
+    if {$kind eq "port"} {
+      set end $next
+      break
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    if {$kind eq "flop"} {
+      incr flops
+    } else {
+      incr blocks
+    }
+    set net $next
+  }
+  if {$end eq $chain} {
+    incr complete
+    incr stitched $flops
+  } else {
+    lappend faults "chain $chain ends after $flops flops"
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$stitched != $scan_flops} {
+  lappend faults "$stitched of $scan_flops scan flops on chains"
+}
+result scan_chains [expr {[llength $faults] == 0}] \
+  "$complete of $chain_count chains complete, $stitched flops; [join [lrange $faults 0 2] {; }]"
+
+# ROUTING LAYERS
+set faults {}
+foreach net [$block getNets] {
+  set special [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {!$special && $layer ni $signal_layers} {
+        lappend faults "[$net getName] on $layer"
+      }
+      if {$special && [string index $layer 1] > [string index [lindex $signal_layers end] 1] && $layer ni $supply_only_layers} {
+        lappend faults "[$net getName] on $layer"
+      }
+    }
+  }
+  if {$special} {
+    continue
+  }
+  foreach shape [signal_shapes $net] {
+    lassign $shape layer box
+    if {$layer ni $signal_layers && $layer ne "M1"} {
+      lappend faults "[$net getName] on $layer"
+    }
+  }
+}
+set max_layer [$block getMaxRoutingLayer]
+set max_name [expr {$max_layer > 0 ? [[$tech findRoutingLayer $max_layer] getName] : "unset"}]
+if {$max_name ne "unset" && $max_name ne [lindex $signal_layers end]} {
+  lappend faults "top routing layer set to $max_name"
+}
+result routing_layers [expr {[llength $faults] == 0}] \
+  "signals [lindex $signal_layers 0]-[lindex $signal_layers end], top layer setting $max_name; [join [lrange [lsort -unique $faults] 0 2] {; }]"
+
+puts "$level: $failures failed"
+if {$failures > 0} {
+  exit 1
+}
+exit 0
