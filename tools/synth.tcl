@@ -16,6 +16,9 @@ foreach lib $kit_libs(SS) {
   read_liberty $lib
 }
 read_liberty $kit_sram_lib
+if {$level eq "bobolink_qu"} {
+  read_liberty views/thermal_droop_sensor_ss.lib
+}
 set_dont_use $kit_dont_use
 
 # REGISTERS
