@@ -42,10 +42,13 @@ synth-slice: $(BUILD)/synth/qu_slice/qu_slice.v
 synth-top: $(BUILD)/synth/bobolink_qu/bobolink_qu.v
 
 # EQUIVALENCE
-# The slice netlist against its RTL, after synthesis and after placement with its chains.
-.PHONY: lec-slice lec-slice-place
+# The slice netlist against its RTL, after synthesis, after global placement with its chains
+# and after placement.
+.PHONY: lec-slice lec-slice-global lec-slice-place
 lec-slice: $(BUILD)/synth/qu_slice/qu_slice.v
 	$(LEC_RUN) qu_slice $(BUILD)/synth/qu_slice $< $(BUILD)/lec/qu_slice_synth
+lec-slice-global: $(BUILD)/slice/4_global.odb
+	$(LEC_RUN) qu_slice $(BUILD)/synth/qu_slice $(BUILD)/slice/4_global.v $(BUILD)/lec/qu_slice_global scan
 lec-slice-place: $(BUILD)/slice/5_place.odb
 	$(LEC_RUN) qu_slice $(BUILD)/synth/qu_slice $(BUILD)/slice/5_place.v $(BUILD)/lec/qu_slice_place scan
 
@@ -54,6 +57,28 @@ include flow/slice.mk
 
 # TOP LAYOUT
 -include flow/top.mk
+
+# FLOORPLAN CHECK
+# Both placed levels must pass, and the bad top floorplan of tests/cases must fail: its log
+# must end with a count of failed checks, so that a crash does not count as a failure.
+CHECK := $(BUILD)/check
+.PHONY: check-floorplan
+check-floorplan: $(SLICE)/5_place.odb $(TOP)/place.odb
+	@mkdir -p $(CHECK)
+	CHECK_ODB=$(SLICE)/5_place.odb $(PNR_RUN) -log $(CHECK)/slice.log scripts/check_floorplan.tcl > /dev/null
+	@grep -E '^(PASS|FAIL|N/A) |failed$$' $(CHECK)/slice.log
+	CHECK_ODB=$(TOP)/place.odb $(PNR_RUN) -log $(CHECK)/top.log scripts/check_floorplan.tcl > /dev/null
+	@grep -E '^(PASS|FAIL|N/A) |failed$$' $(CHECK)/top.log
+	@if CHECK_DEF=tests/cases/top_floorplan_bad.def SLICE_LEF=$(TOP_SLICE_LEF) \
+	  $(PNR_RUN) -log $(CHECK)/bad.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "the bad floorplan passed"; exit 1; fi
+	@grep -E '^bobolink_qu: [1-9][0-9]* failed$$' $(CHECK)/bad.log
+
+# CI FLOW
+# Slice synthesis, the slice through global placement with its chains and the proof of that
+# netlist, and top synthesis. Detailed placement, the clock tree and the top's layout stay out.
+.PHONY: ci-flow
+ci-flow: synth-slice slice-global lec-slice-global synth-top
 
 # PROTOCOL MODELS
 -include model/model.mk
@@ -80,13 +105,13 @@ slice-route: $(SLICE)/7_route.odb
 slice-gds: $(SLICE)/qu_slice.gds
 
 $(SLICE)/7_route.odb: $(SLICE)/6_cts.odb flow/slice/route.tcl
-	$(PNR_RUN) -log $(SLICE)/7_route.log flow/slice/route.tcl
+	$(SLICE_RUN) -log $(SLICE)/7_route.log flow/slice/route.tcl
 
 signoff: slice-gds top-gds
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/slice $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/slice $(BUILD)/top $(BUILD)/lec $(BUILD)/check $(STAMPS)
 
 FORCE:

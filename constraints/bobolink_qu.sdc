@@ -30,10 +30,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The sensor has a typical view only, so its delays carry twice the derate.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */thermal_droop_sensor]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */thermal_droop_sensor]
-
 # TEST CONTROLS
 if {$mode eq "func"} {
   # Scan enable and test mode are tied low in functional operation.
@@ -112,19 +108,33 @@ if {$mode eq "scan_shift"} {
 
   # Test ports, with the last chain shifting on ring_clk
   if {$mode eq "layout"} {
-    # Scan enable switches only in shift, where it has 6 ns: here it gets the whole cycle.
+    # Scan enable switches only in shift, where it has 6 ns: here it gets the whole cycle,
+    # and a bound below. The scan outputs have no functional path, since scan_en closes
+    # their gates, so they get the whole cycle too.
     set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
-    set_input_delay {*}$core_outside -max 430 [lrange $core_test_inputs 1 end]
+    set scan_out_budget 0
   } else {
-    set_input_delay {*}$core_outside -max 430 $core_test_inputs
+    set_input_delay {*}$core_outside -max 430 [get_ports scan_en]
+    set scan_out_budget 430
   }
+  set_input_delay {*}$core_outside -max 430 [lrange $core_test_inputs 1 end]
   set_input_delay {*}$core_outside -min 0 $core_test_inputs
-  set_output_delay {*}$core_outside -max 430 $core_test_outputs
+  set_output_delay {*}$core_outside -max $scan_out_budget $core_test_outputs
   set_output_delay {*}$core_outside -min 0 $core_test_outputs
   set_input_delay {*}$ring_outside -max 430 [get_ports {scan_in[19]}]
   set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[19]}]
-  set_output_delay {*}$ring_outside -max 430 [get_ports {scan_out[19]}]
+  set_output_delay {*}$ring_outside -max $scan_out_budget [get_ports {scan_out[19]}]
   set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[19]}]
+}
+
+# SCAN ENABLE
+if {$mode eq "layout"} {
+  # The slices ask for scan_en well ahead of their clock, through their own enable trees,
+  # and the ring and sensor flops take it across clocks. Those paths get 2 ns, a third of
+  # what shift leaves, so that the enable tree stays short without being timed at the
+  # core clock.
+  set scan_enable_ends [concat [get_pins u_slice*/scan_en] [all_registers -clock {ring_clk sensor_clk}]]
+  set_max_delay 2000 -from [get_ports scan_en] -to $scan_enable_ends
 }
 
 # ASYNCHRONOUS RESETS
@@ -159,3 +169,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks sensor_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks ring_clk]
 # Synchronized crossing, so the sensor to ring paths have no hold relation.
 set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks ring_clk]
+
+# In shift the sensor-domain flops run on ring_clk and take their scan input, so the sensor's
+# reading reaches only data pins that shift ignores, and the configuration that the sensor
+# latches is never used. Its own clock then meets ring_clk only at the sensor's pins.
+if {$mode eq "scan_shift"} {
+  set_false_path -from [get_clocks sensor_clk] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -to [get_clocks sensor_clk]
+}

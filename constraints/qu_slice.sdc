@@ -77,9 +77,21 @@ set_output_delay {*}$outside -max $budget [get_ports read_data*]
 set_output_delay {*}$outside -min 0 [get_ports read_data*]
 
 # Waiter table
-set waiter_inputs [get_ports {park_* wake_* replay_take done_*}]
+set waiter_inputs [get_ports {wake_* replay_take done_*}]
 set waiter_outputs [get_ports {replay_valid replay_index* replay_dir replay_queue* replay_warp* replay_tag* replay_data* replay_ticket*}]
 set_input_delay {*}$outside -max $budget $waiter_inputs
 set_input_delay {*}$outside -min 0 $waiter_inputs
 set_output_delay {*}$outside -max $budget $waiter_outputs
 set_output_delay {*}$outside -min 0 $waiter_outputs
+
+# Park request
+# The park inputs get 0.55 ns, not 0.693. The core port's park registers sit directly beneath
+# the slice, so the outside needs less, and every park bit loads the clock-gated storage of all
+# waiter entries, so the slice needs more of the cycle.
+if {$mode eq "scan_shift"} {
+  set park_budget $budget
+} else {
+  set park_budget 550
+}
+set_input_delay {*}$outside -max $park_budget [get_ports park_*]
+set_input_delay {*}$outside -min 0 [get_ports park_*]

@@ -54,6 +54,13 @@ $(TOP)/place.png: $(TOP)/place.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP) SLICE_LEF=$(TOP_SLICE_LEF) \
 	  openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
 
+# Timing of the placed top in each sign-off mode at SS
+.PHONY: top-timing
+top-timing: $(TOP)/place.odb flow/top/report_timing.tcl
+	REPORT_MODE=func $(TOP_ENV) $(PNR_RUN) -log $(TOP)/timing_func_SS.log flow/top/report_timing.tcl > /dev/null
+	REPORT_MODE=scan_shift $(TOP_ENV) $(PNR_RUN) -log $(TOP)/timing_scan_shift_SS.log flow/top/report_timing.tcl > /dev/null
+	@grep -H -E '^(worst slack|tns)' $(TOP)/timing_func_SS.log $(TOP)/timing_scan_shift_SS.log
+
 # Floorplan and scan targets, on the placed top
 $(TOP)/check_floorplan.log: $(TOP)/place.def scripts/check_floorplan.tcl
 	CHECK_LEVEL=top CHECK_DEF=$(TOP)/place.def SLICE_LEF=$(TOP_SLICE_LEF) \

@@ -8,3 +8,8 @@ top_place_spine40,uncommitted,bobolink_qu,placement,-5.736,-108.684,-0.005,31211
 top_place_spine45,uncommitted,bobolink_qu,placement,-5.747,-108.557,-0.003,15892,,74853,74420
 top_place_first,uncommitted,bobolink_qu,placement,-5.705,-108.231,-0.005,13275,,74125,74522
 slice_cts_first,uncommitted,qu_slice,cts,-0.012,-0.178,0.007,,,17471,4338
+slice_outline_w80,551c755 uncommitted RTL,qu_slice,synthesis,0.039,0.000,,,,18230,4177.1
+slice_cts_w80,551c755 uncommitted RTL,qu_slice,placement,0.094,0.000,0.026,0.0993,,20377,5032
+slice_cts_w80,551c755 uncommitted RTL,qu_slice,cts,0.040,0.000,0.002,,,21685,5246
+top_place_second,551c755 uncommitted RTL,bobolink_qu,synthesis,-0.028,-0.226,,,,46476,8691.3
+top_place_second,551c755 uncommitted RTL,bobolink_qu,placement,0.021,0.000,0.007,1201,,54183,84561

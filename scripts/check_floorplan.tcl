@@ -282,6 +282,36 @@ if {$level eq "bobolink_qu"} {
   result pin_order n/a "the slice's own order is free"
 }
 
+# OUTLINE
+# The die is about four times as wide as tall, and the channels between slices, the sensor
+# bay aside, are at most 10 um wide.
+if {$level eq "bobolink_qu"} {
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  set faults {}
+  if {$ratio < 3.5 || $ratio > 4.5} {
+    lappend faults [format "aspect %.2f" $ratio]
+  }
+  set edges [lsort -integer -index 0 [lmap entry [block_insts qu_slice] {
+    set box [[lindex $entry 1] getBBox]
+    list [$box xMin] [$box xMax]
+  }]]
+  set widest 0
+  for {set k 1} {$k < [llength $edges]} {incr k} {
+    if {$k == 4} {
+      continue
+    }
+    set gap [expr {[lindex $edges $k 0] - [lindex $edges [expr {$k - 1}] 1]}]
+    set widest [expr {max($widest, $gap)}]
+  }
+  if {$widest > [ord::microns_to_dbu 10.0]} {
+    lappend faults "channel [um $widest] um"
+  }
+  result outline [expr {[llength $faults] == 0}] [format "%s x %s um, aspect %.2f, widest channel %s um; %s" \
+    [um [$die dx]] [um [$die dy]] $ratio [um $widest] [join $faults {; }]]
+} else {
+  result outline n/a "the slice's shape follows the top"
+}
+
 # MACRO ORIENTATION
 set faults {}
 if {$level eq "bobolink_qu"} {
@@ -331,6 +361,28 @@ result macro_orientation [expr {[llength $faults] == 0}] [join [lrange $faults 0
 # SCAN CHAINS
 # Each chain is traced from scan_in[i] through SI and QN, buffers and inverters, and the
 # slices' own chains, to scan_out[i].
+# True where the net is scan_en or lies behind it through buffers.
+proc from_scan_enable {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet]
+  }
+  return 0
+}
+
 proc chain_next {net} {
   set queue [list $net]
   set seen {}
@@ -354,9 +406,15 @@ proc chain_next {net} {
       if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
         return [list block [[$inst findITerm "scan_out\[$bit\]"] getNet]]
       }
-      # Buffers and inverters, which repair may put on any net, have one signal input.
-      set inputs [llength [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]]
-      if {$inputs == 1 && ![$master isBlock]} {
+      # Buffers and inverters, which repair may put on any net, have one signal input. The
+      # AND2 in front of a scan output passes the chain if its other input is scan_en.
+      set inputs [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+      set passes [expr {[llength $inputs] == 1 && ![$master isBlock]}]
+      if {[llength $inputs] == 2 && [string match AND2* [$master getName]]} {
+        set other [lindex [lmap term $inputs { expr {$term eq $iterm ? [continue] : $term} }] 0]
+        set passes [expr {$other ne "" && [from_scan_enable [$other getNet]]}]
+      }
+      if {$passes} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]

@@ -1,5 +1,5 @@
 source flow/common/kit.tcl
-set build build/slice
+set build $::env(SLICE_BUILD)
 
 # NETLIST
 read_lef $kit_tech_lef
@@ -11,7 +11,7 @@ foreach lib $kit_libs(SS) {
   read_liberty $lib
 }
 read_liberty $kit_sram_lib
-read_verilog build/synth/qu_slice/qu_slice.v
+read_verilog $::env(SLICE_NETLIST)
 link_design qu_slice
 
 set ::env(SDC_MODE) layout
@@ -20,9 +20,11 @@ source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 
 # OUTLINE
-# The slice is 64.8 um wide to fit its bay above the spine, and its height gives 52% utilization.
-set die_width 64.8
-set die_height 119.88
+# The outline holds the scan netlist at 52%, in a shape that keeps the die about four times
+# as wide as tall. The width is a whole number of sites and of M3 and M5 track steps
+# (172 x 0.432 um), the height 460 rows.
+set die_width 74.304
+set die_height 124.2
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]

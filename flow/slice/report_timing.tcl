@@ -1,5 +1,5 @@
 # Times a saved stage in one sign-off mode at one corner: REPORT_STAGE, REPORT_MODE, REPORT_CORNER.
-set build build/slice
+set build $::env(SLICE_BUILD)
 set stage_in $build/$::env(REPORT_STAGE).odb
 set sdc_file constraints/qu_slice.sdc
 set sdc_mode $::env(REPORT_MODE)

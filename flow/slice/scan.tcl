@@ -1,4 +1,4 @@
-set build build/slice
+set build $::env(SLICE_BUILD)
 set stage_in $build/1_floorplan.odb
 set sdc_file constraints/qu_slice.sdc
 source flow/common/open.tcl

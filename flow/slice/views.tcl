@@ -1,5 +1,5 @@
 # One corner a run, named by VIEW_CORNER, so that each model keeps its own clock-to-output.
-set build build/slice
+set build $::env(SLICE_BUILD)
 set corner $::env(VIEW_CORNER)
 set stage_in $build/$::env(VIEW_STAGE).odb
 set sdc_file constraints/qu_slice.sdc

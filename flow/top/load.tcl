@@ -24,7 +24,10 @@ if {$top_stage_in eq ""} {
   read_db $top_build/$top_stage_in.odb
 }
 
-set ::env(SDC_MODE) layout
+if {![info exists top_sdc_mode]} {
+  set top_sdc_mode layout
+}
+set ::env(SDC_MODE) $top_sdc_mode
 read_sdc $::env(TOP_SDC)
 source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use

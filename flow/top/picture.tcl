@@ -9,8 +9,11 @@ read_lef $::env(SLICE_LEF)
 read_lef views/thermal_droop_sensor.lef
 read_def $top_build/place.def
 
+# Cells and macros only: the supply grid would cover them.
+set hide_supply {Nets/Power false}
+
 # Whole block, then the sensor bay at a finer scale.
-save_image -resolution 0.6 $top_build/place.png
+save_image -display_option $hide_supply -display_option {Nets/Ground false} -resolution 0.12 $top_build/place.png
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "thermal_droop_sensor"} {
     set box [$inst getBBox]
@@ -19,4 +22,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 set area [list \
   [expr {[ord::dbu_to_microns [$box xMin]] - 25}] [expr {[ord::dbu_to_microns [$box yMin]] - 25}] \
   [expr {[ord::dbu_to_microns [$box xMax]] + 25}] [expr {[ord::dbu_to_microns [$box yMax]] + 25}]]
-save_image -area $area -resolution 0.08 $top_build/sensor_bay.png
+save_image -display_option $hide_supply -display_option {Nets/Ground false} -area $area -resolution 0.08 $top_build/sensor_bay.png

@@ -2,8 +2,10 @@ set top_stage_in global_place
 source flow/top/load.tcl
 
 # REPAIR AND LEGALIZATION
+# test_mode is held by case analysis here but still reaches all eight slices, so its net is
+# buffered too.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 repair_timing -setup
 detailed_placement

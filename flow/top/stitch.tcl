@@ -6,6 +6,32 @@
 # at its west end, nearest the scan pins. QN feeds the next SI, so each stage inverts.
 set block [ord::get_db_block]
 
+# SCAN OUTPUT GATES
+# Every scan output leaves through an AND2 with scan_en. The last flop of a chain is a
+# functional register too, so without the gate functional data would toggle the scan pins
+# and scan_out would carry a functional-mode path. The gate stands beside the scan pins.
+set scan_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_$kit_first]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+source flow/top/outline.tcl
+set spine_top [ord::microns_to_dbu [expr {$spine - 1.0}]]
+
+proc gate_scan_out {chain net} {
+  set block [ord::get_db_block]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set gate [odb::dbInst_create $block $::scan_gate_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $::scan_enable_net
+  [$gate findITerm Y] connect $gated
+  set pin [[lindex [$scan_out getBPins] 0] getBBox]
+  set x [[$block getCoreArea] xMin]
+  set y [expr {min(([$pin yMin] + [$pin yMax]) / 2, $::spine_top)}]
+  $scan_out disconnect
+  $scan_out connect $gated
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
 proc scan_flops {clocks} {
   set flops {}
   foreach register [all_registers -edge_triggered -clock $clocks] {
@@ -61,7 +87,6 @@ proc stitch_chain {chain order} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
   if {[llength [$old_net getBTerms]] == 0} {
     foreach iterm [$old_net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -70,7 +95,14 @@ proc stitch_chain {chain order} {
     }
     odb::dbNet_destroy $old_net
   }
+  gate_scan_out $chain $net
   puts "scan chain $chain: [llength $order] flops"
+}
+
+# SLICE CHAINS
+# The slices' chains reach their ports through the RTL and need only the gates.
+for {set chain 0} {$chain < 16} {incr chain} {
+  gate_scan_out $chain [[$block findBTerm "scan_out\[$chain\]"] getNet]
 }
 
 # CORE CLOCK CHAINS
