@@ -36,7 +36,7 @@ if {$level eq "bobolink_qu"} {
 
 # CONSTRAINTS
 set ::env(SDC_MODE) layout
-read_sdc -read_dir /opt/signoff constraints/$level.sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 
 # SYNTHESIS
 synthesize -stages $out/stages

@@ -3,6 +3,8 @@
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+# A constraint that synthesis could not apply, a name that matches nothing among them
+SYNTH_SDC_FAULT := ^Warning: \[SDC-002\]
 
 # PLACE AND ROUTE
 PNR := laypnr
