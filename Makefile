@@ -25,13 +25,18 @@ endef
 # SYNTHESIS
 SYNTH_COMMON := $(SYNTH_SCRIPT) flow/common/kit.tcl $(RTL)
 
-$(eval $(call stamp,synth_qu_slice,$(SYNTH_RUN),$(SYNTH_COMMON) constraints/qu_slice.sdc))
-$(eval $(call stamp,synth_bobolink_qu,$(SYNTH_RUN),$(SYNTH_COMMON) constraints/bobolink_qu.sdc))
+SYNTH_SDC_qu_slice := constraints/qu_slice.sdc
+SYNTH_SDC_bobolink_qu := constraints/bobolink_qu.sdc
 
+$(eval $(call stamp,synth_qu_slice,$(SYNTH_RUN),$(SYNTH_COMMON) $(SYNTH_SDC_qu_slice)))
+$(eval $(call stamp,synth_bobolink_qu,$(SYNTH_RUN),$(SYNTH_COMMON) $(SYNTH_SDC_bobolink_qu)))
+
+# A constraint that synthesis could not apply fails the run and removes the netlist.
 define synthesis
 $(BUILD)/synth/$(1)/$(1).v: $(STAMPS)/synth_$(1)
 	@mkdir -p $$(@D)
-	$(SYNTH_RUN) $(1) $$(@D) $(RTL) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	SYNTH_SDC=$$(SYNTH_SDC_$(1)) $(SYNTH_RUN) $(1) $$(@D) $(RTL) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@if grep -E '$(SYNTH_SDC_FAULT)' $$(@D)/synth.log; then rm -f $$@; exit 1; fi
 	@grep -E '^(cells|registers|area|worst slack) ' $$(@D)/synth.log
 endef
 $(eval $(call synthesis,qu_slice))
@@ -80,6 +85,57 @@ check-floorplan: $(SLICE)/5_place.odb $(TOP)/place.odb
 .PHONY: ci-flow
 ci-flow: synth-slice slice-global lec-slice-global synth-top
 
+# CI FAULTS
+# Each case of tests/cases breaks one thing that the flow must refuse: synthesis, or the
+# slice's global placement run on a copy of the good grid stage. The run must fail, and its
+# log must name the fault, so that a crash does not count as a catch.
+FAULTS := $(BUILD)/faults
+FAULT_CASES := sdc-unmatched sdc-unconstrained macro-outside macro-off-grid macro-overlap macro-rotated supply-open
+FAULT_sdc-unmatched := objects match nothing
+FAULT_sdc-unconstrained := check_setup is not clean
+FAULT_macro-outside := lies outside the core
+FAULT_macro-off-grid := is off the placement grid
+FAULT_macro-overlap := overlaps
+FAULT_macro-rotated := is turned to R90
+FAULT_supply-open := supply pins are not connected
+
+.PHONY: ci-flow-faults fault-synthesis $(addprefix fault-,$(FAULT_CASES))
+ci-flow-faults: fault-synthesis $(addprefix fault-,$(FAULT_CASES))
+
+fault-synthesis:
+	@rm -rf $(FAULTS)/synthesis && mkdir -p $(FAULTS)/synthesis
+	@if $(MAKE) --no-print-directory BUILD=$(FAULTS)/synthesis SYNTH_SDC_qu_slice=tests/cases/qu_slice_unmatched.sdc \
+	  synth-slice > $(FAULTS)/synthesis/make.log 2>&1; then echo "synthesis: not caught"; exit 1; fi
+	@grep -m1 -E '$(SYNTH_SDC_FAULT)' $(FAULTS)/synthesis/make.log | sed 's/^/synthesis: caught: /' | grep . \
+	  || { echo "synthesis: failed for another reason"; tail -5 $(FAULTS)/synthesis/make.log; exit 1; }
+
+# $(call fault_stage,CASE,SDC): global placement on the case's folder, which must fail on the fault
+define fault_stage
+	@if SLICE_BUILD=$(FAULTS)/$(1) SLICE_SDC=$(2) $(PNR_RUN) -log $(FAULTS)/$(1)/4_global.log \
+	  flow/slice/global_place.tcl > /dev/null 2>&1; then echo "$(1): not caught"; exit 1; fi
+	@grep -m1 -E '$(FAULT_$(1))' $(FAULTS)/$(1)/4_global.log | sed 's/^/$(1): caught: /' | grep . \
+	  || { echo "$(1): failed for another reason"; tail -5 $(FAULTS)/$(1)/4_global.log; exit 1; }
+endef
+
+# The constraint cases read a faulty SDC on a copy of the grid stage.
+define fault_constraints
+fault-sdc-$(1): $$(SLICE)/3_pdn.odb
+	@rm -rf $$(FAULTS)/sdc-$(1) && mkdir -p $$(FAULTS)/sdc-$(1)
+	@cp $$< $$(FAULTS)/sdc-$(1)/3_pdn.odb
+	$$(call fault_stage,sdc-$(1),tests/cases/qu_slice_$(1).sdc)
+endef
+$(foreach case,$(filter sdc-%,$(FAULT_CASES)),$(eval $(call fault_constraints,$(case:sdc-%=%))))
+
+# The database cases break a copy of the grid stage by a script of their own.
+define fault_database
+fault-$(1): $$(SLICE)/3_pdn.odb
+	@rm -rf $$(FAULTS)/$(1) && mkdir -p $$(FAULTS)/$(1)
+	@FAULT_IN=$$< FAULT_OUT=$$(FAULTS)/$(1)/3_pdn.odb $$(PNR_RUN) tests/cases/slice_$(subst -,_,$(1)).tcl \
+	  > $$(FAULTS)/$(1)/fault.log 2>&1 || { tail -5 $$(FAULTS)/$(1)/fault.log; exit 1; }
+	$$(call fault_stage,$(1),$$(SLICE_SDC))
+endef
+$(foreach case,$(filter macro-% supply-%,$(FAULT_CASES)),$(eval $(call fault_database,$(case))))
+
 # PROTOCOL MODELS
 -include model/model.mk
 
@@ -99,19 +155,14 @@ early: $(SLICE)/5_place.def $(BUILD)/synth/bobolink_qu/bobolink_qu.v
 $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 
 # LATER STAGES
-# Clock tree, routing and GDS of each level, then the whole sign-off, slice first.
-.PHONY: slice-route slice-gds top-gds
-slice-route: $(SLICE)/7_route.odb
-slice-gds: $(SLICE)/qu_slice.gds
-
-$(SLICE)/7_route.odb: $(SLICE)/6_cts.odb flow/slice/route.tcl
-	$(SLICE_RUN) -log $(SLICE)/7_route.log flow/slice/route.tcl
+# Routing and GDS of each level, then the whole sign-off, slice first.
+.PHONY: top-gds
 
 signoff: slice-gds top-gds
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/slice $(BUILD)/top $(BUILD)/lec $(BUILD)/check $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/slice $(BUILD)/top $(BUILD)/lec $(BUILD)/check $(BUILD)/faults $(STAMPS)
 
 FORCE:

@@ -13,3 +13,6 @@ slice_cts_w80,551c755 uncommitted RTL,qu_slice,placement,0.094,0.000,0.026,0.099
 slice_cts_w80,551c755 uncommitted RTL,qu_slice,cts,0.040,0.000,0.002,,,21685,5246
 top_place_second,551c755 uncommitted RTL,bobolink_qu,synthesis,-0.028,-0.226,,,,46476,8691.3
 top_place_second,551c755 uncommitted RTL,bobolink_qu,placement,0.021,0.000,0.007,1201,,54183,84561
+ci_flow_checks,51ce8fa uncommitted RTL,qu_slice,global_place,,,,0.0994,,,
+slice_route_first,51ce8fa uncommitted RTL,qu_slice,global_route,0.036,0.000,0.003,0,,24238,5427
+slice_route_first,51ce8fa uncommitted RTL,qu_slice,route,0.049,0.000,0.001,0,0,24238,5427

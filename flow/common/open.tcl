@@ -1,7 +1,8 @@
 # Opens a saved stage with the libraries of one corner and the constraints of one mode.
-# Callers set stage_in and sdc_file, and may set corner (SS), sdc_mode (layout) and, behind
-# the clock tree, ::clock_tree_built.
+# Callers set stage_in and sdc_file, and may set corner (SS) or corners, sdc_mode (layout)
+# and, behind the clock tree, ::clock_tree_built.
 source flow/common/kit.tcl
+source flow/common/checks.tcl
 if {![info exists corner]} {
   set corner SS
 }
@@ -9,14 +10,25 @@ if {![info exists sdc_mode]} {
   set sdc_mode layout
 }
 
-foreach lib $kit_libs($corner) {
-  read_liberty $lib
+# A list of corners in corners loads each of them, for repairs that must hold at all.
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner_name $corners {
+    foreach lib $kit_libs($corner_name) {
+      read_liberty -corner $corner_name $lib
+    }
+    read_liberty -corner $corner_name $kit_sram_lib
+  }
+} else {
+  foreach lib $kit_libs($corner) {
+    read_liberty $lib
+  }
+  read_liberty $kit_sram_lib
 }
-read_liberty $kit_sram_lib
 read_db $stage_in
 
 set ::env(SDC_MODE) $sdc_mode
-read_sdc $sdc_file
+read_constraints $sdc_file
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

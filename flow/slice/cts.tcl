@@ -1,6 +1,6 @@
 set build $::env(SLICE_BUILD)
 set stage_in $build/5_place.odb
-set sdc_file constraints/qu_slice.sdc
+set sdc_file $::env(SLICE_SDC)
 source flow/common/open.tcl
 
 # CLOCK TREE
@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 
 # Port budgets now count from the built tree's mean arrival.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

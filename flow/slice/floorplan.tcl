@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/checks.tcl
 set build $::env(SLICE_BUILD)
 
 # NETLIST
@@ -15,7 +16,7 @@ read_verilog $::env(SLICE_NETLIST)
 link_design qu_slice
 
 set ::env(SDC_MODE) layout
-read_sdc constraints/qu_slice.sdc
+read_constraints $::env(SLICE_SDC)
 source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 
@@ -53,19 +54,8 @@ tapcell -distance 25 -tapcell_master $kit_tap -endcap_master $kit_tap -halo_widt
 # ROUTING LAYERS
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# PINS
-# Every signal pin is on the south edge between the SRAMs, facing the spine. Port-bound pins
-# (park, replay, done) take the west half, centre-bound pins (store, wake) the east half, and
-# the clock, reset and scan pins lie between them.
-set pin_left [expr {$sram_width + 2.0}]
-set pin_right [expr {$die_width - $sram_width - 2.0}]
-set pin_middle [expr {$die_width / 2}]
-set port_pins [get_ports {park_* done_* replay_*}]
-set control_pins [get_ports {clk rst_n scan_en test_mode scan_in* scan_out*}]
-set centre_pins [get_ports {write_* read_* wake_*}]
-set_io_pin_constraint -pin_names $port_pins -region bottom:$pin_left-[expr {$pin_middle - 2.5}]
-set_io_pin_constraint -pin_names $control_pins -region bottom:[expr {$pin_middle - 2.5}]-[expr {$pin_middle + 2.5}]
-set_io_pin_constraint -pin_names $centre_pins -region bottom:[expr {$pin_middle + 2.5}]-$pin_right
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+# MACRO CHECK
+# The SRAMs sit on whole rows.
+check_macros 0 0.27
 
 write_db $build/1_floorplan.odb

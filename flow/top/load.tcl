@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/checks.tcl
 
 set top_build $::env(TOP_BUILD)
 
@@ -28,7 +29,7 @@ if {![info exists top_sdc_mode]} {
   set top_sdc_mode layout
 }
 set ::env(SDC_MODE) $top_sdc_mode
-read_sdc $::env(TOP_SDC)
+read_constraints $::env(TOP_SDC)
 source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 

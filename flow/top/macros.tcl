@@ -50,4 +50,8 @@ foreach inst [concat $slices $sensor] {
   [$block findInst [get_full_name $inst]] setPlacementStatus LOCKED
 }
 
+# MACRO CHECK
+# Slices and sensor sit on the 0.144 um step of the M3 and M5 tracks.
+check_macros 0.144 0
+
 save_stage macros

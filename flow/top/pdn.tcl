@@ -12,7 +12,7 @@ tapcell -tapcell_master $kit_tap -endcap_master $kit_tap -distance 25 -halo_widt
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDDA -inst_pattern "^$sensor\$" -pin_pattern {^VDDA$} -power
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
 
 # CORE GRID

@@ -1,0 +1,8 @@
+# Fault: the east SRAM moved onto the west one.
+read_db $::env(FAULT_IN)
+set block [ord::get_db_block]
+set sram [$block findInst {u_store.gen_macro[1].u_sram.u_macro}]
+$sram setPlacementStatus PLACED
+$sram setLocation 4000 0
+$sram setPlacementStatus FIRM
+write_db $::env(FAULT_OUT)
