@@ -332,6 +332,7 @@ module bobolink_qu (
   qu_core_port u_port0 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .req_valid(core0_req_valid),
     .req_ready(core0_req_ready),
     .req_opcode(core0_req_opcode),
@@ -395,6 +396,7 @@ module bobolink_qu (
   qu_core_port u_port1 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .req_valid(core1_req_valid),
     .req_ready(core1_req_ready),
     .req_opcode(core1_req_opcode),
@@ -458,6 +460,7 @@ module bobolink_qu (
   qu_core_port u_port2 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .req_valid(core2_req_valid),
     .req_ready(core2_req_ready),
     .req_opcode(core2_req_opcode),
@@ -521,6 +524,7 @@ module bobolink_qu (
   qu_core_port u_port3 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .req_valid(core3_req_valid),
     .req_ready(core3_req_ready),
     .req_opcode(core3_req_opcode),
@@ -584,6 +588,7 @@ module bobolink_qu (
   qu_core_port u_port4 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .req_valid(core4_req_valid),
     .req_ready(core4_req_ready),
     .req_opcode(core4_req_opcode),
@@ -647,6 +652,7 @@ module bobolink_qu (
   qu_core_port u_port5 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .req_valid(core5_req_valid),
     .req_ready(core5_req_ready),
     .req_opcode(core5_req_opcode),
@@ -710,6 +716,7 @@ module bobolink_qu (
   qu_core_port u_port6 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .req_valid(core6_req_valid),
     .req_ready(core6_req_ready),
     .req_opcode(core6_req_opcode),
@@ -773,6 +780,7 @@ module bobolink_qu (
   qu_core_port u_port7 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .req_valid(core7_req_valid),
     .req_ready(core7_req_ready),
     .req_opcode(core7_req_opcode),
@@ -840,6 +848,7 @@ module bobolink_qu (
   qu_sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .link_valid(link_valid),
     .link_replay(link_replay),
     .link_opcode(link_opcode),

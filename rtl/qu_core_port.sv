@@ -2,6 +2,7 @@
 module qu_core_port import qu_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,             // synchronous, core domain
+  input  logic        test_enable,       // clock-gate test enable (scan_en)
   // core request / response
   input  logic        req_valid,
   output logic        req_ready,
@@ -69,7 +70,6 @@ module qu_core_port import qu_pkg::*; (
 
   localparam int CREDIT_W = $clog2(REQ_DEPTH + 1);
   localparam int COUNT_W = $clog2(WAITERS + 1);
-  localparam int SUM_W = COUNT_W + 1;
   localparam int OWED_W = $clog2(RSP_DEPTH + 3);
   localparam int RSP_W = 2 + 6 + 8 + 64;
 
@@ -108,28 +108,31 @@ module qu_core_port import qu_pkg::*; (
   end
 
   // PARKING ROOM
-  logic [COUNT_W-1:0] occupied;          // waiter entries in use
-  logic [COUNT_W-1:0] reserved;          // marked requests in flight
-  logic               room_available;    // occupied + reserved < WAITERS
+  // The room left (WAITERS less occupied entries and reservations) is kept as one count, so that
+  // a new request is marked from a register. A PARK always comes back marked, so its entry only
+  // turns the reservation into an occupied entry and leaves the count alone.
+  logic [COUNT_W-1:0] room_left;
+  logic               room_available;    // room_left != 0
   logic               mark;
-  logic [COUNT_W-1:0] occupied_next;
-  logic [COUNT_W-1:0] reserved_kept;
-  logic [SUM_W-1:0]   committed;
+  logic [1:0]         room_gain;         // released reservations and freed entries
+  logic [COUNT_W-1:0] left_kept;         // room left without a new mark
+  logic [COUNT_W-1:0] left_marked;       // room left after a new mark
 
   assign mark = accept & ~req_opcode[1] & room_available;
-  assign occupied_next = occupied + COUNT_W'(park_valid) - COUNT_W'(done_valid & done_free);
-  assign reserved_kept = reserved - COUNT_W'(result_release);
-  assign committed = SUM_W'(occupied_next) + SUM_W'(reserved_kept);
+  assign room_gain = 2'(result_release && !park_valid) + 2'(done_valid && done_free);
+  assign left_kept = room_left + COUNT_W'(room_gain);
+  assign left_marked = room_left + COUNT_W'(room_gain) - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupied <= '0;
-      reserved <= '0;
+      room_left <= COUNT_W'(WAITERS);
       room_available <= 1'b1;
+    end else if (mark) begin
+      room_left <= left_marked;
+      room_available <= left_marked != '0;
     end else begin
-      occupied <= occupied_next;
-      reserved <= reserved_kept + COUNT_W'(mark);
-      room_available <= mark ? (committed + 1'b1 < SUM_W'(WAITERS)) : (committed < SUM_W'(WAITERS));
+      room_left <= left_kept;
+      room_available <= left_kept != '0;
     end
   end
 
@@ -146,6 +149,7 @@ module qu_core_port import qu_pkg::*; (
     end
   end
 
+  // The fields load in every cycle, because the centre reads them only with link_valid.
   always_ff @(posedge clk) begin
     if (replay_send) begin
       link_opcode <= {1'b0, replay_dir};
@@ -153,15 +157,15 @@ module qu_core_port import qu_pkg::*; (
       link_warp <= replay_warp;
       link_tag <= replay_tag;
       link_data <= replay_data;
-      link_ticket <= replay_ticket;
-      link_index <= replay_index;
-    end else if (accept) begin
+    end else begin
       link_opcode <= req_opcode;
       link_queue <= req_queue;
       link_warp <= req_warp;
       link_tag <= req_tag;
       link_data <= req_data;
     end
+    link_ticket <= replay_ticket;
+    link_index <= replay_index;
   end
 
   // RESULT CAPTURE
@@ -187,61 +191,95 @@ module qu_core_port import qu_pkg::*; (
     end
   end
 
+  // The fields load in every cycle, because the waiter table reads them only with park_valid
+  // or done_valid.
   always_ff @(posedge clk) begin
-    if (result_valid) begin
-      park_dir <= result_dir;
-      park_queue <= result_queue;
-      park_warp <= result_warp;
-      park_tag <= result_tag;
-      park_data <= result_data;
-      park_ticket <= result_ticket;
-      done_index <= result_index;
-    end
+    park_dir <= result_dir;
+    park_queue <= result_queue;
+    park_warp <= result_warp;
+    park_tag <= result_tag;
+    park_data <= result_data;
+    park_ticket <= result_ticket;
+    done_index <= result_index;
   end
 
   // RESPONSE BUFFER
-  // Entry 0 drives the core, and the others shift down behind it as it leaves. A response that
-  // finds the buffer empty is written straight into entry 0, so it is seen in the next cycle.
-  logic                            rsp_leave;
-  logic [RSP_W-1:0]                rsp_word;
-  logic [RSP_DEPTH-1:0]            rsp_full;
-  logic [RSP_DEPTH-1:0]            full_shifted;
-  logic [RSP_DEPTH-1:0]            rsp_target;
-  logic [RSP_DEPTH-1:0][RSP_W-1:0] rsp_entry;
+  // An output register drives the core, and a circular queue of the other entries lies behind
+  // it. Every response is written into the queue. One that finds the queue empty and the output
+  // register free is also loaded straight into the output register and read out of the queue
+  // at once, so it is seen in the next cycle. Queue entries are written through clock gates,
+  // which saves a hold multiplexer on every bit.
+  localparam int QUEUE_DEPTH = RSP_DEPTH - 1;
+  localparam int SLOT_W = $clog2(QUEUE_DEPTH);
 
-  assign rsp_leave = rsp_full[0] & rsp_ready;
+  logic                              rsp_leave;
+  logic [RSP_W-1:0]                  rsp_word;
+  logic                              out_free;          // the output register takes a word
+  logic                              queue_empty;
+  logic                              queue_read;
+  logic [SLOT_W-1:0]                 write_slot;
+  logic [SLOT_W-1:0]                 read_slot;
+  logic [SLOT_W:0]                   queue_fill;
+  logic [QUEUE_DEPTH-1:0][RSP_W-1:0] queue_entry;
+  logic [RSP_W-1:0]                  queue_head;
+  logic [RSP_W-1:0]                  rsp_out;
+
+  assign rsp_leave = rsp_valid & rsp_ready;
   assign rsp_word = {result_status, result_warp, result_tag, result_data};
-  assign full_shifted = rsp_leave ? (rsp_full >> 1) : rsp_full;
-  assign rsp_target = rsp_write ? (~full_shifted & {full_shifted[RSP_DEPTH-2:0], 1'b1}) : '0;
+  assign out_free = ~rsp_valid | rsp_ready;
+  assign queue_empty = queue_fill == '0;
+  assign queue_read = out_free & (~queue_empty | rsp_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_full <= '0;
+      write_slot <= '0;
+      read_slot <= '0;
+      queue_fill <= '0;
+      rsp_valid <= 1'b0;
     end else begin
-      rsp_full <= full_shifted | rsp_target;
+      if (rsp_write) begin
+        write_slot <= (write_slot == SLOT_W'(QUEUE_DEPTH - 1)) ? '0 : write_slot + 1'b1;
+      end
+      if (queue_read) begin
+        read_slot <= (read_slot == SLOT_W'(QUEUE_DEPTH - 1)) ? '0 : read_slot + 1'b1;
+      end
+      queue_fill <= queue_fill + (SLOT_W + 1)'(rsp_write) - (SLOT_W + 1)'(queue_read);
+      rsp_valid <= ~out_free | ~queue_empty | rsp_write;
     end
   end
 
-  for (genvar i = 0; i < RSP_DEPTH; i++) begin : gen_rsp_entry
-    if (i < RSP_DEPTH - 1) begin : gen_shift
-      always_ff @(posedge clk) begin
-        if (rsp_target[i]) begin
-          rsp_entry[i] <= rsp_word;
-        end else if (rsp_leave & rsp_full[i + 1]) begin
-          rsp_entry[i] <= rsp_entry[i + 1];
-        end
-      end
-    end else begin : gen_last
-      always_ff @(posedge clk) begin
-        if (rsp_target[i]) begin
-          rsp_entry[i] <= rsp_word;
-        end
-      end
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue_entry
+    logic             write_clk;
+    logic [RSP_W-1:0] stored;
+
+    qu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rsp_write && write_slot == SLOT_W'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      stored <= rsp_word;
+    end
+
+    assign queue_entry[i] = stored;
+  end
+
+  always_comb begin
+    queue_head = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_head = queue_head | (queue_entry[i] & {RSP_W{read_slot == SLOT_W'(i)}});
     end
   end
 
-  assign rsp_valid = rsp_full[0];
-  assign {rsp_status, rsp_warp, rsp_tag, rsp_data} = rsp_entry[0];
+  always_ff @(posedge clk) begin
+    if (queue_read) begin
+      rsp_out <= queue_empty ? rsp_word : queue_head;
+    end
+  end
+
+  assign {rsp_status, rsp_warp, rsp_tag, rsp_data} = rsp_out;
 
   // RESPONSE CREDITS
   // A response can leave in the cycle in which a PARK or BOUNCE returns its own credit. The
@@ -269,13 +307,13 @@ module qu_core_port import qu_pkg::*; (
     !replay_take || replay_valid);
 
   response_finds_room : assert property (@(posedge clk) disable iff (!rst_n)
-    !rsp_write || |rsp_target);
+    !rsp_write || queue_read || queue_fill != (SLOT_W + 1)'(QUEUE_DEPTH));
 
-  park_finds_room : assert property (@(posedge clk) disable iff (!rst_n)
-    !park_valid || occupied < COUNT_W'(WAITERS));
+  room_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+    room_left <= COUNT_W'(WAITERS));
 
-  release_has_reservation : assert property (@(posedge clk) disable iff (!rst_n)
-    !result_release || reserved != '0);
+  park_was_marked : assert property (@(posedge clk) disable iff (!rst_n)
+    !park_valid || result_release);
 
   credits_owed_bounded : assert property (@(posedge clk) disable iff (!rst_n)
     credits_owed <= OWED_W'(RSP_DEPTH));

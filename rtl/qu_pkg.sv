@@ -6,7 +6,7 @@ package qu_pkg;
   localparam int QUEUES = 32;
   localparam int SLOTS = 64;
   localparam int ROWS = 256;
-  localparam int WAITERS = 64;
+  localparam int WAITERS = 80;
   localparam int TICKET_W = 10;
   localparam int RSP_DEPTH = 8;
   localparam int REQ_DEPTH = 4;

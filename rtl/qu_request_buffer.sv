@@ -5,6 +5,7 @@ module qu_request_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,   // clock-gate test enable (scan_en)
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
   input  logic             read,          // head consumed this cycle
@@ -23,11 +24,24 @@ module qu_request_buffer #(
   assign head_data = entry[read_ptr];
 
   // STORAGE
-  // Entries carry no reset, because the fill count qualifies them.
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entry[write_ptr] <= write_data;
+  // Entries carry no reset, because the fill count qualifies them. Each is written through a
+  // clock gate, which saves a hold multiplexer on every bit.
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic             write_clk;
+    logic [WIDTH-1:0] stored;
+
+    qu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write && write_ptr == PTR_W'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      stored <= write_data;
     end
+
+    assign entry[i] = stored;
   end
 
   // POINTERS

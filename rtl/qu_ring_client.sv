@@ -383,6 +383,8 @@ module qu_ring_client import qu_pkg::*; (
   end
 
   // Counter file
+  localparam int COUNTERS = 7;           // PUSH_COUNT to NET_DISCARDS, in address order
+
   logic        push_pulse;
   logic        pop_pulse;
   logic [1:0]  park_pulses;
@@ -393,13 +395,6 @@ module qu_ring_client import qu_pkg::*; (
   logic [1:0]  park_amount;
   logic [3:0]  retry_amount;
   logic [3:0]  retry_sum;
-  logic [31:0] push_count;
-  logic [31:0] pop_count;
-  logic [31:0] park_count;
-  logic [31:0] retry_count;
-  logic [31:0] refuse_count;
-  logic [31:0] event_count;
-  logic [31:0] discard_count;
 
   always_comb begin
     retry_sum = 4'd0;
@@ -433,23 +428,39 @@ module qu_ring_client import qu_pkg::*; (
     end
   end
 
+  // Each counter is two 16-bit halves with the carry between them registered, so that no
+  // increment runs over 32 bits in one cycle.
+  logic [COUNTERS-1:0][3:0]  count_amount;
+  logic [COUNTERS-1:0][15:0] count_low;
+  logic [COUNTERS-1:0][15:0] count_high;
+  logic [COUNTERS-1:0]       count_carry;
+  logic [COUNTERS-1:0][16:0] low_sum;
+
+  assign count_amount[0] = 4'(push_pulse);
+  assign count_amount[1] = 4'(pop_pulse);
+  assign count_amount[2] = 4'(park_amount);
+  assign count_amount[3] = retry_amount;
+  assign count_amount[4] = 4'(refuse_pulse);
+  assign count_amount[5] = 4'(event_pulse);
+  assign count_amount[6] = 4'(discard_pulse);
+
+  always_comb begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      low_sum[k] = 17'(count_low[k]) + 17'(count_amount[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      push_count <= 32'd0;
-      pop_count <= 32'd0;
-      park_count <= 32'd0;
-      retry_count <= 32'd0;
-      refuse_count <= 32'd0;
-      event_count <= 32'd0;
-      discard_count <= 32'd0;
+      count_low <= '0;
+      count_high <= '0;
+      count_carry <= '0;
     end else begin
-      push_count <= push_count + 32'(push_pulse);
-      pop_count <= pop_count + 32'(pop_pulse);
-      park_count <= park_count + 32'(park_amount);
-      retry_count <= retry_count + 32'(retry_amount);
-      refuse_count <= refuse_count + 32'(refuse_pulse);
-      event_count <= event_count + 32'(event_pulse);
-      discard_count <= discard_count + 32'(discard_pulse);
+      for (int k = 0; k < COUNTERS; k++) begin
+        count_low[k] <= low_sum[k][15:0];
+        count_carry[k] <= low_sum[k][16];
+        count_high[k] <= count_high[k] + 16'(count_carry[k]);
+      end
     end
   end
 
@@ -463,24 +474,28 @@ module qu_ring_client import qu_pkg::*; (
   end
 
   // Read data and acknowledge
-  logic [31:0] register_value;
+  // A counter's lower half is read in the first access cycle and its upper half in the second,
+  // when any carry pending at the first has reached it, so the two halves are of one count.
+  logic [15:0] low_value;
+  logic [15:0] high_value;
 
   always_comb begin
-    case (access_address[2:0])
-      3'd0: register_value = {27'd0, cluster_id};
-      3'd1: register_value = push_count;
-      3'd2: register_value = pop_count;
-      3'd3: register_value = park_count;
-      3'd4: register_value = retry_count;
-      3'd5: register_value = refuse_count;
-      3'd6: register_value = event_count;
-      default: register_value = discard_count;
-    endcase
+    low_value = {11'd0, cluster_id} & {16{access_address[2:0] == 3'd0}};
+    high_value = 16'd0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      low_value = low_value | (count_low[k] & {16{access_address[2:0] == 3'(k + 1)}});
+      high_value = high_value | (count_high[k] & {16{access_address[2:0] == 3'(k + 1)}});
+    end
   end
 
   always_ff @(posedge clk) begin
+    if (access_first && !access_address[5]) begin
+      read_data[15:0] <= low_value;
+    end else if (access_second && access_address[5]) begin
+      read_data[15:0] <= {9'd0, queue_count};
+    end
     if (access_second) begin
-      read_data <= access_address[5] ? {25'd0, queue_count} : register_value;
+      read_data[31:16] <= access_address[5] ? 16'd0 : high_value;
     end
   end
 

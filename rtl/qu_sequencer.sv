@@ -2,6 +2,7 @@
 module qu_sequencer import qu_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,       // clock-gate test enable (scan_en)
   // links from the eight ports (index = port)
   input  logic [CORES-1:0]        link_valid,
   input  logic [CORES-1:0]        link_replay,
@@ -101,6 +102,7 @@ module qu_sequencer import qu_pkg::*; (
     ) u_buffer (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .write(link_valid[p] && !link_replay[p]),
       .write_data({link_may_park[p], link_opcode[p], link_queue[p], link_warp[p], link_tag[p], link_data[p]}),
       .read(fifo_read[p]),
@@ -134,18 +136,41 @@ module qu_sequencer import qu_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < CORES; p++) begin
-      if (link_valid[p] && link_replay[p]) begin
-        slot_pop[p] <= link_opcode[p][0];
-        slot_queue[p] <= link_queue[p];
-        slot_warp[p] <= link_warp[p];
-        slot_tag[p] <= link_tag[p];
-        slot_data[p] <= link_data[p];
-        slot_ticket[p] <= link_ticket[p];
-        slot_index[p] <= link_index[p];
-      end
+  // Each slot is written through a clock gate, which saves a hold multiplexer on every bit.
+  for (genvar p = 0; p < CORES; p++) begin : g_slot
+    logic                write_clk;
+    logic                stored_pop;
+    logic [4:0]          stored_queue;
+    logic [5:0]          stored_warp;
+    logic [7:0]          stored_tag;
+    logic [63:0]         stored_data;
+    logic [TICKET_W-1:0] stored_ticket;
+    logic [INDEX_W-1:0]  stored_index;
+
+    qu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (link_valid[p] && link_replay[p]),
+      .test_enable (test_enable),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      stored_pop <= link_opcode[p][0];
+      stored_queue <= link_queue[p];
+      stored_warp <= link_warp[p];
+      stored_tag <= link_tag[p];
+      stored_data <= link_data[p];
+      stored_ticket <= link_ticket[p];
+      stored_index <= link_index[p];
     end
+
+    assign slot_pop[p] = stored_pop;
+    assign slot_queue[p] = stored_queue;
+    assign slot_warp[p] = stored_warp;
+    assign slot_tag[p] = stored_tag;
+    assign slot_data[p] = stored_data;
+    assign slot_ticket[p] = stored_ticket;
+    assign slot_index[p] = stored_index;
   end
 
   // ---------------------------------------------------------------- CYCLE 2: ARBITRATION
@@ -416,9 +441,11 @@ module qu_sequencer import qu_pkg::*; (
   logic [POINTER_W-1:0] push_tail;
   logic [TICKET_W-1:0] push_next;
   logic [TICKET_W-1:0] push_serve;
+  logic [POINTER_W-1:0] push_head;
   logic                pop_empty;
   logic                pop_waiting;
   logic [POINTER_W-1:0] pop_head;
+  logic [POINTER_W-1:0] pop_tail;
   logic [TICKET_W-1:0] pop_next;
   logic [TICKET_W-1:0] pop_serve;
 
@@ -428,16 +455,20 @@ module qu_sequencer import qu_pkg::*; (
     pop_empty = |(pop_select & empty);
     pop_waiting = |(pop_select & pop_outstanding);
     push_tail = '0;
+    push_head = '0;
     push_next = '0;
     push_serve = '0;
     pop_head = '0;
+    pop_tail = '0;
     pop_next = '0;
     pop_serve = '0;
     for (int q = 0; q < QUEUES; q++) begin
       push_tail = push_tail | (tail[q] & {POINTER_W{push_select[q]}});
+      push_head = push_head | (head[q] & {POINTER_W{push_select[q]}});
       push_next = push_next | (push_next_ticket[q] & {TICKET_W{push_select[q]}});
       push_serve = push_serve | (push_serve_ticket[q] & {TICKET_W{push_select[q]}});
       pop_head = pop_head | (head[q] & {POINTER_W{pop_select[q]}});
+      pop_tail = pop_tail | (tail[q] & {POINTER_W{pop_select[q]}});
       pop_next = pop_next | (pop_next_ticket[q] & {TICKET_W{pop_select[q]}});
       pop_serve = pop_serve | (pop_serve_ticket[q] & {TICKET_W{pop_select[q]}});
     end
@@ -510,20 +541,16 @@ module qu_sequencer import qu_pkg::*; (
   assign push_served = push_select & {QUEUES{push_replay_ok}};
   assign pop_served = pop_select & {QUEUES{pop_replay_ok}};
 
-  // Pointer increments and the counts one step from empty or full, per queue from the flops
-  logic [QUEUES-1:0][POINTER_W-1:0] head_plus_one;
-  logic [QUEUES-1:0][POINTER_W-1:0] tail_plus_one;
-  logic [QUEUES-1:0]                count_one;
-  logic [QUEUES-1:0]                count_below_full;
+  // Pointer increments and the counts one step from empty or full, once per lane
+  logic [POINTER_W-1:0] tail_plus_one;
+  logic [POINTER_W-1:0] head_plus_one;
+  logic                 push_fills;      // the push takes the last free slot
+  logic                 pop_empties;     // the pop takes the last entry
 
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      head_plus_one[q] = head[q] + 1'b1;
-      tail_plus_one[q] = tail[q] + 1'b1;
-      count_one[q] = tail[q] == head_plus_one[q];
-      count_below_full[q] = tail_plus_one[q] == {~head[q][POINTER_W-1], head[q][POINTER_W-2:0]};
-    end
-  end
+  assign tail_plus_one = push_tail + 1'b1;
+  assign head_plus_one = pop_head + 1'b1;
+  assign push_fills = tail_plus_one == {~push_head[POINTER_W-1], push_head[POINTER_W-2:0]};
+  assign pop_empties = pop_tail == head_plus_one;
 
   // Pointers and full / empty flags
   always_ff @(posedge clk) begin
@@ -535,16 +562,16 @@ module qu_sequencer import qu_pkg::*; (
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
         if (push_done[q]) begin
-          tail[q] <= tail_plus_one[q];
+          tail[q] <= tail_plus_one;
         end
         if (pop_done[q]) begin
-          head[q] <= head_plus_one[q];
+          head[q] <= head_plus_one;
         end
         if (push_done[q] && !pop_done[q]) begin
           empty[q] <= 1'b0;
-          full[q] <= count_below_full[q];
+          full[q] <= push_fills;
         end else if (pop_done[q] && !push_done[q]) begin
-          empty[q] <= count_one[q];
+          empty[q] <= pop_empties;
           full[q] <= 1'b0;
         end
       end
@@ -641,9 +668,12 @@ module qu_sequencer import qu_pkg::*; (
     end
   end
 
+  // The push lane carries the same register, for the data of a PARK.
   always_ff @(posedge clk) begin
     write_data <= push_data;
   end
+
+  assign push_lane_data = write_data;
 
   // Decisions
   always_ff @(posedge clk) begin
@@ -705,7 +735,6 @@ module qu_sequencer import qu_pkg::*; (
     push_lane_queue <= push_queue;
     push_lane_warp <= push_warp;
     push_lane_tag <= push_tag;
-    push_lane_data <= push_data;
     push_lane_ticket <= push_replay ? push_ticket : push_next;
     push_lane_index <= push_index;
     pop_lane_replay <= pop_replay;
