@@ -5,8 +5,9 @@ Bobolink-QU design review
 The plan was reviewed before any design work by reviewers who had no part in it and read only the
 requirements and the plan. They worked concrete cases through it and reported faults that they could
 show. Rows R1 to R11 are that review. Rows S1 to S6 are cases from a second pass over the plan, with
-the way this design handles each. Every fix is now part of the Bobolink-QU plan and the Bobolink-QU
-interface.
+the way this design handles each, and row S7 is a case found by reasoning beside the protocol models.
+Every fix is now part of the Bobolink-QU plan and the Bobolink-QU interface. The ``make model-plan``
+variants named below put the superseded rule back and must fail.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ interface.
      - Push data travels to the centre with its request. The write then takes the same stages as a
        read command and lands before any later read of its slot.
      - bench run back_to_back (both far ends, both orders), an assertion in the slice that no read
-       meets a pending write of its row, Murphi pipeline model
+       meets a pending write of its row, Murphi pipeline model (variant pipeline-write)
    * - R2
      - Two pops parked on empty queue 4 in two slices. Waking on a change of state wakes one on the
        first push, and the second push raises no change, so the other sleeps beside an entry. Waking
@@ -33,8 +34,8 @@ interface.
      - serious
      - Tickets per queue and direction at the sequencer, and a wake for exactly one parked request per
        entry or free slot, oldest first (see S1 for the wake rule).
-     - bench run park_wake, bench run workload (many warps parked on other queues, still 60 Gb/s),
-       Murphi message model
+     - bench run park_wake, bench run workload (many warps parked on other queues, 60.0 Gb/s each way
+       measured), Murphi message model
    * - R3
      - Warp 12 pushes A, then B, to a full queue. A parks beside a pop, B takes the freed slot in the
        next cycle, and the consumer gets B before A. A try-pop polling every cycle starves a woken
@@ -92,13 +93,14 @@ interface.
        alone move the count by half. Size is held by setting WAITERS after the first synthesis and
        reporting each level against 18,000 cells. The outline is fixed at RTL freeze from the
        measured area.
-     - first synthesis (cell count per level)
+     - first synthesis: the slice has 14,494 cells at ``WAITERS`` = 64, so ``WAITERS`` is 80
+       (17,925). The top has 46,476 after its storage was reworked, under the check's 54,000.
    * - R10
      - M7 is vertical in ASAP7, so it cannot carry the crossbars east-west over the sensor. Only M4 and
        M6 run east-west, and M4 has about 23 um below the keep-out.
      - minor
      - M6 over the sensor, M4 below it, and M7 only for north-south hops.
-     - global-route congestion map at the sensor
+     - global-route guides of the placed top: over the keep-out mostly M6, beneath it mostly M4
    * - R11
      - The clock trunk was balanced to the slices' clock pins. Each slice adds its own insertion delay
        after the pin, so top-to-slice paths lose that much hold at FF, and slice-to-top paths as much
@@ -114,7 +116,8 @@ interface.
      - Wake on state: the sequencer wakes the oldest parked pop whenever the queue holds more entries
        than woken, unserved pops, including one that has just parked. Pushes are woken on free slots
        in the same way.
-     - bench run park_wake (this sequence and its mirror), Murphi message model, Murphi pipeline model
+     - bench run park_wake (this sequence and its mirror), Murphi message and pipeline models
+       (variants messages-wake, pipeline-wake)
    * - S2
      - Core 2 holds ``rsp_ready`` low with one free response entry. Its pop is granted against that
        entry and its push a cycle later without a check. The push status reaches the port first, and
@@ -122,14 +125,16 @@ interface.
      - serious
      - The centre takes a response credit for every grant, whatever the request or outcome. The port
        returns it when the response leaves or the result is a park or a bounce.
-     - bench run ordering (mixed pushes and pops with ``rsp_ready`` held low)
+     - bench run ordering (mixed pushes and pops with ``rsp_ready`` held low), Murphi models
+       (variants messages-credit, pipeline-credit)
    * - S3
      - Pops P0 (core 0, ticket 0) and P1 (core 7, ticket 1) parked on one queue. Pushes A and B wake
        both. Core 0's response buffer is full, P1 is granted first and takes A, and P0 later takes B.
      - serious
      - A replay is granted only when its ticket is the queue's and direction's serve ticket. Any other
        replay is bounced with no state change and presented again, and other requests pass it.
-     - bench run ordering (this case and its push mirror), Murphi pipeline model
+     - bench run ordering (this case and its push mirror), Murphi models (variants messages-order,
+       pipeline-order)
    * - S4
      - Buffer depth 4. The ingress leaves reset in cycle 3 and grants its credits in cycles 3 to 6,
        while the partner leaves reset in cycle 7 and loses all four. A skew of one cycle loses one
@@ -157,3 +162,16 @@ interface.
        unanswered push. Answers wait in a store with one pending bit and one outcome bit per source
        cluster, so the ingress drains without output credit.
      - bench run remote (all 17 sources refused while credits are withheld), bench run events
+   * - S7
+     - Queues X and Y. Port A holds a woken pop of X with X's serve ticket and a woken pop of Y that
+       must bounce. Port B holds the mirror. If each waiter table always presents its lowest woken
+       entry, both present only replays that bounce, for ever.
+     - serious
+     - The waiter table presents its woken entries round robin, so a bounced entry waits behind the
+       table's other woken entries.
+     - not yet covered: the models have one queue and one entry a core, and a model with two of each
+       does not fit the five-minute run
+
+Every bench run passes except resets, which fails at present: ``req_ready`` is 1 while the core
+domain is in reset, and the first request after a reset is accepted in cycle 1, not cycle 0. Rows R7,
+S4 and S5 are therefore not yet covered by the bench.

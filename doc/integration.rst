@@ -2,14 +2,14 @@
 Bobolink-QU integration notes
 =============================
 
-Bobolink-QU is a 600 x 150 um block with its wide ports on the south edge, where the cluster crossbar
-abuts it, and its clock, reset, ring and scan pins on the west edge. The ports themselves, their
-timing and their protocols are given in the Bobolink-QU interface.
+Bobolink-QU is a 682.56 x 170.64 um block with its wide ports on the south edge, where the cluster
+crossbar abuts it, and its clock, reset, ring and scan pins on the west edge. The ports themselves,
+their timing and their protocols are given in the Bobolink-QU interface.
 
 Pins
 ====
 
-The south edge carries 1,484 pins on M5, in this order from west to east:
+The south edge carries 1,484 pins, alternating between M3 and M5, in this order from west to east:
 
 =====  =====================================  =====
 Group  Ports                                  Pins
@@ -30,13 +30,14 @@ slices 3 and 4. Within a core group the order from west to east is ``req_valid``
 ``req_opcode``, ``req_queue``, ``req_warp``, ``req_tag``, ``req_data``, ``rsp_valid``,
 ``rsp_ready``, ``rsp_status``, ``rsp_warp``, ``rsp_tag``, ``rsp_data``, each bus with bit 0 first.
 The network group is ``net_in_valid``, ``net_in_flit``, ``net_in_credit``, ``net_out_valid``,
-``net_out_flit``, ``net_out_credit`` in the same way. Pins are 0.336 um apart within a group. The
-block's LEF gives every pin's position.
+``net_out_flit``, ``net_out_credit`` in the same way. A core group is spread evenly over its slice's
+74.3 um (about 0.44 um a pin) and the network group over the 43.9 um bay (about 0.33 um). The block's
+LEF gives every pin's position.
 
-The west edge carries 112 pins on M4. From south to north, within the spine's 30 um:
-``ring_in_valid``, ``ring_in_data``, ``ring_clk``, ``ring_rst_n``, ``clk``, ``rst_n``,
-``ring_out_valid`` and ``ring_out_data``. Above the spine follow ``test_mode``, ``scan_en``,
-``scan_in`` and ``scan_out``.
+The west edge carries 112 pins, alternating between M4 and M6. From south to north, between 2 and
+29 um: ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``ring_clk``, ``clk``,
+``ring_out_valid`` and ``ring_out_data``. From 32.6 um up follow ``rst_n``, ``scan_en``,
+``test_mode``, ``scan_in`` and ``scan_out``, about 3.2 um apart.
 
 Clocks and resets
 =================
@@ -84,8 +85,11 @@ south-west corner:
 - Two VDDA bumps beside the sensor, on the grid sites (275, 25) and (325, 25) um.
 - Each bump feeds the M9 straps under its pad footprint (taken as 20 x 20 um), not at one point.
 
-The static IR-drop figures of the block hold only for this bump map. A different map must be
-checked again at both levels.
+The map was drawn for the planned 600 x 150 um outline. The block is now 682.56 um wide and its
+sensor lies at x = 326.3 to 356.3 um, so that only the pad at (325, 25) um covers a VDDA strap. The
+map must be extended over the east end and the VDDA sites chosen again before the block's drop is
+measured. The static IR-drop figures of the block hold only for the map they were measured with, and
+a different map must be checked again at both levels. No drop has been measured yet.
 
 Hand-off views
 ==============
@@ -104,5 +108,11 @@ SDC            the block's constraints for func and scan_shift
 =============  ===============================================================================
 
 The sensor's own views (abstract, timing models and stub) and the slice budgets with the flat timing
-behind them are handed over with them. The sensor and SRAM figures rest on models that we wrote or
-on abstracts, and are estimates.
+behind them are handed over with them. The sensor and SRAM figures rest on models and abstracts, and
+are estimates:
+
+- The sensor's abstract, its SS, TT and FF timing views and its stub are our own, and its current
+  (1.2 mA) is assumed.
+- The register file (``fakeregfile_128x64``) has a typical Liberty view only, so its delays carry
+  twice the OCV derate and its hold time stands unchanged at FF. It ships no layout and stays an empty
+  cell in the GDS. Its power (3 mW each) is assumed.

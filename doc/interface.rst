@@ -180,7 +180,7 @@ therefore served in their parking order, across all cores.
 Waiter room
 -----------
 
-Each core has ``WAITERS`` waiter entries (64 in the present design, between 32 and 96 in every
+Each core has ``WAITERS`` waiter entries (80 in the present design, between 32 and 96 in every
 design that meets the specification). When a PUSH or POP is accepted, its port marks it as allowed to
 park if the core's occupied entries plus its other accepted PUSH and POP requests already marked and
 not yet decided number fewer than ``WAITERS``. A marked request that must park takes an entry. An
@@ -267,16 +267,17 @@ Latency and throughput
 Pop latency is counted in ``clk`` cycles from the cycle of acceptance (cycle 0) to the first cycle in
 which ``rsp_valid`` is 1 for its response. Without contention (the port's earlier requests decided, no
 other requester of the same direction, ``rsp_ready`` at 1, the queue not empty and pop not held back)
-the design gives 9 cycles. The specification's limit is 12 cycles, and tests check against 12. Every
-response that does not park (push, try, RETRY) takes the same number of cycles.
+the design gives 9 cycles, as the testbench measures. The specification's limit is 12 cycles, and tests
+check against 12. Every response that does not park (push, try, RETRY) takes the same number of cycles.
 
 The unit decides one push and one pop in every cycle in which a push and a pop are waiting to be
 decided, also on one queue on consecutive cycles. With OK requests this is 64 bits x 937.5 MHz =
-60 Gb/s each way across the unit. At most one request of a core is decided per cycle, and its response
-credits hold a single core to about 8 decisions in 9 cycles, so the full rate needs requests from at
-least two cores in each direction. A bounced replay, a
-park, FULL, EMPTY and RETRY each use the decision slot of their direction for that cycle. Throughput
-does not depend on ``WAITERS``, on parked requests of other queues or on the network output's credits.
+60 Gb/s each way across the unit, and the testbench's workload measures 60.0 Gb/s each way. At most
+one request of a core is decided per cycle, and its response credits hold a single core to 8 decisions
+in 9 cycles, so the full rate needs requests from at least two cores in each direction. A bounced
+replay, a park, FULL, EMPTY and RETRY each use the decision slot of their direction for that cycle.
+Throughput does not depend on ``WAITERS``, on parked requests of other queues or on the network
+output's credits.
 
 Network links
 =============

@@ -36,7 +36,7 @@ Name                   Value  Meaning
 ``QUEUES``             32     queues
 ``SLOTS``              64     slots per queue
 ``ROWS``               256    rows per slice
-``WAITERS``            64     waiter entries per slice (32 to 96 accepted)
+``WAITERS``            80     waiter entries per slice (32 to 96 accepted)
 ``TICKET_W``           10     ticket width
 ``RSP_DEPTH``          8      response buffer entries (and credits) per port
 ``REQ_DEPTH``          4      request FIFO entries (and credits) per port
@@ -47,8 +47,9 @@ Name                   Value  Meaning
 ``CLUSTERS``           18     clusters on the die
 =====================  =====  ===================================================
 
-A ticket is taken modulo 1024. At most 8 x 96 = 768 requests can wait on one queue and direction, so
-tickets never alias.
+A ticket is taken modulo 1024. At most 8 x 80 = 640 requests can wait on one queue and direction (768
+at the largest accepted ``WAITERS``), so tickets never alias. ``WAITERS`` was set from the first
+synthesis (see `Slice area`_).
 
 Units
 -----
@@ -96,7 +97,7 @@ Units
    * - ``qu_waiter_table``
      - slice
      - ``WAITERS`` parked requests of core ``k`` with their data and tickets, written through clock
-       gates.
+       gates, woken by ticket, and presented for replay round robin.
 
 The wrappers ``qu_sync``, ``qu_reset_sync``, ``qu_clock_gate`` and ``qu_clock_mux`` hold every
 synchronizer, clock gate and clock mux.
@@ -151,15 +152,18 @@ interface, Queue state. A replay whose ticket is not ``serve`` is bounced with n
 
 The wake engine works from the registered state every cycle. A pop wake is needed on queue ``q``
 when ``unwoken(pop)`` is not 0 and the entry count exceeds ``woken(pop)``, and a push wake when
-``unwoken(push)`` is not 0 and the free slots exceed ``woken(push)``. A round-robin picker issues one
-pop wake and one push wake per cycle at most, with ticket ``wake``, and increments ``wake``. No action
-of the loop lowers entries minus woken pops or free slots minus woken pushes, so a wake never promises
-an entry that a later decision takes.
+``unwoken(push)`` is not 0 and the free slots exceed ``woken(push)``. The engine keeps each queue's
+entries (or free slots) not promised to woken requests as a registered count, so the test is a
+compare with 0. A round-robin picker issues one pop wake and one push wake per cycle at most, with
+ticket ``wake``, and increments ``wake``. No action of the loop lowers entries minus woken pops or free
+slots minus woken pushes, so a wake never promises an entry that a later decision takes.
 
 The notifier delivers a wake registered at the end of cycle W to the slices' wake registers at the
 end of W+5. A park decided at the end of cycle 3 is written into its entry at the end of cycle 9. The
-earliest wake of that request is registered at the end of cycle 4 and compared in cycle 10, and the
-table compares each wake with the entry written in the same cycle, so no wake is missed.
+earliest wake of that request is registered at the end of cycle 4 and compared in cycle 10, one cycle
+after the entry is written. The table also compares a wake, a cycle late, with an entry written in the
+cycle of the wake, although the design's rules never need it. The wake compare looks only at parked
+entries not yet woken.
 
 Flow control at the centre
 ==========================
@@ -175,11 +179,13 @@ Flow control at the centre
   leaves or a PARK or BOUNCE result arrives. The pop return therefore never stalls. A credit taken at
   a grant in cycle 2 is back for the grant in cycle 11, so one port is granted at most 8 requests in
   9 cycles, and the full rate needs at least two cores in each direction.
-- Parking room. The port counts occupied waiter entries and reservations (in-flight PUSH and POP
-  marked ``may_park``). A new PUSH or POP is marked only while occupied plus reserved is below
-  ``WAITERS``. The mark returns with the result and releases the reservation, and a PARK turns it
-  into an occupied entry. A granted replay frees its entry. Acceptance never waits on room, so
-  throughput does not depend on ``WAITERS``.
+- Parking room. The port keeps the room left (``WAITERS`` less occupied entries and reservations,
+  that is in-flight PUSH and POP marked ``may_park``) in one register. A new PUSH or POP is marked
+  only while it is not 0. The mark returns with the result and releases the reservation, and a PARK
+  turns it into an occupied entry. A served replay frees its entry when its result reaches the port,
+  not at the grant, because only the result tells a served replay from a bounced one, and a bounced
+  entry goes back to the woken pool. Acceptance never waits on room, so throughput does not depend on
+  ``WAITERS``.
 
 Network links and events
 ========================
@@ -232,7 +238,8 @@ receiver is out of reset. Sensor readings are 50 ns apart and the ring side sees
 30 ns, so no acknowledge is needed on that crossing.
 
 In ``test_mode``, ``qu_clock_mux`` clocks the sensor-domain flops from ``ring_clk``, and the reset
-synchronizers pass their input through.
+synchronizers pass their input through. The clock mux is built from kit cells in its wrapper, so that
+case analysis on ``test_mode`` leaves exactly one clock on the sensor-domain flops.
 
 Floorplan and clocking
 ======================
@@ -240,12 +247,14 @@ Floorplan and clocking
 =============  =====================================================================================
 Item           Plan
 =============  =====================================================================================
-Outline        600 x 150 um
-Spine          full width along the south edge, 30 um tall: core ports, crossbars, their registers
-Slices         one row of eight above the spine, R0, slice ``k`` above core ``k``'s pins, 64 x 119 um
-Channels       6 um between slices, except the sensor bay
-Sensor bay     44 um wide between slices 3 and 4
-Sensor         centre at (300, 43) um, 32 um from the block's centre, keep-out crossing the spine
+Outline        682.56 x 170.64 um (4.00 to 1)
+Spine          full width along the south edge, 45 um tall: core ports, crossbars, their registers
+Slices         one row of eight above the spine, R0, slice ``k`` above core ``k``'s pins,
+               74.304 x 124.2 um
+Channels       6 um between slices (5.9 to 6.05 um on the placement grid), except the sensor bay
+Sensor bay     44 um wide between slices 3 and 4 (43.92 um placed)
+Sensor         centre at (341.3, 50.0) um, 35.3 um from the block's centre, keep-out crossing the
+               spine's north edge
 Centre         sequencer, notifier and ingress beside and above the sensor, network pins below it
 Ring client    west end of the spine, beside the ring pins, with its sensor side in the bay
 =============  =====================================================================================
@@ -256,7 +265,7 @@ part. Slice pins sit on the south edge on M3 and M5, facing the spine. Slices ro
 to M7.
 
 The crossbars run east-west in the spine on M4 and M6. M7 is vertical, so over the sensor only M6
-carries them, with M4 in the 23 um below the keep-out, and M7 serves the north-south hops to the
+carries them, with M4 in the 30 um below the keep-out, and M7 serves the north-south hops to the
 centre above the sensor. The keep-out is the sensor's body plus its 5 um halo, 40 x 40 um, with no
 cell and no M1 to M5 wire.
 
@@ -291,7 +300,7 @@ Chains     Flops                                          Clock
 19         ring-domain flops and sensor-domain flops      ``ring_clk``
 =========  =============================================  =============
 
-A slice's 6,650 flops (see below) give chains of about 3,300, which shift in 33 us at 10 ns.
+A slice's 8,342 flops give two chains of 4,171, which shift in 42 us at 10 ns.
 
 Sizes and margins
 =================
@@ -300,74 +309,122 @@ Slice area
 ----------
 
 A waiter entry holds about 98 bits: valid and woken (2), direction (1), queue (5), warp (6), tag (8),
-data (64) and ticket (10). With 64 entries that is 6,272 flops. The slice's other registers (command
-inputs 82, read data 64, park input 95, wakes 32, replay output 101, take and done 8) add about 380,
-so a slice holds about 6,650 flops. The rest of the 18,000 estimated cells is logic, mostly the
-replay select and the wake compares.
+data (64) and ticket (10). The slice's other registers (command inputs, read data, park input, wakes,
+replay output, take and done) add about 500. The first synthesis, at the planned 64 entries, gave
+fewer cells than the 18,000 estimated, and the waiter table scales linearly at about 215 cells and
+43 um2 an entry:
 
-Cell areas are from the ASAP7 RVT LEF. An average logic cell is taken as 6 sites (0.324 x 0.27 um,
-the size of AOI22xp5 or AND2x2).
+=============  =======  =========  ==========
+``WAITERS``    Cells    Flops      Area (um2)
+=============  =======  =========  ==========
+64             14,494   6,739      3,458.9
+80             17,925   8,341      4,151.3
+96             21,262   9,941      4,837.4
+=============  =======  =========  ==========
 
-=================================  =======  ==============  ============
-Item                               Count    Each (um2)      Area (um2)
-=================================  =======  ==============  ============
-flops after scan swap (SDFHx1)     6,650    0.3645          2,424
-logic cells                        11,350   0.0875          993
-``fakeregfile_128x64``             2        8.36 x 33.6     562
-total                                                       3,979
-at 52% utilization                                          7,652
-=================================  =======  ==============  ============
+Cells include the two SRAMs. We set ``WAITERS`` to 80, the setting nearest 18,000 cells. The outline
+is derived from the synthesized netlist at 80 entries:
 
-Before the scan swap the flops are DFFHQNx1 (0.2916 um2), 485 um2 less. We take the outline as
-64 x 119 um (7,616 um2, 52.2%). The width leaves 47 um of logic between the two SRAMs (8.36 um each),
-and the height holds the SRAMs near the south edge with the waiter table above them. ``WAITERS``
-scales the waiter table, about 40 um2 of cells per entry, so 32 entries would save about 2,600 um2 and
-96 would add as much.
+=====================================  ===========
+Item                                   Value
+=====================================  ===========
+cells, SRAMs included                  18,230
+flops                                  8,342
+area after synthesis                   4,177.1 um2
+of which the two SRAMs                 550.4 um2
+scan swap, 8,342 x 0.0729 um2          +608.1 um2
+area with scan flops                   4,785.2 um2
+at 52% utilization                     9,202 um2
+=====================================  ===========
+
+Each ``DFFHQNx*`` becomes the ``SDFHx*`` of the same drive, five sites (0.27 um) wider. The outline
+is 74.304 x 124.2 um (9,229 um2, 51.9%). The width is 172 steps of 0.432 um, a whole number of sites
+and of the M3 and M5 track steps at which the top places the slices, and the height is 460 rows. The
+shape keeps the die four times as wide as tall (see `Die`_). It leaves 57.6 um of logic between the
+two SRAMs (8.36 um each), and the height holds the SRAMs near the south edge with the waiter table
+above them. After placement the standard cells fill 52.7% of the slice's rows.
 
 Die
 ---
 
-================================  ===========================================
+================================  ===========================================================
 Dimension                         Derivation
-================================  ===========================================
-width, 600 um                     8 x 64 + 6 x 6 (channels) + 44 (bay) + 2 x 4
-height, 150 um                    30 (spine) + 119 (slices) + 1
-================================  ===========================================
+================================  ===========================================================
+width, 682.56 um                  8 x 74.304 + 6 x 6 (channels) + 44 (bay) + 2 x 4 = 682.43,
+                                  on the 0.432 um step
+height, 170.64 um                 45.09 (spine, 167 rows) + 124.2 (slices) + 1.35 (core
+                                  margin and one row)
+================================  ===========================================================
 
-The sensor's body spans y = 28 to 58 um and its keep-out 23 to 63 um, so the keep-out crosses the
-spine's north edge at 30 um and leaves M4 23 um beneath it. Its centre is 32 um from the block's
-centre at (300, 75), within the 40 um that the die's thermal plan allows.
+The spine was planned at 30 um. The first placed top (trial netlist of 65,332 cells, slices as
+stand-in abstracts of the planned size) overflowed global routing by far, because signals cross the
+block east-west only in the spine, on M2, M4 and M6. Same netlist and settings, spine height varied:
 
-Outside the slices the top has 90,000 - 8 x 7,616 - 1,600 (keep-out) = 27,500 um2. Its registers are
-counted below. The top holds about 15,000 flops, so it will exceed its estimate of 18,000 cells but
-stay below the ceiling of 36,000. At about 28,000 cells it takes about 6,600 um2, 24% of its area,
-but the centre (request FIFOs, pointers and tickets, about 6,000 flops) must fit in the 44 um bay
-beside the keep-out, about 5,000 um2, at about 55%.
+==========  ==========  =============  ========  =============
+Spine (um)  Die (um)    Sensor y (um)  Overflow  Die over 100%
+==========  ==========  =============  ========  =============
+30          606 x 151   43             278,102   26%
+40          606 x 161   45             31,211    5%
+45          606 x 166   50             15,892    2%
+==========  ==========  =============  ========  =============
 
-====================================================  ========
-Top registers                                         Flops
-====================================================  ========
-response buffers, 8 x 8 x 80                          5,120
-request FIFOs, 8 x 4 x 86                             2,752
-pointers (64 x 7) and tickets (32 x 2 x 3 x 10)       2,368
-port link and park registers, 8 x 200                 1,600
-decision and command stages, cycles 2 to 7            1,500
-replay slots, 8 x 100                                 800
-notifier, ingress, answer store, core registers       900
-total                                                 about 15,000
-====================================================  ========
+Overflow counts gcell edges over capacity. We took 45 um. With the final slices and the smaller top
+netlist (see `Top area`_) the placed top leaves 1,201 edges over capacity, 0.1% of the die, the
+hottest at 114% where the keep-out's west edge meets the spine's north edge.
+
+The sensor's body spans x = 326.3 to 356.3 um and y = 35 to 65 um, and its keep-out y = 30 to 70 um,
+so the keep-out crosses the spine's north edge at 45.09 um and leaves M4 30 um beneath it. Its centre
+is 35.3 um from the block's centre at (341.3, 85.3), within the 40 um that the die's thermal plan
+allows.
+
+Top area
+--------
+
+The top synthesizes to 46,476 cells with 16,433 flops (8,691 um2), 2.6 times the 18,000 estimated
+and above the limits' 36,000, but under the 54,000 that the sign-off's size check allows. The flops
+alone nearly reach the estimate, as the plan's own count of about 15,000 foresaw. Counted in the
+synthesized netlist:
+
+====================================================  ============  ============
+Top registers                                         Planned       Synthesized
+====================================================  ============  ============
+response buffers, 8 x 8 x 80                          5,120         5,120
+request FIFOs, 8 x 351                                2,752         2,808
+pointers, tickets, wake counts (448 + 1,920 + 448)    2,368         2,816
+port link, park and result registers                  1,600         1,936
+decision and command stages, credits, cycles 2 to 7   1,500         1,507
+replay slots                                          800           808
+notifier, ingress, ring client, sensor side           900           1,438
+total                                                 about 15,000  16,433
+====================================================  ============  ============
+
+The response buffers, request FIFOs and pointer and ticket tables hold 10,744 of the flops. The first
+synthesis gave 65,332 cells, about 16,000 of them inverters, one a register, because the only ASAP7
+flop with scan twins (``DFFHQN``) stores the complement. The RTL before its storage was reworked gave
+66,241. These changes took the top to 46,476 cells (9,000 inverters) with every port-visible cycle
+unchanged:
+
+- request FIFOs, replay slots and response buffers as clock-gated circular stores, written in place,
+  so that no stored bit needs a hold multiplexer,
+- the parking room as one registered count,
+- the ring counters as 16-bit halves with a registered carry,
+- the sensor clock mux built from kit cells.
+
+Placed, the top holds 54,183 cells and fills 30.0% of its 32,734 um2 of rows. Its cells stay in the
+spine, and the bay above the sensor holds only a few rows of them.
 
 Pins
 ----
 
-The south edge carries 8 x 169 + 132 = 1,484 pins, on average one per 0.40 um. Each core's 169 pins
-sit beneath its slice on M5 at 0.336 um (7 tracks), spanning 56.8 um of the slice's 64. The network's
-132 pins sit beneath the sensor bay at the same pitch, spanning 44.4 um of the 56 um between slices 3
-and 4. The west edge carries 112 pins. The ring, clock and reset pins (70) sit in the spine's 30 um
-on M4 at 0.384 um (8 tracks), and the 42 scan and test pins sit above them at 2.4 um.
+The south edge carries 8 x 169 + 132 = 1,484 pins, alternating between M3 and M5. Each core's 169 pins
+are spread evenly beneath its slice, 74.3 um at about 0.44 um. The network's 132 pins are spread over
+the 43.9 um bay at about 0.33 um. The west edge carries 112 pins, alternating between M4 and M6. The
+ring and clock pins (69) sit in the spine from 2 to 29 um at about 0.39 um, and the 43 reset, scan and
+test pins above them from 32.6 to 165.1 um at about 3.2 um.
 
-A slice has 391 pins on its south edge, in the 47 um between its SRAMs. They alternate between M3
-(196 pins at 0.216 um, 6 tracks) and M5 (195 pins at 0.240 um, 5 tracks).
+A slice has 393 signal pins on its south edge, between x = 10.4 and 62.0 um and thus between its
+SRAMs: 236 on M3 and 157 on M5. They are placed after the power grid, so that no pin lands beside a
+strap (113 slots are left out). The slice's VDD and VSS pins are on M6.
 
 Clock budget
 ------------
@@ -398,21 +455,27 @@ straight from a flop. Against the slice's mean clock arrival:
 ===============================  ===================  ===============================
 Ports                            Budget               Slice keeps
 ===============================  ===================  ===============================
-every data input                 0.693 ns (65%)       302 ps to the flop after setup
+``park_*`` inputs                0.55 ns (52%)        445 ps to the flop after setup
+every other data input           0.693 ns (65%)       302 ps to the flop after setup
 every output                     0.693 ns (65%)       247 ps of wire after clock to Q
 ``scan_en``, ``test_mode``       4 ns in scan_shift
 ===============================  ===================  ===============================
 
-The top keeps 65% of the cycle for the wire between the centre or a port and the slice, about 600 ps
-after clock to output, for at most 300 um. One slice netlist must close in all eight placements.
+The park inputs get less because each park bit loads the clock-gated storage of every waiter entry,
+and the port's park registers sit directly beneath the slice, so the wire outside is short. At
+0.693 ns the waiter table's clock-gate enables missed by 85.7 ps after the slice's clock tree, and at
+0.55 ns they meet with 57.3 ps (SS). Elsewhere the top keeps 65% of the cycle for the wire between the
+centre or a port and the slice, about 600 ps after clock to output, for at most 300 um. One slice
+netlist must close in all eight placements.
 
 Pop latency
 -----------
 
-The pipeline above gives 9 cycles from acceptance to ``rsp_valid``, against the specification's limit
-of 12. The 3 spare cycles are for transport stages that placement may call for, most likely one in
-each crossbar beside the sensor. Each added stage also lengthens the response-credit loop by one
-cycle.
+The pipeline above gives 9 cycles from acceptance to ``rsp_valid``, and the testbench measures 9
+(run ``latency``), against the specification's limit of 12. The 3 spare cycles are for transport
+stages that placement may call for, most likely one in each crossbar beside the sensor. The placed
+top needs none so far. Each added stage lengthens the response-credit loop by one cycle, and a stage
+added to the result path must be added to the wake broadcast as well (see `Protocol models`_).
 
 IR drop
 -------
@@ -427,15 +490,143 @@ VDDA                     2.5%       0.7 V    17.5 mV
 
 The drops of the two levels add, so their sum is the limit of 2.5%. Each SRAM draws about 4.8 mA
 (3 mW at 0.63 V), so a slice's two SRAMs draw 9.5 mA and the 16 draw 76 mA. VDDA carries 1.2 mA from
-two bumps.
+its bumps. These currents are assumed, not measured, and no drop has been measured yet at either
+level.
 
 Protocol models
 ===============
 
-The Murphi models of the parking protocol and of the sequencer pipeline are described here.
+Two Murphi models in ``model/`` check the parking protocol and the sequencer pipeline. ``make model``
+runs both with the design's rules (wake on state, replays served in ticket order with BOUNCE, a
+response credit for every grant, push data sent with the request). Both are built with rumur
+2025.02.02 and a C compiler, and run on 4 threads.
+
+- ``messages.m`` is the protocol between two core ports, the sequencer, two slices and their waiter
+  tables. The sequencer decides one request at a time. Each port has one ordered channel from the
+  centre for its results and wakes, and each slice one for its commands. Every other order is free.
+- ``pipeline.m`` is the same system cycle by cycle, one rule a clock edge, every stage computed from
+  the state at the start of the cycle. It holds the pointers and ticket counts, the wake engine, the
+  arbitration with its credit check, the sequencer loop with push and pop decided in parallel, the
+  SRAM edges, and the result, park, wake and replay paths with their delays.
+
+Both models have 2 cores, one queue of two slots (slot ``s`` in slice ``s``), 2 warps a core (one
+pushes, one pops), 1 waiter entry a core, 1 response-buffer entry and 2 request-FIFO entries a port,
+tickets modulo 3, and the pushing core's number as push data. One waiter entry a core is enough for
+two pops, or two pushes, to be parked on one queue at once.
+
+They check, in every reachable state or at the event:
+
+- no entry lost or duplicated, and no push over a live slot,
+- FIFO order and data: every pop returns the head its reference queue held at the decision, and no
+  slot is read before it is written (in ``pipeline.m``, no read and write of one row at one edge),
+- no lost wake-up: in a quiet state no request is parked while its queue could serve it, and in
+  ``pipeline.m`` every wake matches exactly one waiter entry,
+- ticket order: a replay is served only with the serve ticket, and a new request never completes past
+  a parked or woken one of its queue and direction,
+- a woken request always finds its slot or entry and never parks twice,
+- unique tickets among unserved parked and woken requests, and no table over its size,
+- every result is expected by its port (no response without room, PARK only for a marked request,
+  BOUNCE only for a replay, no wake of an entry already woken),
+- no deadlock, and in ``messages.m`` also liveness: from every state a state without parked or woken
+  requests can be reached.
+
+Cover points show that the runs reach the collisions they are meant to check, for example a pop
+parking beside a granted push (1,440 hits in ``pipeline.m``) and a woken replay waiting for a response
+credit (210,744).
+
+=========  ==========  ============  =====  ==========================================
+Model      States      Rules fired   Time   Result
+=========  ==========  ============  =====  ==========================================
+messages   7,115,004   23,798,088    159 s  no error (78 s search, the rest liveness)
+pipeline   2,049,876   5,123,484     71 s   no error
+=========  ==========  ============  =====  ==========================================
+
+``make model`` takes 3 min 58 s with compiling. No rule of the design had to change. ``make
+model-plan`` puts back each of the plan's earlier rules, one variant at a time, and passes only if
+every variant fails with its expected error (106 s, each verifier under 1 s):
+
+================  ============================================  ======  ===============================
+Variant           Rule put back                                 States  Error found
+================  ============================================  ======  ===============================
+messages-wake     wake on each grant only                       92,709  no lost wake-up
+messages-order    replay granted whatever its ticket            68,346  served out of ticket order
+messages-credit   response credit for pops only                 2,762   response buffer overflow
+pipeline-wake     wake on each grant only, same-cycle wake      16,081  no lost wake-up
+pipeline-order    replay granted whatever its ticket            19,826  served out of ticket order
+pipeline-credit   response credit for pops only                 111     response buffer overflow
+pipeline-write    push data fetched after the grant             1,559   pop reads before the push wrote
+pipeline-latency  wake path 4 cycles, 2 shorter than the park   109     wake finds no waiter entry
+================  ============================================  ======  ===============================
+
+The first seven are the design review's R1, S1, S2 and S3. With four threads the first error, the
+states counted before it and the trace can differ from run to run.
+
+What the models settled:
+
+- A waiter entry is freed when the result of its served replay reaches the port (cycle 8), and
+  counts against the room until then.
+- A response credit returns when the response leaves or a PARK or BOUNCE result arrives, and this is
+  safe with the credit taken at every grant.
+- A served replay keeps its ticket until its result arrives, and a newer request may meanwhile get
+  the same ticket. This is harmless only because a wake is compared with parked entries not yet
+  woken, so the table's compare is limited to those.
+- Push and pop decided in one cycle both see the start-of-cycle state, and a pop that parks beside a
+  granted push is woken a cycle later by the wake engine (the mirror holds for pushes).
+- The wake path has exactly one cycle of margin over the park path. With the wake delay cut from 6
+  to 5 cycles the design still passes (1,824,516 states), and with 4 it fails. Any transport stage
+  added to the result path (cycles 4 to 8) must be added to the wake broadcast too.
+- Arbitration is a free choice among eligible ports, which covers round robin and every other order.
+  A core cannot issue in a cycle in which its port sends a replay.
+
+What they leave out:
+
+- One queue only, so the wake engine's round robin over 32 queues and any interaction between queues
+  are not checked.
+- One waiter entry a core, so the choice among several woken entries of one table is not exercised,
+  and the replay slot never limits a port.
+- Remote pushes, event and answer flits, the ring client and the sensor.
+- Two pushes of one core carry the same value, so a swap of two entries of one core would not be seen.
+- ``pipeline.m`` has no try operations (with them the run did not finish in five minutes) and no
+  liveness check (too slow). It merges cycles 0 and 1 and shortens the replay path to two cycles,
+  neither of which takes part in any property. A credit is seen by the arbiter a cycle after its
+  return.
+
+One case was found by reasoning, not by a model. With several queues, if each table always presented
+its lowest woken entry, two ports could each present only a replay that must bounce, while each holds
+the other's next ticket behind it, for ever. The waiter table therefore presents its woken entries
+round robin, so a bounced entry waits behind the others. A model with two queues and two entries a
+core would check it, but does not fit in five minutes as the models stand.
+
+Layout status
+=============
+
+Measured with 5% OCV and 32 ps of setup uncertainty, SS at 0.63 V and 100 C:
+
+===================================  ====================  ====================
+Figure                               Slice, routed         Top, placed
+===================================  ====================  ====================
+cells (no fillers, no taps)          24,238                54,183
+setup WNS, func, SS                  +49.1 ps              +20.8 ps
+hold WNS, func, FF                   +1.1 ps               not run
+setup WNS, scan_shift, SS            +5,532.5 ps           +697.5 ps
+router violations                    0                     not routed
+global-route overflow                0                     1,201 edges
+===================================  ====================  ====================
+
+The slice is extracted, and its hold at FF is repaired with 5 ps in hand. Its sign-off run passed
+every layout and timing check, and failed then on the bench (which did not build yet), on the unread
+``test_mode`` input and on a missing record row, so power and drop were not measured. The top was
+placed on the slice's clock-tree views, is timed with ideal clocks, and has no clock tree, routing or
+hold repair yet. Some figures rest on models and abstracts rather than on silicon data:
+
+- The register file's Liberty view is typical only, so its delays carry twice the OCV derate and its
+  50 ps hold time stands at FF too. It has no layout, and stays an empty cell in the GDS.
+- The sensor's abstract, its SS, TT and FF timing views and its stub are ours.
+- The SRAM and sensor currents under `IR drop`_ are assumed.
 
 RTL freeze
 ==========
 
-The outline is fixed at RTL freeze from the measured area of the first synthesis, and joins the
-sign-off limits then. RTL freeze is not declared yet.
+The slice outline (74.304 x 124.2 um) and the die (682.56 x 170.64 um) follow from the first
+synthesis at ``WAITERS = 80``. They join the sign-off limits at RTL freeze, which is not declared
+yet.
