@@ -5,13 +5,13 @@ module qu_core_port import qu_pkg::*; (
   input  logic        test_enable,       // clock-gate test enable (scan_en)
   // core request / response
   input  logic        req_valid,
-  output logic        req_ready,
+  output logic        req_ready,         // registered, forced low at once by the reset
   input  logic [1:0]  req_opcode,
   input  logic [4:0]  req_queue,
   input  logic [5:0]  req_warp,
   input  logic [7:0]  req_tag,
   input  logic [63:0] req_data,
-  output logic        rsp_valid,         // from the response buffer's output register
+  output logic        rsp_valid,         // from the response buffer's output register, forced low by the reset
   input  logic        rsp_ready,
   output logic [1:0]  rsp_status,
   output logic [5:0]  rsp_warp,
@@ -78,8 +78,11 @@ module qu_core_port import qu_pkg::*; (
 
   // REQUEST CREDITS AND REPLAY SLOT
   // The replay is chosen a cycle ahead from the presented entry, which the waiter table holds
-  // until it is taken, so that req_ready and replay_take come straight from flops.
+  // until it is taken, so that req_ready and replay_take come straight from flops. The ready
+  // flop resets to 1 and the reset itself, which asserts at once, holds req_ready low, so that
+  // no request is taken in reset and one is taken in the first cycle after it.
   logic [CREDIT_W-1:0] request_credits;
+  logic                ready_held;       // req_ready before the reset gate
   logic                replay_busy;      // our replay slot at the centre is in use
   logic                replay_send;      // the presented replay goes out this cycle
   logic                accept;
@@ -87,6 +90,7 @@ module qu_core_port import qu_pkg::*; (
   logic                busy_next;
   logic                send_next;
 
+  assign req_ready = ready_held & rst_n;
   assign accept = req_valid & req_ready;
   assign replay_take = replay_send;
   assign credits_next = request_credits - CREDIT_W'(accept) + CREDIT_W'(req_credit);
@@ -98,12 +102,12 @@ module qu_core_port import qu_pkg::*; (
       request_credits <= CREDIT_W'(REQ_DEPTH);
       replay_busy <= 1'b0;
       replay_send <= 1'b0;
-      req_ready <= 1'b0;
+      ready_held <= 1'b1;
     end else begin
       request_credits <= credits_next;
       replay_busy <= busy_next;
       replay_send <= send_next;
-      req_ready <= (credits_next != '0) & ~send_next;
+      ready_held <= (credits_next != '0) & ~send_next;
     end
   end
 
@@ -223,10 +227,11 @@ module qu_core_port import qu_pkg::*; (
   logic [QUEUE_DEPTH-1:0][RSP_W-1:0] queue_entry;
   logic [RSP_W-1:0]                  queue_head;
   logic [RSP_W-1:0]                  rsp_out;
+  logic                              rsp_held;          // rsp_valid before the reset gate
 
   assign rsp_leave = rsp_valid & rsp_ready;
   assign rsp_word = {result_status, result_warp, result_tag, result_data};
-  assign out_free = ~rsp_valid | rsp_ready;
+  assign out_free = ~rsp_held | rsp_ready;
   assign queue_empty = queue_fill == '0;
   assign queue_read = out_free & (~queue_empty | rsp_write);
 
@@ -235,7 +240,7 @@ module qu_core_port import qu_pkg::*; (
       write_slot <= '0;
       read_slot <= '0;
       queue_fill <= '0;
-      rsp_valid <= 1'b0;
+      rsp_held <= 1'b0;
     end else begin
       if (rsp_write) begin
         write_slot <= (write_slot == SLOT_W'(QUEUE_DEPTH - 1)) ? '0 : write_slot + 1'b1;
@@ -244,9 +249,11 @@ module qu_core_port import qu_pkg::*; (
         read_slot <= (read_slot == SLOT_W'(QUEUE_DEPTH - 1)) ? '0 : read_slot + 1'b1;
       end
       queue_fill <= queue_fill + (SLOT_W + 1)'(rsp_write) - (SLOT_W + 1)'(queue_read);
-      rsp_valid <= ~out_free | ~queue_empty | rsp_write;
+      rsp_held <= ~out_free | ~queue_empty | rsp_write;
     end
   end
+
+  assign rsp_valid = rsp_held & rst_n;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue_entry
     logic             write_clk;
@@ -300,22 +307,31 @@ module qu_core_port import qu_pkg::*; (
   end
 
   // ASSERTIONS
-  request_credits_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start once the reset has acted, because the state before it is unknown.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  request_credits_bounded : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     request_credits <= CREDIT_W'(REQ_DEPTH));
 
-  take_follows_presentation : assert property (@(posedge clk) disable iff (!rst_n)
+  take_follows_presentation : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !replay_take || replay_valid);
 
-  response_finds_room : assert property (@(posedge clk) disable iff (!rst_n)
+  response_finds_room : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !rsp_write || queue_read || queue_fill != (SLOT_W + 1)'(QUEUE_DEPTH));
 
-  room_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+  room_in_range : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     room_left <= COUNT_W'(WAITERS));
 
-  park_was_marked : assert property (@(posedge clk) disable iff (!rst_n)
+  park_was_marked : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !park_valid || result_release);
 
-  credits_owed_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+  credits_owed_bounded : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     credits_owed <= OWED_W'(RSP_DEPTH));
 
 endmodule

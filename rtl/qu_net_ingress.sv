@@ -103,6 +103,7 @@ module qu_net_ingress import qu_pkg::*; (
   logic [DELAY_W-1:0] start_delay;
   logic [FILL_W-1:0]  owed;
   logic               grant;
+  logic               credit_held;       // net_in_credit before the reset gate
 
   assign grant = start_delay == '0 && owed != '0;
 
@@ -110,22 +111,33 @@ module qu_net_ingress import qu_pkg::*; (
     if (!rst_n) begin
       start_delay <= DELAY_W'(NET_GRANT_DELAY - 1);
       owed <= FILL_W'(NET_IN_DEPTH);
-      net_in_credit <= 1'b0;
+      credit_held <= 1'b0;
       count_discard <= 1'b0;
     end else begin
       if (start_delay != '0) begin
         start_delay <= start_delay - 1'b1;
       end
       owed <= owed + FILL_W'(shift) - FILL_W'(grant);
-      net_in_credit <= grant;
+      credit_held <= grant;
       count_discard <= discard;
     end
   end
 
-  // ---------------------------------------------------------------- CHECKS
+  // The reset asserts at once, so no credit pulse is seen at an edge while rst_n is low.
+  assign net_in_credit = credit_held & rst_n;
 
-  taken_when_offered: assert property (@(posedge clk) disable iff (!rst_n) !remote_taken || remote_valid);
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !in_valid || kept < FILL_W'(NET_IN_DEPTH));
-  owed_in_range: assert property (@(posedge clk) disable iff (!rst_n) owed <= FILL_W'(NET_IN_DEPTH));
+  // ---------------------------------------------------------------- CHECKS
+  // Checks start once the reset has acted, because the state before it is unknown.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  taken_when_offered: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !remote_taken || remote_valid);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !in_valid || kept < FILL_W'(NET_IN_DEPTH));
+  owed_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) owed <= FILL_W'(NET_IN_DEPTH));
 
 endmodule

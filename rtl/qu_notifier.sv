@@ -214,17 +214,18 @@ module qu_notifier import qu_pkg::*; (
   logic [4:0] flit_cluster;
   logic [4:0] flit_queue;
   logic [1:0] flit_state;
+  logic       valid_held;                // net_out_valid before the reset gate
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      net_out_valid <= 1'b0;
+      valid_held <= 1'b0;
       count_event <= 1'b0;
       flit_type <= '0;
       flit_cluster <= '0;
       flit_queue <= '0;
       flit_state <= '0;
     end else begin
-      net_out_valid <= send;
+      valid_held <= send;
       count_event <= send_event;
       if (send_answer) begin
         flit_type <= FLIT_ANSWER;
@@ -240,12 +241,23 @@ module qu_notifier import qu_pkg::*; (
     end
   end
 
+  // The reset asserts at once, so no flit is offered at an edge while rst_n is low.
+  assign net_out_valid = valid_held & rst_n;
   assign net_out_flit = {flit_type, flit_cluster, flit_queue, 48'd0, flit_state};
 
   // ---------------------------------------------------------------- CHECKS
 
-  one_answer_per_source: assert property (@(posedge clk) disable iff (!rst_n) (answer_arrives & answer_pending) == '0);
-  answer_source_known: assert property (@(posedge clk) disable iff (!rst_n) !answer_valid || answer_source < 5'(CLUSTERS));
-  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(net_out_credit && !send && credits == '1));
+  // Checks start once the reset has acted, because the state before it is unknown.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  one_answer_per_source: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) (answer_arrives & answer_pending) == '0);
+  answer_source_known: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !answer_valid || answer_source < 5'(CLUSTERS));
+  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !(net_out_credit && !send && credits == '1));
 
 endmodule

@@ -139,7 +139,15 @@ module qu_pop_crossbar import qu_pkg::*; (
   end
 
   // ---------------------------------------------------------------- CHECKS
+  // Checks start once the reset has acted, because the state before it is unknown.
+  logic reset_applied = 1'b0;
 
-  one_lane_per_port: assert property (@(posedge clk) disable iff (!rst_n) (push_target & pop_target) == '0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  one_lane_per_port: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) (push_target & pop_target) == '0);
 
 endmodule

@@ -66,7 +66,16 @@ module qu_request_buffer #(
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !write || read || fill != (PTR_W + 1)'(DEPTH));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !read || head_valid);
+  // Checks start once the reset has acted, because the state before it is unknown.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !write || read || fill != (PTR_W + 1)'(DEPTH));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !read || head_valid);
 
 endmodule

@@ -271,7 +271,8 @@ module qu_ring_client import qu_pkg::*; (
     word_data[7] <= last_word;
   end
 
-  assign ring_out_valid = word_valid[7];
+  // The reset asserts at once, so no word leaves at an edge while ring_rst_n is low.
+  assign ring_out_valid = word_valid[7] & ring_rst_n;
   assign ring_out_data = word_data[7];
 
   // ======================================================================

@@ -772,25 +772,33 @@ module qu_sequencer import qu_pkg::*; (
   assign count_value = tail[count_queue] - head[count_queue];
 
   // ---------------------------------------------------------------- CHECKS
+  // Checks start once the reset has acted, because the state before it is unknown.
+  logic reset_applied = 1'b0;
 
-  one_grant_per_port: assert property (@(posedge clk) disable iff (!rst_n) (push_grant[CORES-1:0] & pop_grant) == '0);
-  grant_with_credit: assert property (@(posedge clk) disable iff (!rst_n) (port_grant & ~push_request[CORES-1:0] & ~pop_request) == '0);
-  replay_slot_free: assert property (@(posedge clk) disable iff (!rst_n) ((link_valid & link_replay & slot_valid) == '0));
-  woken_pop_finds_entry: assert property (@(posedge clk) disable iff (!rst_n) !(pop_valid && pop_replay && pop_match && pop_empty));
-  woken_push_finds_slot: assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && push_replay && push_match && push_full));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  one_grant_per_port: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) (push_grant[CORES-1:0] & pop_grant) == '0);
+  grant_with_credit: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) (port_grant & ~push_request[CORES-1:0] & ~pop_request) == '0);
+  replay_slot_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) ((link_valid & link_replay & slot_valid) == '0));
+  woken_pop_finds_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !(pop_valid && pop_replay && pop_match && pop_empty));
+  woken_push_finds_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !(push_valid && push_replay && push_match && push_full));
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_check
-    count_in_range: assert property (@(posedge clk) disable iff (!rst_n) POINTER_W'(tail[q] - head[q]) <= POINTER_W'(SLOTS));
-    empty_matches: assert property (@(posedge clk) disable iff (!rst_n) empty[q] == (tail[q] == head[q]));
-    full_matches: assert property (@(posedge clk) disable iff (!rst_n) full[q] == (POINTER_W'(tail[q] - head[q]) == POINTER_W'(SLOTS)));
-    push_outstanding_matches: assert property (@(posedge clk) disable iff (!rst_n) push_outstanding[q] == (push_next_ticket[q] != push_serve_ticket[q]));
-    pop_outstanding_matches: assert property (@(posedge clk) disable iff (!rst_n) pop_outstanding[q] == (pop_next_ticket[q] != pop_serve_ticket[q]));
-    push_outstanding_bound: assert property (@(posedge clk) disable iff (!rst_n) TICKET_W'(push_next_ticket[q] - push_serve_ticket[q]) <= TICKET_W'(CORES * WAITERS));
-    pop_outstanding_bound: assert property (@(posedge clk) disable iff (!rst_n) TICKET_W'(pop_next_ticket[q] - pop_serve_ticket[q]) <= TICKET_W'(CORES * WAITERS));
+    count_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) POINTER_W'(tail[q] - head[q]) <= POINTER_W'(SLOTS));
+    empty_matches: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) empty[q] == (tail[q] == head[q]));
+    full_matches: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) full[q] == (POINTER_W'(tail[q] - head[q]) == POINTER_W'(SLOTS)));
+    push_outstanding_matches: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) push_outstanding[q] == (push_next_ticket[q] != push_serve_ticket[q]));
+    pop_outstanding_matches: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) pop_outstanding[q] == (pop_next_ticket[q] != pop_serve_ticket[q]));
+    push_outstanding_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) TICKET_W'(push_next_ticket[q] - push_serve_ticket[q]) <= TICKET_W'(CORES * WAITERS));
+    pop_outstanding_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) TICKET_W'(pop_next_ticket[q] - pop_serve_ticket[q]) <= TICKET_W'(CORES * WAITERS));
   end
 
   for (genvar p = 0; p < CORES; p++) begin : g_port_check
-    rsp_credits_in_range: assert property (@(posedge clk) disable iff (!rst_n) rsp_credits[p] <= CREDIT_W'(RSP_DEPTH));
+    rsp_credits_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) rsp_credits[p] <= CREDIT_W'(RSP_DEPTH));
   end
 
 endmodule

@@ -47,12 +47,16 @@ module qu_slice #(
   assign scan_out = '0;
 
   // The reset is registered here, a cycle behind the top, because it fans out to every
-  // control flop of the slice and would not fit the input budget.
+  // control flop of the slice and would not fit the input budget. In test_mode the register is
+  // bypassed, so that the tester drives the slice's reset directly, as it does the top's.
+  logic rst_n_registered;
   logic slice_rst_n;
 
   always_ff @(posedge clk) begin
-    slice_rst_n <= rst_n;
+    rst_n_registered <= rst_n;
   end
+
+  assign slice_rst_n = test_mode ? rst_n : rst_n_registered;
 
   qu_slot_store u_store (
     .clk         (clk),

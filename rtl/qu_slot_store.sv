@@ -65,13 +65,22 @@ module qu_slot_store import qu_pkg::*; (
   end
 
   // ASSERTIONS
+  // Checks start once the reset has acted, because the state before it is unknown.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // A write and a later read of its slot take the same stages from the sequencer, so a read
   // never samples a macro on the edge that writes its row. The macro would return the old word.
-  read_meets_write : assert property (@(posedge clk) disable iff (!rst_n)
+  read_meets_write : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !(|(read_enable & write_enable) && read_address == write_address));
 
   // A write entering with a read is still pending when the read samples the macro.
-  read_behind_pending_write : assert property (@(posedge clk) disable iff (!rst_n)
+  read_behind_pending_write : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !(read_valid && write_valid && read_row == write_row));
 
 endmodule

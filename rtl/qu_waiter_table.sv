@@ -318,13 +318,22 @@ module qu_waiter_table #(
   end
 
   // ASSERTIONS
-  park_finds_room : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start once the reset has acted, because the state before it is unknown.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  park_finds_room : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !park_valid || |free_first);
 
-  take_follows_presentation : assert property (@(posedge clk) disable iff (!rst_n)
+  take_follows_presentation : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !replay_take || replay_valid);
 
-  done_names_claimed_entry : assert property (@(posedge clk) disable iff (!rst_n)
+  done_names_claimed_entry : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !(|done_hit) || |(done_hit & entry_claimed & entry_valid));
 
 endmodule

@@ -20,6 +20,8 @@ module qu_wake_engine import qu_pkg::*; #(
   logic [QUEUES-1:0]               unwoken;          // next_ticket != wake_next
   logic [QUEUES-1:0]               unwoken_last;     // exactly one ticket left to wake
   logic [QUEUES-1:0][ROOM_W-1:0]   room;             // entries or free slots not promised to woken requests
+  logic [QUEUES-1:0]               room_open;        // room != 0, kept beside room
+  logic [QUEUES-1:0]               room_single;      // room == 1
   logic [QUEUES-1:0][ROOM_W-1:0]   room_up;
   logic [QUEUES-1:0][ROOM_W-1:0]   room_down;
   logic [QUEUES-1:0]               room_gain;
@@ -34,7 +36,8 @@ module qu_wake_engine import qu_pkg::*; #(
     for (int q = 0; q < QUEUES; q++) begin
       wake_plus_one[q] = wake_next[q] + 1'b1;
       unwoken_last[q] = next_ticket[q] == wake_plus_one[q];
-      need[q] = unwoken[q] && room[q] != '0;
+      need[q] = unwoken[q] && room_open[q];
+      room_single[q] = room[q] == ROOM_W'(1);
       room_up[q] = room[q] + 1'b1;
       room_down[q] = room[q] - 1'b1;
     end
@@ -72,6 +75,7 @@ module qu_wake_engine import qu_pkg::*; #(
         wake_next[q] <= '0;
         unwoken[q] <= 1'b0;
         room[q] <= ROOM_W'(INITIAL_ROOM);
+        room_open[q] <= INITIAL_ROOM != 0;
       end
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
@@ -85,8 +89,10 @@ module qu_wake_engine import qu_pkg::*; #(
         end
         if (room_gain[q]) begin
           room[q] <= room_up[q];
+          room_open[q] <= 1'b1;
         end else if (room_loss[q]) begin
           room[q] <= room_down[q];
+          room_open[q] <= !room_single[q];
         end
       end
     end
@@ -108,10 +114,20 @@ module qu_wake_engine import qu_pkg::*; #(
   end
 
   // CHECKS
+  // Checks start once the reset has acted, because the state before it is unknown.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_check
-    take_without_wake: assert property (@(posedge clk) disable iff (!rst_n) !(take[q] && pick[q]));
-    room_in_range: assert property (@(posedge clk) disable iff (!rst_n) room[q] <= ROOM_W'(SLOTS));
-    unwoken_matches: assert property (@(posedge clk) disable iff (!rst_n) unwoken[q] == (next_ticket[q] != wake_next[q]));
+    take_without_wake: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !(take[q] && pick[q]));
+    room_open_matches: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) room_open[q] == (room[q] != '0));
+    room_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) room[q] <= ROOM_W'(SLOTS));
+    unwoken_matches: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) unwoken[q] == (next_ticket[q] != wake_next[q]));
   end
 
 endmodule
