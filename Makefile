@@ -139,6 +139,10 @@ $(foreach case,$(filter macro-% supply-%,$(FAULT_CASES)),$(eval $(call fault_dat
 # PROTOCOL MODELS
 -include model/model.mk
 
+# OWN CHECKS AND CONTINUOUS INTEGRATION
+include checks.mk
+include ci.mk
+
 # BENCH
 # The sign-off's design and bench checks on the RTL, each level in its own folder.
 bench: bench-slice bench-top

@@ -13,6 +13,11 @@ sdc = ["constraints/qu_slice.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The slice is tested where it stands, in the top's bench, which needs the sensor's model.
+[[macro]]
+name = "thermal_droop_sensor"
+model = ["models/thermal_droop_sensor_model.sv"]
+
 [files]
 synth = "build/synth/qu_slice/qu_slice.v"
 def = "build/slice/9_route.def"

@@ -1,0 +1,57 @@
+# GATE-LEVEL CHECKS
+# Scan shift through every chain and a four-state reset run, on the routed slice and on the
+# top. Until the top is routed, its netlist is written from the newest placed database.
+CHECKS := $(BUILD)/checks
+CHECK_SLICE_NETLIST ?= $(firstword $(wildcard $(BUILD)/slice/9_route.v) $(BUILD)/pd3/slice/9_route.v)
+CHECK_TOP_ODB ?= $(firstword $(shell ls -t $(BUILD)/top/place.odb $(BUILD)/pd4/top/place.odb $(BUILD)/pd2/top/place.odb 2> /dev/null))
+CHECK_TOP_NETLIST ?= $(firstword $(shell ls -t $(BUILD)/top/route.v $(BUILD)/pd4/top/route.v 2> /dev/null) $(CHECKS)/top/place.v)
+CHECK_SCAN_RUN := sh tools/scan_shift.sh
+CHECK_FOUR_STATE_RUN := sh tools/four_state.sh
+CHECK_SCRIPTS := scripts/gate_bench.py tools/scan_shift.sh tools/four_state.sh
+
+.PHONY: scan-shift-slice scan-shift-top four-state-slice four-state-top checks-faults
+
+$(CHECKS)/top/place.v: $(CHECK_TOP_ODB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(PNR) -threads 2 -no_splash -exit -log $(@D)/write_netlist.log scripts/write_netlist.tcl > /dev/null
+
+scan-shift-slice: $(CHECK_SLICE_NETLIST) $(CHECK_SCRIPTS)
+	$(CHECK_SCAN_RUN) $(CHECKS)/scan_shift_slice $(CHECK_SLICE_NETLIST)
+
+scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_SCRIPTS)
+	$(CHECK_SCAN_RUN) $(CHECKS)/scan_shift_top $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
+
+# The top gates the slice's scan outputs with scan_en, so the slice's count as data of scan_en.
+four-state-slice: $(CHECK_SLICE_NETLIST) $(CHECK_SCRIPTS)
+	FOUR_STATE_FLAGS=--scan-out-gated $(CHECK_FOUR_STATE_RUN) $(CHECKS)/four_state_slice $(CHECK_SLICE_NETLIST)
+
+four-state-top: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_SCRIPTS)
+	$(CHECK_FOUR_STATE_RUN) $(CHECKS)/four_state_top $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
+
+# CHECK FAULTS
+# Each case of tests/cases writes a broken copy of the slice netlist. The check must fail on
+# it, and its log must name the fault, so that a crash does not count as a catch.
+CHECK_FAULTS := $(CHECKS)/faults
+CHECK_FAULT_CASES := scan-swapped scan-inverted reset-lost
+CHECK_FAULT_RUN_scan-swapped := $(CHECK_SCAN_RUN)
+CHECK_FAULT_RUN_scan-inverted := $(CHECK_SCAN_RUN)
+CHECK_FAULT_RUN_reset-lost := $(CHECK_FOUR_STATE_RUN)
+CHECK_FAULT_scan-swapped := ^chain 0: .*broken: ends at scan_out\[1\]
+CHECK_FAULT_scan-inverted := ^chain 0: length .*, [1-9][0-9]* mismatches
+CHECK_FAULT_reset-lost := ^replay_valid \(control\): unknown
+
+checks-faults: $(addprefix check-fault-,$(CHECK_FAULT_CASES))
+
+define check_fault
+.PHONY: check-fault-$(1)
+check-fault-$(1): $$(CHECK_SLICE_NETLIST) $$(CHECK_SCRIPTS) tests/cases/slice_$(subst -,_,$(1)).py
+	@rm -rf $$(CHECK_FAULTS)/$(1) && mkdir -p $$(CHECK_FAULTS)/$(1)
+	@python3 scripts/gate_bench.py cells $$(FLOW_HOME)/platforms/asap7/verilog/stdcell $$(CHECK_FAULTS)/$(1)/cells.v
+	@python3 tests/cases/slice_$(subst -,_,$(1)).py $$(CHECK_SLICE_NETLIST) $$(CHECK_FAULTS)/$(1)/qu_slice.v \
+	  $$(CHECK_FAULTS)/$(1)/cells.v > $$(CHECK_FAULTS)/$(1)/case.log
+	@if $$(CHECK_FAULT_RUN_$(1)) $$(CHECK_FAULTS)/$(1) $$(CHECK_FAULTS)/$(1)/qu_slice.v > $$(CHECK_FAULTS)/$(1)/check.log 2>&1; then \
+	  echo "$(1): not caught"; exit 1; fi
+	@grep -m1 -E '$$(CHECK_FAULT_$(1))' $$(CHECK_FAULTS)/$(1)/check.log | sed 's/^/$(1): caught: /' | grep . \
+	  || { echo "$(1): failed for another reason"; tail -5 $$(CHECK_FAULTS)/$(1)/check.log; exit 1; }
+endef
+$(foreach case,$(CHECK_FAULT_CASES),$(eval $(call check_fault,$(case))))

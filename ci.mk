@@ -1,0 +1,27 @@
+# CONTINUOUS INTEGRATION
+# The README's test command. Each step is a make target of its own; scripts/ci_steps.sh runs them
+# all, logs each under build/ci/ and ends with a pass and fail count.
+CI_STEPS := bench-slice bench-top ci-flow ci-flow-faults early-ci check-floorplan-ci
+
+.PHONY: ci early-ci check-floorplan-ci
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
+
+# Early constraint checks: the slice on the database that CI placed, the top on its netlist.
+$(SLICE)/4_global.def $(SLICE)/4_global.lef: $(SLICE)/4_global.odb
+	CHECK_ODB=$< DEF_OUT=$(SLICE)/4_global.def LEF_OUT=$(SLICE)/4_global.lef \
+	  $(PNR_RUN) -log $(SLICE)/4_global_def.log flow/common/write_def.tcl > /dev/null
+
+early-ci: $(SLICE)/4_global.def $(BUILD)/synth/bobolink_qu/bobolink_qu.v
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml --early $(SLICE)/4_global.def --out $(BUILD)/early/qu_slice
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml --early $(BUILD)/synth/bobolink_qu/bobolink_qu.v --out $(BUILD)/early/bobolink_qu
+
+# Floorplan and scan targets on the slice that CI placed, and once on a bad input that must fail.
+check-floorplan-ci: $(SLICE)/4_global.odb $(SLICE)/4_global.lef
+	@mkdir -p $(CHECK)
+	CHECK_ODB=$(SLICE)/4_global.odb $(PNR_RUN) -log $(CHECK)/slice_global.log scripts/check_floorplan.tcl > /dev/null
+	@grep -E '^(PASS|FAIL|N/A) |failed$$' $(CHECK)/slice_global.log
+	@if CHECK_DEF=tests/cases/top_floorplan_bad.def SLICE_LEF=$(SLICE)/4_global.lef \
+	  $(PNR_RUN) -log $(CHECK)/bad.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "the bad floorplan passed"; exit 1; fi
+	@grep -E '^bobolink_qu: [1-9][0-9]* failed$$' $(CHECK)/bad.log

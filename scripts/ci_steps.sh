@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# Runs each make target named on the command line, logs it under build/ci/, and ends with a
+# count line. A target that fails does not stop the later ones, so one run shows every miss.
+set -u
+mkdir -p build/ci
+passed=0
+failed=0
+for target in "$@"; do
+  start=$(date +%s)
+  if make --no-print-directory "$target" > "build/ci/$target.log" 2>&1; then
+    result=PASS
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  seconds=$(( $(date +%s) - start ))
+  printf '%-4s %-20s %5d s\n' "$result" "$target" "$seconds"
+  if [ "$result" = FAIL ]; then
+    tail -n 30 "build/ci/$target.log" | sed 's/^/    /'
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
