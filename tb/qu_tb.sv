@@ -1173,6 +1173,34 @@ module qu_tb;
     settle();
     expect_data(last[SLOTS - 2], stimulus.pushed_value[first], "entry of the first parked push");
     expect_data(last[SLOTS - 1], stimulus.pushed_value[second], "entry of the second parked push");
+
+    // S3: POPS THAT PARK BEHIND A WAITING REPLAY ARE WOKEN FOR EVERY ENTRY LEFT
+    first = issue(0, OP_POP, 11);
+    settle();
+    fill_response_path(0);
+    start = cycle + 4;
+    fill.delete();
+    for (int i = 0; i < 8; i++)
+      fill.push_back(issue(3, OP_PUSH, 11, -1, start + i));
+    wait_cycles(60);
+    start = cycle + 4;
+    last.delete();
+    for (int i = 0; i < 8; i++)
+      last.push_back(issue(1 + i % 7, OP_POP, 11, -1, start + 4 * i));
+    wait_cycles(100);
+    foreach (last[i])
+      if (board.is_answered(last[i]))
+        bench_fail("pop parked behind a waiting replay served ahead of it");
+    rsp_ready_percent[0] = 100;
+    settle();
+    expect_data(first, stimulus.pushed_value[fill[0]], "woken pop that waited for response room");
+    for (int i = 0; i < 7; i++)
+      expect_data(last[i], stimulus.pushed_value[fill[i + 1]], "pop parked behind a waiting replay");
+    if (board.is_answered(last[7]))
+      bench_fail("pop parked behind a waiting replay answered with no entry left for it");
+    probe = issue(3, OP_PUSH, 11);
+    settle();
+    expect_data(last[7], stimulus.pushed_value[probe], "last pop parked behind a waiting replay");
     check_counters();
     end_exact();
 
@@ -1245,6 +1273,110 @@ module qu_tb;
     settle();
     check_counters(1, board.model.park_count);
     end_exact();
+
+    park_storm();
+  endtask
+
+  // Core k keeps to queues 4k to 4k+3, so that the model decides every request. Its parked
+  // requests go round the four in turn or, weighted, every other one to the first.
+  function automatic int storm_queue(int core, int index, bit weighted);
+    if (!weighted)
+      return 4 * core + index % 4;
+    return 4 * core + (index % 2 == 0 ? 0 : 1 + (index / 2) % 3);
+  endfunction
+
+  // Every core fills its whole waiter table, first with pushes on full queues and then with pops
+  // on empty ones, so that every entry of every table is written, replayed and freed. The four
+  // queues of a core park equal tickets side by side, and the responses back up in every port
+  // while the releasing requests run.
+  task automatic park_storm();
+    int retry[CORES];
+    int probe[QUEUES];
+
+    begin_exact();
+
+    // PARKED PUSHES ON FULL QUEUES
+    for (int k = 0; k < CORES; k++)
+      for (int j = 0; j < 4; j++)
+        fill_queue(k, 4 * k + j, SLOTS);
+    settle();
+    for (int k = 0; k < CORES; k++)
+      for (int i = 0; i < WAITERS; i++)
+        void'(issue(k, OP_PUSH, storm_queue(k, i, 0)));
+    settle();
+    if (board.unanswered() != CORES * WAITERS)
+      bench_fail($sformatf("%0d pushes parked on full queues, expected %0d", board.unanswered(), CORES * WAITERS));
+    for (int k = 0; k < CORES; k++)
+      retry[k] = issue(k, OP_PUSH, 4 * k + 1);
+    settle();
+    for (int k = 0; k < CORES; k++)
+      expect_status(retry[k], ST_RETRY, $sformatf("push of core %0d with its waiter table full of pushes", k));
+
+    // SERVED BY POPS WHILE THE RESPONSES BACK UP
+    storm_release(1);
+
+    // PARKED POPS ON EMPTY QUEUES
+    for (int k = 0; k < CORES; k++)
+      for (int i = 0; i < WAITERS; i++)
+        void'(issue(k, OP_POP, storm_queue(k, i, 1)));
+    settle();
+    if (board.unanswered() != CORES * WAITERS)
+      bench_fail($sformatf("%0d pops parked on empty queues, expected %0d", board.unanswered(), CORES * WAITERS));
+    for (int k = 0; k < CORES; k++)
+      retry[k] = issue(k, OP_POP, 4 * k + 2);
+    settle();
+    for (int k = 0; k < CORES; k++)
+      expect_status(retry[k], ST_RETRY, $sformatf("pop of core %0d with its waiter table full of pops", k));
+    storm_release(0);
+
+    // ONE CORE AT A TIME ON ONE QUEUE
+    // No other queue wakes a ticket of the same value meanwhile, so every entry must answer to
+    // the wake of its own queue.
+    for (int k = 0; k < CORES; k++) begin
+      int pops[$];
+      int pushes[$];
+      for (int i = 0; i < WAITERS; i++)
+        pops.push_back(issue(k, OP_POP, 4 * k));
+      settle();
+      for (int i = 0; i < WAITERS; i++)
+        pushes.push_back(issue(k, OP_PUSH, 4 * k));
+      settle();
+      foreach (pops[i])
+        expect_data(pops[i], stimulus.pushed_value[pushes[i]], $sformatf("pop %0d of core %0d parked alone", i, k));
+    end
+
+    for (int q = 0; q < QUEUES; q++)
+      probe[q] = issue(q / 4, OP_TRY_POP, q);
+    settle();
+    for (int q = 0; q < QUEUES; q++)
+      expect_status(probe[q], ST_EMPTY, $sformatf("queue %0d after the park storm", q));
+    check_counters();
+    end_exact();
+  endtask
+
+  // A pop for every entry and parked push of the storm's queues, or a push for every parked pop.
+  // Every port holds rsp_ready low at first, so that its response buffer fills, and then drains
+  // it at random.
+  task automatic storm_release(bit with_pops);
+    for (int k = 0; k < CORES; k++) begin
+      rsp_ready_percent[k] = 0;
+      if (with_pops) begin
+        for (int i = 0; i < 4 * SLOTS + WAITERS; i++)
+          void'(issue(k, OP_POP, storm_queue(k, i, 0)));
+      end else begin
+        for (int i = 0; i < WAITERS; i++)
+          void'(issue(k, OP_PUSH, storm_queue(k, i, 1)));
+      end
+    end
+    wait_cycles(150);
+    for (int k = 0; k < CORES; k++)
+      rsp_ready_percent[k] = 20 + 10 * k;
+    wait_cycles(300);
+    for (int k = 0; k < CORES; k++)
+      rsp_ready_percent[k] = 100;
+    settle(0, 8000);
+    if (board.unanswered() != 0)
+      bench_fail($sformatf("%0d requests unanswered after the storm's release", board.unanswered()));
   endtask
 
   // TEST remote
