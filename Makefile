@@ -158,13 +158,26 @@ early: $(SLICE)/5_place.def $(BUILD)/synth/bobolink_qu/bobolink_qu.v
 
 $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 
-# LATER STAGES
-# Routing and GDS of each level, then the whole sign-off, slice first.
-.PHONY: top-gds
+# SIGN-OFF
+# Both levels from synthesis to GDS, the slice first, then its sign-off and the top's. The
+# configurations read the default build folder.
+.PHONY: handoff
+signoff: slice-gds slice-views slice-final-timing top-gds top-final-timing
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml --out $(BUILD)/signoff_slice
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml --out $(BUILD)/signoff_top
 
-signoff: slice-gds top-gds
-	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml
-	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty per corner, routed netlists, parasitics and constraints of the top.
+HANDOFF := $(BUILD)/handoff
+handoff: $(TOP)/bobolink_qu.gds $(TOP_VIEWS) $(TOP)/route.v $(TOP)/route.spef $(SLICE)/9_route.v $(SLICE)/9_route.spef
+	@mkdir -p $(HANDOFF)
+	cp $(TOP)/bobolink_qu.gds $(TOP)/views/bobolink_qu.lef $(HANDOFF)/
+	for corner in SS TT FF; do cp $(TOP)/views/bobolink_qu_$$corner.lib $(HANDOFF)/; done
+	cp $(TOP)/route.v $(HANDOFF)/bobolink_qu.v
+	cp $(TOP)/route.spef $(HANDOFF)/bobolink_qu.spef
+	cp $(SLICE)/9_route.v $(HANDOFF)/qu_slice.v
+	cp $(SLICE)/9_route.spef $(HANDOFF)/qu_slice.spef
+	cp constraints/bobolink_qu.sdc $(TOP)/views/bobolink_qu_func.sdc $(HANDOFF)/
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/slice $(BUILD)/top $(BUILD)/lec $(BUILD)/check $(BUILD)/faults $(STAMPS)

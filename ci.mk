@@ -1,11 +1,18 @@
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step is a make target of its own; scripts/ci_steps.sh runs them
 # all, logs each under build/ci/ and ends with a pass and fail count.
-CI_STEPS := bench-slice bench-top ci-flow ci-flow-faults early-ci check-floorplan-ci
+CI_STEPS := bench-top bench-slice mutants-top mutants-slice ci-flow ci-flow-faults early-ci check-floorplan-ci
 
-.PHONY: ci early-ci check-floorplan-ci
+.PHONY: ci mutants-top mutants-slice early-ci check-floorplan-ci
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# Mutants of each level, on its own draw; they need most of the machine.
+MUTANT_FLAGS := -j 8
+mutants-top:
+	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu.toml --only mutants --out $(BUILD)/mutants/bobolink_qu
+mutants-slice:
+	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/qu_slice.toml --only mutants --out $(BUILD)/mutants/qu_slice
 
 # Early constraint checks: the slice on the database that CI placed, the top on its netlist.
 $(SLICE)/4_global.def $(SLICE)/4_global.lef: $(SLICE)/4_global.odb

@@ -29,6 +29,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# The sensor's datasheet gives one figure for every corner, so its views count as typical only
+# and carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_cells u_sensor]
+set_timing_derate -late -cell_delay 1.10 [get_cells u_sensor]
 
 # TEST CONTROLS
 if {$mode eq "func"} {
@@ -49,7 +53,10 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the drivers, which would count into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 if {$mode eq "scan_shift"} {
   set_load 8 [all_outputs]
 } else {
@@ -137,13 +144,34 @@ if {$mode eq "layout"} {
   set_max_delay 2000 -from [get_ports scan_en] -to $scan_enable_ends
 }
 
+# SLICE SCAN INPUTS
+# The slices' timing views give scan_in a setup time whatever scan_en is, but with scan_en
+# low every slice flop takes its functional input, so these paths capture nothing outside
+# shift, where they are timed at the shift period.
+set slice_scan_inputs [get_pins u_slice*/scan_in*]
+if {$mode eq "func"} {
+  # Held by case analysis in func, so the slices' scan inputs are never captured.
+  set_false_path -from [lrange $core_test_inputs 2 end] -to $slice_scan_inputs
+} elseif {$mode eq "layout"} {
+  # The layout flow keeps their hold checks for the shift, and drops setup at the core clock.
+  set_false_path -setup -from [lrange $core_test_inputs 2 end] -to $slice_scan_inputs
+}
+
 # ASYNCHRONOUS RESETS
 if {$mode ne "scan_shift"} {
-  # Both resets reach only reset synchronizers, in their own domain and in the other ones,
-  # so they carry no port budget. Their delay to every synchronizer is bounded instead.
-  set_max_delay 1000 -from [get_ports {rst_n ring_rst_n}]
+  # Both resets reach reset synchronizers and a few handshake flops, in their own domain and
+  # in the other ones, so they carry no port budget. Their delay to those registers is
+  # bounded instead.
+  set_max_delay 1000 -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
   # The resets are asynchronous to every clock, so they have no hold relation.
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+  # The ring client samples each raw reset as data in the other domain, so that a running
+  # domain enters reset on one edge. These first stages get the same 1 ns bound.
+  set foreign_reset_stages [get_pins {u_ring_client.u_core_reset_sync.stage1_q*/D u_ring_client.u_ring_reset_sync.stage1_q*/D}]
+  set_max_delay 1000 -ignore_clock_latency -to $foreign_reset_stages
+  # A raw reset has no clock of its own, so these stages have no hold relation.
+  set_false_path -hold -to $foreign_reset_stages
 }
 
 # CLOCK CROSSINGS
@@ -174,6 +202,8 @@ set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks ring_clk]
 # reading reaches only data pins that shift ignores, and the configuration that the sensor
 # latches is never used. Its own clock then meets ring_clk only at the sensor's pins.
 if {$mode eq "scan_shift"} {
-  set_false_path -from [get_clocks sensor_clk] -to [get_clocks ring_clk]
-  set_false_path -from [get_clocks ring_clk] -to [get_clocks sensor_clk]
+  foreach pin [get_pins {u_sensor/code* u_sensor/cfg_*}] {
+    # The sensor's reading and configuration arcs carry nothing that shift uses.
+    set_disable_timing -from clk_out -to [get_property $pin lib_pin_name] [get_cells u_sensor]
+  }
 }

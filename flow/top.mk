@@ -6,7 +6,7 @@ TOP_NETLIST := $(BUILD)/synth/bobolink_qu/bobolink_qu.v
 TOP_SLICE_LEF ?= $(SLICE)/views/qu_slice.lef
 TOP_SLICE_LIB ?= $(SLICE)/views/qu_slice_SS.lib
 TOP_SENSOR_VIEWS := views/thermal_droop_sensor.lef views/thermal_droop_sensor_ss.lib
-TOP_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/top/load.tcl constraints/bobolink_qu.sdc $(TOP_SENSOR_VIEWS)
+TOP_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/top/load.tcl flow/top/outline.tcl constraints/bobolink_qu.sdc $(TOP_SENSOR_VIEWS)
 TOP_ENV := TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/bobolink_qu.sdc \
   SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB)
 
@@ -18,6 +18,11 @@ $(eval $(call stamp,top_pdn,$(PNR_RUN),flow/top/pdn.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_scan,$(PNR_RUN),flow/top/scan.tcl flow/common/scan_swap.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_global_place,$(PNR_RUN),flow/top/global_place.tcl flow/top/stitch.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_place,$(PNR_RUN),flow/top/place.tcl flow/common/report_stage.tcl $(TOP_COMMON)))
+$(eval $(call stamp,top_global_route,$(PNR_RUN),flow/top/global_route.tcl flow/top/clock_balance.tcl flow/common/report_stage.tcl $(TOP_COMMON)))
+$(eval $(call stamp,top_fill,$(PNR_RUN),flow/top/fill.tcl $(TOP_COMMON)))
+$(eval $(call stamp,top_route,$(PNR_RUN),flow/top/route.tcl $(TOP_COMMON)))
+$(eval $(call stamp,top_extract,$(PNR_RUN),flow/top/extract.tcl $(TOP_COMMON)))
+$(eval $(call stamp,top_cts,$(PNR_RUN),flow/top/cts.tcl flow/top/clock_balance.tcl flow/common/report_stage.tcl $(TOP_COMMON)))
 
 $(TOP)/floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(STAMPS)/top_floorplan
 	@mkdir -p $(TOP)
@@ -46,6 +51,59 @@ $(TOP)/place.odb: $(TOP)/global_place.odb $(STAMPS)/top_place
 
 $(TOP)/place.def: $(TOP)/place.odb
 
+$(TOP)/cts.odb: $(TOP)/place.odb $(STAMPS)/top_cts
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/cts.log flow/top/cts.tcl
+
+# Global route with timing repair at SS and FF, fillers, detailed route and extraction
+$(TOP)/global_route.odb: $(TOP)/cts.odb $(STAMPS)/top_global_route
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/global_route.log flow/top/global_route.tcl
+
+$(TOP)/fill.odb: $(TOP)/global_route.odb $(STAMPS)/top_fill
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/fill.log flow/top/fill.tcl
+
+$(TOP)/route.odb: $(TOP)/fill.odb $(STAMPS)/top_route
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/route.log flow/top/route.tcl
+
+$(TOP)/route.def $(TOP)/route.v: $(TOP)/route.odb
+
+$(TOP)/route.spef: $(TOP)/route.odb $(STAMPS)/top_extract
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/extract.log flow/top/extract.tcl
+
+# Views of the routed top, one corner a run
+$(eval $(call stamp,top_views,$(PNR_RUN),flow/top/views.tcl $(TOP_COMMON)))
+TOP_VIEWS := $(foreach corner,SS TT FF,$(TOP)/views/bobolink_qu_$(corner).lib)
+
+$(TOP)/views/bobolink_qu_%.lib: $(TOP)/route.odb $(TOP)/route.spef $(STAMPS)/top_views
+	VIEW_CORNER=$* $(TOP_ENV) $(PNR_RUN) -log $(TOP)/views_$*.log flow/top/views.tcl
+
+$(TOP)/views/bobolink_qu.lef $(TOP)/views/bobolink_qu_func.sdc: $(TOP)/views/bobolink_qu_SS.lib
+
+# Final timing on the extracted parasitics, each mode at SS and FF
+.PHONY: top-final-timing
+top-final-timing: $(TOP)/route.spef flow/top/final_timing.tcl
+	@for corner in SS FF; do for mode in func scan_shift; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner $(TOP_ENV) \
+	    $(PNR_RUN) -log $(TOP)/final_$${mode}_$$corner.log flow/top/final_timing.tcl > /dev/null || exit 1; \
+	  grep -H -E '^(worst slack|tns)' $(TOP)/final_$${mode}_$$corner.log; \
+	done; done
+
+# Floorplan check of the routed top: keep-out, pins, outline and chains
+$(TOP)/check_route.log: $(TOP)/route.odb scripts/check_floorplan.tcl
+	CHECK_ODB=$(TOP)/route.odb $(PNR_RUN) -log $@ scripts/check_floorplan.tcl > /dev/null
+	@grep -E '^(PASS|FAIL|N/A) |failed$$' $@
+
+# GDS
+# The slices' GDS goes in with the cells'. The sensor and the register file have no layout
+# and stay empty cells.
+TOP_GDS_LEFS = $(SLICE_GDS_LEFS) $(TOP_SLICE_LEF) views/thermal_droop_sensor.lef
+
+$(TOP)/bobolink_qu.gds: $(TOP)/route.odb $(SLICE)/qu_slice.gds flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=$(TOP)/route.def \
+	  -rd lefs="$(TOP_GDS_LEFS)" -rd blocks=$(SLICE)/qu_slice.gds -rd cells="$(SLICE_GDS_CELLS)" \
+	  -rd allow_empty='fakeregfile_.*|thermal_droop_sensor' \
+	  -rd out=$@ > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; rm -f $@; exit 1; }
+	@grep '^merge:' $(TOP)/gds.log
+
 # Global route of the placed top for the congestion at the sensor, and the pictures
 $(TOP)/congestion.rpt: $(TOP)/place.odb flow/top/congestion.tcl
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/congestion.log flow/top/congestion.tcl
@@ -66,10 +124,19 @@ $(TOP)/check_floorplan.log: $(TOP)/place.def scripts/check_floorplan.tcl
 	CHECK_LEVEL=top CHECK_DEF=$(TOP)/place.def SLICE_LEF=$(TOP_SLICE_LEF) \
 	  $(PNR_RUN) -log $@ scripts/check_floorplan.tcl
 
-.PHONY: top-floorplan top-pdn top-place top-congestion top-picture top-check
+.PHONY: top-floorplan top-pdn top-place top-cts top-global-route top-route top-extract top-gds top-views
+.PHONY: top-check-route
+.PHONY: top-congestion top-picture top-check
 top-floorplan: $(TOP)/pins.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-global-route: $(TOP)/global_route.odb
+top-route: $(TOP)/route.odb
+top-extract: $(TOP)/route.spef
+top-gds: $(TOP)/bobolink_qu.gds
+top-views: $(TOP_VIEWS)
+top-check-route: $(TOP)/check_route.log
 top-congestion: $(TOP)/congestion.rpt
 top-picture: $(TOP)/place.png
 top-check: $(TOP)/check_floorplan.log

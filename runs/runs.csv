@@ -16,3 +16,6 @@ top_place_second,551c755 uncommitted RTL,bobolink_qu,placement,0.021,0.000,0.007
 ci_flow_checks,51ce8fa uncommitted RTL,qu_slice,global_place,,,,0.0994,,,
 slice_route_first,51ce8fa uncommitted RTL,qu_slice,global_route,0.036,0.000,0.003,0,,24238,5427
 slice_route_first,51ce8fa uncommitted RTL,qu_slice,route,0.049,0.000,0.001,0,0,24238,5427
+slice_hold_ten,082b2fa uncommitted RTL,qu_slice,global_route,0.038,0.000,0.011,0,,26195,5590
+slice_hold_ten,082b2fa uncommitted RTL,qu_slice,route,0.050,0.000,0.005,0,0,26195,5590
+top_cts_first,83f2d55 uncommitted RTL,bobolink_qu,cts,0.020,0.000,0.010,32,,62684,85377

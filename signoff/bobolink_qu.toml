@@ -33,9 +33,9 @@ gds = "build/top/bobolink_qu.gds"
 # 50 um grid, each fed at three points on every M9 strap of its net under its 20 um pad.
 # VDDA is fed under the bump at (325, 25) um, whose pad covers the west VDDA strap.
 [power]
-sources.VDD = [["M9", 29.284, 17.0], ["M9", 29.284, 25.0], ["M9", 29.284, 33.0], ["M9", 17.044, 17.0], ["M9", 17.044, 25.0], ["M9", 17.044, 33.0], ["M9", 127.204, 17.0], ["M9", 127.204, 25.0], ["M9", 127.204, 33.0], ["M9", 225.124, 17.0], ["M9", 225.124, 25.0], ["M9", 225.124, 33.0], ["M9", 433.204, 17.0], ["M9", 433.204, 25.0], ["M9", 433.204, 33.0], ["M9", 420.964, 17.0], ["M9", 420.964, 25.0], ["M9", 420.964, 33.0], ["M9", 531.124, 17.0], ["M9", 531.124, 25.0], ["M9", 531.124, 33.0], ["M9", 518.884, 17.0], ["M9", 518.884, 25.0], ["M9", 518.884, 33.0], ["M9", 78.244, 67.0], ["M9", 78.244, 75.0], ["M9", 78.244, 83.0], ["M9", 66.004, 67.0], ["M9", 66.004, 75.0], ["M9", 66.004, 83.0], ["M9", 176.164, 67.0], ["M9", 176.164, 75.0], ["M9", 176.164, 83.0], ["M9", 274.084, 67.0], ["M9", 274.084, 75.0], ["M9", 274.084, 83.0], ["M9", 384.244, 67.0], ["M9", 384.244, 75.0], ["M9", 384.244, 83.0], ["M9", 372.004, 67.0], ["M9", 372.004, 75.0], ["M9", 372.004, 83.0], ["M9", 482.164, 67.0], ["M9", 482.164, 75.0], ["M9", 482.164, 83.0], ["M9", 469.924, 67.0], ["M9", 469.924, 75.0], ["M9", 469.924, 83.0], ["M9", 580.084, 67.0], ["M9", 580.084, 75.0], ["M9", 580.084, 83.0], ["M9", 567.844, 67.0], ["M9", 567.844, 75.0], ["M9", 567.844, 83.0], ["M9", 29.284, 117.0], ["M9", 29.284, 125.0], ["M9", 29.284, 133.0], ["M9", 17.044, 117.0], ["M9", 17.044, 125.0], ["M9", 17.044, 133.0], ["M9", 127.204, 117.0], ["M9", 127.204, 125.0], ["M9", 127.204, 133.0], ["M9", 225.124, 117.0], ["M9", 225.124, 125.0], ["M9", 225.124, 133.0], ["M9", 323.044, 117.0], ["M9", 323.044, 125.0], ["M9", 323.044, 133.0], ["M9", 433.204, 117.0], ["M9", 433.204, 125.0], ["M9", 433.204, 133.0], ["M9", 420.964, 117.0], ["M9", 420.964, 125.0], ["M9", 420.964, 133.0], ["M9", 531.124, 117.0], ["M9", 531.124, 125.0], ["M9", 531.124, 133.0], ["M9", 518.884, 117.0], ["M9", 518.884, 125.0], ["M9", 518.884, 133.0]]
-sources.VSS = [["M9", 84.364, 17.0], ["M9", 84.364, 25.0], ["M9", 84.364, 33.0], ["M9", 72.124, 17.0], ["M9", 72.124, 25.0], ["M9", 72.124, 33.0], ["M9", 182.284, 17.0], ["M9", 182.284, 25.0], ["M9", 182.284, 33.0], ["M9", 170.044, 17.0], ["M9", 170.044, 25.0], ["M9", 170.044, 33.0], ["M9", 378.124, 17.0], ["M9", 378.124, 25.0], ["M9", 378.124, 33.0], ["M9", 365.884, 17.0], ["M9", 365.884, 25.0], ["M9", 365.884, 33.0], ["M9", 476.044, 17.0], ["M9", 476.044, 25.0], ["M9", 476.044, 33.0], ["M9", 573.964, 17.0], ["M9", 573.964, 25.0], ["M9", 573.964, 33.0], ["M9", 23.164, 67.0], ["M9", 23.164, 75.0], ["M9", 23.164, 83.0], ["M9", 133.324, 67.0], ["M9", 133.324, 75.0], ["M9", 133.324, 83.0], ["M9", 121.084, 67.0], ["M9", 121.084, 75.0], ["M9", 121.084, 83.0], ["M9", 231.244, 67.0], ["M9", 231.244, 75.0], ["M9", 231.244, 83.0], ["M9", 219.004, 67.0], ["M9", 219.004, 75.0], ["M9", 219.004, 83.0], ["M9", 329.164, 75.0], ["M9", 329.164, 83.0], ["M9", 316.924, 67.0], ["M9", 316.924, 75.0], ["M9", 316.924, 83.0], ["M9", 427.084, 67.0], ["M9", 427.084, 75.0], ["M9", 427.084, 83.0], ["M9", 525.004, 67.0], ["M9", 525.004, 75.0], ["M9", 525.004, 83.0], ["M9", 84.364, 117.0], ["M9", 84.364, 125.0], ["M9", 84.364, 133.0], ["M9", 72.124, 117.0], ["M9", 72.124, 125.0], ["M9", 72.124, 133.0], ["M9", 182.284, 117.0], ["M9", 182.284, 125.0], ["M9", 182.284, 133.0], ["M9", 170.044, 117.0], ["M9", 170.044, 125.0], ["M9", 170.044, 133.0], ["M9", 280.204, 117.0], ["M9", 280.204, 125.0], ["M9", 280.204, 133.0], ["M9", 267.964, 117.0], ["M9", 267.964, 125.0], ["M9", 267.964, 133.0], ["M9", 378.124, 117.0], ["M9", 378.124, 125.0], ["M9", 378.124, 133.0], ["M9", 365.884, 117.0], ["M9", 365.884, 125.0], ["M9", 365.884, 133.0], ["M9", 476.044, 117.0], ["M9", 476.044, 125.0], ["M9", 476.044, 133.0], ["M9", 573.964, 117.0], ["M9", 573.964, 125.0], ["M9", 573.964, 133.0]]
-sources.VDDA = [["M9", 326.104, 31.0], ["M9", 326.104, 33.0], ["M9", 326.104, 35.0]]
+sources.VDD = [["M9", 32.308, 17.0], ["M9", 32.308, 25.0], ["M9", 32.308, 33.0], ["M9", 20.068, 17.0], ["M9", 20.068, 25.0], ["M9", 20.068, 33.0], ["M9", 130.228, 17.0], ["M9", 130.228, 25.0], ["M9", 130.228, 33.0], ["M9", 117.988, 17.0], ["M9", 117.988, 25.0], ["M9", 117.988, 33.0], ["M9", 228.148, 17.0], ["M9", 228.148, 25.0], ["M9", 228.148, 33.0], ["M9", 215.908, 17.0], ["M9", 215.908, 25.0], ["M9", 215.908, 33.0], ["M9", 423.988, 17.0], ["M9", 423.988, 25.0], ["M9", 423.988, 33.0], ["M9", 534.148, 17.0], ["M9", 534.148, 25.0], ["M9", 534.148, 33.0], ["M9", 521.908, 17.0], ["M9", 521.908, 25.0], ["M9", 521.908, 33.0], ["M9", 81.268, 67.0], ["M9", 81.268, 75.0], ["M9", 81.268, 83.0], ["M9", 69.028, 67.0], ["M9", 69.028, 75.0], ["M9", 69.028, 83.0], ["M9", 179.188, 67.0], ["M9", 179.188, 75.0], ["M9", 179.188, 83.0], ["M9", 166.948, 67.0], ["M9", 166.948, 75.0], ["M9", 166.948, 83.0], ["M9", 277.108, 67.0], ["M9", 277.108, 75.0], ["M9", 277.108, 83.0], ["M9", 375.028, 67.0], ["M9", 375.028, 75.0], ["M9", 375.028, 83.0], ["M9", 472.948, 67.0], ["M9", 472.948, 75.0], ["M9", 472.948, 83.0], ["M9", 583.108, 67.0], ["M9", 583.108, 75.0], ["M9", 583.108, 83.0], ["M9", 570.868, 67.0], ["M9", 570.868, 75.0], ["M9", 570.868, 83.0], ["M9", 32.308, 117.0], ["M9", 32.308, 125.0], ["M9", 32.308, 133.0], ["M9", 20.068, 117.0], ["M9", 20.068, 125.0], ["M9", 20.068, 133.0], ["M9", 130.228, 117.0], ["M9", 130.228, 125.0], ["M9", 130.228, 133.0], ["M9", 117.988, 117.0], ["M9", 117.988, 125.0], ["M9", 117.988, 133.0], ["M9", 228.148, 117.0], ["M9", 228.148, 125.0], ["M9", 228.148, 133.0], ["M9", 215.908, 117.0], ["M9", 215.908, 125.0], ["M9", 215.908, 133.0], ["M9", 326.068, 117.0], ["M9", 326.068, 125.0], ["M9", 326.068, 133.0], ["M9", 423.988, 117.0], ["M9", 423.988, 125.0], ["M9", 423.988, 133.0], ["M9", 534.148, 117.0], ["M9", 534.148, 125.0], ["M9", 534.148, 133.0], ["M9", 521.908, 117.0], ["M9", 521.908, 125.0], ["M9", 521.908, 133.0]]
+sources.VSS = [["M9", 75.148, 17.0], ["M9", 75.148, 25.0], ["M9", 75.148, 33.0], ["M9", 173.068, 17.0], ["M9", 173.068, 25.0], ["M9", 173.068, 33.0], ["M9", 381.148, 17.0], ["M9", 381.148, 25.0], ["M9", 381.148, 33.0], ["M9", 368.908, 17.0], ["M9", 368.908, 25.0], ["M9", 368.908, 33.0], ["M9", 479.068, 17.0], ["M9", 479.068, 25.0], ["M9", 479.068, 33.0], ["M9", 466.828, 17.0], ["M9", 466.828, 25.0], ["M9", 466.828, 33.0], ["M9", 576.988, 17.0], ["M9", 576.988, 25.0], ["M9", 576.988, 33.0], ["M9", 26.188, 67.0], ["M9", 26.188, 75.0], ["M9", 26.188, 83.0], ["M9", 124.108, 67.0], ["M9", 124.108, 75.0], ["M9", 124.108, 83.0], ["M9", 234.268, 67.0], ["M9", 234.268, 75.0], ["M9", 234.268, 83.0], ["M9", 222.028, 67.0], ["M9", 222.028, 75.0], ["M9", 222.028, 83.0], ["M9", 319.948, 67.0], ["M9", 319.948, 75.0], ["M9", 319.948, 83.0], ["M9", 430.108, 67.0], ["M9", 430.108, 75.0], ["M9", 430.108, 83.0], ["M9", 417.868, 67.0], ["M9", 417.868, 75.0], ["M9", 417.868, 83.0], ["M9", 528.028, 67.0], ["M9", 528.028, 75.0], ["M9", 528.028, 83.0], ["M9", 515.788, 67.0], ["M9", 515.788, 75.0], ["M9", 515.788, 83.0], ["M9", 75.148, 117.0], ["M9", 75.148, 125.0], ["M9", 75.148, 133.0], ["M9", 173.068, 117.0], ["M9", 173.068, 125.0], ["M9", 173.068, 133.0], ["M9", 283.228, 117.0], ["M9", 283.228, 125.0], ["M9", 283.228, 133.0], ["M9", 270.988, 117.0], ["M9", 270.988, 125.0], ["M9", 270.988, 133.0], ["M9", 381.148, 117.0], ["M9", 381.148, 125.0], ["M9", 381.148, 133.0], ["M9", 368.908, 117.0], ["M9", 368.908, 125.0], ["M9", 368.908, 133.0], ["M9", 479.068, 117.0], ["M9", 479.068, 125.0], ["M9", 479.068, 133.0], ["M9", 466.828, 117.0], ["M9", 466.828, 125.0], ["M9", 466.828, 133.0], ["M9", 576.988, 117.0], ["M9", 576.988, 125.0], ["M9", 576.988, 133.0]]
+sources.VDDA = [["M9", 329.128, 17.0], ["M9", 329.128, 25.0], ["M9", 329.128, 33.0]]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -19,12 +19,42 @@ proc read_constraints {sdc_file} {
 
 # Unconstrained endpoints
 # Run only after the chains are stitched, since an open scan input is an untimed endpoint.
+# An input or endpoint that only a set_max_delay reaches, such as a raw reset sampled in
+# another domain, has no clocked arrival, so check_setup lists it. It passes here if a
+# constrained path leaves or reaches it, as at sign-off.
 proc check_constraints {} {
   with_output_to_variable text {
     check_setup -verbose
   }
-  if {[string trim $text] ne ""} {
-    puts $text
+  set faults {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^Warning: (.*)} $line -> section]} {
+      continue
+    }
+    set name [string trim $line]
+    set pattern [string map {\[ \\[ \] \\]} $name]
+    if {[string match "*unconstrained endpoint*" $section]} {
+      set object [get_pins -quiet $pattern]
+      if {$object eq ""} {
+        set object [get_ports -quiet $pattern]
+      }
+      if {$object ne "" && [llength [find_timing_paths -to $object -path_delay max]]} {
+        continue
+      }
+    } elseif {[string match "*missing set_input_delay*" $section]} {
+      set object [get_ports -quiet $pattern]
+      if {$object ne "" && [llength [find_timing_paths -from $object -path_delay max]]} {
+        continue
+      }
+    }
+    lappend faults "$section $name"
+  }
+  if {[llength $faults]} {
+    puts [join $faults "\n"]
     report_checks -unconstrained -path_delay max -format end -group_path_count 10
     error "constraints: check_setup is not clean"
   }

@@ -17,6 +17,14 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
+# HARDENED BLOCKS
+# A block's GDS is read whole: its cell replaces the DEF's empty one, and the kit cells
+# inside it keep their names.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in globals().get("blocks", "").split():
+    layout.read(path, block_options)
+
 # MERGE THE CELLS
 # A cell that the DEF names takes the drawing of the same name from the GDS files, and
 # the GDS's own top cells are dropped.

@@ -14,12 +14,12 @@ set_global_routing_layer_adjustment M2-M6 0.25
 global_route -verbose -congestion_report_file $build/7_congestion.rpt
 
 # TIMING REPAIR
-# Wires are now priced by their routes. Hold is repaired at both corners with 5 ps in hand,
-# half the margin of the clock tree, since 10 ps at FF takes twice the buffers (3,835).
+# Wires are now priced by their routes. Hold is repaired at both corners with 10 ps in hand,
+# since flat timing at the top takes 4 to 6 ps from the slice.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 connect_supplies

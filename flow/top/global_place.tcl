@@ -3,10 +3,14 @@ source flow/top/load.tcl
 
 # GLOBAL PLACEMENT
 # The top's cells fill under half of the free rows, so the density stays moderate to keep
-# the spine's crossbar wiring apart.
-global_placement -timing_driven -density 0.55
+# the spine's crossbar wiring apart. The crossbars squeeze past the sensor's keep-out
+# corners, so placement also spreads cells where routes crowd.
+global_placement -timing_driven -routability_driven -density 0.55
 
 # SCAN CHAINS
 source flow/top/stitch.tcl
+
+# CONSTRAINT CHECK
+check_constraints
 
 save_stage global_place

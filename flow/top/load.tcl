@@ -11,11 +11,24 @@ foreach lef $kit_cell_lefs {
 read_lef -library $::env(SLICE_LEF)
 read_lef -library views/thermal_droop_sensor.lef
 
-foreach lib $kit_libs(SS) {
-  read_liberty $lib
+# One corner (SS) by default. A list in top_corners loads each of them, for repairs that
+# must hold at all. The slice views of a corner sit beside the SS one.
+if {[info exists top_corners]} {
+  define_corners {*}$top_corners
+  foreach corner_name $top_corners {
+    foreach lib $kit_libs($corner_name) {
+      read_liberty -corner $corner_name $lib
+    }
+    read_liberty -corner $corner_name [string map [list _SS.lib _$corner_name.lib] $::env(SLICE_LIB)]
+    read_liberty -corner $corner_name views/thermal_droop_sensor_[string tolower $corner_name].lib
+  }
+} else {
+  foreach lib $kit_libs(SS) {
+    read_liberty $lib
+  }
+  read_liberty $::env(SLICE_LIB)
+  read_liberty views/thermal_droop_sensor_ss.lib
 }
-read_liberty $::env(SLICE_LIB)
-read_liberty views/thermal_droop_sensor_ss.lib
 
 # DESIGN
 if {$top_stage_in eq ""} {
@@ -30,6 +43,9 @@ if {![info exists top_sdc_mode]} {
 }
 set ::env(SDC_MODE) $top_sdc_mode
 read_constraints $::env(TOP_SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 

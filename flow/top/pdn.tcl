@@ -57,14 +57,15 @@ add_pdn_connect -grid sensor -layers {M7 M8}
 
 # VDDA straps
 # The grid generator draws no strap of a secondary net, so the two M9 straps are drawn
-# here and joined as an existing grid.
+# here and joined as an existing grid. They run south to the VDDA bumps' row, whose pads
+# reach down to y = 15 um.
 set vdda [$block findNet VDDA]
 set vdda_wire [odb::dbSWire_create $vdda ROUTED]
 set m9 [[ord::get_db_tech] findLayer M9]
 set sensor_box [[$block findInst $sensor] getBBox]
 foreach centre [list $vdda_west $vdda_east] {
   odb::dbSBox_create $vdda_wire $m9 \
-    [ord::microns_to_dbu [expr {$centre - 1.2}]] [expr {[$sensor_box yMin] - [ord::microns_to_dbu 5.0]}] \
+    [ord::microns_to_dbu [expr {$centre - 1.2}]] [ord::microns_to_dbu 15.0] \
     [ord::microns_to_dbu [expr {$centre + 1.2}]] [expr {[$sensor_box yMax] + [ord::microns_to_dbu 5.0]}] STRIPE
 }
 define_pdn_grid -existing -name vdda_straps
