@@ -108,23 +108,32 @@ package qu_bench_pkg;
 
   // ENTRY VALUES
   // Every pushed value is unique and names its source (cores 0 to 7, remote clusters from 8 up),
-  // its queue and its place in that source's stream to the queue.
+  // its queue and its place in that source's stream to the queue. A value may also be pushed
+  // complemented (see qu_stimulus), so that every data bit is also stored as 1; places stay
+  // below 2**14, so bits 53:46 tell the two forms apart.
   function automatic logic [63:0] entry_value(int source, int queue, int position);
     logic [31:0] noise;
     noise = (position + 1) * 32'h9E37_79B9 ^ (source * 32'h0101_0101) ^ (queue << 11);
     return {source[4:0], queue[4:0], position[21:0], noise};
   endfunction
 
+  function automatic logic [63:0] value_plain(logic [63:0] value);
+    return value[53:46] == 8'hFF ? ~value : value;
+  endfunction
+
   function automatic int value_source(logic [63:0] value);
-    return int'(value[63:59]);
+    logic [63:0] plain = value_plain(value);
+    return int'(plain[63:59]);
   endfunction
 
   function automatic int value_queue(logic [63:0] value);
-    return int'(value[58:54]);
+    logic [63:0] plain = value_plain(value);
+    return int'(plain[58:54]);
   endfunction
 
   function automatic int value_sequence(logic [63:0] value);
-    return int'(value[53:32]);
+    logic [63:0] plain = value_plain(value);
+    return int'(plain[53:32]);
   endfunction
 
   function automatic int request_key(int core, logic [5:0] warp, logic [7:0] tag);

@@ -11,6 +11,7 @@ package qu_stimulus_pkg;
     int          next_position[32][QUEUES];
     bit [7:0]    next_tag[CORES][64];
     logic [63:0] pushed_value[int];
+    bit          invert_data;           // core pushes carry their entry values complemented
 
     function int issue(int core, logic [1:0] opcode, int queue, int warp = -1, longint at = 0);
       request_t request;
@@ -31,6 +32,8 @@ package qu_stimulus_pkg;
       request.warp = 6'(warp);
       if (is_push(opcode)) begin
         request.data = entry_value(core, queue, next_position[core][queue]);
+        if (invert_data)
+          request.data = ~request.data;
         next_position[core][queue]++;
         pushed_value[request.id] = request.data;
       end else begin

@@ -943,7 +943,193 @@ module qu_tb;
       void'(issue(4, OP_POP, 6));
     settle();
 
+    // WAITER TABLE UNDER LOAD
+    replay_beside_bounces();
+    woken_sweep();
+    wake_beside_park();
     end_exact();
+  endtask
+
+  // WAITER TABLE OF ONE CORE UNDER LOAD
+  // The cases below run mostly in core 0's table, the one of slice 0, with queues of their own:
+  // 8 to 11 for the woken pops beside bouncing replays, 18 and 22 for the wakes beside parks,
+  // and 24 to 27 for the woken entries spread through the table.
+  localparam int BOUNCE_QUEUE = 8;      // core 1's pop first, then core 0's
+  localparam int BESIDE_QUEUE = 9;      // one pop of core 0 on another queue
+  localparam int HOLD_QUEUE = 11;       // pops of core 0 that fill its table
+  localparam int WOKEN_QUEUE = 18;      // pops woken while a core parks on PARKED_QUEUE
+  localparam int PARKED_QUEUE = 22;     // differs from WOKEN_QUEUE in queue bit 2 only
+  localparam int FLOOR_QUEUE = 24;      // pops of core 0 that stay parked below a round
+  localparam int SPACER_QUEUE = 25;     // pops of core 0 parked between the woken entries
+  localparam int LATE_QUEUE = 26;       // full: pushes of core 0 woken second
+  localparam int EARLY_QUEUE = 27;      // full: pushes of core 0 woken first
+
+  // S3 WITH A FULL TABLE: core 1 holds the first ticket of a queue and has no response room, so
+  // that the later tickets of that queue, thirteen pops of core 0, are woken but must wait. A pop
+  // of core 0 on another queue, woken meanwhile, is served: other queues go on.
+  task automatic replay_beside_bounces();
+    localparam int BEHIND = 13;
+    int held;
+    int beside;
+    int behind[$];
+    int pushes[$];
+    int wake;
+
+    held = issue(1, OP_POP, BOUNCE_QUEUE);
+    settle();
+    beside = issue(0, OP_POP, BESIDE_QUEUE);
+    repeat (WAITERS - 1 - BEHIND)
+      void'(issue(0, OP_POP, HOLD_QUEUE));
+    for (int i = 0; i < BEHIND; i++)
+      behind.push_back(issue(0, OP_POP, BOUNCE_QUEUE));
+    settle();
+    if (board.unanswered_core(0) != WAITERS || board.unanswered_core(1) != 1)
+      bench_fail($sformatf("%0d pops of core 0 and %0d of core 1 parked, expected %0d and 1",
+                           board.unanswered_core(0), board.unanswered_core(1), WAITERS));
+
+    fill_response_path(1);
+    for (int i = 0; i <= BEHIND; i++)
+      pushes.push_back(issue(2, OP_PUSH, BOUNCE_QUEUE));
+    wait_cycles(60);
+    wake = issue(3, OP_PUSH, BESIDE_QUEUE);
+    wait_cycles(300);
+    expect_data(beside, stimulus.pushed_value[wake],
+                "pop of core 0 on another queue while core 1's woken pop waits");
+    foreach (behind[i])
+      if (board.is_answered(behind[i]))
+        bench_fail($sformatf("pop %0d of core 0 served ahead of the earlier woken pop of core 1", i));
+
+    rsp_ready_percent[1] = 100;
+    settle();
+    expect_data(held, stimulus.pushed_value[pushes[0]],
+                "woken pop of core 1 after its response room came back");
+    foreach (behind[i])
+      expect_data(behind[i], stimulus.pushed_value[pushes[i + 1]], "pop of core 0 parked behind core 1's");
+    repeat (WAITERS - 1 - BEHIND)
+      void'(issue(3, OP_PUSH, HOLD_QUEUE));
+    settle();
+  endtask
+
+  // One round of woken entries in core 0's table. The layout parks, in order, pushes on the full
+  // EARLY_QUEUE ("E") and LATE_QUEUE ("L") and pops on the empty SPACER_QUEUE ("S"). Core 0's
+  // response path is held full while the early pushes are woken and then the late ones, so
+  // that all of them wait together, and then freed: every parked push must complete OK. The
+  // spacers are released last, and the caller settles.
+  task automatic woken_round(string layout);
+    int parked[$];
+    int early;
+    int late;
+    int spacers;
+
+    foreach (layout[i]) begin
+      if (layout[i] == "E") begin
+        parked.push_back(issue(0, OP_PUSH, EARLY_QUEUE));
+        early++;
+      end else if (layout[i] == "L") begin
+        parked.push_back(issue(0, OP_PUSH, LATE_QUEUE));
+        late++;
+      end else begin
+        void'(issue(0, OP_POP, SPACER_QUEUE));
+        spacers++;
+      end
+    end
+    settle();
+    foreach (parked[i])
+      if (board.is_answered(parked[i]))
+        bench_fail($sformatf("push %0d of layout %s answered instead of parking on a full queue",
+                             i, layout));
+
+    fill_response_path(0);
+    repeat (early)
+      void'(issue(3, OP_POP, EARLY_QUEUE));
+    wait_cycles(25);
+    repeat (late)
+      void'(issue(3, OP_POP, LATE_QUEUE));
+    wait_cycles(25);
+    rsp_ready_percent[0] = 100;
+    settle();
+    foreach (parked[i])
+      expect_status(parked[i], ST_OK, $sformatf("woken push %0d of layout %s", i, layout));
+    repeat (spacers)
+      void'(issue(3, OP_PUSH, SPACER_QUEUE));
+  endtask
+
+  // Woken entries at every height of core 0's table. Each step leaves one more pop parked on
+  // FLOOR_QUEUE, so that the rounds of the next step park above it. The first round of a step
+  // wakes two late pushes two entries apart after three early ones parked above them, so that
+  // they are found after the table wraps round; every sixteen steps a second round wakes two
+  // late pushes sixteen entries apart above three early ones. Every pushed value is checked
+  // when the two full queues are emptied at the end.
+  task automatic woken_sweep();
+    string apart = "EEEL";
+    int level = 0;
+
+    fill_queue(5, LATE_QUEUE, SLOTS);
+    fill_queue(6, EARLY_QUEUE, SLOTS);
+    settle();
+    repeat (15)
+      apart = {apart, "S"};
+    apart = {apart, "L"};
+    while (level + 6 <= WAITERS) begin
+      woken_round("LSLEEE");
+      if (level % 16 == 4 && level + apart.len() <= WAITERS) begin
+        settle();
+        woken_round(apart);
+      end
+      void'(issue(0, OP_POP, FLOOR_QUEUE));
+      settle();
+      level++;
+    end
+    repeat (level)
+      void'(issue(3, OP_PUSH, FLOOR_QUEUE));
+    repeat (SLOTS)
+      void'(issue(4, OP_POP, LATE_QUEUE));
+    repeat (SLOTS)
+      void'(issue(7, OP_POP, EARLY_QUEUE));
+    settle();
+  endtask
+
+  // A core parks pops on PARKED_QUEUE, one after the other, while pops parked earlier on
+  // WOKEN_QUEUE are woken, one a cycle, by pushes from two other cores; the two queues differ
+  // only in queue bit 2. The wakes go faster than the core parks, so that the wake of each
+  // parking rank on WOKEN_QUEUE passes the core's park of the same rank. None of the core's
+  // pops is woken by them: each is served only when its own queue gets an entry, pushed one at
+  // a time. Cores 0 and 5 park, the pushes starting 1 and 5 cycles after the parks.
+  task automatic wake_beside_park();
+    localparam int RANKS = 40;
+    int parked[$];
+    int pushes[$];
+    int core;
+    longint start;
+
+    for (int round = 0; round < 2; round++) begin
+      core = round == 0 ? 0 : 5;
+      parked.delete();
+      pushes.delete();
+      repeat (RANKS)
+        void'(issue(2, OP_POP, WOKEN_QUEUE));
+      settle();
+      start = cycle + 4;
+      for (int i = 0; i < RANKS; i++)
+        parked.push_back(issue(core, OP_POP, PARKED_QUEUE, -1, start));
+      for (int i = 0; i < RANKS; i++)
+        void'(issue(i % 2 ? 3 : 1, OP_PUSH, WOKEN_QUEUE, -1, start + 1 + 4 * round + i));
+      settle();
+      foreach (parked[i])
+        if (board.is_answered(parked[i]))
+          bench_fail($sformatf("pop %0d of core %0d on an empty queue answered while another queue woke pops",
+                               i, core));
+      for (int i = 0; i < RANKS; i++) begin
+        pushes.push_back(issue(4, OP_PUSH, PARKED_QUEUE));
+        wait_answered(parked[i], 60);
+        if (i + 1 < RANKS && board.is_answered(parked[i + 1]))
+          bench_fail($sformatf("pop %0d of core %0d answered before its queue held an entry for it",
+                               i + 1, core));
+      end
+      settle();
+      foreach (parked[i])
+        expect_data(parked[i], stimulus.pushed_value[pushes[i]], "pop parked while another queue woke its pops");
+    end
   endtask
 
   // TEST back_to_back
@@ -1285,10 +1471,10 @@ module qu_tb;
     return 4 * core + (index % 2 == 0 ? 0 : 1 + (index / 2) % 3);
   endfunction
 
-  // Every core fills its whole waiter table, first with pushes on full queues and then with pops
-  // on empty ones, so that every entry of every table is written, replayed and freed. The four
-  // queues of a core park equal tickets side by side, and the responses back up in every port
-  // while the releasing requests run.
+  // Every core fills its whole waiter table, first with pushes on full queues, then with pops
+  // on empty ones and last with pushes of complemented values, so that every entry of every
+  // table is written, replayed and freed. The four queues of a core park equal tickets side by
+  // side, and the responses back up in every port while the releasing requests run.
   task automatic park_storm();
     int retry[CORES];
     int probe[QUEUES];
@@ -1343,6 +1529,26 @@ module qu_tb;
       settle();
       foreach (pops[i])
         expect_data(pops[i], stimulus.pushed_value[pushes[i]], $sformatf("pop %0d of core %0d parked alone", i, k));
+    end
+
+    // PARKED PUSHES WITH COMPLEMENTED VALUES
+    // Every entry of every table again holds a parked push, now with its value complemented, so
+    // that each stored data bit has held both 0 and 1 in a replayed push. The pops come in
+    // batches of at most the entries present, so that none finds its queue empty.
+    stimulus.invert_data = 1;
+    for (int k = 0; k < CORES; k++)
+      fill_queue(k, 4 * k, SLOTS);
+    settle();
+    for (int k = 0; k < CORES; k++)
+      for (int i = 0; i < WAITERS; i++)
+        void'(issue(k, OP_PUSH, 4 * k));
+    settle();
+    stimulus.invert_data = 0;
+    for (int left = SLOTS + WAITERS; left > 0; left -= SLOTS) begin
+      for (int k = 0; k < CORES; k++)
+        repeat (left < SLOTS ? left : SLOTS)
+          void'(issue(k, OP_POP, 4 * k));
+      settle();
     end
 
     for (int q = 0; q < QUEUES; q++)
