@@ -23,9 +23,9 @@ set_dont_use $kit_dont_use
 # OUTLINE
 # The outline holds the scan netlist at 52%, in a shape that keeps the die about four times
 # as wide as tall. The width is a whole number of sites and of M3 and M5 track steps
-# (172 x 0.432 um), the height 460 rows.
-set die_width 74.304
-set die_height 124.2
+# (182 x 0.432 um), the height 435 rows.
+set die_width 78.624
+set die_height 117.45
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]

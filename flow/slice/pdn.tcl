@@ -31,22 +31,25 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # PINS
-# Every signal pin is on the south edge between the SRAMs, facing the spine. Port-bound pins
-# (park, replay, done) take the west half, centre-bound pins (store, wake) the east half, and
-# the clock, reset and scan pins lie between them. The pins are placed after the grid, so
-# that they keep clear of the M5 straps and their via stacks, which the router cannot pass.
+# Every signal pin is on the south edge, facing the spine. Port-bound pins (park, replay, done)
+# take the west part, and centre-bound pins (store, wake) with the clock, reset and scan pins
+# the east part, in proportion to their counts. The range runs over the SRAMs too, since they
+# block only M1 to M4 and the pins are on M5. The pins are placed after the grid, so that they
+# keep clear of the M5 straps and their via stacks, which the router cannot pass.
 set block [ord::get_db_block]
-set srams [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]]
-set pin_left [expr {[ord::dbu_to_microns [[[$block findInst [lindex $srams 0]] getBBox] xMax]] + 2.0}]
-set pin_right [expr {[ord::dbu_to_microns [[[$block findInst [lindex $srams 1]] getBBox] xMin]] - 2.0}]
-set pin_middle [expr {($pin_left + $pin_right) / 2}]
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+set pin_left 0.5
+set pin_right [expr {$die_width - 0.5}]
 set port_pins [get_ports {park_* done_* replay_*}]
-set control_pins [get_ports {clk rst_n scan_en test_mode scan_in* scan_out*}]
-set centre_pins [get_ports {write_* read_* wake_*}]
-set_io_pin_constraint -pin_names $port_pins -region bottom:$pin_left-[expr {$pin_middle - 2.5}]
-set_io_pin_constraint -pin_names $control_pins -region bottom:[expr {$pin_middle - 2.5}]-[expr {$pin_middle + 2.5}]
-set_io_pin_constraint -pin_names $centre_pins -region bottom:[expr {$pin_middle + 2.5}]-$pin_right
+set centre_pins [get_ports {write_* read_* wake_* clk rst_n scan_en test_mode scan_in* scan_out*}]
+set pin_split [expr {$pin_left + ($pin_right - $pin_left) * [llength $port_pins] / \
+  ([llength $port_pins] + [llength $centre_pins])}]
+set_io_pin_constraint -pin_names $port_pins -region bottom:$pin_left-$pin_split
+set_io_pin_constraint -pin_names $centre_pins -region bottom:$pin_split-$pin_right
 
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+# Three M5 tracks between pins leave room for the top's via to M6 above each pin. Denser
+# clusters crowded the top's wiring, and the top's router found no access to M3 pins this
+# short, so M5 carries them all.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks
 
 write_db $build/3_pdn.odb

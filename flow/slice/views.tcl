@@ -19,5 +19,8 @@ if {[file exists $build/$::env(VIEW_STAGE).spef]} {
 }
 write_timing_model -library_name qu_slice_$corner $build/views/qu_slice_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/qu_slice.lef
+  # The abstract keeps the real shapes, bloated, so that the top's router can reach the M5
+  # pins from M6 where the slice leaves room. A layer wholly blocked put every via above a pin
+  # into the slice's obstruction. The top keeps its own wires out of the slice's interior.
+  write_abstract_lef $build/views/qu_slice.lef
 }
