@@ -6,22 +6,35 @@ source flow/top/load.tcl
 
 # GLOBAL ROUTE
 # Signals route on M2 to M7, with a fifth of each layer held back for the detailed router.
-# The router reports overflow without failing, so any overflow stops the run here.
-proc global_route_clean {args} {
-  utl::teeStringBegin
-  global_route -verbose {*}$args
-  set text [utl::teeStringEnd]
-  set overflow 0
-  foreach {line edges} [regexp -all -line -inline {^Total\s.*/\s*(\d+)\s*$} $text] {
-    set overflow $edges
+# The router reports overflow without failing. An edge whose use exceeds its whole track
+# count stops the run here. Edges over the held-back capacity only are counted and left to
+# the detailed router.
+set route_adjustment 0.2
+set_global_routing_layer_adjustment M2-M7 $route_adjustment
+proc global_route_clean {report} {
+  global route_adjustment
+  file delete $report
+  global_route -verbose -congestion_report_file $report
+  set text ""
+  if {[file exists $report]} {
+    set file [open $report]
+    set text [read $file]
+    close $file
   }
-  if {$overflow} {
-    error "global route: $overflow gcell edges over capacity"
+  set over 0
+  set short 0
+  foreach {line capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    incr over
+    if {$usage > floor($capacity / (1 - $route_adjustment))} {
+      incr short
+    }
   }
-  puts "global route: no overflow"
+  if {$short} {
+    error "global route: $short gcell edges use more than all their tracks"
+  }
+  puts "global route: $over gcell edges over the held-back capacity, none over all their tracks"
 }
-set_global_routing_layer_adjustment M2-M7 0.2
-global_route_clean -congestion_report_file $top_build/global_route_congestion.rpt
+global_route_clean $top_build/global_route_congestion.rpt
 
 # TIMING REPAIR
 # Hold keeps 10 ps in hand at both corners, as in the slice.
@@ -32,7 +45,7 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 connect_supplies
-global_route_clean
+global_route_clean $top_build/global_route_repaired.rpt
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -46,6 +46,25 @@ foreach slice $slices {
 # Rows end 3 um beside the slices, which keeps the 6 um channels free of cells.
 cut_rows -halo_width_x 3 -halo_width_y 0.54
 
+# SENSOR BAY
+# The bay reaches the spine on M2 to M5 only through the lanes beside the keep-out, so the
+# lanes carry wires and no cells. Rows above the keep-out stay for the logic around the sensor.
+set bay_west [[$block findInst u_slice3] getBBox]
+set bay_east [[$block findInst u_slice4] getBBox]
+set sensor_box [[$block findInst [get_full_name $sensor]] getBBox]
+set lane_y1 [$bay_west yMin]
+set lane_y2 [expr {[$sensor_box yMax] + [ord::microns_to_dbu $sensor_halo]}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= [$bay_west xMax] && [$box xMax] <= [$bay_east xMin] &&
+      [$box yMin] >= $lane_y1 && [$box yMax] <= $lane_y2} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "sensor bay: $removed rows removed from the lanes beside the keep-out"
+
 foreach inst [concat $slices $sensor] {
   [$block findInst [get_full_name $inst]] setPlacementStatus LOCKED
 }

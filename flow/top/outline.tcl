@@ -7,11 +7,11 @@
 # the spine's north edge, 30 um from the block's centre. The bay is 50 um wide, so that
 # 5 um lanes run beside the sensor's keep-out up to the bay above it.
 set channel 6.0
-set bay 50.0
-set spine 55.0
+set bay 60.0
+set spine 65.0
 set edge 4.0
 set core_margin 1.08
-set sensor_centre_y 60.0
+set sensor_centre_y 75.0
 set sensor_halo 5.0
 
 proc snap {value step} {

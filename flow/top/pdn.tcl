@@ -73,4 +73,20 @@ add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 
+# SLICE INTERIORS
+# The top routes no signal over a slice below M7, except in a strip along its south edge.
+# The router reaches each M5 pin by a via up to M6 there, where the slice's abstract leaves
+# room.
+set pin_strip [ord::microns_to_dbu 0.5]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "qu_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [expr {[$box yMin] + $pin_strip}] [$box xMax] [$box yMax]
+  }
+}
+
 save_stage pdn
