@@ -162,9 +162,30 @@ $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 # Both levels from synthesis to GDS, the slice first, then its sign-off and the top's. The
 # configurations read the default build folder.
 .PHONY: handoff
-signoff: slice-gds slice-views slice-final-timing top-gds top-final-timing
+signoff: slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources bump-sources-fault flat-timing flat-timing-fault
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml --out $(BUILD)/signoff_slice
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml --out $(BUILD)/signoff_top
+
+# BUMP FEED POINTS
+# The sign-off's supply sources follow the top's power grid. The committed list must equal
+# the one written from the grid of this build; UPDATE=1 replaces it.
+.PHONY: bump-sources
+bump-sources: $(TOP)/pdn.odb scripts/bump_sources.tcl
+	BUMP_ODB=$(TOP)/pdn.odb BUMP_OUT=$(TOP)/bumps.toml $(PNR_RUN) -log $(TOP)/bumps.log scripts/bump_sources.tcl > /dev/null
+	@grep '^bump sources:' $(TOP)/bumps.log
+	@if [ -n "$(UPDATE)" ]; then cp $(TOP)/bumps.toml signoff/bobolink_qu.bumps.toml; fi
+	@cmp -s $(TOP)/bumps.toml signoff/bobolink_qu.bumps.toml || \
+	  { echo "signoff/bobolink_qu.bumps.toml differs from the grid of this build"; exit 1; }
+
+# The grid without its VDDA straps must fail, naming a VDDA bump.
+.PHONY: bump-sources-fault
+bump-sources-fault: $(TOP)/pdn.odb scripts/bump_sources.tcl tests/cases/top_vdda_straps_lost.tcl
+	@mkdir -p $(FAULTS)/bumps
+	FAULT_IN=$(TOP)/pdn.odb FAULT_OUT=$(FAULTS)/bumps/pdn.odb $(PNR_RUN) tests/cases/top_vdda_straps_lost.tcl > $(FAULTS)/bumps/case.log 2>&1
+	@if BUMP_ODB=$(FAULTS)/bumps/pdn.odb BUMP_OUT=$(FAULTS)/bumps/bumps.toml \
+	  $(PNR_RUN) -log $(FAULTS)/bumps/bumps.log scripts/bump_sources.tcl > /dev/null; then \
+	  echo "bump sources passed a grid without VDDA straps"; exit 1; fi
+	@grep -m1 -E '^bump VDDA at .*: no M9 strap' $(FAULTS)/bumps/bumps.log
 
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty per corner, routed netlists, parasitics and constraints of the top.

@@ -2,7 +2,7 @@
 Bobolink-QU integration notes
 =============================
 
-Bobolink-QU is a 682.56 x 170.64 um block with its wide ports on the south edge, where the cluster
+Bobolink-QU is a 733.10 x 183.60 um block with its wide ports on the south edge, where the cluster
 crossbar abuts it, and its clock, reset, ring and scan pins on the west edge. The ports themselves,
 their timing and their protocols are given in the Bobolink-QU interface.
 
@@ -31,7 +31,7 @@ slices 3 and 4. Within a core group the order from west to east is ``req_valid``
 ``rsp_ready``, ``rsp_status``, ``rsp_warp``, ``rsp_tag``, ``rsp_data``, each bus with bit 0 first.
 The network group is ``net_in_valid``, ``net_in_flit``, ``net_in_credit``, ``net_out_valid``,
 ``net_out_flit``, ``net_out_credit`` in the same way. A core group is spread evenly over its slice's
-74.3 um (about 0.44 um a pin) and the network group over the 43.9 um bay (about 0.33 um). The block's
+78.6 um (about 0.47 um a pin) and the network group over the 60 um bay (about 0.45 um). The block's
 LEF gives every pin's position.
 
 The west edge carries 112 pins, alternating between M4 and M6. From south to north, between 2 and
@@ -80,16 +80,18 @@ and VDDA (0.7 V) feeds only the sensor, which draws 1.2 mA. VSS is common.
 We assume that the die's bump map gives the following over the block, with the origin at its
 south-west corner:
 
-- VDD and VSS bumps on a 50 um grid at x = 25, 75, ..., 575 um and y = 25, 75, 125 um, alternating
-  between VDD and VSS along each row and column, 17 of each.
-- Two VDDA bumps beside the sensor, on the grid sites (275, 25) and (325, 25) um.
-- Each bump feeds the M9 straps under its pad footprint (taken as 20 x 20 um), not at one point.
+- VDD and VSS bumps on a 50 um grid at x = 25, 75, ..., 725 um and y = 25, 75, 125, 175 um,
+  alternating between VDD and VSS along each row and column, 29 of each.
+- Two VDDA bumps at the sensor, on the grid sites (375, 25) and (375, 75) um, whose pads both cover
+  the VDDA strap along the sensor's east edge.
+- Each bump feeds the M9 straps of its net under its pad footprint (taken as 20 x 20 um), at three
+  points along each strap, not at one point.
 
-The map was drawn for the planned 600 x 150 um outline. The block is now 682.56 um wide and its
-sensor lies at x = 326.3 to 356.3 um, so that only the pad at (325, 25) um covers a VDDA strap. The
-map must be extended over the east end and the VDDA sites chosen again before the block's drop is
-measured. The static IR-drop figures of the block hold only for the map they were measured with, and
-a different map must be checked again at both levels. No drop has been measured yet.
+``scripts/bump_sources.tcl`` writes these feed points from the top's power grid into
+``signoff/bobolink_qu.bumps.toml``, which the sign-off reads, and fails if a bump has no strap of its
+net under its pad. ``make bump-sources`` checks that the committed list matches the grid. The static
+IR-drop figures of the block hold only for this map, and a different map must be checked again at both
+levels.
 
 Hand-off views
 ==============
