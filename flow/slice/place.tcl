@@ -6,6 +6,9 @@ source flow/common/open.tcl
 # PORT BUFFERS AND DESIGN RULES
 estimate_parasitics -placement
 buffer_ports -buffer_cell $kit_port_buffer
+# The nets between the ports and their buffers stay as they are, or later repairs rebuild
+# logic straight onto a port.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 repair_design
 
 # SETUP REPAIR
