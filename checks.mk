@@ -55,3 +55,27 @@ check-fault-$(1): $$(CHECK_SLICE_NETLIST) $$(CHECK_SCRIPTS) tests/cases/slice_$(
 	  || { echo "$(1): failed for another reason"; tail -5 $$(CHECK_FAULTS)/$(1)/check.log; exit 1; }
 endef
 $(foreach case,$(CHECK_FAULT_CASES),$(eval $(call check_fault,$(case))))
+
+# FLAT TIMING
+# The routed top and its eight slice copies as one design, each mode at SS and FF. The fault
+# case tightens the core clock, and the check must fail on it with a count of failures.
+FLAT := $(BUILD)/flat
+FLAT_INPUTS := $(BUILD)/top/route.v $(BUILD)/top/route.spef $(BUILD)/slice/9_route.v $(BUILD)/slice/9_route.spef
+FLAT_ENV := FLAT_TOP_NETLIST=$(BUILD)/top/route.v FLAT_TOP_SPEF=$(BUILD)/top/route.spef \
+  FLAT_SLICE_NETLIST=$(BUILD)/slice/9_route.v FLAT_SLICE_SPEF=$(BUILD)/slice/9_route.spef
+
+.PHONY: flat-timing flat-timing-fault
+flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	@mkdir -p $(FLAT)
+	@status=0; for corner in SS FF; do for mode in func scan_shift; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) $(PNR) -threads 4 -no_splash -exit \
+	    -log $(FLAT)/$${mode}_$$corner.log scripts/flat_timing.tcl > /dev/null || status=1; \
+	  sed -n '/^flat timing, /,$$p' $(FLAT)/$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+flat-timing-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl tests/cases/flat_fast_clock.sdc
+	@mkdir -p $(FLAT)
+	@if FLAT_MODE=func FLAT_CORNER=SS FLAT_EXTRA_SDC=tests/cases/flat_fast_clock.sdc $(FLAT_ENV) \
+	  $(PNR) -threads 4 -no_splash -exit -log $(FLAT)/fault.log scripts/flat_timing.tcl > /dev/null; then \
+	  echo "flat timing passed a clock it cannot meet"; exit 1; fi
+	@grep -E '^flat timing: [1-9][0-9]* failed$$' $(FLAT)/fault.log

@@ -13,9 +13,12 @@ sdc = ["constraints/qu_slice.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
-# The slice is tested where it stands, in the top's bench, which needs the sensor's model.
+# The slice is tested where it stands, in the top's bench, which needs the sensor's model. Its
+# views are named too, since every listed macro needs them.
 [[macro]]
 name = "thermal_droop_sensor"
+lef = "views/thermal_droop_sensor.lef"
+lib = { SS = "views/thermal_droop_sensor_ss.lib", TT = "views/thermal_droop_sensor_tt.lib", FF = "views/thermal_droop_sensor_ff.lib" }
 model = ["models/thermal_droop_sensor_model.sv"]
 
 [files]

@@ -8,12 +8,12 @@ detailed_route -output_drc $top_build/route_drc.rpt -bottom_routing_layer M2 -to
 
 # SECOND PASS
 # Signal nets named in a marker lose their wires and are routed again, with the rest of the
-# wiring fixed around them, up to two times. Where a marker lies at a slice's pins, the nets of
-# the slice pins within 0.5 um of it are routed again too, so that the router can change which
+# wiring fixed around them, up to four times. Where a marker lies at a slice's pins, the nets of
+# the slice pins within 1 um of it are routed again too, so that the router can change which
 # neighbour lands where on M6.
 proc marker_nets {report} {
   set block [ord::get_db_block]
-  set near [ord::microns_to_dbu 0.5]
+  set near [ord::microns_to_dbu 1.0]
   set file [open $report]
   set text [read $file]
   close $file
@@ -50,7 +50,7 @@ proc marker_nets {report} {
   }
   return [lsort -unique $names]
 }
-for {set pass 0} {$pass < 2 && [detailed_route_num_drvs]} {incr pass} {
+for {set pass 0} {$pass < 4 && [detailed_route_num_drvs]} {incr pass} {
   set block [ord::get_db_block]
   set names [marker_nets $top_build/route_drc.rpt]
   foreach name $names {
