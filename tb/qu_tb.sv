@@ -656,11 +656,13 @@ module qu_tb;
       first_accept[k] = -1;
   endtask
 
+  // Both resets are held low for at least 100 ns (10 ring_clk cycles), as the interface requires,
+  // so that the sensor domain sees two of its 50 ns edges in reset.
   task automatic power_on();
     rst_n = 0;
     ring_rst_n = 0;
     partner_rst_n = 0;
-    repeat (4)
+    repeat (10)
       @(posedge ring_clk);
     #3.3;
     ring_rst_n = 1;
@@ -1993,9 +1995,10 @@ module qu_tb;
     ring_rst_n = 0;
 
     // WORDS SENT DURING RESET ARE IGNORED
+    // The reset is held for 10 ring_clk cycles, the least the interface allows.
     ring_schedule[ring_cycle + 2] = ring_header(0, REG_ID);
     ring_schedule[ring_cycle + 3] = '0;
-    repeat (5)
+    repeat (10)
       @(posedge ring_clk);
     #(offset_ns);
     ring_rst_n = 1;
