@@ -73,6 +73,60 @@ add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 
+# M7 AT THE SLICES' PINS
+# Every slice pin is reached by a via up to M6 and on to M7. Where a supply strap on M7 crossed
+# the pins, the router ran along M6 between the neighbouring pins' vias to the next free M7
+# track and shorted them. The M7 straps therefore break for 1 um on each side of a slice's
+# south edge, with the vias in that gap. M8 and M9 still join the pieces.
+set gap [ord::microns_to_dbu 1.0]
+set slice_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "qu_slice"} {
+    set box [$inst getBBox]
+    lappend slice_edges [list [$box xMin] [$box xMax] [$box yMin]]
+  }
+}
+set m7 [[ord::get_db_tech] findLayer M7]
+set broken 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      foreach edge $slice_edges {
+        lassign $edge x1 x2 y
+        if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMin] >= $y + $gap || [$box yMax] <= $y - $gap} {
+          continue
+        }
+        if {[$box isVia]} {
+          set layers [lmap layer [[expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}] getBoxes] {
+            expr {[$layer getTechLayer] ne "NULL" ? [[$layer getTechLayer] getName] : ""}
+          }]
+          if {"M7" in $layers} {
+            odb::dbSBox_destroy $box
+          }
+          break
+        }
+        if {[$box getTechLayer] ne $m7} {
+          break
+        }
+        set xa [$box xMin]
+        set xb [$box xMax]
+        set ya [$box yMin]
+        set yb [$box yMax]
+        odb::dbSBox_destroy $box
+        if {$ya < $y - $gap} {
+          odb::dbSBox_create $swire $m7 $xa $ya $xb [expr {$y - $gap}] STRIPE
+        }
+        if {$yb > $y + $gap} {
+          odb::dbSBox_create $swire $m7 $xa [expr {$y + $gap}] $xb $yb STRIPE
+        }
+        incr broken
+        break
+      }
+    }
+  }
+}
+puts "pins: $broken M7 straps broken at the slices' south edges"
+
 # SLICE INTERIORS
 # The top routes no signal over a slice below M7, except in a strip along its south edge.
 # The router reaches each M5 pin by a via up to M6 there, where the slice's abstract leaves
