@@ -32,21 +32,30 @@ read_verilog $slice_netlist
 read_verilog $top_netlist
 link_design bobolink_qu
 
-set ::env(SDC_MODE) $mode
-foreach sdc $sdc_files {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 read_spef $top_spef
-set slices [lsort [get_full_name [get_cells -filter "ref_name == qu_slice"]]]
+set slices [lsort [lmap cell [get_cells -filter "ref_name == qu_slice"] {get_full_name $cell}]]
 if {[llength $slices] != 8} {
   puts "flat timing: expected eight slices, found [llength $slices]"
   exit 1
 }
 foreach slice $slices {
   read_spef -path $slice $slice_spef
+}
+
+# CONSTRAINTS
+# The port budgets count from the built tree's mean arrival, so the parasitics come first.
+set ::clock_tree_built 1
+set ::env(SDC_MODE) $mode
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# In func, scan_en is held at 0, so every scan flop takes D and no data enters at SI. The
+# slices' views leave the shift paths out, and flat timing does too, in this mode only.
+if {$mode eq "func"} {
+  set_false_path -to [get_pins -hierarchical */SI]
 }
 
 # WHOLE DESIGN
