@@ -23,6 +23,7 @@ $(eval $(call stamp,top_fill,$(PNR_RUN),flow/top/fill.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_route,$(PNR_RUN),flow/top/route.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_extract,$(PNR_RUN),flow/top/extract.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_cts,$(PNR_RUN),flow/top/cts.tcl flow/top/clock_balance.tcl flow/common/report_stage.tcl $(TOP_COMMON)))
+$(eval $(call stamp,top_shift_hold,$(PNR_RUN),flow/top/shift_hold.tcl $(TOP_COMMON)))
 
 $(TOP)/floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(STAMPS)/top_floorplan
 	@mkdir -p $(TOP)
@@ -54,8 +55,12 @@ $(TOP)/place.def: $(TOP)/place.odb
 $(TOP)/cts.odb: $(TOP)/place.odb $(STAMPS)/top_cts
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/cts.log flow/top/cts.tcl
 
-# Global route with timing repair at SS and FF, fillers, detailed route and extraction
-$(TOP)/global_route.odb: $(TOP)/cts.odb $(STAMPS)/top_global_route
+# Hold of the shift paths, then global route with timing repair at SS and FF, fillers,
+# detailed route and extraction
+$(TOP)/shift_hold.odb: $(TOP)/cts.odb $(STAMPS)/top_shift_hold
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/shift_hold.log flow/top/shift_hold.tcl
+
+$(TOP)/global_route.odb: $(TOP)/shift_hold.odb $(STAMPS)/top_global_route
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/global_route.log flow/top/global_route.tcl
 
 $(TOP)/fill.odb: $(TOP)/global_route.odb $(STAMPS)/top_fill

@@ -1,7 +1,7 @@
 # Both corners are loaded, so that hold is repaired at FF too, where the slices' views are fast.
 set top_corners {SS FF}
 set ::clock_tree_built 1
-set top_stage_in cts
+set top_stage_in shift_hold
 source flow/top/load.tcl
 
 # GLOBAL ROUTE
@@ -37,11 +37,12 @@ proc global_route_clean {report} {
 global_route_clean $top_build/global_route_congestion.rpt
 
 # TIMING REPAIR
-# Hold keeps 10 ps in hand at both corners, as in the slice.
+# Hold keeps 15 ps in hand at both corners. With 10 ps, port inputs missed hold at FF by up to
+# 6 ps once routed.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 connect_supplies

@@ -4,6 +4,57 @@ source flow/top/load.tcl
 
 # DETAILED ROUTE
 global_route
+
+# GUIDES AT THE SLICE EDGE
+# The M6 track along each slice's south edge lies in the strip where the pins' vias land. A
+# net with no pin there runs on M4 instead wherever its M6 guide touches that strip, so that
+# no wire passes along the slice between the vias.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set strip_height [ord::microns_to_dbu 0.5]
+set strips {}
+set slice_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "qu_slice"} {
+    set box [$inst getBBox]
+    lappend strips [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $strip_height}]]
+    lappend slice_insts $inst
+  }
+}
+set m4 [$tech findLayer M4]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set at_slice 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "qu_slice"} {
+      set at_slice 1
+      break
+    }
+  }
+  if {$at_slice} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ne "M6"} {
+      continue
+    }
+    set box [$guide getBox]
+    foreach strip $strips {
+      lassign $strip x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        odb::dbGuide_create $net $m4 $m4 [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+        odb::dbGuide_destroy $guide
+        incr moved
+        break
+      }
+    }
+  }
+}
+puts "route: $moved M6 guides at the slices' edges moved to M4"
+
 detailed_route -output_drc $top_build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # SECOND PASS
