@@ -127,6 +127,46 @@ foreach net_name {VDD VSS} {
 }
 puts "pins: $broken M7 straps broken at the slices' south edges"
 
+# OVERLAPPING M6 TO M7 VIAS
+# Where a top M6 strap meets a slice's M6 pin under an M7 strap, the top grid and the slices'
+# grid each put a via array there, and their cuts break the V6 spacing. The larger array stays.
+proc via_layers {box} {
+  set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+  return [lmap shape [$via getBoxes] {
+    expr {[$shape getTechLayer] ne "NULL" ? [[$shape getTechLayer] getName] : [continue]}
+  }]
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  set arrays {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && "M6" in [via_layers $box] && "M7" in [via_layers $box]} {
+        lappend arrays [list [expr {[$box dx] * [$box dy]}] $box]
+      }
+    }
+  }
+  set kept {}
+  foreach entry [lsort -integer -decreasing -index 0 $arrays] {
+    set box [lindex $entry 1]
+    set overlaps 0
+    foreach other $kept {
+      if {[$box xMax] > [$other xMin] && [$box xMin] < [$other xMax] &&
+          [$box yMax] > [$other yMin] && [$box yMin] < [$other yMax]} {
+        set overlaps 1
+        break
+      }
+    }
+    if {$overlaps} {
+      odb::dbSBox_destroy $box
+      incr removed
+    } else {
+      lappend kept $box
+    }
+  }
+}
+puts "grid: $removed overlapping M6 to M7 via arrays removed"
+
 # SLICE INTERIORS
 # The top routes no signal over a slice below M7, except in a strip along its south edge.
 # The router reaches each M5 pin by a via up to M6 there, where the slice's abstract leaves
