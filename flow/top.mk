@@ -25,7 +25,7 @@ $(eval $(call stamp,top_extract,$(PNR_RUN),flow/top/extract.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_cts,$(PNR_RUN),flow/top/cts.tcl flow/top/clock_balance.tcl flow/common/report_stage.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_shift_hold,$(PNR_RUN),flow/top/shift_hold.tcl $(TOP_COMMON)))
 
-$(TOP)/floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(STAMPS)/top_floorplan
+$(TOP)/floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(SLICE_VIEWS) $(STAMPS)/top_floorplan
 	@mkdir -p $(TOP)
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/floorplan.log flow/top/floorplan.tcl
 

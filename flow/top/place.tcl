@@ -5,6 +5,11 @@ source flow/top/load.tcl
 # test_mode is held by case analysis here but still reaches all eight slices, so its net is
 # buffered too.
 estimate_parasitics -placement
+buffer_ports -buffer_cell $kit_port_buffer
+# The nets between the ports and their buffers stay as they are, or later repairs rebuild
+# logic straight onto a port.
+set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set_dont_touch [get_nets [lsearch -all -inline -not -regexp [lmap net $port_nets {get_full_name $net}] {^(scan_en|test_mode)$}]]
 repair_design -case_ports
 detailed_placement
 repair_timing -setup

@@ -20,6 +20,11 @@ proc gate_scan_out {chain net} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set gate [odb::dbInst_create $block $::scan_gate_master "scan_out_gate_$chain"]
   set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  # A slice chain's net still carries the port's name, which a netlist or DEF would read as
+  # the port itself once the gate stands between them.
+  if {[$net getName] eq [$scan_out getName]} {
+    $net rename "scan_chain${chain}_tail"
+  }
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $::scan_enable_net
   [$gate findITerm Y] connect $gated
