@@ -247,26 +247,28 @@ Floorplan and clocking
 =============  =====================================================================================
 Item           Plan
 =============  =====================================================================================
-Outline        682.56 x 170.64 um (4.00 to 1)
-Spine          full width along the south edge, 45 um tall: core ports, crossbars, their registers
+Outline        733.10 x 183.60 um (3.99 to 1)
+Spine          full width along the south edge, 65 um tall: core ports, crossbars, their registers
 Slices         one row of eight above the spine, R0, slice ``k`` above core ``k``'s pins,
-               74.304 x 124.2 um
+               78.624 x 117.45 um
 Channels       6 um between slices (5.9 to 6.05 um on the placement grid), except the sensor bay
-Sensor bay     44 um wide between slices 3 and 4 (43.92 um placed)
-Sensor         centre at (341.3, 50.0) um, 35.3 um from the block's centre, keep-out crossing the
+Sensor bay     60 um wide between slices 3 and 4, with 10 um lanes beside the keep-out
+Sensor         centre at (366.5, 75.0) um, 17.4 um from the block's centre, keep-out crossing the
                spine's north edge
-Centre         sequencer, notifier and ingress beside and above the sensor, network pins below it
+Centre         sequencer, notifier and ingress in the spine beside and below the sensor, and above
+               it in the bay, network pins below it
 Ring client    west end of the spine, beside the ring pins, with its sensor side in the bay
 =============  =====================================================================================
 
 Each slice places one SRAM flush with its west edge (mirrored) and one flush with its east edge, both
 near its south edge with their pins facing the logic between them. The waiter table fills the north
-part. Slice pins sit on the south edge on M3 and M5, facing the spine. Slices route to M6 and the top
+part. Slice pins sit on the south edge on M5, facing the spine. Slices route to M6 and the top
 to M7.
 
 The crossbars run east-west in the spine on M4 and M6. M7 is vertical, so over the sensor only M6
-carries them, with M4 in the 30 um below the keep-out, and M7 serves the north-south hops to the
-centre above the sensor. The keep-out is the sensor's body plus its 5 um halo, 40 x 40 um, with no
+carries them, with M4 in the 55 um below the keep-out, and M7 serves the north-south hops to the
+centre above the sensor. The lanes beside the keep-out hold no rows, so that M3 and M5 there carry
+only the wires between the spine and the bay above the sensor. The keep-out is the sensor's body plus its 5 um halo, 40 x 40 um, with no
 cell and no M1 to M5 wire.
 
 The core clock enters on the west edge and runs along the spine in a balanced trunk to each slice's
@@ -338,11 +340,11 @@ at 52% utilization                     9,202 um2
 =====================================  ===========
 
 Each ``DFFHQNx*`` becomes the ``SDFHx*`` of the same drive, five sites (0.27 um) wider. The outline
-is 74.304 x 124.2 um (9,229 um2, 51.9%). The width is 172 steps of 0.432 um, a whole number of sites
-and of the M3 and M5 track steps at which the top places the slices, and the height is 460 rows. The
-shape keeps the die four times as wide as tall (see `Die`_). It leaves 57.6 um of logic between the
-two SRAMs (8.36 um each), and the height holds the SRAMs near the south edge with the waiter table
-above them. After placement the standard cells fill 52.7% of the slice's rows.
+is 78.624 x 117.45 um (9,234 um2, 51.8%). The width is 182 steps of 0.432 um, a whole number of sites
+and of the M3 and M5 track steps at which the top places the slices, and the height is 435 rows. The
+shape keeps the die four times as wide as tall with the spine that routing needs (see `Die`_). It
+leaves 61.9 um of logic between the two SRAMs (8.36 um each), and the height holds the SRAMs near the
+south edge with the waiter table above them.
 
 Die
 ---
@@ -350,11 +352,15 @@ Die
 ================================  ===========================================================
 Dimension                         Derivation
 ================================  ===========================================================
-width, 682.56 um                  8 x 74.304 + 6 x 6 (channels) + 44 (bay) + 2 x 4 = 682.43,
+width, 733.10 um                  8 x 78.624 + 6 x 6 (channels) + 60 (bay) + 2 x 4 = 733.0,
                                   on the 0.432 um step
-height, 170.64 um                 45.09 (spine, 167 rows) + 124.2 (slices) + 1.35 (core
-                                  margin and one row)
+height, 183.60 um                 65.07 (spine, 241 rows) + 117.45 (slices) + 1.08 (core
+                                  margin)
 ================================  ===========================================================
+
+For a spine of height ``S`` and slices of width ``w`` and area 9,229 um2, the die is
+``8w + 104`` wide and ``S + 9,229/w + 1.35`` tall. Four to one at ``S = 65`` gives ``w = 78.8`` um,
+which we rounded down to the 0.432 um step.
 
 The spine was planned at 30 um. The first placed top (trial netlist of 65,332 cells, slices as
 stand-in abstracts of the planned size) overflowed global routing by far, because signals cross the
@@ -368,13 +374,17 @@ Spine (um)  Die (um)    Sensor y (um)  Overflow  Die over 100%
 45          606 x 166   50             15,892    2%
 ==========  ==========  =============  ========  =============
 
-Overflow counts gcell edges over capacity. We took 45 um. With the final slices and the smaller top
-netlist (see `Top area`_) the placed top leaves 1,201 edges over capacity, 0.1% of the die, the
-hottest at 114% where the keep-out's west edge meets the spine's north edge.
+Overflow counts gcell edges over capacity. We first took 45 um, then 55 um for the clock trunk and
+repairs. With the routed slices, the top's global route after the clock tree still left 108 edges
+over capacity at 55 um, most of them at the mouths of the 5 um lanes beside the keep-out and the rest
+along the spine's top rows. About 1,500 nets cross the middle of the block, against some 1,600
+tracks of M4 and M6 in a 55 um spine. The spine is now 65 um, the slices are wider and lower to keep
+the die near four to one, the bay is 60 um with 10 um lanes, and the slices' pins are spread over
+their whole range. The run record ``top_route_first`` has the steps and their figures.
 
-The sensor's body spans x = 326.3 to 356.3 um and y = 35 to 65 um, and its keep-out y = 30 to 70 um,
-so the keep-out crosses the spine's north edge at 45.09 um and leaves M4 30 um beneath it. Its centre
-is 35.3 um from the block's centre at (341.3, 85.3), within the 40 um that the die's thermal plan
+The sensor's body spans x = 351.5 to 381.5 um and y = 60 to 90 um, and its keep-out y = 55 to 95 um,
+so the keep-out crosses the spine's north edge at 65.07 um and leaves M4 55 um beneath it. Its centre
+is 17.4 um from the block's centre at (366.6, 91.8), within the 40 um that the die's thermal plan
 allows.
 
 Top area
@@ -410,21 +420,23 @@ unchanged:
 - the ring counters as 16-bit halves with a registered carry,
 - the sensor clock mux built from kit cells.
 
-Placed, the top holds 54,183 cells and fills 30.0% of its 32,734 um2 of rows. Its cells stay in the
-spine, and the bay above the sensor holds only a few rows of them.
+The top's cells fill about a quarter of the spine's rows, placed at a density of 0.45. Global
+route's timing repair and hold buffers then bring the top to about 90,000 cells (run record
+``top_route_first``).
 
 Pins
 ----
 
 The south edge carries 8 x 169 + 132 = 1,484 pins, alternating between M3 and M5. Each core's 169 pins
-are spread evenly beneath its slice, 74.3 um at about 0.44 um. The network's 132 pins are spread over
-the 43.9 um bay at about 0.33 um. The west edge carries 112 pins, alternating between M4 and M6. The
+are spread evenly beneath its slice, 78.6 um at about 0.47 um. The network's 132 pins are spread over
+the 60 um bay at about 0.45 um. The west edge carries 112 pins, alternating between M4 and M6. The
 ring and clock pins (69) sit in the spine from 2 to 29 um at about 0.39 um, and the 43 reset, scan and
-test pins above them from 32.6 to 165.1 um at about 3.2 um.
+test pins above them from 31 to 179.6 um at about 3.5 um.
 
-A slice has 393 signal pins on its south edge, between x = 10.4 and 62.0 um and thus between its
-SRAMs: 236 on M3 and 157 on M5. They are placed after the power grid, so that no pin lands beside a
-strap (113 slots are left out). The slice's VDD and VSS pins are on M6.
+A slice has 393 signal pins on its south edge, all on M5, between x = 10.5 and 65.6 um and thus
+between its SRAMs. They are placed after the power grid, so that no pin lands beside a strap (71
+slots are left out), and at least two M5 tracks apart, which spreads each group over its range. The
+top's router found no access to the shorter M3 pins of the first slices. The slice's VDD and VSS pins are on M6.
 
 Clock budget
 ------------
@@ -468,6 +480,32 @@ and the port's park registers sit directly beneath the slice, so the wire outsid
 centre or a port and the slice, about 600 ps after clock to output, for at most 300 um. One slice
 netlist must close in all eight placements.
 
+Flat timing
+-----------
+
+``make flat-timing`` times the routed top with all eight slice netlists, each copy on the slice's
+own extracted parasitics under its instance path, in each mode at SS and FF. Worst slack of the
+paths through each copy's pins, routed top of ``9d52b81``:
+
+=========  ==============  =============  ==============  =============
+Slice      func SS setup   func FF hold   shift SS hold   shift FF hold
+=========  ==============  =============  ==============  =============
+0          +81.3 ps        +79.2 ps       +66.8 ps        +17.5 ps     
+1          +103.1 ps       +54.6 ps       +119.3 ps       +44.9 ps     
+2          +190.5 ps       +33.7 ps       +82.8 ps        +33.7 ps     
+3          +304.7 ps       +38.4 ps       +87.8 ps        +38.4 ps     
+4          +200.9 ps       +33.2 ps       +68.0 ps        +33.2 ps     
+5          +234.9 ps       +34.3 ps       +59.4 ps        +34.3 ps     
+6          +222.0 ps       +30.7 ps       +89.6 ps        +30.7 ps     
+7          +148.6 ps       +44.8 ps       +116.5 ps       +44.8 ps     
+=========  ==============  =============  ==============  =============
+
+The whole design's worst setup is +26.4 ps (func, SS) and its worst hold +6.7 ps (shift, FF), both
+inside the top. The one slice netlist closes in all eight placements with at least 81 ps of setup
+and 18 ps of hold at its boundary. In func the shift paths into SI pins are left out, since
+``scan_en`` holds every scan flop on D. The run reads the top's netlist with its SPEF, whose two
+renamed scan nets (``scan_out[2]``, ``scan_out[3]``) the SPEF still calls by the ports' names.
+
 Pop latency
 -----------
 
@@ -490,8 +528,10 @@ VDDA                     2.5%       0.7 V    17.5 mV
 
 The drops of the two levels add, so their sum is the limit of 2.5%. Each SRAM draws about 4.8 mA
 (3 mW at 0.63 V), so a slice's two SRAMs draw 9.5 mA and the 16 draw 76 mA. VDDA carries 1.2 mA from
-its bumps. These currents are assumed, not measured, and no drop has been measured yet at either
-level.
+its bumps. These currents are assumed, not measured. The sign-off measured 0.79% on VDD and 0.78% on
+VSS inside the slice (run record ``slice_signoff_second``), over its 0.5% share, at the west SRAM,
+and 0.78% on VDD, 1.39% on VSS and 0.12% on VDDA at the top (``top_signoff_first``), within 2.0%.
+The slice needs denser straps over its SRAMs.
 
 Protocol models
 ===============
@@ -600,24 +640,22 @@ core would check it, but does not fit in five minutes as the models stand.
 Layout status
 =============
 
-Measured with 5% OCV and 32 ps of setup uncertainty, SS at 0.63 V and 100 C:
+Measured with 5% OCV and 32 ps of setup uncertainty, SS at 0.63 V and 100 C, on extracted
+parasitics:
 
 ===================================  ====================  ====================
-Figure                               Slice, routed         Top, placed
+Figure                               Slice, routed         Top, routed
 ===================================  ====================  ====================
-cells (no fillers, no taps)          24,238                54,183
-setup WNS, func, SS                  +49.1 ps              +20.8 ps
-hold WNS, func, FF                   +1.1 ps               not run
-setup WNS, scan_shift, SS            +5,532.5 ps           +697.5 ps
-router violations                    0                     not routed
-global-route overflow                0                     1,201 edges
+commit                               ``fe2bed4``           ``9d52b81``
+setup WNS, func, SS                  +43.6 ps              +32.2 ps
+hold WNS, both modes, FF             +5.1 ps               +9.9 ps
+router violations                    0                     1 (a supply strap end)
 ===================================  ====================  ====================
 
-The slice is extracted, and its hold at FF is repaired with 5 ps in hand. Its sign-off run passed
-every layout and timing check, and failed then on the bench (which did not build yet), on the unread
-``test_mode`` input and on a missing record row, so power and drop were not measured. The top was
-placed on the slice's clock-tree views, is timed with ideal clocks, and has no clock tree, routing or
-hold repair yet. Some figures rest on models and abstracts rather than on silicon data:
+The slice's figures are the sign-off's, the top's the project's own final timing. The first whole
+sign-off of the top, on ``b721679``, passed timing, layout, DRC, LVS, power and IR drop, and its
+structural, crossing, equivalence and port-buffer failures were fixed in ``9d52b81`` and passed a
+partial run there. Some figures rest on models and abstracts rather than on silicon data:
 
 - The register file's Liberty view is typical only, so its delays carry twice the OCV derate and its
   50 ps hold time stands at FF too. It has no layout, and stays an empty cell in the GDS.
@@ -627,6 +665,6 @@ hold repair yet. Some figures rest on models and abstracts rather than on silico
 RTL freeze
 ==========
 
-The slice outline (74.304 x 124.2 um) and the die (682.56 x 170.64 um) follow from the first
-synthesis at ``WAITERS = 80``. They join the sign-off limits at RTL freeze, which is not declared
+The slice outline (78.624 x 117.45 um) and the die (733.10 x 183.60 um) follow from the first
+synthesis at ``WAITERS = 80`` and the spine that the top's routing needs. They join the sign-off limits at RTL freeze, which is not declared
 yet.

@@ -19,3 +19,8 @@ slice_route_first,51ce8fa uncommitted RTL,qu_slice,route,0.049,0.000,0.001,0,0,2
 slice_hold_ten,082b2fa uncommitted RTL,qu_slice,global_route,0.038,0.000,0.011,0,,26195,5590
 slice_hold_ten,082b2fa uncommitted RTL,qu_slice,route,0.050,0.000,0.005,0,0,26195,5590
 top_cts_first,83f2d55 uncommitted RTL,bobolink_qu,cts,0.020,0.000,0.010,32,,62684,85377
+top_route_first,f5364ee,bobolink_qu,global_route,-0.017,-0.075,0.001,29,,94000,88123
+top_route_first,b721679,bobolink_qu,route,0.036,0.000,0.007,0,1,95050,88123
+top_route_first,9d52b81,bobolink_qu,route,0.032,0.000,0.010,0,1,,
+slice_signoff_second,fe2bed4,qu_slice,route,0.044,0.000,0.005,0,0,25471,5531
+top_signoff_first,b721679,bobolink_qu,signoff,0.048,0.000,0.003,0,0,,134598

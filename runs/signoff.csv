@@ -1,4 +1,20 @@
 name,figure,value
+bobolink_qu,bench_pop_gbps,60.004
+bobolink_qu,bench_pop_latency_cycles,9
+bobolink_qu,bench_push_gbps,60.004
+bobolink_qu,cell_area_um2,13170.7
+bobolink_qu,core_area_um2,132622
+bobolink_qu,die_area_um2,134598
+bobolink_qu,excepted_endpoints,8926
+bobolink_qu,exceptions,20
+bobolink_qu,hold_slack_ns,0.003013
+bobolink_qu,max_delays_ns,1
+bobolink_qu,period_ns,1.0666
+bobolink_qu,power_mw,20.488
+bobolink_qu,setup_slack_ns,0.047573
+bobolink_qu,synth_cells,49992
+bobolink_qu,timed_endpoints,71136
+bobolink_qu,wire_length_um,1.0773e+06
 qu_slice,bench_pop_gbps,60.004
 qu_slice,bench_pop_latency_cycles,9
 qu_slice,bench_push_gbps,60.004

@@ -8,11 +8,13 @@ top (`bobolink_qu`), which holds the atomic sequencer, the push and pop crossbar
 notifier, the network ingress and the register-ring client. The thermal and droop sensor sits in a
 bay between slices 3 and 4.
 
-![Placed top level](doc/images/top_placed.png)
+![Routed top level](doc/images/top_routed.png)
 
-The design is **not signed off**. Both levels are placed and the slice is routed to GDS; the top's
-clock tree, routing and GDS, flat timing and IR drop are open. Every open item is listed in
-`signoff/pending` with its figure.
+The design is **not signed off**. Both levels are routed to GDS, the top meets setup and hold at SS
+and FF in both modes on its extracted parasitics, and flat timing across both levels passes. Open:
+the slice's own IR drop (0.79% against its 0.5% share), RTL freeze with the fixed outline, and a
+whole sign-off run of the top on the layout of `9d52b81`, whose fixes passed a partial run. Each
+open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -22,21 +24,31 @@ typical-only register-file view, and are estimates.
 
 | Target | Limit | Result | Run (record in `runs/`), commit |
 |---|---|---|---|
-| Pop latency, uncontended | at most 12 cycles | 9 cycles | sign-off bench, run `latency`, `b4d8efa` |
-| Push and pop throughput | 60 Gb/s each way | 60.004 Gb/s push, 60.004 Gb/s pop | sign-off bench, run `workload`, `b4d8efa` |
-| Back-to-back reservations on one queue | every cycle | assertion held in all 12 bench runs | sign-off bench, `b4d8efa` |
-| Slice size | about 18,000 cells | 18,142 cells at synthesis, `WAITERS` 80 | `slice_outline_w80`, RTL of `6122bc3` |
-| Top size | about 18,000 cells (estimate) | 50,001 cells at synthesis | `top_cts_first`, `e8bd152` |
-| Slice setup, func, SS, routed | 0 ps or more | +49.7 ps (sign-off +57.5 ps) | `slice_hold_ten`, RTL of `83f2d55` |
-| Slice hold, func, FF, routed | 0 ps or more | +4.6 ps (sign-off +3.9 ps) | `slice_hold_ten`, RTL of `83f2d55` |
-| Top setup and hold, func, SS | 0 ps or more | +20.0 ps setup, +10.2 ps hold after the clock tree; not routed | `top_cts_first`, `83f2d55` |
-| Setup and hold flat across both levels, every mode | 0 ps or more | not run: the top is not routed | open |
-| SLVT share | at most 35% of cells | slice 2.8%, top 1.9% | `checks_first`, `0dbe14b` |
-| Static IR drop, VDD and VDDA | at most 2.5% each | not measured: the top is not routed | open |
-| Sensor keep-out and position | nothing in the keep-out, within 40 um of the centre | placed top passes | `top_cts_first`, `83f2d55` |
-| Outline | about 4:1, fixed at RTL freeze | 688.61 x 180.36 um (3.82:1), not yet fixed | `top_cts_first`, `83f2d55` |
-| Sign-off, `qu_slice` | SIGNOFF PASS | layout, timing, DRC and LVS pass; mutants 23 of 30 (bar 26) | `slice_hold_ten`, bench of `b4d8efa` |
-| Sign-off, `bobolink_qu` | SIGNOFF PASS | early checks pass; no routed top yet | `top_cts_first`, `e8bd152` |
+| Pop latency, uncontended | at most 12 cycles | 9 cycles | sign-off bench, run `latency`, `d8bf706` |
+| Push and pop throughput | 60 Gb/s each way | 60.004 Gb/s push, 60.004 Gb/s pop | sign-off bench, run `workload`, `d8bf706` |
+| Back-to-back reservations on one queue | every cycle | assertion held in all 12 bench runs | sign-off bench, `d8bf706` |
+| Mutants caught | 85% | slice 29 of 30, top 28 of 30 | CI run of `20cf8ad` |
+| Slice size | about 18,000 cells | 18,140 cells at synthesis, `WAITERS` 80 | `slice_signoff_second`, `fe2bed4` |
+| Top size | about 18,000 cells (estimate) | 50,001 cells at synthesis, about 95,000 routed | `top_route_first`, `b721679` |
+| Slice utilization | 52% at start | 53.3% of the slice's area in cells | `slice_signoff_second`, `fe2bed4` |
+| Slice setup, func, SS, routed | 0 ps or more | +43.6 ps | `slice_signoff_second`, `fe2bed4` |
+| Slice hold, func, FF, routed | 0 ps or more | +5.1 ps | `slice_signoff_second`, `fe2bed4` |
+| Top setup, func, SS, routed | 0 ps or more | +35.7 ps (`b721679`), +32.2 ps (`9d52b81`) | `top_route_first` |
+| Top hold, SS and FF, both modes, routed | 0 ps or more | +6.9 ps (`b721679`), +9.9 ps (`9d52b81`), both at FF | `top_route_first` |
+| Setup and hold flat across both levels, both modes, SS and FF | 0 ps or more | worst setup +26.4 ps (func, SS), worst hold +6.7 ps (shift, FF) | `top_route_first`, `9d52b81` |
+| SLVT share | at most 35% of cells | slice 0.8%, top 7.1% | `top_route_first`, `b721679` |
+| Static IR drop, slice | 0.5% of the 2.5% | 0.79% VDD, 0.78% VSS at the west SRAM | `slice_signoff_second`, `fe2bed4` |
+| Static IR drop, top, VDD, VSS and VDDA | 2.0% of the 2.5% | 0.78% VDD, 1.39% VSS, 0.12% VDDA, on the assumed bump map | `top_signoff_first`, `b721679` |
+| Sensor keep-out and position | nothing in the keep-out, within 40 um of the centre | nothing in it, 16.8 um from the centre | `top_route_first`, `b721679` |
+| Outline | about 4:1, fixed at RTL freeze | 733.10 x 183.60 um (3.99:1), not yet fixed | `top_route_first`, `b721679` |
+| Routing markers, top | none | 1 (a VSS strap end beside slice 4) | `top_route_first`, `b721679` |
+| Sign-off, `qu_slice` | SIGNOFF PASS | open: IR drop; every other check passes | `slice_signoff_second`, `fe2bed4`; gate-level run with the bench of `d8bf706` |
+| Sign-off, `bobolink_qu` | SIGNOFF PASS | whole run: timing (+47.6 ps setup, +3.0 ps hold), layout, DRC, LVS, IR, power (20.5 mW), bench, coverage, gate-level and mutants pass; structure, crossings, equivalence and port buffers failed and were fixed, and the fixed layout passes those checks in a partial run | `top_signoff_first`, `b721679`; fixes `9d52b81` |
+
+Weaknesses found by probes and not yet answered: from random start states the bench fails at seed 15
+(its ring monitor checks `ring_out_valid` one edge too early) and seed 20 (a waiter-table assertion
+fires before reset), and `ordering` fails at seeds 11 and 13 from a zero start, which is not yet
+explained. The sign-off runs seed 1 only.
 
 ## Building
 
