@@ -7,9 +7,10 @@ source flow/top/load.tcl
 estimate_parasitics -placement
 buffer_ports -buffer_cell $kit_port_buffer
 # The nets between the ports and their buffers stay as they are, or later repairs rebuild
-# logic straight onto a port.
+# logic straight onto a port. The scan inputs, which run to the slices' pins, and the test
+# controls are left to repair_design, which gives them buffer trees.
 set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
-set_dont_touch [get_nets [lsearch -all -inline -not -regexp [lmap net $port_nets {get_full_name $net}] {^(scan_en|test_mode)$}]]
+set_dont_touch [get_nets [lsearch -all -inline -not -regexp [lmap net $port_nets {get_full_name $net}] {^(scan_en|test_mode|scan_in.*)$}]]
 repair_design -case_ports
 detailed_placement
 repair_timing -setup
