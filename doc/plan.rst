@@ -646,9 +646,9 @@ parasitics:
 ===================================  ====================  ====================
 Figure                               Slice, routed         Top, routed
 ===================================  ====================  ====================
-commit                               ``fe2bed4``           ``9d52b81``
-setup WNS, func, SS                  +43.6 ps              +32.2 ps
-hold WNS, both modes, FF             +5.1 ps               +9.9 ps
+commit                               ``fe2bed4``           ``825d29e``
+setup WNS, func, SS                  +43.6 ps              +19.7 ps
+hold WNS, both modes, FF             +5.1 ps               +7.5 ps
 router violations                    0                     1 (a supply strap end)
 ===================================  ====================  ====================
 

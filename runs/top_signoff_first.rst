@@ -61,5 +61,19 @@ Four checks failed, each on a fault of ours:
   The top's placement stage inserted no port buffers. It now does, and keeps the nets between the
   ports and their buffers untouched, as the slice does.
 
-The remaining failures were pending rows with nothing left under them. The fixes go into a second
-run, recorded in ``top_signoff_second``.
+The remaining failures were pending rows with nothing left under them.
+
+Partial runs on the fixed layout
+--------------------------------
+
+``signoff run --only structure,crossings,equiv,rtl,electrical,slack,routing,placement,clocks`` on
+the layout of ``9d52b81`` passed structure, crossings, equivalence, RTL, placement, routing and
+clocks, and showed two new misses::
+
+    fail slew/func/SS: 12 pins over; worst rebuffer106/A 0.6847 ns (at most 0.32)
+    fail hold/scan_shift/FF: -1.8e-05 ns (at least 0), scan_in[0] to u_slice0/scan_in[0]
+
+Keeping the port nets untouched had also kept ``repair_design`` from buffering the scan inputs,
+which run to the slices' pins. They are left to it now, and ``--only electrical,slack,structure``
+on the layout of ``825d29e`` passes all three (final timing there: +19.7 ps setup at SS, +7.5 ps
+hold at FF). A whole run of that layout has not been made.

@@ -13,7 +13,7 @@ bay between slices 3 and 4.
 The design is **not signed off**. Both levels are routed to GDS, the top meets setup and hold at SS
 and FF in both modes on its extracted parasitics, and flat timing across both levels passes. Open:
 the slice's own IR drop (0.79% against its 0.5% share), RTL freeze with the fixed outline, and a
-whole sign-off run of the top on the layout of `9d52b81`, whose fixes passed a partial run. Each
+whole sign-off run of the top on the layout of `825d29e`, whose fixes passed partial runs. Each
 open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -33,8 +33,8 @@ typical-only register-file view, and are estimates.
 | Slice utilization | 52% at start | 53.3% of the slice's area in cells | `slice_signoff_second`, `fe2bed4` |
 | Slice setup, func, SS, routed | 0 ps or more | +43.6 ps | `slice_signoff_second`, `fe2bed4` |
 | Slice hold, func, FF, routed | 0 ps or more | +5.1 ps | `slice_signoff_second`, `fe2bed4` |
-| Top setup, func, SS, routed | 0 ps or more | +35.7 ps (`b721679`), +32.2 ps (`9d52b81`) | `top_route_first` |
-| Top hold, SS and FF, both modes, routed | 0 ps or more | +6.9 ps (`b721679`), +9.9 ps (`9d52b81`), both at FF | `top_route_first` |
+| Top setup, func, SS, routed | 0 ps or more | +35.7 ps (`b721679`), +19.7 ps (`825d29e`) | `top_route_first` |
+| Top hold, SS and FF, both modes, routed | 0 ps or more | +6.9 ps (`b721679`), +7.5 ps (`825d29e`), both at FF | `top_route_first` |
 | Setup and hold flat across both levels, both modes, SS and FF | 0 ps or more | worst setup +26.4 ps (func, SS), worst hold +6.7 ps (shift, FF) | `top_route_first`, `9d52b81` |
 | SLVT share | at most 35% of cells | slice 0.8%, top 7.1% | `top_route_first`, `b721679` |
 | Static IR drop, slice | 0.5% of the 2.5% | 0.79% VDD, 0.78% VSS at the west SRAM | `slice_signoff_second`, `fe2bed4` |
@@ -43,7 +43,7 @@ typical-only register-file view, and are estimates.
 | Outline | about 4:1, fixed at RTL freeze | 733.10 x 183.60 um (3.99:1), not yet fixed | `top_route_first`, `b721679` |
 | Routing markers, top | none | 1 (a VSS strap end beside slice 4) | `top_route_first`, `b721679` |
 | Sign-off, `qu_slice` | SIGNOFF PASS | open: IR drop; every other check passes | `slice_signoff_second`, `fe2bed4`; gate-level run with the bench of `d8bf706` |
-| Sign-off, `bobolink_qu` | SIGNOFF PASS | whole run: timing (+47.6 ps setup, +3.0 ps hold), layout, DRC, LVS, IR, power (20.5 mW), bench, coverage, gate-level and mutants pass; structure, crossings, equivalence and port buffers failed and were fixed, and the fixed layout passes those checks in a partial run | `top_signoff_first`, `b721679`; fixes `9d52b81` |
+| Sign-off, `bobolink_qu` | SIGNOFF PASS | whole run: timing (+47.6 ps setup, +3.0 ps hold), layout, DRC, LVS, IR, power (20.5 mW), bench, coverage, gate-level and mutants pass; structure, crossings, equivalence and port buffers failed. The fixes pass partial runs: crossings, equivalence and RTL at `9d52b81`, structure, electrical and slack at `825d29e` | `top_signoff_first`, `b721679`; partial runs `9d52b81`, `825d29e` |
 
 Weaknesses found by probes and not yet answered: from random start states the bench fails at seed 15
 (its ring monitor checks `ring_out_valid` one edge too early) and seed 20 (a waiter-table assertion
