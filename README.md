@@ -70,6 +70,8 @@ Other targets:
 | `make top-place` | the top from floorplan to detailed placement |
 | `make check-floorplan` | floorplan and scan targets on both placed levels |
 | `make scan-shift-slice scan-shift-top four-state-slice four-state-top` | gate-level scan shift and four-state checks |
+| `make flat-timing flat-timing-fault` | flat timing of the routed top with its eight slices, each mode at SS and FF, and its fault case |
+| `make bump-sources` | checks the sign-off's supply feed points against the top's grid (`UPDATE=1` rewrites them) |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off of each |
 
 The project needs the sign-off command `signoff`, the four tools described in `tools/README.rst`
