@@ -78,14 +78,21 @@ pdngen
 # the pins, the router ran along M6 between the neighbouring pins' vias to the next free M7
 # track and shorted them. The M7 straps therefore break for 1 um on each side of a slice's
 # south edge, with the vias in that gap. M8 and M9 still join the pieces.
-set gap [ord::microns_to_dbu 1.0]
-set slice_edges {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "qu_slice"} {
-    set box [$inst getBBox]
-    lappend slice_edges [list [$box xMin] [$box xMax] [$box yMin]]
-  }
+set slice_insts [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "qu_slice" ? $inst : [continue]}
+}]
+proc via_layers {box} {
+  set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+  return [lmap shape [$via getBoxes] {
+    expr {[$shape getTechLayer] ne "NULL" ? [[$shape getTechLayer] getName] : [continue]}
+  }]
 }
+
+set gap [ord::microns_to_dbu 1.0]
+set slice_edges [lmap inst $slice_insts {
+  set box [$inst getBBox]
+  list [$box xMin] [$box xMax] [$box yMin]
+}]
 set m7 [[ord::get_db_tech] findLayer M7]
 set broken 0
 foreach net_name {VDD VSS} {
@@ -97,10 +104,7 @@ foreach net_name {VDD VSS} {
           continue
         }
         if {[$box isVia]} {
-          set layers [lmap layer [[expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}] getBoxes] {
-            expr {[$layer getTechLayer] ne "NULL" ? [[$layer getTechLayer] getName] : ""}
-          }]
-          if {"M7" in $layers} {
+          if {"M7" in [via_layers $box]} {
             odb::dbSBox_destroy $box
           }
           break
@@ -130,12 +134,6 @@ puts "pins: $broken M7 straps broken at the slices' south edges"
 # OVERLAPPING M6 TO M7 VIAS
 # Where a top M6 strap meets a slice's M6 pin under an M7 strap, the top grid and the slices'
 # grid each put a via array there, and their cuts break the V6 spacing. The larger array stays.
-proc via_layers {box} {
-  set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-  return [lmap shape [$via getBoxes] {
-    expr {[$shape getTechLayer] ne "NULL" ? [[$shape getTechLayer] getName] : [continue]}
-  }]
-}
 set removed 0
 foreach net_name {VDD VSS} {
   set arrays {}
@@ -172,10 +170,7 @@ puts "grid: $removed overlapping M6 to M7 via arrays removed"
 # The router reaches each M5 pin by a via up to M6 there, where the slice's abstract leaves
 # room.
 set pin_strip [ord::microns_to_dbu 0.5]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "qu_slice"} {
-    continue
-  }
+foreach inst $slice_insts {
   set box [$inst getBBox]
   foreach layer {M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \

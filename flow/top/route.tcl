@@ -12,15 +12,13 @@ global_route
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set strip_height [ord::microns_to_dbu 0.5]
-set strips {}
-set slice_insts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "qu_slice"} {
-    set box [$inst getBBox]
-    lappend strips [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $strip_height}]]
-    lappend slice_insts $inst
-  }
-}
+set slice_insts [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "qu_slice" ? $inst : [continue]}
+}]
+set strips [lmap inst $slice_insts {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $strip_height}]
+}]
 set m4 [$tech findLayer M4]
 set moved 0
 foreach net [$block getNets] {
@@ -62,8 +60,7 @@ detailed_route -output_drc $top_build/route_drc.rpt -bottom_routing_layer M2 -to
 # wiring fixed around them, up to four times. Where a marker lies at a slice's pins, the nets of
 # the slice pins within 1 um of it are routed again too, so that the router can change which
 # neighbour lands where on M6.
-proc marker_nets {report} {
-  set block [ord::get_db_block]
+proc marker_nets {report slice_insts} {
   set near [ord::microns_to_dbu 1.0]
   set file [open $report]
   set text [read $file]
@@ -79,10 +76,7 @@ proc marker_nets {report} {
   foreach {line x1 y1 x2 y2} [regexp -all -line -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
     set x [ord::microns_to_dbu [expr {($x1 + $x2) / 2}]]
     set y [ord::microns_to_dbu [expr {($y1 + $y2) / 2}]]
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne "qu_slice"} {
-        continue
-      }
+    foreach inst $slice_insts {
       set box [$inst getBBox]
       if {$x < [$box xMin] || $x > [$box xMax] || abs($y - [$box yMin]) > $near} {
         continue
@@ -102,8 +96,7 @@ proc marker_nets {report} {
   return [lsort -unique $names]
 }
 for {set pass 0} {$pass < 4 && [detailed_route_num_drvs]} {incr pass} {
-  set block [ord::get_db_block]
-  set names [marker_nets $top_build/route_drc.rpt]
+  set names [marker_nets $top_build/route_drc.rpt $slice_insts]
   foreach name $names {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -116,7 +109,8 @@ for {set pass 0} {$pass < 4 && [detailed_route_num_drvs]} {incr pass} {
 
 # ROUTE CHECKS
 # The routed database is kept even with markers left, so that the sign-off can judge it. The
-# count stands in route_drc.rpt and in the log, and the sign-off's routing check fails on it.
+# count stands in route_drc.rpt and in the log. The sign-off's routing check runs its own
+# checker on the wiring.
 set markers [detailed_route_num_drvs]
 puts "route: $markers violations left"
 set antennas [check_antennas]
