@@ -22,9 +22,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# The SRAMs bring their supply on M4, and the core's M5 straps cross them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo 2.0
+# The SRAMs bring their supply on M4. Each draws about 3 mW, and the core's straps at 5.4 um
+# left two per net across its 8.36 um, which dropped 0.79%. Straps at a fifth of that pitch
+# carry it up to M6. No signal pin lies over the SRAMs.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo 0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
