@@ -8,7 +8,8 @@ source flow/top/load.tcl
 # Signals route on M2 to M7, with a fifth of each layer held back for the detailed router.
 # The router reports overflow without failing. An edge whose use exceeds its whole track
 # count stops the run here. Edges over the held-back capacity only are counted and left to
-# the detailed router.
+# the detailed router. The router rounds the held-back capacity down, so an edge of capacity
+# c has at least c / 0.8 tracks, rounded up.
 set route_adjustment 0.2
 set_global_routing_layer_adjustment M2-M7 $route_adjustment
 proc global_route_clean {report} {
@@ -25,7 +26,7 @@ proc global_route_clean {report} {
   set short 0
   foreach {line capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
     incr over
-    if {$usage > floor($capacity / (1 - $route_adjustment))} {
+    if {$usage > ceil($capacity / (1 - $route_adjustment) - 1e-6)} {
       incr short
     }
   }
