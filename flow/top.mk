@@ -22,6 +22,7 @@ $(eval $(call stamp,top_global_route,$(PNR_RUN),flow/top/global_route.tcl flow/t
 $(eval $(call stamp,top_fill,$(PNR_RUN),flow/top/fill.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_route,$(PNR_RUN),flow/top/route.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_extract,$(PNR_RUN),flow/top/extract.tcl $(TOP_COMMON)))
+$(eval $(call stamp,top_eco,$(PNR_RUN),flow/top/eco.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_cts,$(PNR_RUN),flow/top/cts.tcl flow/top/clock_balance.tcl flow/common/report_stage.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_shift_hold,$(PNR_RUN),flow/top/shift_hold.tcl $(TOP_COMMON)))
 
@@ -66,13 +67,20 @@ $(TOP)/global_route.odb: $(TOP)/shift_hold.odb $(STAMPS)/top_global_route
 $(TOP)/fill.odb: $(TOP)/global_route.odb $(STAMPS)/top_fill
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/fill.log flow/top/fill.tcl
 
-$(TOP)/route.odb: $(TOP)/fill.odb $(STAMPS)/top_route
+$(TOP)/detail.odb: $(TOP)/fill.odb $(STAMPS)/top_route
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/route.log flow/top/route.tcl
+
+$(TOP)/detail.spef: $(TOP)/detail.odb $(STAMPS)/top_extract
+	EXTRACT_STAGE=detail $(TOP_ENV) $(PNR_RUN) -log $(TOP)/extract_detail.log flow/top/extract.tcl
+
+# Hold repair on the routed database, with the touched nets routed again
+$(TOP)/route.odb: $(TOP)/detail.odb $(TOP)/detail.spef $(STAMPS)/top_eco
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/eco.log flow/top/eco.tcl
 
 $(TOP)/route.def $(TOP)/route.v: $(TOP)/route.odb
 
 $(TOP)/route.spef: $(TOP)/route.odb $(STAMPS)/top_extract
-	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/extract.log flow/top/extract.tcl
+	EXTRACT_STAGE=route $(TOP_ENV) $(PNR_RUN) -log $(TOP)/extract.log flow/top/extract.tcl
 
 # Views of the routed top, one corner a run
 $(eval $(call stamp,top_views,$(PNR_RUN),flow/top/views.tcl $(TOP_COMMON)))

@@ -1,8 +1,7 @@
 # CLOCK BALANCE
 # Late arrival of the core clock at the top's registers and at the slices' registers, the
-# latter taken as the arrival at the slice pin plus the slice view's latency at a 20 ps
-# slew (the mean of its min and max clock tree paths). The registers on port paths must
-# lie near their mean arrival.
+# latter taken as the arrival at the slice pin plus the slice view's max clock-tree path at
+# the slew there. The registers on port paths must lie near their mean arrival.
 proc clock_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL" || $path eq ""} {
@@ -11,14 +10,35 @@ proc clock_arrival {pin} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-proc view_latency {lib_file} {
-  set text [read [open $lib_file]]
-  set total 0.0
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    regexp "timing_type : $kind;\[^v\]*values\\(\"(\[^\"\]*)\"" $text -> values
-    set total [expr {$total + [lindex [split $values ,] 3]}]
+# The view's max clock-tree path, as lists of input slews and latencies. Flat timing put the
+# mean late arrival of a slice's registers within 1 ps of it. The mean of the min and max
+# paths comes out 22 ps early, which makes the slices late against the top.
+proc view_latency_table {lib_file} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;[^v]*cell_rise\((\w+)\)[^v]*values\("([^"]*)"} $text -> template values]} {
+    error "balance: no max clock-tree path in $lib_file"
   }
-  return [expr {$total / 2}]
+  if {![regexp "lu_table_template\\($template\\) \\{\[^\\}\]*index_1\\(\"(\[^\"\]*)\"" $text -> slews]} {
+    error "balance: no template $template in $lib_file"
+  }
+  return [list [split $slews ,] [split $values ,]]
+}
+
+# Late arrival at a slice's registers, from the arrival and slew at its clock pin
+proc slice_register_arrival {pin_name} {
+  lassign $::slice_latency_table slews values
+  set pin [get_pins $pin_name]
+  set slew [get_property $pin slew_max_rise]
+  set last [expr {[llength $slews] - 2}]
+  for {set k 0} {$k < $last && $slew > [lindex $slews [expr {$k + 1}]]} {incr k} {}
+  set x0 [lindex $slews $k]
+  set x1 [lindex $slews [expr {$k + 1}]]
+  set y0 [lindex $values $k]
+  set y1 [lindex $values [expr {$k + 1}]]
+  set latency [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  return [expr {[clock_arrival $pin] + $latency}]
 }
 
 proc spread {values} {
@@ -34,14 +54,14 @@ set balance_lib $::env(SLICE_LIB)
 if {[info exists top_corners] && [llength $top_corners] == 1} {
   set balance_lib [string map [list _SS.lib _[lindex $top_corners 0].lib] $balance_lib]
 }
-set slice_latency [view_latency $balance_lib]
+set slice_latency_table [view_latency_table $balance_lib]
 set slice_pins [lsort -dictionary [lmap pin [get_pins u_slice*/clk] {get_full_name $pin}]]
 set tap_x {}
 set slice_arrivals {}
 foreach name $slice_pins {
   lassign [[[ord::get_db_block] findITerm $name] getAvgXY] found x y
   lappend tap_x [ord::dbu_to_microns $x]
-  lappend slice_arrivals [expr {[clock_arrival [get_pins $name]] + $slice_latency}]
+  lappend slice_arrivals [slice_register_arrival $name]
 }
 
 set top_arrivals {}
@@ -68,7 +88,9 @@ foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock =
   lappend group($best) $arrival
 }
 
-puts [format "balance: slice view latency %.1f ps" $slice_latency]
+foreach name $slice_pins {
+  puts [format "balance: %s slew %.1f ps" $name [get_property [get_pins $name] slew_max_rise]]
+}
 puts "balance: tap  slice_regs  top_mean  top_min  top_max  top_mean-slice"
 for {set k 0} {$k < 8} {incr k} {
   lassign [spread $group($k)] mean low high

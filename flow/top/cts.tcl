@@ -136,7 +136,7 @@ estimate_parasitics -placement
 
 # SLICE BALANCE
 # A slice's registers see its pin plus the latency of its own tree, which its timing view
-# gives (about 300 ps at SS), so the slice is tapped that much ahead of the top's leaves.
+# gives (about 320 ps at SS), so the slice is tapped that much ahead of the top's leaves.
 # Buffers go in ahead of each leaf root, and ahead of each clock gate whose branch is
 # still early, until the top's registers near a tap arrive with that slice's registers.
 # The first round takes the delay of a stage as a guess on the long side, and the later
@@ -194,7 +194,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   set gate_inst [$block findInst [get_full_name $gate]]
   set clock_pin [$gate_inst findITerm CLK]
   set output [[$gate_inst findITerm GCLK] getNet]
-  set target [expr {[clock_arrival [get_pins [nearest_slice $clock_pin]/clk]] + $slice_latency}]
+  set target [slice_register_arrival [nearest_slice $clock_pin]/clk]
   set late [expr {[branch_arrival [$output getName]] - $target}]
   set tap_driver [[[$clock_pin getNet] getFirstOutput] getInst]
   if {$late > $stage_delay / 2 && [string match clk_trunk* [$tap_driver getName]]} {
@@ -210,7 +210,7 @@ for {set round 0} {$round < 3} {incr round} {
   set added 0
   set measured {}
   foreach leaf $leaf_roots slice $slices {
-    set target [expr {[clock_arrival [get_pins $slice/clk]] + $slice_latency}]
+    set target [slice_register_arrival $slice/clk]
     set early [expr {$target - [branch_arrival [$leaf getName]]}]
     if {$round && [dict get $first_stages $leaf] > 0} {
       lappend measured [expr {([dict get $first_early $leaf] - $early) / [dict get $first_stages $leaf]}]
@@ -237,7 +237,7 @@ for {set round 0} {$round < 3} {incr round} {
     set gate_inst [$block findInst [get_full_name $gate]]
     set clock_pin [$gate_inst findITerm CLK]
     set output [[$gate_inst findITerm GCLK] getNet]
-    set target [expr {[clock_arrival [get_pins [nearest_slice $clock_pin]/clk]] + $slice_latency}]
+    set target [slice_register_arrival [nearest_slice $clock_pin]/clk]
     set early [expr {$target - [branch_arrival [$output getName]]}]
     set stages [expr {max(int(round($early / $stage_delay)), 0)}]
     if {$stages > 0} {

@@ -118,7 +118,5 @@ puts "route: $antennas antenna violations"
 check_placement
 connect_supplies
 
-# The DEF is written before extraction, which drops the router's patches.
-save_stage route
-write_def $top_build/route.def
-write_verilog $top_build/route.v
+# The hold repair after it reads this database and writes the routed stage.
+save_stage detail

@@ -1,0 +1,103 @@
+# The fast corner alone is loaded, in the functional mode. Final timing then checks setup
+# at SS.
+set top_corners {FF}
+set ::clock_tree_built 1
+set top_stage_in detail
+set top_sdc_mode func
+source flow/top/load.tcl
+set block [ord::get_db_block]
+read_spef $top_build/detail.spef
+
+# HOLD REPAIR
+# The routed top keeps 10 ps of hold at FF. Global route repairs with 15 ps, and routing took
+# 14 ps of that from a core path between two taps. Each end under the margin gets a buffer
+# ahead of its pin, up to three rounds. repair_timing, run here on the extracted wires,
+# padded over 5,000 ends that the reports put above the margin.
+set hold_margin 10.0
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+remove_fillers
+for {set round 0} {$round < 3} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set count 0
+  foreach path $ends {
+    set pin [$path pin]
+    set name [get_full_name $pin]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      puts "eco: $name is a port, left as it is"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold -net_name eco_hold
+    puts [format "eco: round %d, %s at %.1f ps" $round $name [expr {[$path slack] * 1e12}]]
+    incr count
+  }
+  puts "eco: round $round buffered $count ends"
+}
+
+# PLACEMENT OF THE NEW CELLS
+# Cells that the repair left alone are locked, so that only new and resized ones move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $kit_fillers
+check_placement
+connect_supplies
+puts "eco: [llength $changed] cells added or resized"
+
+# ROUTING OF THE TOUCHED NETS
+# Every net at a new or resized cell loses its wires and is routed again.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $top_build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# ROUTE CHECKS
+set markers [detailed_route_num_drvs]
+puts "eco: $markers violations left"
+set antennas [check_antennas]
+puts "eco: $antennas antenna violations"
+check_placement
+connect_supplies
+
+save_stage route
+write_def $top_build/route.def
+write_verilog $top_build/route.v
