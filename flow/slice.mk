@@ -89,12 +89,13 @@ slice-extract: $(SLICE)/9_route.spef
 slice-gds: $(SLICE)/qu_slice.gds
 slice-views: $(SLICE_VIEWS)
 
-# Picture of the placed slice
-$(SLICE)/place.png: $(SLICE)/5_place.odb flow/slice/picture.tcl
-	QT_QPA_PLATFORM=offscreen SLICE_BUILD=$(SLICE) openroad -no_init -exit flow/slice/picture.tcl > $(SLICE)/picture.log 2>&1
+# Pictures of the placed and the routed slice
+$(SLICE)/5_place.png $(SLICE)/9_route.png: $(SLICE)/%.png: $(SLICE)/%.def flow/slice/picture.tcl
+	QT_QPA_PLATFORM=offscreen SLICE_BUILD=$(SLICE) PICTURE_STAGE=$* \
+	  openroad -no_init -exit flow/slice/picture.tcl > $(SLICE)/picture_$*.log 2>&1
 
 .PHONY: slice-picture
-slice-picture: $(SLICE)/place.png
+slice-picture: $(SLICE)/5_place.png $(SLICE)/9_route.png
 
 # Timing of a saved stage in each sign-off mode at SS
 SLICE_REPORT_STAGE := 6_cts

@@ -121,9 +121,9 @@ $(TOP)/bobolink_qu.gds: $(TOP)/route.odb $(SLICE)/qu_slice.gds flow/common/merge
 $(TOP)/congestion.rpt: $(TOP)/place.odb flow/top/congestion.tcl
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/congestion.log flow/top/congestion.tcl
 
-$(TOP)/place.png: $(TOP)/place.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP) SLICE_LEF=$(TOP_SLICE_LEF) \
-	  openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
+$(TOP)/place.png $(TOP)/route.png: $(TOP)/%.png: $(TOP)/%.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP) SLICE_LEF=$(TOP_SLICE_LEF) PICTURE_STAGE=$* \
+	  openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture_$*.log 2>&1
 
 # Timing of the placed top in each sign-off mode at SS
 .PHONY: top-timing
@@ -151,5 +151,5 @@ top-gds: $(TOP)/bobolink_qu.gds
 top-views: $(TOP_VIEWS)
 top-check-route: $(TOP)/check_route.log
 top-congestion: $(TOP)/congestion.rpt
-top-picture: $(TOP)/place.png
+top-picture: $(TOP)/place.png $(TOP)/route.png
 top-check: $(TOP)/check_floorplan.log
