@@ -1,6 +1,3 @@
-# Writes the supply feed points of the assumed bump map for the sign-off's drop analysis, from
-# the top's power grid in BUMP_ODB to BUMP_OUT. Each bump feeds every M9 strap of its net
-# under its pad, at three points along the strap. Exits 1 if a bump has no strap of its net.
 read_db $::env(BUMP_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -50,6 +47,7 @@ foreach net_name {VDD VSS VDDA} {
 }
 
 # FEED POINTS
+# Each bump feeds every M9 strap of its net under its pad, at three points along the strap.
 set failures 0
 foreach net_name {VDD VSS VDDA} {
   set points($net_name) {}

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Runs each make target named on the command line, logs it under build/ci/, and ends with a
-# count line. A target that fails does not stop the later ones, so one run shows every miss.
 set -u
 mkdir -p build/ci
 passed=0
 failed=0
+
+# A target that fails does not stop the later ones, so one run shows every miss.
 for target in "$@"; do
   start=$(date +%s)
   if make --no-print-directory "$target" > "build/ci/$target.log" 2>&1; then

@@ -1,6 +1,3 @@
-# Times the routed top and its eight slices as one flat design, in the mode and at the corner
-# named by FLAT_MODE and FLAT_CORNER. Each slice copy gets the slice's own extracted
-# parasitics under its instance path. Exits 1 on a negative slack or a missing input.
 source flow/common/kit.tcl
 
 set mode $::env(FLAT_MODE)
