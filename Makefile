@@ -159,10 +159,12 @@ early: $(SLICE)/5_place.def $(BUILD)/synth/bobolink_qu/bobolink_qu.v
 $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 
 # SIGN-OFF
-# Both levels from synthesis to GDS, the slice first, then its sign-off and the top's. The
-# configurations read the default build folder.
+# Both levels from synthesis to GDS, the slice first, with the project's own checks of both,
+# then the slice's sign-off and the top's. The configurations read the default build folder.
 .PHONY: handoff
-signoff: slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources bump-sources-fault flat-timing flat-timing-fault
+signoff: slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources bump-sources-fault \
+  flat-timing flat-timing-fault check-floorplan top-check-route scan-shift-slice scan-shift-top \
+  four-state-slice four-state-top checks-faults
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml --out $(BUILD)/signoff_slice
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml --out $(BUILD)/signoff_top
 
