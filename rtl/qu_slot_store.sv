@@ -65,11 +65,15 @@ module qu_slot_store import qu_pkg::*; (
   end
 
   // ASSERTIONS
-  // Checks start once the reset has acted, because the state before it is unknown.
+  // Checks start once the reset has acted, because the state before it is unknown. They wait
+  // for two low samples of rst_n in a row: from a random start, the slice's own reset register
+  // can read low an edge before the reset has reached the top's flops that drive the slice.
+  logic reset_seen = 1'b0;
   logic reset_applied = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
       reset_applied <= 1'b1;
     end
   end
