@@ -16,6 +16,7 @@ package qu_scoreboard_pkg;
     int          others_outstanding;    // the core's other unanswered requests at acceptance
     bit          predicted;             // the model has decided it
     bit          expect_parked;         // parked in the model, outcome not known yet
+    bit          maybe_parked;          // may have parked behind a replay, so order and latency are free
     logic [1:0]  expect_status;
     logic [63:0] expect_data;
   } record_t;
@@ -54,6 +55,7 @@ package qu_scoreboard_pkg;
     longint        done_cycle[int];
     logic [1:0]    done_status[int];
     logic [63:0]   done_data[int];
+    bit            done_pop[int];
 
     value_t        values[logic [63:0]];
     int            last_sequence[int];
@@ -157,6 +159,7 @@ package qu_scoreboard_pkg;
       record.others_outstanding = outstanding_by_core[accepted.core];
       record.predicted = 0;
       record.expect_parked = 0;
+      record.maybe_parked = 0;
       outstanding[id] = record;
       id_of_key[key] = id;
       outstanding_by_core[accepted.core]++;
@@ -168,7 +171,8 @@ package qu_scoreboard_pkg;
       if (exact)
         batch.push_back('{id: id, core: accepted.core, opcode: accepted.request.opcode,
                           queue: accepted.request.queue, data: accepted.request.data,
-                          may_park: may_park(record)});
+                          may_park: may_park(record), cycle: accepted.cycle, slot: 0,
+                          answer: ANSWER_NONE});
     endfunction
 
     // A PUSH or POP parks for sure while its core has fewer than WAITERS other requests unanswered,
@@ -200,7 +204,9 @@ package qu_scoreboard_pkg;
     local function void collect_outcomes();
       while (model.outcomes.size() != 0) begin
         model_outcome_t outcome = model.outcomes.pop_front();
-        if (outcome.core < 0) begin
+        if (done_status.exists(outcome.id)) begin
+          check_late(outcome);
+        end else if (outcome.core < 0) begin
           int source = remote_source_of[outcome.id];
           remote_pending[source].predicted = 1;
           remote_pending[source].expect_accepted = outcome.status == ST_OK;
@@ -210,12 +216,33 @@ package qu_scoreboard_pkg;
           bit first = !outstanding[outcome.id].predicted;
           outstanding[outcome.id].predicted = 1;
           outstanding[outcome.id].expect_parked = outcome.parked;
+          outstanding[outcome.id].maybe_parked = outcome.maybe_parked;
           outstanding[outcome.id].expect_status = outcome.status;
           outstanding[outcome.id].expect_data = outcome.data;
-          if (first && !outcome.parked)
-            in_order[outcome.core].push_back(outcome.id);
+          if (first && !outcome.parked && !outcome.maybe_parked) begin
+            int at = in_order[outcome.core].size();
+            while (at > 0 && in_order[outcome.core][at - 1] > outcome.id)
+              at--;
+            in_order[outcome.core].insert(at, outcome.id);
+          end
         end
       end
+    endfunction
+
+    // An outcome that the model could reach only after the answer had come, because it hung on
+    // replay timing or waited behind one that did.
+    local function void check_late(model_outcome_t outcome);
+      string name = outcome.core < 0 ? $sformatf("remote push %0d", outcome.id)
+                                     : $sformatf("request %0d of core %0d", outcome.id, outcome.core);
+      if (outcome.parked)
+        return;
+      predicted_count++;
+      if (done_status[outcome.id] != outcome.status)
+        bench_fail($sformatf("%s answered %s, expected %s", name, status_name(done_status[outcome.id]),
+                             status_name(outcome.status)));
+      else if (outcome.core >= 0 && outcome.status == ST_OK && done_pop[outcome.id]
+               && done_data[outcome.id] !== outcome.data)
+        bench_fail($sformatf("%s returned %h, expected %h", name, done_data[outcome.id], outcome.data));
     endfunction
 
     // RESPONSES
@@ -276,10 +303,11 @@ package qu_scoreboard_pkg;
         end else if (in_order[response.core].size() != 0) begin
           void'(in_order[response.core].pop_front());
         end
-        if (!record.expect_parked && record.request.opcode[0] && response.status == ST_OK) begin
+        if (!record.expect_parked && !record.maybe_parked && record.request.opcode[0]
+            && response.status == ST_OK) begin
           if (latency > max_pop_latency)
             max_pop_latency = latency;
-        end else if (!record.expect_parked) begin
+        end else if (!record.expect_parked && !record.maybe_parked) begin
           if (latency > max_other_latency)
             max_other_latency = latency;
           if (latency < min_other_latency)
@@ -304,10 +332,15 @@ package qu_scoreboard_pkg;
       done_cycle[id] = response.cycle;
       done_status[id] = response.status;
       done_data[id] = response.data;
+      done_pop[id] = record.request.opcode[0];
       outstanding.delete(id);
       id_of_key.delete(key);
       key_in_use.delete(key);
       outstanding_by_core[response.core]--;
+      if (exact) begin
+        model.answered(id, response.cycle, response.status != ST_OK);
+        collect_outcomes();
+      end
     endfunction
 
     local function void add_value(logic [63:0] data, int queue);
@@ -371,11 +404,11 @@ package qu_scoreboard_pkg;
         end
       end else begin
         header_seen = 0;
-        remote_push(header_source, header_queue, sent.flit);
+        remote_push(header_source, header_queue, sent.flit, sent.cycle);
       end
     endfunction
 
-    local function void remote_push(int source, int queue, logic [63:0] data);
+    local function void remote_push(int source, int queue, logic [63:0] data, longint cycle);
       int id = next_remote_id++;
       if (remote_pending.exists(source))
         bench_fail($sformatf("bench sent a second unanswered remote push from cluster %0d", source));
@@ -384,7 +417,8 @@ package qu_scoreboard_pkg;
       remote_source_of[id] = source;
       if (exact) begin
         model_request_t remote_requests[$];
-        remote_requests.push_back('{id: id, core: -1, opcode: OP_PUSH, queue: queue, data: data, may_park: PARK_NEVER});
+        remote_requests.push_back('{id: id, core: -1, opcode: OP_PUSH, queue: queue, data: data, may_park: PARK_NEVER,
+                                    cycle: cycle, slot: 0, answer: ANSWER_NONE});
         model.decide_cycle(remote_requests);
         collect_outcomes();
       end
@@ -393,13 +427,13 @@ package qu_scoreboard_pkg;
     function void net_received(flit_t received);
       logic [63:0] flit = received.flit;
       case (flit[63:60])
-        FLIT_ANSWER: answer(flit);
+        FLIT_ANSWER: answer(flit, received.cycle);
         FLIT_EVENT: event_flit(flit, received.cycle);
         default: bench_fail($sformatf("net_out flit %h has an unknown type", flit));
       endcase
     endfunction
 
-    local function void answer(logic [63:0] flit);
+    local function void answer(logic [63:0] flit, longint cycle);
       int source = flit[59:55];
       int queue = flit[54:50];
       bit accepted = flit[0];
@@ -424,6 +458,10 @@ package qu_scoreboard_pkg;
       done_status[pending.id] = accepted ? ST_OK : ST_FULL;
       remote_source_of.delete(pending.id);
       remote_pending.delete(source);
+      if (exact) begin
+        model.answered(pending.id, cycle, !accepted);
+        collect_outcomes();
+      end
     endfunction
 
     local function void event_flit(logic [63:0] flit, longint cycle);

@@ -234,7 +234,8 @@ module qu_tb;
   longint       first_accept[CORES];
   longint       first_net_send;
 
-  // Both resets fall at time zero, so that their synchronizers see an asserting edge.
+  // Both resets are low from time zero. From a random start there may be no falling edge, and the
+  // synchronizers then clear at their first clock edge instead.
   initial begin
     rst_n = 0;
     ring_rst_n = 0;
@@ -300,6 +301,7 @@ module qu_tb;
   ring_word_t  ring_in_seen[longint];
   int          ring_hold = 2;
   longint      ring_last_reset = 0;
+  bit          ring_judged;             // reset has acted on ring_out
   bit          ring_started;
 
   always @(posedge ring_clk) begin
@@ -323,13 +325,15 @@ module qu_tb;
       ring_in_seen.delete(ring_cycle - 64);
 
     // WORD LEAVING AT THIS EDGE
+    // The value sampled at the first edge in reset was driven before reset acted, so it is not
+    // judged.
     source = ring_cycle - 8;
     expect_valid = ring_in_seen.exists(source) && ring_in_seen[source].valid && ring_last_reset < source;
-    if (ring_started && ring_last_reset < ring_cycle - 1 && $isunknown(ring_out_valid)) begin
+    if (ring_judged && ring_last_reset < ring_cycle - 1 && $isunknown(ring_out_valid)) begin
       bench_fail("ring_out_valid is unknown");
-    end else if (ring_started && ring_last_reset == ring_cycle - 1 && ring_out_valid !== 1'b0) begin
+    end else if (ring_judged && ring_last_reset == ring_cycle - 1 && ring_out_valid !== 1'b0) begin
       bench_fail("ring_out_valid is not 0 during ring reset");
-    end else if (ring_out_valid === 1'b1) begin
+    end else if (ring_judged && ring_out_valid === 1'b1) begin
       if (!expect_valid)
         bench_fail($sformatf("ring word %h leaves with no word taken 8 cycles earlier", ring_out_data));
       else
@@ -339,10 +343,12 @@ module qu_tb;
       bench_fail($sformatf("ring word %h taken in ring cycle %0d did not leave 8 cycles later",
                            ring_in_seen[source].data, source));
     end
-    if (reset_now)
+    if (reset_now) begin
       ring_last_reset = ring_cycle;
-    else if (ring_last_reset == ring_cycle - 2)
+      ring_judged = 1;
+    end else if (ring_last_reset == ring_cycle - 2) begin
       ring_started = 1;
+    end
 
     // NEXT WORD
     if (ring_schedule.exists(ring_cycle + 1)) begin
@@ -602,10 +608,12 @@ module qu_tb;
     ring_read(REG_NET_DISCARDS, value);
     if (value != board.discards)
       bench_fail($sformatf("NET_DISCARDS is %0d, expected %0d", value, board.discards));
+    // Requests that may have parked behind a replay count in PARK_COUNT or not.
     if (with_parks) begin
       ring_read(REG_PARK_COUNT, value);
-      if (value != parks)
-        bench_fail($sformatf("PARK_COUNT is %0d, expected %0d", value, parks));
+      if (value < parks || value > parks + board.model.maybe_park_count)
+        bench_fail($sformatf("PARK_COUNT is %0d, expected %0d to %0d", value, parks,
+                             parks + board.model.maybe_park_count));
     end
   endtask
 
