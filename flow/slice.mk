@@ -6,7 +6,10 @@ SLICE_SDC := constraints/qu_slice.sdc
 SLICE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/checks.tcl $(SLICE_SDC)
 SLICE_RUN = SLICE_BUILD=$(SLICE) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) $(PNR_RUN)
 
-$(eval $(call stamp,slice_floorplan,$(PNR_RUN),flow/slice/floorplan.tcl $(SLICE_COMMON)))
+# The floorplan's stamp holds the netlist's content, so that a synthesis that writes the same
+# netlist again redoes nothing.
+$(eval $(call stamp,slice_floorplan,$(PNR_RUN),flow/slice/floorplan.tcl $(SLICE_NETLIST) $(SLICE_COMMON)))
+$(STAMPS)/slice_floorplan: $(SLICE_NETLIST)
 $(eval $(call stamp,slice_scan,$(PNR_RUN),flow/slice/scan.tcl flow/common/scan_swap.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_pdn,$(PNR_RUN),flow/slice/pdn.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_global_place,$(PNR_RUN),flow/slice/global_place.tcl flow/common/scan_stitch.tcl $(SLICE_COMMON)))
@@ -18,7 +21,7 @@ $(eval $(call stamp,slice_route,$(PNR_RUN),flow/slice/route.tcl $(SLICE_COMMON))
 $(eval $(call stamp,slice_extract,$(PNR_RUN),flow/slice/extract.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_views,$(PNR_RUN),flow/slice/views.tcl $(SLICE_COMMON)))
 
-$(SLICE)/1_floorplan.odb: $(SLICE_NETLIST) $(STAMPS)/slice_floorplan
+$(SLICE)/1_floorplan.odb: $(STAMPS)/slice_floorplan
 	@mkdir -p $(SLICE)
 	$(SLICE_RUN) -log $(SLICE)/1_floorplan.log flow/slice/floorplan.tcl
 

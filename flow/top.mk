@@ -10,7 +10,9 @@ TOP_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/top/load.tcl flow/
 TOP_ENV := TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/bobolink_qu.sdc \
   SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB)
 
-$(eval $(call stamp,top_floorplan,$(PNR_RUN),flow/top/floorplan.tcl $(TOP_COMMON)))
+# As at the slice, the floorplan's stamp holds the netlist's content.
+$(eval $(call stamp,top_floorplan,$(PNR_RUN),flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_COMMON)))
+$(STAMPS)/top_floorplan: $(TOP_NETLIST)
 $(eval $(call stamp,top_macros,$(PNR_RUN),flow/top/macros.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_keepout,$(PNR_RUN),flow/top/keepout.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_pins,$(PNR_RUN),flow/top/pins.tcl $(TOP_COMMON)))
@@ -26,7 +28,7 @@ $(eval $(call stamp,top_eco,$(PNR_RUN),flow/top/eco.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_cts,$(PNR_RUN),flow/top/cts.tcl flow/top/clock_balance.tcl flow/common/report_stage.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_shift_hold,$(PNR_RUN),flow/top/shift_hold.tcl $(TOP_COMMON)))
 
-$(TOP)/floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(SLICE_VIEWS) $(STAMPS)/top_floorplan
+$(TOP)/floorplan.odb: $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(SLICE_VIEWS) $(STAMPS)/top_floorplan
 	@mkdir -p $(TOP)
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/floorplan.log flow/top/floorplan.tcl
 
