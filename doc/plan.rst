@@ -665,6 +665,28 @@ partial run there. Some figures rest on models and abstracts rather than on sili
 RTL freeze
 ==========
 
-The slice outline (78.624 x 117.45 um) and the die (733.10 x 183.60 um) follow from the first
-synthesis at ``WAITERS = 80`` and the spine that the top's routing needs. They join the sign-off limits at RTL freeze, which is not declared
-yet.
+The RTL is frozen at ``8f1caf9``. The last changes before it, each with its reason:
+
+- ``6122bc3``: every port output that offers or takes a transfer closes at once when its domain's
+  reset falls, the first request is taken in cycle 0, and the slice bypasses its reset register
+  in ``test_mode``. The bench's reset runs and random starts called for it.
+- ``8f1caf9``: the slice's assertions wait for two low samples of the reset, because a random
+  start could open them an edge before the top's flops that drive the slice were reset. The guards
+  drive nothing, so the netlists did not change.
+
+A later RTL change needs a reason of the same kind (a failed check, a layout that cannot close, or
+a fault of the design review) and a new whole sign-off of both levels.
+
+The outline is fixed with it, from the derivation under `Sizes and margins`_:
+
+======================  ===================  =============================================
+Level                   Outline (um)         From
+======================  ===================  =============================================
+``qu_slice``            78.624 x 117.45      the scan netlist at 52% utilization (9,202 um2),
+                                             182 steps of 0.432 um by 435 rows
+``bobolink_qu``         733.104 x 183.60     eight slices, six 6 um channels, the 60 um bay
+                                             and the 65 um spine, 3.99 to 1
+======================  ===================  =============================================
+
+The sign-off configurations hold both outlines as goals on the die's width and height, so that a
+run on a changed outline fails.

@@ -111,3 +111,14 @@ from = ["scan_in"]
 to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan inputs are read only in scan_shift; in func scan_en holds every scan flop on D"
+
+# The die is fixed at RTL freeze (Bobolink-QU plan, RTL freeze).
+[[goal]]
+figure = "die_width_um"
+min = 733.10
+max = 733.11
+
+[[goal]]
+figure = "die_height_um"
+min = 183.59
+max = 183.61

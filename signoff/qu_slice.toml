@@ -56,3 +56,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# The slice outline is fixed at RTL freeze (Bobolink-QU plan, RTL freeze).
+[[goal]]
+figure = "die_width_um"
+min = 78.62
+max = 78.63
+
+[[goal]]
+figure = "die_height_um"
+min = 117.44
+max = 117.46
