@@ -262,6 +262,7 @@ report_clock_latency -include_internal_latency
 source flow/top/clock_balance.tcl
 
 # TIMING REPAIR
+read_port_budgets
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement

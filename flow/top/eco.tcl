@@ -7,6 +7,7 @@ set top_sdc_mode func
 source flow/top/load.tcl
 set block [ord::get_db_block]
 read_spef $top_build/detail.spef
+read_port_budgets
 
 # HOLD REPAIR
 # The routed top keeps 10 ps of hold at FF. Global route repairs with 15 ps, and routing took

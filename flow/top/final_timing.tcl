@@ -7,6 +7,7 @@ set top_sdc_mode $::env(REPORT_MODE)
 source flow/top/load.tcl
 
 read_spef $top_build/route.spef
+read_port_budgets
 source flow/common/report_stage.tcl
 report_clock_skew
 report_clock_latency -include_internal_latency

@@ -41,6 +41,7 @@ global_route_clean $top_build/global_route_congestion.rpt
 # Hold keeps 15 ps in hand at both corners. With 10 ps, port inputs missed hold at FF by up to
 # 6 ps once routed.
 estimate_parasitics -global_routing
+read_port_budgets
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15

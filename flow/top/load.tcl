@@ -47,6 +47,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $kit_dir/setRC.tcl
+
+# The port budgets count from the register that lies nearest the mean clock arrival, which the
+# SDC picks as it is read. Read before the stage's parasitics, it picked a register 47 ps early
+# of the one that the sign-off picks, so stages read the SDC again once their wires are known.
+proc read_port_budgets {} {
+  read_constraints $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}
 set_dont_use $kit_dont_use
 
 # Signals route on M2 to M7. M8 and M9 carry only power. The floorplan sets them once its

@@ -10,6 +10,7 @@ source flow/top/load.tcl
 # from the sensor's clock there. In shift the chain hops from ring-domain flops into that
 # branch, which arrives about 200 ps late, and those hops get their hold buffers here.
 estimate_parasitics -placement
+read_port_budgets
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

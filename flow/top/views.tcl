@@ -8,6 +8,7 @@ set top_sdc_mode func
 source flow/top/load.tcl
 
 read_spef $top_build/route.spef
+read_port_budgets
 file mkdir $top_build/views
 write_timing_model -library_name bobolink_qu_$::env(VIEW_CORNER) $top_build/views/bobolink_qu_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "SS"} {
