@@ -14,11 +14,12 @@ all: slice-place
 
 # STAMPS
 # $(call stamp,NAME,COMMAND,FILES): build/stamps/NAME holds the hash of the command line, the
-# tool versions and the files' content.
+# tool versions and the files' content. The files' paths stay out of it, so that a build in
+# another folder (BUILD=...) keeps the stamps of the same netlist.
 define stamp
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo '$(2)'; echo '$(TOOL_VERSIONS)'; sha256sum $(3); } | sha256sum > $$@.new
+	@{ echo '$(2)'; echo '$(TOOL_VERSIONS)'; sha256sum $(3) | cut -d ' ' -f 1; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
