@@ -65,8 +65,8 @@ include flow/slice.mk
 -include flow/top.mk
 
 # FLOORPLAN CHECK
-# Both placed levels must pass, and the bad top floorplan of tests/cases must fail: its log
-# must end with a count of failed checks, so that a crash does not count as a failure.
+# Both placed levels must pass, and the bad top floorplan and the all-SLVT slice of tests/cases
+# must fail: their logs must name the failed checks, so that a crash does not count as a failure.
 CHECK := $(BUILD)/check
 .PHONY: check-floorplan
 check-floorplan: $(SLICE)/5_place.odb $(TOP)/place.odb
@@ -79,6 +79,11 @@ check-floorplan: $(SLICE)/5_place.odb $(TOP)/place.odb
 	  $(PNR_RUN) -log $(CHECK)/bad.log scripts/check_floorplan.tcl > /dev/null; then \
 	  echo "the bad floorplan passed"; exit 1; fi
 	@grep -E '^bobolink_qu: [1-9][0-9]* failed$$' $(CHECK)/bad.log
+	FAULT_IN=$(SLICE)/5_place.odb FAULT_OUT=$(CHECK)/slice_all_slvt.odb $(PNR_RUN) \
+	  tests/cases/slice_all_slvt.tcl > $(CHECK)/slvt_case.log 2>&1
+	@if CHECK_ODB=$(CHECK)/slice_all_slvt.odb $(PNR_RUN) -log $(CHECK)/slvt.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "the all-SLVT slice passed"; exit 1; fi
+	@grep -E '^FAIL  slvt_share' $(CHECK)/slvt.log
 
 # CI FLOW
 # Slice synthesis, the slice through global placement with its chains and the proof of that
@@ -164,7 +169,7 @@ $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 # then the slice's sign-off and the top's. The configurations read the default build folder.
 .PHONY: handoff
 signoff: slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources bump-sources-fault \
-  flat-timing flat-timing-fault check-floorplan top-check-route scan-shift-slice scan-shift-top \
+  flat-timing flat-timing-fault check-floorplan slice-check-route top-check-route scan-shift-slice scan-shift-top \
   four-state-slice four-state-top checks-faults
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml --out $(BUILD)/signoff_slice
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml --out $(BUILD)/signoff_top

@@ -92,6 +92,14 @@ slice-extract: $(SLICE)/9_route.spef
 slice-gds: $(SLICE)/qu_slice.gds
 slice-views: $(SLICE_VIEWS)
 
+# Floorplan check of the routed slice
+$(SLICE)/check_route.log: $(SLICE)/9_route.odb scripts/check_floorplan.tcl
+	CHECK_ODB=$(SLICE)/9_route.odb $(PNR_RUN) -log $@ scripts/check_floorplan.tcl > /dev/null
+	@grep -E '^(PASS|FAIL|N/A) |failed$$' $@
+
+.PHONY: slice-check-route
+slice-check-route: $(SLICE)/check_route.log
+
 # Pictures of the placed and the routed slice
 $(SLICE)/5_place.png $(SLICE)/9_route.png: $(SLICE)/%.png: $(SLICE)/%.def flow/slice/picture.tcl
 	QT_QPA_PLATFORM=offscreen SLICE_BUILD=$(SLICE) PICTURE_STAGE=$* \

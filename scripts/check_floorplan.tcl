@@ -117,6 +117,29 @@ if {$row_area > 0} {
   result utilization 0 "no rows"
 }
 
+# SLVT SHARE
+# Logic cells of the super-low threshold flavour, at most 35% of all logic cells. Taps,
+# fillers and macros are left out.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+if {$logic_cells > 0} {
+  set share [expr {double($slvt_cells) / $logic_cells}]
+  result slvt_share [expr {$share <= 0.35}] [format "%.1f%% of %d logic cells (limit 35%%)" \
+    [expr {100 * $share}] $logic_cells]
+} else {
+  result slvt_share 0 "no logic cells"
+}
+
 # SENSOR KEEP-OUT
 if {$level eq "bobolink_qu"} {
   set sensors [block_insts thermal_droop_sensor]
