@@ -23,7 +23,7 @@ early-ci: $(SLICE)/4_global.def $(BUILD)/synth/bobolink_qu/bobolink_qu.v
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml --early $(SLICE)/4_global.def --out $(BUILD)/early/qu_slice
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml --early $(BUILD)/synth/bobolink_qu/bobolink_qu.v --out $(BUILD)/early/bobolink_qu
 
-# Floorplan and scan targets on the slice that CI placed, and once on a bad input that must fail.
+# Floorplan and scan targets on the slice that CI placed, and on two bad inputs that must fail.
 check-floorplan-ci: $(SLICE)/4_global.odb $(SLICE)/4_global.lef
 	@mkdir -p $(CHECK)
 	CHECK_ODB=$(SLICE)/4_global.odb $(PNR_RUN) -log $(CHECK)/slice_global.log scripts/check_floorplan.tcl > /dev/null
@@ -32,3 +32,8 @@ check-floorplan-ci: $(SLICE)/4_global.odb $(SLICE)/4_global.lef
 	  $(PNR_RUN) -log $(CHECK)/bad.log scripts/check_floorplan.tcl > /dev/null; then \
 	  echo "the bad floorplan passed"; exit 1; fi
 	@grep -E '^bobolink_qu: [1-9][0-9]* failed$$' $(CHECK)/bad.log
+	FAULT_IN=$(SLICE)/4_global.odb FAULT_OUT=$(CHECK)/slice_global_all_slvt.odb $(PNR_RUN) \
+	  tests/cases/slice_all_slvt.tcl > $(CHECK)/slvt_global_case.log 2>&1
+	@if CHECK_ODB=$(CHECK)/slice_global_all_slvt.odb $(PNR_RUN) -log $(CHECK)/slvt_global.log \
+	  scripts/check_floorplan.tcl > /dev/null; then echo "the all-SLVT slice passed"; exit 1; fi
+	@grep -E '^FAIL  slvt_share' $(CHECK)/slvt_global.log
