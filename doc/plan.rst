@@ -485,26 +485,34 @@ Flat timing
 
 ``make flat-timing`` times the routed top with all eight slice netlists, each copy on the slice's
 own extracted parasitics under its instance path, in each mode at SS and FF. Worst slack of the
-paths through each copy's pins, routed top of ``9d52b81``:
+paths through each copy's pins, routed top of ``d802814``:
 
 =========  ==============  =============  ==============  =============
 Slice      func SS setup   func FF hold   shift SS hold   shift FF hold
 =========  ==============  =============  ==============  =============
-0          +81.3 ps        +79.2 ps       +66.8 ps        +17.5 ps     
-1          +103.1 ps       +54.6 ps       +119.3 ps       +44.9 ps     
-2          +190.5 ps       +33.7 ps       +82.8 ps        +33.7 ps     
-3          +304.7 ps       +38.4 ps       +87.8 ps        +38.4 ps     
-4          +200.9 ps       +33.2 ps       +68.0 ps        +33.2 ps     
-5          +234.9 ps       +34.3 ps       +59.4 ps        +34.3 ps     
-6          +222.0 ps       +30.7 ps       +89.6 ps        +30.7 ps     
-7          +148.6 ps       +44.8 ps       +116.5 ps       +44.8 ps     
+0          +115.4 ps       +95.7 ps       +115.5 ps       +34.3 ps
+1          +130.0 ps       +71.3 ps       +157.4 ps       +69.4 ps
+2          +179.7 ps       +39.5 ps       +109.3 ps       +39.5 ps
+3          +303.3 ps       +63.0 ps       +143.6 ps       +63.0 ps
+4          +280.3 ps       +43.8 ps       +79.9 ps        +43.8 ps
+5          +218.2 ps       +42.7 ps       +79.1 ps        +42.7 ps
+6          +178.0 ps       +52.2 ps       +82.6 ps        +52.2 ps
+7          +154.3 ps       +43.5 ps       +79.2 ps        +43.5 ps
 =========  ==============  =============  ==============  =============
 
-The whole design's worst setup is +26.4 ps (func, SS) and its worst hold +6.7 ps (shift, FF), both
-inside the top. The one slice netlist closes in all eight placements with at least 81 ps of setup
-and 18 ps of hold at its boundary. In func the shift paths into SI pins are left out, since
-``scan_en`` holds every scan flop on D. The run reads the top's netlist with its SPEF, whose two
-renamed scan nets (``scan_out[2]``, ``scan_out[3]``) the SPEF still calls by the ports' names.
+The whole design's worst setup is +24.1 ps (func, SS), on a ``net_in_flit`` input of the top, and
+its worst hold +4.6 ps (shift, FF), inside slice 2. The one slice netlist closes in all eight
+placements with at least 115 ps of setup and 34 ps of hold at its boundary. In func the shift
+paths into SI pins are left out, since ``scan_en`` holds every scan flop on D. The run reads the
+top's netlist with its SPEF, whose two renamed scan nets (``scan_out[2]``, ``scan_out[3]``) the
+SPEF still calls by the ports' names.
+
+The port budgets count from the register nearest the mean clock arrival of the top's registers,
+which the SDC picks as it is read. Flat timing, the sign-off and the top's flow agree only when
+the SDC is read after the parasitics, and when the slices' registers arrive with the top's, which
+the clock balance sets from the slice view's max clock-tree path (run record ``top_balance_eco``).
+The ``net_in_flit`` inputs carry about ten hold buffers each from the repairs before routing,
+where the placement's wire estimates were short, so their setup is where time could be won back.
 
 Pop latency
 -----------
@@ -528,10 +536,10 @@ VDDA                     2.5%       0.7 V    17.5 mV
 
 The drops of the two levels add, so their sum is the limit of 2.5%. Each SRAM draws about 4.8 mA
 (3 mW at 0.63 V), so a slice's two SRAMs draw 9.5 mA and the 16 draw 76 mA. VDDA carries 1.2 mA from
-its bumps. These currents are assumed, not measured. The sign-off measured 0.79% on VDD and 0.78% on
-VSS inside the slice (run record ``slice_signoff_second``), over its 0.5% share, at the west SRAM,
-and 0.78% on VDD, 1.39% on VSS and 0.12% on VDDA at the top (``top_signoff_first``), within 2.0%.
-The slice needs denser straps over its SRAMs.
+its bumps. These currents are assumed, not measured. The sign-off measured 0.27% on VDD and VSS
+inside the slice (run record ``top_balance_eco``), within its 0.5% share, once the SRAM grid had
+M5 straps at 1.08 um (it was 0.79% with the core's straps at 5.4 um), and 0.76% on VDD, 1.40% on VSS and 0.12%
+on VDDA at the top (``signoff_final``), within 2.0%.
 
 Protocol models
 ===============
@@ -640,22 +648,19 @@ core would check it, but does not fit in five minutes as the models stand.
 Layout status
 =============
 
-Measured with 5% OCV and 32 ps of setup uncertainty, SS at 0.63 V and 100 C, on extracted
-parasitics:
+Measured by the sign-off with 5% OCV and 32 ps of setup uncertainty, SS at 0.63 V and 100 C, on
+extracted parasitics, on the layouts of ``d802814`` (run record ``signoff_final``):
 
 ===================================  ====================  ====================
 Figure                               Slice, routed         Top, routed
 ===================================  ====================  ====================
-commit                               ``fe2bed4``           ``825d29e``
-setup WNS, func, SS                  +43.6 ps              +19.7 ps
-hold WNS, both modes, FF             +5.1 ps               +7.5 ps
-router violations                    0                     1 (a supply strap end)
+setup WNS, func, SS                  +45.3 ps              +20.5 ps
+hold WNS, both modes, FF             +3.3 ps               +12.3 ps
+router violations                    0                     0
+verdict                              SIGNOFF PASS          SIGNOFF PASS
 ===================================  ====================  ====================
 
-The slice's figures are the sign-off's, the top's the project's own final timing. The first whole
-sign-off of the top, on ``b721679``, passed timing, layout, DRC, LVS, power and IR drop, and its
-structural, crossing, equivalence and port-buffer failures were fixed in ``9d52b81`` and passed a
-partial run there. Some figures rest on models and abstracts rather than on silicon data:
+Some figures rest on models and abstracts rather than on silicon data:
 
 - The register file's Liberty view is typical only, so its delays carry twice the OCV derate and its
   50 ps hold time stands at FF too. It has no layout, and stays an empty cell in the GDS.

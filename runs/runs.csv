@@ -24,3 +24,9 @@ top_route_first,b721679,bobolink_qu,route,0.036,0.000,0.007,0,1,95050,88123
 top_route_first,9d52b81,bobolink_qu,route,0.032,0.000,0.010,0,1,,
 slice_signoff_second,fe2bed4,qu_slice,route,0.044,0.000,0.005,0,0,25471,5531
 top_signoff_first,b721679,bobolink_qu,signoff,0.048,0.000,0.003,0,0,,134598
+top_balance_eco,9487a03,qu_slice,route,0.047,0.000,0.005,0,0,,
+top_balance_eco,474e3c2,bobolink_qu,route,0.026,0.000,0.009,0,0,,
+top_balance_eco,c24755b,bobolink_qu,route,0.017,0.000,0.010,0,0,,
+top_balance_eco,d802814,bobolink_qu,route,0.017,0.000,0.011,0,0,,
+signoff_final,d802814,qu_slice,signoff,0.045,0.000,0.003,0,0,25664,9234
+signoff_final,d802814,bobolink_qu,signoff,0.021,0.000,0.012,0,0,97426,134598

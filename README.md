@@ -10,11 +10,12 @@ bay between slices 3 and 4.
 
 ![Routed top level](doc/images/top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS, the top meets setup and hold at SS
-and FF in both modes on its extracted parasitics, and flat timing across both levels passes. Open:
-the slice's own IR drop (0.79% against its 0.5% share), RTL freeze with the fixed outline, and a
-whole sign-off run of the top on the layout of `825d29e`, whose fixes passed partial runs. Each
-open item stands in `signoff/pending` with its figure.
+![Routed slice](doc/images/slice_routed.png)
+
+Both levels are signed off: the whole sign-off run of `qu_slice` and of `bobolink_qu` on the
+frozen RTL and the final layouts ends in SIGNOFF PASS, in `func` and `scan_shift` at SS, TT and FF
+on extracted parasitics (run record `signoff_final`). The RTL is frozen at `8f1caf9`, and the
+outlines are fixed as sign-off goals. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -24,31 +25,38 @@ typical-only register-file view, and are estimates.
 
 | Target | Limit | Result | Run (record in `runs/`), commit |
 |---|---|---|---|
-| Pop latency, uncontended | at most 12 cycles | 9 cycles | sign-off bench, run `latency`, `d8bf706` |
-| Push and pop throughput | 60 Gb/s each way | 60.004 Gb/s push, 60.004 Gb/s pop | sign-off bench, run `workload`, `d8bf706` |
-| Back-to-back reservations on one queue | every cycle | assertion held in all 12 bench runs | sign-off bench, `d8bf706` |
-| Mutants caught | 85% | slice 29 of 30, top 28 of 30 | CI run of `20cf8ad` |
-| Slice size | about 18,000 cells | 18,140 cells at synthesis, `WAITERS` 80 | `slice_signoff_second`, `fe2bed4` |
-| Top size | about 18,000 cells (estimate) | 50,001 cells at synthesis, about 95,000 routed | `top_route_first`, `b721679` |
-| Slice utilization | 52% at start | 53.3% of the slice's area in cells | `slice_signoff_second`, `fe2bed4` |
-| Slice setup, func, SS, routed | 0 ps or more | +43.6 ps | `slice_signoff_second`, `fe2bed4` |
-| Slice hold, func, FF, routed | 0 ps or more | +5.1 ps | `slice_signoff_second`, `fe2bed4` |
-| Top setup, func, SS, routed | 0 ps or more | +35.7 ps (`b721679`), +19.7 ps (`825d29e`) | `top_route_first` |
-| Top hold, SS and FF, both modes, routed | 0 ps or more | +6.9 ps (`b721679`), +7.5 ps (`825d29e`), both at FF | `top_route_first` |
-| Setup and hold flat across both levels, both modes, SS and FF | 0 ps or more | worst setup +26.4 ps (func, SS), worst hold +6.7 ps (shift, FF) | `top_route_first`, `9d52b81` |
-| SLVT share | at most 35% of cells | slice 0.8%, top 7.1% | `top_route_first`, `b721679` |
-| Static IR drop, slice | 0.5% of the 2.5% | 0.79% VDD, 0.78% VSS at the west SRAM | `slice_signoff_second`, `fe2bed4` |
-| Static IR drop, top, VDD, VSS and VDDA | 2.0% of the 2.5% | 0.78% VDD, 1.39% VSS, 0.12% VDDA, on the assumed bump map | `top_signoff_first`, `b721679` |
-| Sensor keep-out and position | nothing in the keep-out, within 40 um of the centre | nothing in it, 16.8 um from the centre | `top_route_first`, `b721679` |
-| Outline | about 4:1, fixed at RTL freeze | 733.10 x 183.60 um (3.99:1), not yet fixed | `top_route_first`, `b721679` |
-| Routing markers, top | none | 1 (a VSS strap end beside slice 4) | `top_route_first`, `b721679` |
-| Sign-off, `qu_slice` | SIGNOFF PASS | open: IR drop; every other check passes | `slice_signoff_second`, `fe2bed4`; gate-level run with the bench of `d8bf706` |
-| Sign-off, `bobolink_qu` | SIGNOFF PASS | whole run: timing (+47.6 ps setup, +3.0 ps hold), layout, DRC, LVS, IR, power (20.5 mW), bench, coverage, gate-level and mutants pass; structure, crossings, equivalence and port buffers failed. The fixes pass partial runs: crossings, equivalence and RTL at `9d52b81`, structure, electrical and slack at `825d29e` | `top_signoff_first`, `b721679`; partial runs `9d52b81`, `825d29e` |
+| Pop latency, uncontended | at most 12 cycles | 9 cycles | `signoff_final`, bench run `latency`, `d802814` |
+| Push and pop throughput | 60 Gb/s each way | 60.004 Gb/s push, 60.004 Gb/s pop | `signoff_final`, bench run `workload`, `d802814` |
+| Back-to-back reservations on one queue | every cycle | assertion held in all 12 bench runs | `signoff_final`, `d802814` |
+| Mutants caught | 85% | slice 29 of 30 (control 19 of 20), top 28 of 30 (control 20 of 20) | `signoff_final`, `d802814` |
+| Coverage | 90% of lines and branches | slice 100% and 97.4%, top 100% and 98.7% | `signoff_final`, `d802814` |
+| Slice size | about 18,000 cells | 18,140 cells at synthesis, `WAITERS` 80, 25,664 placed | `signoff_final`, `d802814` |
+| Top size | about 18,000 cells (estimate) | 49,992 cells at synthesis, 97,426 placed | `signoff_final`, `d802814` |
+| Slice utilization | 52% at start | 52.7% of the rows placed, cell area 53.7% of the slice routed | `make check-floorplan` and `signoff_final`, `d802814` |
+| Slice setup, func, SS, routed | 0 ps or more | +45.3 ps | `signoff_final`, `d802814` |
+| Slice hold, both modes, FF, routed | 0 ps or more | +3.3 ps | `signoff_final`, `d802814` |
+| Top setup, func, SS, routed | 0 ps or more | +20.5 ps | `signoff_final`, `d802814` |
+| Top hold, both modes, FF, routed | 0 ps or more | +12.3 ps | `signoff_final`, `d802814` |
+| Setup and hold flat across both levels, both modes, SS and FF | 0 ps or more | worst setup +24.1 ps (func, SS), worst hold +4.6 ps (shift, FF) | `top_balance_eco`, `d802814` |
+| SLVT share | at most 35% of logic cells | slice 0.8%, top 7.0%, routed | `make slice-check-route top-check-route` at `be912fb` on the `d802814` layouts (`signoff_final`) |
+| Static IR drop, slice | 0.5% of the 2.5% | 0.27% VDD and VSS | `signoff_final`, `d802814` |
+| Static IR drop, top, VDD, VSS and VDDA | 2.0% of the 2.5% | 0.76% VDD, 1.40% VSS, 0.12% VDDA, on the assumed bump map | `signoff_final`, `d802814` |
+| Power, TT workload | none set | slice 18.9 mW, top 21.0 mW | `signoff_final`, `d802814` |
+| Sensor keep-out and position | nothing in the keep-out, within 40 um of the centre | nothing in it, 16.8 um from the centre | `make top-check-route`, `d802814` |
+| Outline | about 4:1, fixed at RTL freeze | 733.104 x 183.60 um (3.99:1), fixed at `8f1caf9` | `signoff_final`, goals |
+| Routing markers | none | 0 at both levels | `signoff_final`, `d802814` |
+| Sign-off, `qu_slice` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff_final`, `d802814` |
+| Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff_final`, `d802814` |
 
-Weaknesses found by probes and not yet answered: from random start states the bench fails at seed 15
-(its ring monitor checks `ring_out_valid` one edge too early) and seed 20 (a waiter-table assertion
-fires before reset), and `ordering` fails at seeds 11 and 13 from a zero start, which is not yet
-explained. The sign-off runs seed 1 only.
+Weaknesses that stay: the sign-off runs the bench at one seed. Sweeps of all twelve tests at seeds
+1 to 30, from zero and from random starts, pass with the bench of `94ac95e` (seeds 20 and 29 of the
+random starts with the assertion guard of `8f1caf9`), but they are not part of CI. Two top mutants
+survive: 17, a spurious read of slice 0 that the pop crossbar never takes, and 29, a reset term of
+the ring client's event pulse that the reset's length hides. A probe of the bench found no stimulus
+within the interface's rules that kills either. Two slice mutants survive too (5, an inverted
+write clock of the second SRAM model, and 97 in the waiter table's pick logic), which were not
+examined again. The `net_in_flit` inputs carry about ten hold buffers each, more than FF needs,
+and set the top's worst setup.
 
 ## Building
 
@@ -68,11 +76,13 @@ Other targets:
 | `make synth` | synthesis of both levels |
 | `make slice-gds slice-views` | the slice from synthesis to GDS and its views for the top |
 | `make top-place` | the top from floorplan to detailed placement |
-| `make check-floorplan` | floorplan and scan targets on both placed levels |
+| `make top-gds top-final-timing` | the top from floorplan to GDS, with its hold ECO, and its own final timing |
+| `make check-floorplan slice-check-route top-check-route` | floorplan, SLVT share and scan targets on both placed and both routed levels |
+| `make slice-picture top-picture` | pictures of the placed and routed layouts (into `build/`) |
 | `make scan-shift-slice scan-shift-top four-state-slice four-state-top` | gate-level scan shift and four-state checks |
 | `make flat-timing flat-timing-fault` | flat timing of the routed top with its eight slices, each mode at SS and FF, and its fault case |
 | `make bump-sources` | checks the sign-off's supply feed points against the top's grid (`UPDATE=1` rewrites them) |
-| `make signoff` | both levels from a clean checkout to GDS, then the sign-off of each |
+| `make signoff` | both levels from a clean checkout to GDS, the project's own checks of both, then the sign-off of each |
 
 The project needs the sign-off command `signoff`, the four tools described in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), and the open tools on the machine: Verilator,
