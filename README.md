@@ -53,9 +53,11 @@ Weaknesses that stay: the sign-off runs the bench at one seed. Sweeps of all twe
 random starts with the assertion guard of `8f1caf9`), but they are not part of CI. Two top mutants
 survive: 17, a spurious read of slice 0 that the pop crossbar never takes, and 29, a reset term of
 the ring client's event pulse that the reset's length hides. A probe of the bench found no stimulus
-within the interface's rules that kills either. Two slice mutants survive too (5, an inverted
-write clock of the second SRAM model, and 97 in the waiter table's pick logic), which were not
-examined again. The `net_in_flit` inputs carry about ten hold buffers each, more than FF needs,
+within the interface's rules that kills either. Two slice mutants survive too. By reasoning, not
+by a test: 5 inverts the write clock of the second SRAM model, which writes half a cycle early and
+differs only where a read samples a row on the edge that writes it, which an assertion of the slot
+store rules out; 97 lets the waiter table stage its next pick only once the presented replay is
+taken, one cycle later, and the interface sets no rate for replays. The `net_in_flit` inputs carry about ten hold buffers each, more than FF needs,
 and set the top's worst setup.
 
 ## Building
