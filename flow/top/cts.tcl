@@ -130,8 +130,7 @@ set_propagated_clock [all_clocks]
 
 # Port budgets now count from the built tree's mean arrival.
 set ::clock_tree_built 1
-read_constraints $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+read_port_budgets
 estimate_parasitics -placement
 
 # SLICE BALANCE
