@@ -68,6 +68,21 @@ include flow/slice.mk
 # Both placed levels must pass, and the bad top floorplan and the all-SLVT slice of tests/cases
 # must fail: their logs must name the failed checks, so that a crash does not count as a failure.
 CHECK := $(BUILD)/check
+
+# $(call floorplan_faults,SLICE_ODB,SLICE_LEF,STEM): the bad top floorplan, read with the slice
+# abstract SLICE_LEF, and an all-SLVT copy of SLICE_ODB must both fail, with logs under STEM.
+define floorplan_faults
+	@if CHECK_DEF=tests/cases/top_floorplan_bad.def SLICE_LEF=$(2) \
+	  $(PNR_RUN) -log $(CHECK)/$(3)_bad.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "the bad floorplan passed"; exit 1; fi
+	@grep -E '^bobolink_qu: [1-9][0-9]* failed$$' $(CHECK)/$(3)_bad.log
+	FAULT_IN=$(1) FAULT_OUT=$(CHECK)/$(3)_all_slvt.odb $(PNR_RUN) \
+	  tests/cases/slice_all_slvt.tcl > $(CHECK)/$(3)_slvt_case.log 2>&1
+	@if CHECK_ODB=$(CHECK)/$(3)_all_slvt.odb $(PNR_RUN) -log $(CHECK)/$(3)_slvt.log \
+	  scripts/check_floorplan.tcl > /dev/null; then echo "the all-SLVT slice passed"; exit 1; fi
+	@grep -E '^FAIL  slvt_share' $(CHECK)/$(3)_slvt.log
+endef
+
 .PHONY: check-floorplan
 check-floorplan: $(SLICE)/5_place.odb $(TOP)/place.odb
 	@mkdir -p $(CHECK)
@@ -75,15 +90,7 @@ check-floorplan: $(SLICE)/5_place.odb $(TOP)/place.odb
 	@grep -E '^(PASS|FAIL|N/A) |failed$$' $(CHECK)/slice.log
 	CHECK_ODB=$(TOP)/place.odb $(PNR_RUN) -log $(CHECK)/top.log scripts/check_floorplan.tcl > /dev/null
 	@grep -E '^(PASS|FAIL|N/A) |failed$$' $(CHECK)/top.log
-	@if CHECK_DEF=tests/cases/top_floorplan_bad.def SLICE_LEF=$(TOP_SLICE_LEF) \
-	  $(PNR_RUN) -log $(CHECK)/bad.log scripts/check_floorplan.tcl > /dev/null; then \
-	  echo "the bad floorplan passed"; exit 1; fi
-	@grep -E '^bobolink_qu: [1-9][0-9]* failed$$' $(CHECK)/bad.log
-	FAULT_IN=$(SLICE)/5_place.odb FAULT_OUT=$(CHECK)/slice_all_slvt.odb $(PNR_RUN) \
-	  tests/cases/slice_all_slvt.tcl > $(CHECK)/slvt_case.log 2>&1
-	@if CHECK_ODB=$(CHECK)/slice_all_slvt.odb $(PNR_RUN) -log $(CHECK)/slvt.log scripts/check_floorplan.tcl > /dev/null; then \
-	  echo "the all-SLVT slice passed"; exit 1; fi
-	@grep -E '^FAIL  slvt_share' $(CHECK)/slvt.log
+	$(call floorplan_faults,$(SLICE)/5_place.odb,$(TOP_SLICE_LEF),placed)
 
 # CI FLOW
 # Slice synthesis, the slice through global placement with its chains and the proof of that

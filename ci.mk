@@ -28,12 +28,4 @@ check-floorplan-ci: $(SLICE)/4_global.odb $(SLICE)/4_global.lef
 	@mkdir -p $(CHECK)
 	CHECK_ODB=$(SLICE)/4_global.odb $(PNR_RUN) -log $(CHECK)/slice_global.log scripts/check_floorplan.tcl > /dev/null
 	@grep -E '^(PASS|FAIL|N/A) |failed$$' $(CHECK)/slice_global.log
-	@if CHECK_DEF=tests/cases/top_floorplan_bad.def SLICE_LEF=$(SLICE)/4_global.lef \
-	  $(PNR_RUN) -log $(CHECK)/bad.log scripts/check_floorplan.tcl > /dev/null; then \
-	  echo "the bad floorplan passed"; exit 1; fi
-	@grep -E '^bobolink_qu: [1-9][0-9]* failed$$' $(CHECK)/bad.log
-	FAULT_IN=$(SLICE)/4_global.odb FAULT_OUT=$(CHECK)/slice_global_all_slvt.odb $(PNR_RUN) \
-	  tests/cases/slice_all_slvt.tcl > $(CHECK)/slvt_global_case.log 2>&1
-	@if CHECK_ODB=$(CHECK)/slice_global_all_slvt.odb $(PNR_RUN) -log $(CHECK)/slvt_global.log \
-	  scripts/check_floorplan.tcl > /dev/null; then echo "the all-SLVT slice passed"; exit 1; fi
-	@grep -E '^FAIL  slvt_share' $(CHECK)/slvt_global.log
+	$(call floorplan_faults,$(SLICE)/4_global.odb,$(SLICE)/4_global.lef,global)
