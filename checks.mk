@@ -1,19 +1,13 @@
 # GATE-LEVEL CHECKS
-# Scan shift through every chain and a four-state reset run, on the routed slice and on the
-# top. Until the top is routed, its netlist is written from the newest placed database.
+# Scan shift through every chain and a four-state reset run, on the routed slice and top.
 CHECKS := $(BUILD)/checks
-CHECK_SLICE_NETLIST ?= $(firstword $(wildcard $(BUILD)/slice/9_route.v) $(BUILD)/pd3/slice/9_route.v)
-CHECK_TOP_ODB ?= $(firstword $(shell ls -t $(BUILD)/top/place.odb $(BUILD)/pd4/top/place.odb $(BUILD)/pd2/top/place.odb 2> /dev/null))
-CHECK_TOP_NETLIST ?= $(firstword $(shell ls -t $(BUILD)/top/route.v $(BUILD)/pd4/top/route.v 2> /dev/null) $(CHECKS)/top/place.v)
+CHECK_SLICE_NETLIST ?= $(SLICE)/9_route.v
+CHECK_TOP_NETLIST ?= $(TOP)/route.v
 CHECK_SCAN_RUN := sh tools/scan_shift.sh
 CHECK_FOUR_STATE_RUN := sh tools/four_state.sh
 CHECK_SCRIPTS := scripts/gate_bench.py tools/scan_shift.sh tools/four_state.sh
 
 .PHONY: scan-shift-slice scan-shift-top four-state-slice four-state-top checks-faults
-
-$(CHECKS)/top/place.v: $(CHECK_TOP_ODB) scripts/write_netlist.tcl
-	@mkdir -p $(@D)
-	NETLIST_ODB=$< NETLIST_OUT=$@ $(PNR) -threads 2 -no_splash -exit -log $(@D)/write_netlist.log scripts/write_netlist.tcl > /dev/null
 
 scan-shift-slice: $(CHECK_SLICE_NETLIST) $(CHECK_SCRIPTS)
 	$(CHECK_SCAN_RUN) $(CHECKS)/scan_shift_slice $(CHECK_SLICE_NETLIST)
@@ -60,9 +54,9 @@ $(foreach case,$(CHECK_FAULT_CASES),$(eval $(call check_fault,$(case))))
 # The routed top and its eight slice copies as one design, each mode at SS and FF. The fault
 # case tightens the core clock, and the check must fail on it with a count of failures.
 FLAT := $(BUILD)/flat
-FLAT_INPUTS := $(BUILD)/top/route.v $(BUILD)/top/route.spef $(BUILD)/slice/9_route.v $(BUILD)/slice/9_route.spef
-FLAT_ENV := FLAT_TOP_NETLIST=$(BUILD)/top/route.v FLAT_TOP_SPEF=$(BUILD)/top/route.spef \
-  FLAT_SLICE_NETLIST=$(BUILD)/slice/9_route.v FLAT_SLICE_SPEF=$(BUILD)/slice/9_route.spef
+FLAT_INPUTS := $(TOP)/route.v $(TOP)/route.spef $(SLICE)/9_route.v $(SLICE)/9_route.spef
+FLAT_ENV := FLAT_TOP_NETLIST=$(TOP)/route.v FLAT_TOP_SPEF=$(TOP)/route.spef \
+  FLAT_SLICE_NETLIST=$(SLICE)/9_route.v FLAT_SLICE_SPEF=$(SLICE)/9_route.spef
 
 .PHONY: flat-timing flat-timing-fault
 flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
