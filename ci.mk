@@ -1,11 +1,24 @@
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step is a make target of its own; scripts/ci_steps.sh runs them
 # all, logs each under build/ci/ and ends with a pass and fail count.
-CI_STEPS := bench-top bench-slice mutants-top mutants-slice ci-flow ci-flow-faults early-ci check-floorplan-ci
+CI_STEPS := bench-top bench-slice bench-seeds bench-seeds-fault mutants-top mutants-slice ci-flow ci-flow-faults early-ci check-floorplan-ci
 
-.PHONY: ci mutants-top mutants-slice early-ci check-floorplan-ci
+.PHONY: ci bench-seeds bench-seeds-fault mutants-top mutants-slice early-ci check-floorplan-ci
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# Every bench test at more seeds than the sign-off's one, from unknown and from random register
+# states. The fault case breaks the find-first unit, and the sweep must fail on it.
+BENCH_SEEDS_RUN := sh tools/bench_seeds.sh
+BENCH_SEEDS_UNKNOWN := $(shell seq 1 30)
+BENCH_SEEDS_RANDOM := $(shell seq 1 10)
+bench-seeds:
+	$(BENCH_SEEDS_RUN) $(BUILD)/bench_seeds "$(BENCH_SEEDS_UNKNOWN)" "$(BENCH_SEEDS_RANDOM)"
+
+bench-seeds-fault: tests/cases/find_first_not_one_hot.sv
+	@if $(BENCH_SEEDS_RUN) $(BUILD)/bench_seeds_fault 1 "" $< > $(BUILD)/bench_seeds_fault.log 2>&1; then \
+	  echo "the bench sweep passed a find-first that is not one-hot"; exit 1; fi
+	@grep -m1 '^bench seeds: .* [1-9][0-9]* failed' $(BUILD)/bench_seeds_fault.log
 
 # Mutants of each level, on its own draw; they need most of the machine.
 MUTANT_FLAGS := -j 8
