@@ -12,10 +12,6 @@ PNR_THREADS := 4
 PNR_FLAGS := -threads $(PNR_THREADS) -no_splash -exit
 PNR_RUN = $(PNR) $(PNR_FLAGS)
 
-# SIMULATION
-SIM := poppy
-SIM_FLAGS := sim
-
 # EQUIVALENCE
 LEC := eqcheck
 LEC_FLAGS :=
