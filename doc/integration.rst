@@ -103,9 +103,11 @@ View           Content
 =============  ===============================================================================
 GDS            the block's layout, with the slices, SRAMs and the sensor's abstract merged
 LEF            the block's abstract, with pins in the order above and the M1 to M9 blockages
-Liberty        the block's timing model at SS (0.63 V, 100 C) and FF
+Liberty        the block's timing models at SS (0.63 V, 100 C), TT and FF, each written with
+               only its own corner loaded
 netlist        the routed Verilog netlist of the top and of ``qu_slice``
-SPEF           extracted parasitics of the top and of ``qu_slice``, per corner
+SPEF           extracted parasitics of the top and of ``qu_slice``, one file each, since the
+               kit has one set of extraction rules for every corner
 SDC            the block's constraints for func and scan_shift
 =============  ===============================================================================
 
