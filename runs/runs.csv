@@ -30,3 +30,5 @@ top_balance_eco,c24755b,bobolink_qu,route,0.017,0.000,0.010,0,0,,
 top_balance_eco,d802814,bobolink_qu,route,0.017,0.000,0.011,0,0,,
 signoff_final,d802814,qu_slice,signoff,0.045,0.000,0.003,0,0,25664,9234
 signoff_final,d802814,bobolink_qu,signoff,0.021,0.000,0.012,0,0,97426,134598
+signoff_clean,bbafd0c,qu_slice,signoff,0.045,0.000,0.003,0,0,25664,9234
+signoff_clean,bbafd0c,bobolink_qu,signoff,0.021,0.000,0.012,0,0,97426,134598

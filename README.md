@@ -14,8 +14,10 @@ bay between slices 3 and 4.
 
 Both levels are signed off: the whole sign-off run of `qu_slice` and of `bobolink_qu` on the
 frozen RTL and the final layouts ends in SIGNOFF PASS, in `func` and `scan_shift` at SS, TT and FF
-on extracted parasitics (run record `signoff_final`). The RTL is frozen at `8f1caf9`, and the
-outlines are fixed as sign-off goals. `signoff/pending` is empty.
+on extracted parasitics (run record `signoff_final`). A rebuild of both levels from an empty build
+folder at `bbafd0c` gave the same layouts, the same figures and SIGNOFF PASS again (run record
+`signoff_clean`). The RTL is frozen at `8f1caf9`, and the outlines are fixed as sign-off goals.
+`signoff/pending` is empty.
 
 ## Targets and results
 
@@ -45,20 +47,20 @@ typical-only register-file view, and are estimates.
 | Sensor keep-out and position | nothing in the keep-out, within 40 um of the centre | nothing in it, 16.8 um from the centre | `make top-check-route`, `d802814` |
 | Outline | about 4:1, fixed at RTL freeze | 733.104 x 183.60 um (3.99:1), fixed at `8f1caf9` | `signoff_final`, goals |
 | Routing markers | none | 0 at both levels | `signoff_final`, `d802814` |
-| Sign-off, `qu_slice` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff_final`, `d802814` |
-| Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff_final`, `d802814` |
+| Sign-off, `qu_slice` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; again from a clean build with its record check, 29 | `signoff_final`, `d802814`; `signoff_clean`, `bbafd0c` |
+| Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; again from a clean build with its record check, 29 | `signoff_final`, `d802814`; `signoff_clean`, `bbafd0c` |
 
-Weaknesses that stay: the sign-off runs the bench at one seed. Sweeps of all twelve tests at seeds
-1 to 30, from zero and from random starts, pass with the bench of `94ac95e` (seeds 20 and 29 of the
-random starts with the assertion guard of `8f1caf9`), but they are not part of CI. Two top mutants
+Weaknesses that stay: the sign-off runs the bench at one seed. CI also runs all twelve tests at
+seeds 1 to 30 from unknown register states and at seeds 1 to 10 from random ones (`make
+bench-seeds`); 600 runs at seeds 1 to 30 and 1 to 20 passed at `5e4e2e1`. Two top mutants
 survive: 17, a spurious read of slice 0 that the pop crossbar never takes, and 29, a reset term of
 the ring client's event pulse that the reset's length hides. A probe of the bench found no stimulus
 within the interface's rules that kills either. Two slice mutants survive too. By reasoning, not
 by a test: 5 inverts the write clock of the second SRAM model, which writes half a cycle early and
 differs only where a read samples a row on the edge that writes it, which an assertion of the slot
 store rules out; 97 lets the waiter table stage its next pick only once the presented replay is
-taken, one cycle later, and the interface sets no rate for replays. The `net_in_flit` inputs carry about ten hold buffers each, more than FF needs,
-and set the top's worst setup.
+taken, one cycle later, and the interface sets no rate for replays. The `net_in_flit` inputs carry
+about ten hold buffers each, more than FF needs, and set the top's worst setup.
 
 ## Building
 
@@ -66,9 +68,10 @@ The test command, which CI runs on a clean checkout (`.ci/run`):
 
     make ci
 
-It runs the sign-off's design, bench and mutant checks of both levels, the slice flow through
-global placement with its equivalence proof, the flow's fault cases, the early constraint checks of
-both levels and the floorplan check, and ends with a pass and fail count.
+It runs the sign-off's design, bench and mutant checks of both levels, the bench sweep over seeds
+and its fault case, the slice flow through global placement with its equivalence proof, the flow's
+fault cases, the early constraint checks of both levels and the floorplan check, and ends with a
+pass and fail count.
 
 Other targets:
 
@@ -84,6 +87,8 @@ Other targets:
 | `make scan-shift-slice scan-shift-top four-state-slice four-state-top` | gate-level scan shift and four-state checks |
 | `make flat-timing flat-timing-fault` | flat timing of the routed top with its eight slices, each mode at SS and FF, and its fault case |
 | `make bump-sources` | checks the sign-off's supply feed points against the top's grid (`UPDATE=1` rewrites them) |
+| `make bench-seeds` | every bench test at seeds 1 to 30 from unknown and 1 to 10 from random register states |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) into `build/handoff/` |
 | `make signoff` | both levels from a clean checkout to GDS, the project's own checks of both, then the sign-off of each |
 
 The project needs the sign-off command `signoff`, the four tools described in `tools/README.rst`
