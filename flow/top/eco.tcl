@@ -21,6 +21,75 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 remove_fillers
+
+# SURPLUS HOLD BUFFERS
+# The inputs got their hold buffers before routing, on estimated clock arrivals. On the extracted
+# wires at FF the network and credit inputs keep 40 to 55 ps of hold, and at SS the same buffers
+# set the top's worst setup. Along the worst hold path of each input, chained hold buffers are
+# taken off, nearest the register first, while that path keeps 25 ps by the cell delays that it
+# reports. Any other end behind those buffers had at least the same slack.
+# The 25 ps leave room for rerouted wires and for the port budgets' reference register, which the
+# sign-off picks on its own extraction.
+set hold_keep 25.0
+set surplus {}
+set touched [dict create]
+foreach port [get_ports *] {
+  if {[get_property $port direction] ne "input"} {
+    continue
+  }
+  set path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+  if {$path eq ""} {
+    continue
+  }
+  set spare [expr {[$path slack] * 1e12 - $hold_keep}]
+  set chain {}
+  set input_arrival 0.0
+  foreach point [get_property $path points] {
+    set iterm [$block findITerm [get_full_name [get_property $point pin]]]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set input_arrival [get_property $point arrival]
+    } elseif {[llength [[$iterm getNet] getITerms]] == 2 && [llength [[$iterm getNet] getBTerms]] == 0} {
+      lappend chain [list $inst [expr {[get_property $point arrival] - $input_arrival}]]
+    }
+  }
+  set taken 0
+  foreach link [lreverse $chain] {
+    lassign $link inst delay
+    if {$delay > $spare} {
+      break
+    }
+    set spare [expr {$spare - $delay}]
+    lappend surplus [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] 1
+      }
+    }
+    incr taken
+  }
+  if {$taken > 0} {
+    puts [format "eco: %s keeps %.1f ps of hold, %d of %d chained hold buffers taken off" \
+      [get_full_name $port] [expr {[$path slack] * 1e12}] $taken [llength $chain]]
+  }
+}
+# remove_buffers with no instances would take off every buffer of the design.
+if {[llength $surplus] > 0} {
+  set before [llength [$block getInsts]]
+  remove_buffers [get_cells $surplus]
+  set removed [expr {$before - [llength [$block getInsts]]}]
+  if {$removed != [llength $surplus]} {
+    error "eco: [llength $surplus] surplus hold buffers listed, $removed removed"
+  }
+}
+puts "eco: [llength $surplus] surplus hold buffers removed"
 for {set round 0} {$round < 3} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $hold_margin]
@@ -71,17 +140,21 @@ connect_supplies
 puts "eco: [llength $changed] cells added or resized"
 
 # ROUTING OF THE TOUCHED NETS
-# Every net at a new or resized cell loses its wires and is routed again.
-set touched {}
+# Every net at a new or resized cell, or at a removed buffer, loses its wires and is routed again.
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+      dict set touched [$net getName] 1
     }
   }
 }
-dict for {name net} $touched {
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched $name
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
