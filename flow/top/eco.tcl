@@ -25,71 +25,67 @@ remove_fillers
 # SURPLUS HOLD BUFFERS
 # The inputs got their hold buffers before routing, on estimated clock arrivals. On the extracted
 # wires at FF the network and credit inputs keep 40 to 55 ps of hold, and at SS the same buffers
-# set the top's worst setup. Along the worst hold path of each input, chained hold buffers are
-# taken off, nearest the register first, while that path keeps 25 ps by the cell delays that it
-# reports. Any other end behind those buffers had at least the same slack.
-# The 25 ps leave room for rerouted wires and for the port budgets' reference register, which the
-# sign-off picks on its own extraction.
+# set the top's worst setup. A hold buffer in the chain of buffers between an input and its first
+# logic cell comes off, nearest the logic first, if the worst hold path through it keeps 25 ps
+# without its delay. Only paths from that input pass through such a buffer, and an input's hold
+# budget is the same in both modes, so the functional mode judges it. Test inputs, which work only
+# in shift, keep theirs. The 25 ps leave room for rerouted wires and for the port budgets'
+# reference register, which the sign-off picks on its own extraction.
 set hold_keep 25.0
-set surplus {}
-set touched [dict create]
-foreach port [get_ports *] {
-  if {[get_property $port direction] ne "input"} {
+set candidates {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {$name in {scan_en test_mode} || [string match scan_in* $name]} {
     continue
   }
-  set path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+  set nets [list [[$block findBTerm $name] getNet] 0]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net depth]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {[string match hold* [$inst getName]] && [llength [$next getITerms]] == 2 \
+        && [llength [$next getBTerms]] == 0} {
+        lappend candidates [list [$inst getName] $depth]
+      }
+      lappend nets $next [expr {$depth + 1}]
+    }
+  }
+}
+set surplus {}
+set touched [dict create]
+foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
+  set name [lindex $candidate 0]
+  set path [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay min -group_path_count 1] 0]
   if {$path eq ""} {
     continue
   }
-  set spare [expr {[$path slack] * 1e12 - $hold_keep}]
-  set chain {}
-  set input_arrival 0.0
+  set arrivals [dict create]
   foreach point [get_property $path points] {
-    set iterm [$block findITerm [get_full_name [get_property $point pin]]]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match hold* [$inst getName]]} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set input_arrival [get_property $point arrival]
-    } elseif {[llength [[$iterm getNet] getITerms]] == 2 && [llength [[$iterm getNet] getBTerms]] == 0} {
-      lappend chain [list $inst [expr {[get_property $point arrival] - $input_arrival}]]
+    dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+  }
+  set delay [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
+  if {[$path slack] * 1e12 - $delay < $hold_keep} {
+    continue
+  }
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] 1
     }
   }
-  set taken 0
-  foreach link [lreverse $chain] {
-    lassign $link inst delay
-    if {$delay > $spare} {
-      break
-    }
-    set spare [expr {$spare - $delay}]
-    lappend surplus [$inst getName]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] 1
-      }
-    }
-    incr taken
-  }
-  if {$taken > 0} {
-    puts [format "eco: %s keeps %.1f ps of hold, %d of %d chained hold buffers taken off" \
-      [get_full_name $port] [expr {[$path slack] * 1e12}] $taken [llength $chain]]
-  }
-}
-# remove_buffers with no instances would take off every buffer of the design.
-if {[llength $surplus] > 0} {
   set before [llength [$block getInsts]]
-  remove_buffers [get_cells $surplus]
-  set removed [expr {$before - [llength [$block getInsts]]}]
-  if {$removed != [llength $surplus]} {
-    error "eco: [llength $surplus] surplus hold buffers listed, $removed removed"
+  remove_buffers [get_cells $name]
+  if {[llength [$block getInsts]] != $before - 1} {
+    error "eco: $name was not removed alone"
   }
+  lappend surplus $name
 }
-puts "eco: [llength $surplus] surplus hold buffers removed"
+puts "eco: [llength $surplus] of [llength $candidates] hold buffers at the inputs removed"
 for {set round 0} {$round < 3} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $hold_margin]
