@@ -485,13 +485,13 @@ Flat timing
 
 ``make flat-timing`` times the routed top with all eight slice netlists, each copy on the slice's
 own extracted parasitics under its instance path, in each mode at SS and FF. Worst slack of the
-paths through each copy's pins, routed top of ``d802814``:
+paths through each copy's pins, routed top of ``a5edd67``:
 
 =========  ==============  =============  ==============  =============
 Slice      func SS setup   func FF hold   shift SS hold   shift FF hold
 =========  ==============  =============  ==============  =============
-0          +115.4 ps       +95.7 ps       +115.5 ps       +34.3 ps
-1          +130.0 ps       +71.3 ps       +157.4 ps       +69.4 ps
+0          +115.4 ps       +95.7 ps       +115.5 ps       +34.8 ps
+1          +130.0 ps       +71.3 ps       +157.4 ps       +69.8 ps
 2          +179.7 ps       +39.5 ps       +109.3 ps       +39.5 ps
 3          +303.3 ps       +63.0 ps       +143.6 ps       +63.0 ps
 4          +280.3 ps       +43.8 ps       +79.9 ps        +43.8 ps
@@ -500,7 +500,7 @@ Slice      func SS setup   func FF hold   shift SS hold   shift FF hold
 7          +154.3 ps       +43.5 ps       +79.2 ps        +43.5 ps
 =========  ==============  =============  ==============  =============
 
-The whole design's worst setup is +24.1 ps (func, SS), on a ``net_in_flit`` input of the top, and
+The whole design's worst setup is +31.5 ps (func, SS), between registers of the top's sequencer, and
 its worst hold +4.6 ps (shift, FF), inside slice 2. The one slice netlist closes in all eight
 placements with at least 115 ps of setup and 34 ps of hold at its boundary. In func the shift
 paths into SI pins are left out, since ``scan_en`` holds every scan flop on D. The run reads the
@@ -511,8 +511,10 @@ The port budgets count from the register nearest the mean clock arrival of the t
 which the SDC picks as it is read. Flat timing, the sign-off and the top's flow agree only when
 the SDC is read after the parasitics, and when the slices' registers arrive with the top's, which
 the clock balance sets from the slice view's max clock-tree path (run record ``top_balance_eco``).
-The ``net_in_flit`` inputs carry about ten hold buffers each from the repairs before routing,
-where the placement's wire estimates were short, so their setup is where time could be won back.
+The repairs before routing gave the inputs more hold buffers than the extracted top needs at FF,
+and these set the top's worst setup (+20.5 ps on ``net_in_flit``). The hold ECO now takes off those
+in the buffer chains behind each input while 25 ps of hold remain, which lifted the sign-off's setup
+to +32.3 ps (run record ``top_hold_surplus``).
 
 Pop latency
 -----------
@@ -538,8 +540,8 @@ The drops of the two levels add, so their sum is the limit of 2.5%. Each SRAM dr
 (3 mW at 0.63 V), so a slice's two SRAMs draw 9.5 mA and the 16 draw 76 mA. VDDA carries 1.2 mA from
 its bumps. These currents are assumed, not measured. The sign-off measured 0.27% on VDD and VSS
 inside the slice (run record ``top_balance_eco``), within its 0.5% share, once the SRAM grid had
-M5 straps at 1.08 um (it was 0.79% with the core's straps at 5.4 um), and 0.76% on VDD, 1.40% on VSS and 0.12%
-on VDDA at the top (``signoff_final``), within 2.0%.
+M5 straps at 1.08 um (it was 0.79% with the core's straps at 5.4 um), and 0.75% on VDD, 1.38% on VSS and 0.12%
+on VDDA at the top (``top_hold_surplus``), within 2.0%.
 
 Protocol models
 ===============
@@ -649,12 +651,13 @@ Layout status
 =============
 
 Measured by the sign-off with 5% OCV and 32 ps of setup uncertainty, SS at 0.63 V and 100 C, on
-extracted parasitics, on the layouts of ``d802814`` (run record ``signoff_final``):
+extracted parasitics, on the slice of ``d802814`` (run record ``signoff_final``) and the top of
+``a5edd67`` (run record ``top_hold_surplus``):
 
 ===================================  ====================  ====================
 Figure                               Slice, routed         Top, routed
 ===================================  ====================  ====================
-setup WNS, func, SS                  +45.3 ps              +20.5 ps
+setup WNS, func, SS                  +45.3 ps              +32.3 ps
 hold WNS, both modes, FF             +3.3 ps               +12.3 ps
 router violations                    0                     0
 verdict                              SIGNOFF PASS          SIGNOFF PASS

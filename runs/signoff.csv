@@ -2,7 +2,7 @@ name,figure,value
 bobolink_qu,bench_pop_gbps,60.004
 bobolink_qu,bench_pop_latency_cycles,9
 bobolink_qu,bench_push_gbps,60.004
-bobolink_qu,cell_area_um2,13427.8
+bobolink_qu,cell_area_um2,13415.6
 bobolink_qu,core_area_um2,132622
 bobolink_qu,die_area_um2,134598
 bobolink_qu,excepted_endpoints,8930
@@ -10,11 +10,11 @@ bobolink_qu,exceptions,20
 bobolink_qu,hold_slack_ns,0.012312
 bobolink_qu,max_delays_ns,1
 bobolink_qu,period_ns,1.0666
-bobolink_qu,power_mw,20.9731
-bobolink_qu,setup_slack_ns,0.020501
+bobolink_qu,power_mw,20.9428
+bobolink_qu,setup_slack_ns,0.032345
 bobolink_qu,synth_cells,49992
 bobolink_qu,timed_endpoints,71136
-bobolink_qu,wire_length_um,1.08833e+06
+bobolink_qu,wire_length_um,1.08822e+06
 qu_slice,bench_pop_gbps,60.004
 qu_slice,bench_pop_latency_cycles,9
 qu_slice,bench_push_gbps,60.004

@@ -12,12 +12,13 @@ bay between slices 3 and 4.
 
 ![Routed slice](doc/images/slice_routed.png)
 
-Both levels are signed off: the whole sign-off run of `qu_slice` and of `bobolink_qu` on the
-frozen RTL and the final layouts ends in SIGNOFF PASS, in `func` and `scan_shift` at SS, TT and FF
-on extracted parasitics (run record `signoff_final`). A rebuild of both levels from an empty build
-folder at `bbafd0c` gave the same layouts, the same figures and SIGNOFF PASS again (run record
-`signoff_clean`). The RTL is frozen at `8f1caf9`, and the outlines are fixed as sign-off goals.
-`signoff/pending` is empty.
+Both levels are signed off: the whole sign-off run of `qu_slice` on the frozen RTL and its final
+layout (run record `signoff_final`, `d802814`) and that of `bobolink_qu` on its final layout (run
+record `top_hold_surplus`, `a5edd67`) end in SIGNOFF PASS, in `func` and `scan_shift` at SS, TT and
+FF on extracted parasitics. A rebuild of both levels from an empty build folder at `bbafd0c` gave
+the layouts of `d802814` again, with the same figures and SIGNOFF PASS (run record
+`signoff_clean`); the top's layout changed after it only in its hold ECO stage. The RTL is frozen at
+`8f1caf9`, and the outlines are fixed as sign-off goals. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -33,22 +34,22 @@ typical-only register-file view, and are estimates.
 | Mutants caught | 85% | slice 29 of 30 (control 19 of 20), top 28 of 30 (control 20 of 20) | `signoff_final`, `d802814` |
 | Coverage | 90% of lines and branches | slice 100% and 97.4%, top 100% and 98.7% | `signoff_final`, `d802814` |
 | Slice size | about 18,000 cells | 18,140 cells at synthesis, `WAITERS` 80, 25,664 placed | `signoff_final`, `d802814` |
-| Top size | about 18,000 cells (estimate) | 49,992 cells at synthesis, 97,426 placed | `signoff_final`, `d802814` |
+| Top size | about 18,000 cells (estimate) | 49,992 cells at synthesis, 97,295 placed | `top_hold_surplus`, `a5edd67` |
 | Slice utilization | 52% at start | 52.7% of the rows placed, cell area 53.7% of the slice routed | `make check-floorplan` and `signoff_final`, `d802814` |
 | Slice setup, func, SS, routed | 0 ps or more | +45.3 ps | `signoff_final`, `d802814` |
 | Slice hold, both modes, FF, routed | 0 ps or more | +3.3 ps | `signoff_final`, `d802814` |
-| Top setup, func, SS, routed | 0 ps or more | +20.5 ps | `signoff_final`, `d802814` |
-| Top hold, both modes, FF, routed | 0 ps or more | +12.3 ps | `signoff_final`, `d802814` |
-| Setup and hold flat across both levels, both modes, SS and FF | 0 ps or more | worst setup +24.1 ps (func, SS), worst hold +4.6 ps (shift, FF) | `top_balance_eco`, `d802814` |
-| SLVT share | at most 35% of logic cells | slice 0.8%, top 7.0%, routed | `make slice-check-route top-check-route` at `be912fb` on the `d802814` layouts (`signoff_final`) |
+| Top setup, func, SS, routed | 0 ps or more | +32.3 ps | `top_hold_surplus`, `a5edd67` |
+| Top hold, both modes, FF, routed | 0 ps or more | +12.3 ps | `top_hold_surplus`, `a5edd67` |
+| Setup and hold flat across both levels, both modes, SS and FF | 0 ps or more | worst setup +31.5 ps (func, SS), worst hold +4.6 ps (shift, FF) | `top_hold_surplus`, `a5edd67` |
+| SLVT share | at most 35% of logic cells | slice 0.8%, top 7.0%, routed | `make slice-check-route top-check-route` on the slice of `d802814` and the top of `a5edd67` (`top_hold_surplus`) |
 | Static IR drop, slice | 0.5% of the 2.5% | 0.27% VDD and VSS | `signoff_final`, `d802814` |
-| Static IR drop, top, VDD, VSS and VDDA | 2.0% of the 2.5% | 0.76% VDD, 1.40% VSS, 0.12% VDDA, on the assumed bump map | `signoff_final`, `d802814` |
-| Power, TT workload | none set | slice 18.9 mW, top 21.0 mW | `signoff_final`, `d802814` |
-| Sensor keep-out and position | nothing in the keep-out, within 40 um of the centre | nothing in it, 16.8 um from the centre | `make top-check-route`, `d802814` |
+| Static IR drop, top, VDD, VSS and VDDA | 2.0% of the 2.5% | 0.75% VDD, 1.38% VSS, 0.12% VDDA, on the assumed bump map | `top_hold_surplus`, `a5edd67` |
+| Power, TT workload | none set | slice 18.9 mW, top 20.9 mW | `signoff_final`, `d802814` (slice); `top_hold_surplus`, `a5edd67` (top) |
+| Sensor keep-out and position | nothing in the keep-out, within 40 um of the centre | nothing in it, 16.8 um from the centre | `make top-check-route`, `a5edd67` |
 | Outline | about 4:1, fixed at RTL freeze | 733.104 x 183.60 um (3.99:1), fixed at `8f1caf9` | `signoff_final`, goals |
-| Routing markers | none | 0 at both levels | `signoff_final`, `d802814` |
+| Routing markers | none | 0 at both levels | `signoff_final`, `d802814` (slice); `top_hold_surplus`, `a5edd67` (top) |
 | Sign-off, `qu_slice` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; again from a clean build with its record check, 29 | `signoff_final`, `d802814`; `signoff_clean`, `bbafd0c` |
-| Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; again from a clean build with its record check, 29 | `signoff_final`, `d802814`; `signoff_clean`, `bbafd0c` |
+| Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, on the layout with surplus hold buffers taken off | `top_hold_surplus`, `a5edd67` (before it: `signoff_final`, `d802814`; `signoff_clean`, `bbafd0c`) |
 
 Weaknesses that stay: the sign-off runs the bench at one seed. CI also runs all twelve tests at
 seeds 1 to 30 from unknown register states and at seeds 1 to 10 from random ones (`make
@@ -59,8 +60,9 @@ within the interface's rules that kills either. Two slice mutants survive too. B
 by a test: 5 inverts the write clock of the second SRAM model, which writes half a cycle early and
 differs only where a read samples a row on the edge that writes it, which an assertion of the slot
 store rules out; 97 lets the waiter table stage its next pick only once the presented replay is
-taken, one cycle later, and the interface sets no rate for replays. The `net_in_flit` inputs carry
-about ten hold buffers each, more than FF needs, and set the top's worst setup.
+taken, one cycle later, and the interface sets no rate for replays. The top's hold buffers were
+added before routing, and the hold ECO takes back only those in the buffer chains at its inputs
+(`top_hold_surplus`). Elsewhere, such as on the ring-to-sensor crossing, surplus buffers stay.
 
 ## Building
 
