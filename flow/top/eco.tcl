@@ -56,7 +56,17 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set surplus {}
+
+# Signal nets whose wires the routing step below destroys and routes again
 set touched [dict create]
+proc touch_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set ::touched [$net getName] 1
+    }
+  }
+}
 foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
   set name [lindex $candidate 0]
   set path [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay min -group_path_count 1] 0]
@@ -71,13 +81,7 @@ foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
   if {[$path slack] * 1e12 - $delay < $hold_keep} {
     continue
   }
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] 1
-    }
-  }
+  touch_nets [$block findInst $name]
   set before [llength [$block getInsts]]
   remove_buffers [get_cells $name]
   if {[llength [$block getInsts]] != $before - 1} {
@@ -138,12 +142,7 @@ puts "eco: [llength $changed] cells added or resized"
 # ROUTING OF THE TOUCHED NETS
 # Every net at a new or resized cell, or at a removed buffer, loses its wires and is routed again.
 foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] 1
-    }
-  }
+  touch_nets $inst
 }
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
