@@ -94,3 +94,9 @@ min = 60.0
 [[goal]]
 figure = "bench_pop_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 733.104 x 183.60 um (3.99 to 1), eight slices at 52% beside the spine.
+[[goal]]
+figure = "die_area_um2"
+min = 134530.0
+max = 134665.0

@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.032]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.032]
+
+# Outline fixed at RTL freeze: 78.624 x 117.45 um, from 52% utilization of the slice rows.
+[[goal]]
+figure = "die_area_um2"
+min = 9230.0
+max = 9239.0
