@@ -11,6 +11,8 @@ PNR := laypnr
 PNR_THREADS := 4
 PNR_FLAGS := -threads $(PNR_THREADS) -no_splash -exit
 PNR_RUN = $(PNR) $(PNR_FLAGS)
+# Settings of the layout tool's own, which the stages source once their database is read
+LAYOUT_HOOK := tools/layout_hook.tcl
 
 # EQUIVALENCE
 LEC := eqcheck
