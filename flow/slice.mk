@@ -3,8 +3,8 @@
 SLICE := $(BUILD)/slice
 SLICE_NETLIST := $(BUILD)/synth/qu_slice/qu_slice.v
 SLICE_SDC := constraints/qu_slice.sdc
-SLICE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/checks.tcl $(SLICE_SDC)
-SLICE_RUN = SLICE_BUILD=$(SLICE) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) $(PNR_RUN)
+SLICE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/checks.tcl $(LAYOUT_HOOK) $(SLICE_SDC)
+SLICE_RUN = SLICE_BUILD=$(SLICE) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK) $(PNR_RUN)
 
 # The floorplan's stamp holds the netlist's content, so that a synthesis that writes the same
 # netlist again redoes nothing.
@@ -14,7 +14,7 @@ $(eval $(call stamp,slice_scan,$(PNR_RUN),flow/slice/scan.tcl flow/common/scan_s
 $(eval $(call stamp,slice_pdn,$(PNR_RUN),flow/slice/pdn.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_global_place,$(PNR_RUN),flow/slice/global_place.tcl flow/common/scan_stitch.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_place,$(PNR_RUN),flow/slice/place.tcl flow/common/report_stage.tcl $(SLICE_COMMON)))
-$(eval $(call stamp,slice_cts,$(PNR_RUN),flow/slice/cts.tcl flow/common/report_stage.tcl $(SLICE_COMMON)))
+$(eval $(call stamp,slice_cts,$(PNR_RUN),flow/slice/cts.tcl flow/common/scan_reorder.tcl flow/common/report_stage.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_global_route,$(PNR_RUN),flow/slice/global_route.tcl flow/common/report_stage.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_fill,$(PNR_RUN),flow/slice/fill.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_route,$(PNR_RUN),flow/slice/route.tcl $(SLICE_COMMON)))

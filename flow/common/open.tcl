@@ -33,4 +33,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $kit_dir/setRC.tcl
+
+# Clock wires are estimated on M5, where the trees are routed, not at the platform's mean. The
+# layout tool's own settings come last, since its estimates may replace these.
+set_wire_rc -clock -layer M5
+if {[info exists ::env(LAYOUT_HOOK)]} {
+  source $::env(LAYOUT_HOOK)
+}
 set_dont_use $kit_dont_use

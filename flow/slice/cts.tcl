@@ -4,8 +4,6 @@ set sdc_file $::env(SLICE_SDC)
 source flow/common/open.tcl
 
 # CLOCK TREE
-# Clock wires are estimated on M5, where the tree is routed, not at the platform's mean.
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set_propagated_clock [all_clocks]
@@ -14,6 +12,11 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SCAN ORDER
+# The chains follow the built tree, ahead of any hold repair.
+source flow/common/scan_reorder.tcl
 estimate_parasitics -placement
 
 # TIMING REPAIR
