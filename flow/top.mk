@@ -6,9 +6,9 @@ TOP_NETLIST := $(BUILD)/synth/bobolink_qu/bobolink_qu.v
 TOP_SLICE_LEF ?= $(SLICE)/views/qu_slice.lef
 TOP_SLICE_LIB ?= $(SLICE)/views/qu_slice_SS.lib
 TOP_SENSOR_VIEWS := views/thermal_droop_sensor.lef views/thermal_droop_sensor_ss.lib
-TOP_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/top/load.tcl flow/top/outline.tcl constraints/bobolink_qu.sdc $(TOP_SENSOR_VIEWS)
+TOP_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/top/load.tcl $(LAYOUT_HOOK) flow/top/outline.tcl constraints/bobolink_qu.sdc $(TOP_SENSOR_VIEWS)
 TOP_ENV := TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/bobolink_qu.sdc \
-  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB)
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) LAYOUT_HOOK=$(LAYOUT_HOOK)
 
 # As at the slice, the floorplan's stamp holds the netlist's content.
 $(eval $(call stamp,top_floorplan,$(PNR_RUN),flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_COMMON)))
@@ -25,7 +25,7 @@ $(eval $(call stamp,top_fill,$(PNR_RUN),flow/top/fill.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_route,$(PNR_RUN),flow/top/route.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_extract,$(PNR_RUN),flow/top/extract.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_eco,$(PNR_RUN),flow/top/eco.tcl $(TOP_COMMON)))
-$(eval $(call stamp,top_cts,$(PNR_RUN),flow/top/cts.tcl flow/top/clock_balance.tcl flow/common/report_stage.tcl $(TOP_COMMON)))
+$(eval $(call stamp,top_cts,$(PNR_RUN),flow/top/cts.tcl flow/top/clock_balance.tcl flow/common/scan_reorder.tcl flow/common/report_stage.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_shift_hold,$(PNR_RUN),flow/top/shift_hold.tcl $(TOP_COMMON)))
 
 $(TOP)/floorplan.odb: $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(SLICE_VIEWS) $(STAMPS)/top_floorplan

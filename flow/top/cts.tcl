@@ -25,7 +25,10 @@ proc trunk_buffer {name master x y input} {
 # The trunk runs from the west port along the spine at the slices' clock pins, and splits
 # in three even levels to a tap below each slice. Every branch has the same length, so the
 # taps see one arrival.
-# The trunk runs 24 um up the spine, below the sensor's keep-out.
+# The trunk runs 24 um up the spine, below the sensor's keep-out. Larger buffers on wires of
+# double width took the taps only 33 ps earlier once extracted (400 ps at SS), where the
+# estimates had them 85 ps earlier and the balance then spread the top's registers over 59 ps,
+# so the trunk keeps BUFx12f and the default rule.
 set trunk_cell BUFx12f_ASAP7_75t_R
 set trunk_y 24.0
 set slices [lsort -dictionary [lmap slice [get_cells -filter "ref_name == qu_slice"] {get_full_name $slice}]]
@@ -47,7 +50,6 @@ foreach x [list 10.0 [expr {$centre / 3}] [expr {2 * $centre / 3}]] {
 
 # Returns the nets of the taps below a level's buffer, which sits at the centre of its taps.
 proc trunk_level {prefix taps input} {
-  global trunk_cell trunk_y
   set x [expr {([lindex $taps 0] + [lindex $taps end]) / 2}]
   set net [trunk_buffer $prefix $::trunk_cell $x $::trunk_y $input]
   if {[llength $taps] == 1} {
@@ -83,25 +85,39 @@ foreach net $tap_nets {
   puts [format "trunk: %s %d sinks" [$net getName] [expr {[$net getITermCount] - 1}]]
 }
 
-# LEAF ROOTS
-# The slice pin and the clock gates stay on their tap, since their own trees come after
-# them. The top's other registers near the tap hang below a leaf buffer, where delay can
-# be added later without loading the tap.
+# LEAF AND GATE ROOTS
+# Every tap drives the same loads: its slice's clock pin, a leaf root over the top's registers
+# near it and, where it has any, a gate root over the clock gates near it. The slices then see
+# one arrival and one slew, where taps that also drove their clock gates were up to 26 ps late
+# once extracted. Delay for the top's registers goes in below the roots, off the tap.
 set leaf_roots {}
+set gates_of [dict create]
 foreach net $tap_nets slice $slices {
   lassign [[$block findITerm $slice/clk] getAvgXY] found x y
   set x [ord::dbu_to_microns $x]
   set sinks [$net getITerms]
   set leaf [trunk_buffer [$net getName]_leaf $trunk_cell [expr {$x + 2.0}] [expr {$trunk_y - 1.08}] $net]
+  set gates ""
   foreach sink $sinks {
     set inst [$sink getInst]
-    if {[$inst getName] eq $slice || [$sink getIoType] eq "OUTPUT" || [string match ICG* [[$inst getMaster] getName]]} {
+    if {[$inst getName] eq $slice || [$sink getIoType] eq "OUTPUT"} {
       continue
     }
     $sink disconnect
-    $sink connect $leaf
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      $sink connect $leaf
+      continue
+    }
+    if {$gates eq ""} {
+      set gates [trunk_buffer [$net getName]_gates $trunk_cell [expr {$x - 2.0}] [expr {$trunk_y - 1.08}] $net]
+    }
+    $sink connect $gates
+    dict lappend gates_of $gates $inst
   }
   lappend leaf_roots $leaf
+  if {$gates ne ""} {
+    puts [format "trunk: %s drives %d clock gates" [$gates getName] [llength [dict get $gates_of $gates]]]
+  }
 }
 
 # LEAF TREES
@@ -122,7 +138,6 @@ set sensor_clock_pin [get_full_name [lindex [get_pins u_sensor_reset.stage1_q*/C
 lappend leaf_nets [[[$block findITerm $sensor_clock_pin] getNet] getName]
 
 # The leaf trees get no wider spacing, since the spine's horizontal tracks are short.
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_nets -no_insertion_delay -apply_ndr none -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
@@ -137,12 +152,17 @@ estimate_parasitics -placement
 # A slice's registers see its pin plus the latency of its own tree, which its timing view
 # gives (about 320 ps at SS), so the slice is tapped that much ahead of the top's leaves.
 # Buffers go in ahead of each leaf root, and ahead of each clock gate whose branch is
-# still early, until the top's registers near a tap arrive with that slice's registers.
-# The first round takes the delay of a stage as a guess on the long side, and the later
-# rounds measure it.
+# still early, until the top's registers arrive with the slices' registers, at their mean
+# over all eight. The first round takes the delay of a stage as a guess on the long side,
+# and the later rounds measure it.
 source flow/top/clock_balance.tcl
 set delay_cell BUFx4_ASAP7_75t_R
 set stage_delay 40.0
+# Whole stages of BUFx4 would leave each branch up to half a stage (about 17 ps at SS) off,
+# and the branches then spread over a whole stage. Up to two stages of BUFx3, about two
+# thirds of one, make up the rest.
+set fine_cell BUFx3_ASAP7_75t_R
+set fine_ratio 0.65
 
 # Mean late arrival of the registers that a clock net reaches through the tree
 proc branch_arrival {net_name} {
@@ -161,55 +181,48 @@ proc branch_arrival {net_name} {
   return [expr {$count ? $total / $count : 0.0}]
 }
 
-# Puts a chain of buffers ahead of one clock input pin.
-proc delay_input {iterm stages name} {
+# Puts a chain of buffers ahead of one clock input pin: whole stages, then fine ones.
+proc delay_input {iterm stages name {fine 0}} {
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
   $iterm disconnect
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set net [trunk_buffer ${name}_$stage $::delay_cell [expr {$x + 0.5 * $stage}] $y $net]
+  for {set stage 0} {$stage < $stages + $fine} {incr stage} {
+    set master [expr {$stage < $stages ? $::delay_cell : $::fine_cell}]
+    set net [trunk_buffer ${name}_$stage $master [expr {$x + 0.5 * $stage}] $y $net]
   }
   $iterm connect $net
 }
 
-# Slice whose tap is nearest to an instance pin
-proc nearest_slice {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  set x [ord::dbu_to_microns $x]
-  set best 0
-  for {set k 1} {$k < 8} {incr k} {
-    if {abs($x - [lindex $::tap_x $k]) < abs($x - [lindex $::tap_x $best])} {
-      set best $k
+# Whole and fine stages that come nearest to a delay
+proc delay_plan {early most_fine} {
+  set best ""
+  for {set fine 0} {$fine <= $most_fine} {incr fine} {
+    set rest [expr {$early - $fine * $::fine_ratio * $::stage_delay}]
+    set stages [expr {max(int(round($rest / $::stage_delay)), 0)}]
+    set miss [expr {abs($rest - $stages * $::stage_delay)}]
+    if {$fine && $fine * $::fine_ratio * $::stage_delay > $early + $::stage_delay / 4} {
+      break
+    }
+    if {$best eq "" || $miss < [lindex $best 2]} {
+      set best [list $stages $fine $miss]
     }
   }
-  return [lindex $::slices $best]
+  return [lrange $best 0 1]
 }
 
-# A clock gate with a large branch can be late even on its tap. It moves one trunk level
-# up, ahead of the tap buffer, and the rounds below delay it again as far as needed.
-foreach gate [get_cells -filter "ref_name =~ ICG*"] {
-  set gate_inst [$block findInst [get_full_name $gate]]
-  set clock_pin [$gate_inst findITerm CLK]
-  set output [[$gate_inst findITerm GCLK] getNet]
-  set target [slice_register_arrival [nearest_slice $clock_pin]/clk]
-  set late [expr {[branch_arrival [$output getName]] - $target}]
-  set tap_driver [[[$clock_pin getNet] getFirstOutput] getInst]
-  if {$late > $stage_delay / 2 && [string match clk_trunk* [$tap_driver getName]]} {
-    set parent [[$tap_driver findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $parent
-    puts [format "balance: %s %.1f ps late, moved to %s" [$gate_inst getName] $late [$parent getName]]
-  }
+# One target for every branch: the slices' mean register arrival
+set target 0.0
+foreach slice $slices {
+  set target [expr {$target + [slice_register_arrival $slice/clk] / [llength $slices]}]
 }
-estimate_parasitics -placement
+puts [format "balance: target %.1f ps" $target]
 
 for {set round 0} {$round < 3} {incr round} {
   set added 0
   set measured {}
-  foreach leaf $leaf_roots slice $slices {
-    set target [slice_register_arrival $slice/clk]
+  foreach leaf $leaf_roots {
     set early [expr {$target - [branch_arrival [$leaf getName]]}]
     if {$round && [dict get $first_stages $leaf] > 0} {
       lappend measured [expr {([dict get $first_early $leaf] - $early) / [dict get $first_stages $leaf]}]
@@ -220,28 +233,48 @@ for {set round 0} {$round < 3} {incr round} {
     set stage_delay [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
     puts [format "balance: a stage takes %.1f ps" $stage_delay]
   }
-  foreach leaf $leaf_roots slice $slices {
+
+  # The first round, on a guessed stage, adds whole stages only.
+  foreach leaf $leaf_roots {
     set early [dict get $first_early $leaf]
-    set stages [expr {max(int(round($early / $stage_delay)), 0)}]
-    dict set first_stages $leaf $stages
-    if {$stages > 0} {
+    lassign [delay_plan $early [expr {$round ? 2 : 0}]] stages fine
+    dict set first_stages $leaf [expr {$stages + $fine * $fine_ratio}]
+    if {$stages + $fine > 0} {
       set driver [[$block findInst [string range [$leaf getName] 0 end-4]] findITerm A]
-      delay_input $driver $stages [$leaf getName]_delay$round
+      delay_input $driver $stages [$leaf getName]_delay$round $fine
+      incr added [expr {$stages + $fine}]
+    }
+    puts [format "balance: round %d, %s %.1f ps early, %d and %d fine stages" $round [$leaf getName] $early $stages $fine]
+  }
+
+  # The delay that all clock gates of a root need goes in ahead of the root, so that their
+  # branches share it and part only at the gates. Each gate then gets the rest of its own.
+  dict for {root gates} $gates_of {
+    set least ""
+    foreach gate_inst $gates {
+      set early [expr {$target - [branch_arrival [[[$gate_inst findITerm GCLK] getNet] getName]]}]
+      if {$least eq "" || $early < $least} {
+        set least $early
+      }
+    }
+    set stages [expr {max(int(floor($least / $stage_delay)), 0)}]
+    if {$stages > 0} {
+      delay_input [[$block findInst [string range [$root getName] 0 end-4]] findITerm A] $stages \
+        [$root getName]_delay$round
       incr added $stages
     }
-    puts [format "balance: round %d, %s %.1f ps early, %d stages" $round [$leaf getName] $early $stages]
   }
   estimate_parasitics -placement
-  foreach gate [get_cells -filter "ref_name =~ ICG*"] {
-    set gate_inst [$block findInst [get_full_name $gate]]
-    set clock_pin [$gate_inst findITerm CLK]
-    set output [[$gate_inst findITerm GCLK] getNet]
-    set target [slice_register_arrival [nearest_slice $clock_pin]/clk]
-    set early [expr {$target - [branch_arrival [$output getName]]}]
-    set stages [expr {max(int(round($early / $stage_delay)), 0)}]
-    if {$stages > 0} {
-      delay_input $clock_pin $stages [$output getName]_delay$round
-      incr added $stages
+  dict for {root gates} $gates_of {
+    foreach gate_inst $gates {
+      set clock_pin [$gate_inst findITerm CLK]
+      set output [[$gate_inst findITerm GCLK] getNet]
+      set early [expr {$target - [branch_arrival [$output getName]]}]
+      lassign [delay_plan $early [expr {$round ? 2 : 0}]] stages fine
+      if {$stages + $fine > 0} {
+        delay_input $clock_pin $stages [$output getName]_delay$round $fine
+        incr added [expr {$stages + $fine}]
+      }
     }
   }
   puts "balance: round $round added $added stages"
@@ -260,10 +293,15 @@ report_clock_skew
 report_clock_latency -include_internal_latency
 source flow/top/clock_balance.tcl
 
+# SCAN ORDER
+# The chains follow the built tree, ahead of any hold repair.
+source flow/common/scan_reorder.tcl
+estimate_parasitics -placement
+
 # TIMING REPAIR
 read_port_budgets
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold 8
 detailed_placement
 check_placement
 connect_supplies

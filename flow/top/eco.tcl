@@ -10,11 +10,11 @@ read_spef $top_build/detail.spef
 read_port_budgets
 
 # HOLD REPAIR
-# The routed top keeps 10 ps of hold at FF. Global route repairs with 15 ps, and routing took
-# 14 ps of that from a core path between two taps. Each end under the margin gets a buffer
-# ahead of its pin, up to three rounds. repair_timing, run here on the extracted wires,
-# padded over 5,000 ends that the reports put above the margin.
-set hold_margin 10.0
+# The routed top keeps 3 ps of hold at FF. Global route repairs with 8 ps, and routing took up
+# to 5 ps from 99% of the ends near hold and up to 18 ps from the rest. Each end under the
+# margin gets a buffer ahead of its pin, up to three rounds. repair_timing, run here on the
+# extracted wires, padded over 5,000 ends that the reports put above the margin.
+set hold_margin 3.0
 set old_cells [dict create]
 foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] [[$inst getMaster] getName]

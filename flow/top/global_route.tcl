@@ -38,13 +38,13 @@ proc global_route_clean {report} {
 global_route_clean $top_build/global_route_congestion.rpt
 
 # TIMING REPAIR
-# Hold keeps 15 ps in hand at both corners. With 10 ps, port inputs missed hold at FF by up to
-# 6 ps once routed.
+# Hold keeps 8 ps in hand at both corners. Of the ends within 30 ps of hold here, routing took
+# up to 5 ps from 99% and up to 18 ps from the rest, and the routed ECO repairs those.
 estimate_parasitics -global_routing
 read_port_budgets
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold 8
 detailed_placement
 check_placement
 connect_supplies

@@ -48,6 +48,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 source $kit_dir/setRC.tcl
 
+# Clock wires are estimated on M5, where the trees are routed, not at the platform's mean. The
+# layout tool's own settings come last, since its estimates may replace these.
+set_wire_rc -clock -layer M5
+if {[info exists ::env(LAYOUT_HOOK)]} {
+  source $::env(LAYOUT_HOOK)
+}
+
 # The port budgets count from the register that lies nearest the mean clock arrival, which the
 # SDC picks as it is read. Read before the stage's parasitics, it picked a register 47 ps early
 # of the one that the sign-off picks, so stages read the SDC again once their wires are known.
@@ -64,6 +71,15 @@ proc set_top_routing_layers {} {
 }
 if {$top_stage_in ne ""} {
   set_top_routing_layers
+}
+
+# Hold repair may take the kit's delay cells, which the cell choice bars elsewhere for their
+# fractional drive. One HB4xp67 holds about as much as three BUFx2 at SS.
+set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+proc repair_hold {margin} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_delay_cells
 }
 
 proc save_stage {name} {

@@ -11,7 +11,7 @@ source flow/top/load.tcl
 # branch, which arrives about 200 ps late, and those hops get their hold buffers here.
 estimate_parasitics -placement
 read_port_budgets
-repair_timing -hold -hold_margin 10
+repair_hold 8
 detailed_placement
 check_placement
 
