@@ -11,9 +11,12 @@ sdc = ["constraints/bobolink_qu.sdc"]
 name = "scan_shift"
 sdc = ["constraints/bobolink_qu.sdc"]
 
+# The slice's whole sign-off run, on this GDS and RTL, binds the top's levels check.
 [[macro]]
 name = "qu_slice"
 lef = "build/slice/views/qu_slice.lef"
+gds = "build/slice/qu_slice.gds"
+report = "build/signoff_slice/report.json"
 lib = { SS = "build/slice/views/qu_slice_SS.lib", TT = "build/slice/views/qu_slice_TT.lib", FF = "build/slice/views/qu_slice_FF.lib" }
 
 [[macro]]
