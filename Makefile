@@ -157,12 +157,13 @@ include checks.mk
 include ci.mk
 
 # BENCH
-# The sign-off's design and bench checks on the RTL, each level in its own folder.
+# The sign-off's design, bench and coverage checks on the RTL, each level in its own folder. Coverage
+# reads the bench's own runs, so it adds about a minute.
 bench: bench-slice bench-top
 bench-slice:
-	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml --only lock,design,bench --out $(BUILD)/bench/qu_slice
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml --only lock,design,bench,coverage --out $(BUILD)/bench/qu_slice
 bench-top:
-	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml --only lock,design,bench --out $(BUILD)/bench/bobolink_qu
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml --only lock,design,bench,coverage --out $(BUILD)/bench/bobolink_qu
 
 # EARLY CONSTRAINT CHECKS
 early: $(SLICE)/5_place.def $(BUILD)/synth/bobolink_qu/bobolink_qu.v
