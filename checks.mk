@@ -73,3 +73,51 @@ flat-timing-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl tests/cases/flat_fast_
 	  $(PNR) -threads 4 -no_splash -exit -log $(FLAT)/fault.log scripts/flat_timing.tcl > /dev/null; then \
 	  echo "flat timing passed a clock it cannot meet"; exit 1; fi
 	@grep -E '^flat timing: [1-9][0-9]* failed$$' $(FLAT)/fault.log
+
+# CELL ACCOUNTING
+# The cells that each saved stage of both levels adds, removes or resizes, by role, against the
+# synthesized netlist and the stage before. The script only reads the databases, so that
+# ACCOUNTING_FROM can name another build folder, such as a released one, than BUILD.
+ACCOUNTING := $(BUILD)/accounting
+ACCOUNTING_FROM ?= $(BUILD)
+ACCOUNTING_ENV = SLICE_SDC=$(SLICE_SDC) TOP_SDC=constraints/bobolink_qu.sdc \
+  SLICE_NETLIST=$(ACCOUNTING_FROM)/synth/qu_slice/qu_slice.v TOP_NETLIST=$(ACCOUNTING_FROM)/synth/bobolink_qu/bobolink_qu.v \
+  SLICE_LEF=$(ACCOUNTING_FROM)/slice/views/qu_slice.lef SLICE_LIB=$(ACCOUNTING_FROM)/slice/views/qu_slice_SS.lib
+
+# $(call cell_roles,LEVEL,SLICE_FOLDER,TOP_FOLDER,STEM): the script on one level, with its
+# table in STEM.txt and its log in STEM.log
+define cell_roles
+ACCOUNTING_LEVEL=$(1) ACCOUNTING_TABLE=$(4).txt SLICE_BUILD=$(2) TOP_BUILD=$(3) $(ACCOUNTING_ENV) \
+  $(PNR_RUN) -log $(4).log scripts/cell_roles.tcl > /dev/null
+endef
+
+.PHONY: cell-accounting cell-accounting-faults
+cell-accounting: scripts/cell_roles.tcl
+	@mkdir -p $(ACCOUNTING)
+	@for level in slice top; do \
+	  rm -f $(ACCOUNTING)/$$level.txt; \
+	  $(call cell_roles,$$level,$(ACCOUNTING_FROM)/slice,$(ACCOUNTING_FROM)/top,$(ACCOUNTING)/$$level) \
+	    || { grep '^cell roles: ' $(ACCOUNTING)/$$level.log | tail -3; exit 1; }; \
+	  grep -E '^(placed cells|routed to synthesized)' $(ACCOUNTING)/$$level.txt | sed "s/^/$$level: /"; \
+	done
+
+# The slice's stages must fail without 6_cts.odb, and with a cell that no rule gives a role to
+# in 3_pdn.odb. Each folder links the other stages, and each log must name its fault.
+ACCOUNTING_FAULTS := $(ACCOUNTING)/faults
+cell-accounting-faults: scripts/cell_roles.tcl tests/cases/slice_spare_cell.tcl
+	@rm -rf $(ACCOUNTING_FAULTS) && mkdir -p $(ACCOUNTING_FAULTS)/missing $(ACCOUNTING_FAULTS)/spare
+	@ln -s $(abspath $(wildcard $(ACCOUNTING_FROM)/slice/*.odb)) $(ACCOUNTING_FAULTS)/missing
+	@ln -s $(abspath $(wildcard $(ACCOUNTING_FROM)/slice/*.odb)) $(ACCOUNTING_FAULTS)/spare
+	@rm $(ACCOUNTING_FAULTS)/missing/6_cts.odb $(ACCOUNTING_FAULTS)/spare/3_pdn.odb
+	@FAULT_IN=$(ACCOUNTING_FROM)/slice/3_pdn.odb FAULT_OUT=$(ACCOUNTING_FAULTS)/spare/3_pdn.odb \
+	  $(PNR_RUN) tests/cases/slice_spare_cell.tcl > $(ACCOUNTING_FAULTS)/spare_case.log 2>&1 \
+	  || { tail -5 $(ACCOUNTING_FAULTS)/spare_case.log; exit 1; }
+	@for case in missing spare; do \
+	  if $(call cell_roles,slice,$(ACCOUNTING_FAULTS)/$$case,,$(ACCOUNTING_FAULTS)/$$case); then \
+	    echo "$$case: not caught"; exit 1; fi; \
+	done
+	@grep -m1 -E '^cell roles: missing .*/6_cts\.odb$$' $(ACCOUNTING_FAULTS)/missing.log | sed 's/^/missing: caught: /' | grep . \
+	  || { echo "missing: failed for another reason"; tail -5 $(ACCOUNTING_FAULTS)/missing.log; exit 1; }
+	@grep -m1 -E '^cell roles: 3_pdn: no role for spare_buffer ' $(ACCOUNTING_FAULTS)/spare.log | sed 's/^/spare: caught: /' | grep . \
+	  || { echo "spare: failed for another reason"; tail -5 $(ACCOUNTING_FAULTS)/spare.log; exit 1; }
+
