@@ -288,6 +288,33 @@ pad's footprint, not at one point.
 VDDA is a separate grid from its two bumps to the sensor's pins. Each SRAM is taken as drawing 3 mW
 and the sensor 1.2 mA at 0.7 V (0.84 mW).
 
+At the top, VSS drops about twice as much as VDD (run record ``top_hold_surplus``, ``a5edd67``).
+Both worst points are on the same clock buffer in the spine below the sensor (351.7, 4.3 um). The
+cause is the bump map, not the grid. The two nets have the same straps and via stacks there, and
+each loses the same two M9 straps over the sensor's keep-out. The VDDA bump at (375, 25) um takes
+the bottom row's VSS site at the middle of the spine, so the nearest VSS bumps on that row are at
+275 and 475 um. VDD keeps its bumps at 325 and 425 um, which carry about 4 mA each, more than any
+other VDD bump. The VDD site taken by the other VDDA bump, (375, 75) um, is over the keep-out, where
+VDD carries little current. The bottom VDDA bump itself carries 6 uA of the sensor's 1.2 mA.
+
+We checked this by running the ir check on the same layout with (375, 25) um given back to VSS and
+VDDA fed at (375, 75) um alone (``signoff run signoff/bobolink_qu.toml --only ir`` at ``d242e93``,
+with the feed points written by the bump script for that map):
+
+=======  ==================  ======================
+Net      assumed bump map    VSS bump at (375, 25)
+=======  ==================  ======================
+VDD      0.75% (4.72 mV)     0.75% (4.72 mV)
+VSS      1.38% (8.69 mV)     0.81% (5.11 mV)
+VDDA     0.12% (0.73 mV)     0.12% (0.73 mV)
+=======  ==================  ======================
+
+VSS has fewer feed points than VDD for the same 29 bumps (108 against 138). A 20 um pad covers one
+or two straps of a net at the 12.24 um M9 pitch, depending on where it falls in the pattern. The
+VSS M9 straps also end at y = 172.6 um, below the top row's bump centres, because VSS has one M8
+strap fewer than VDD. These bumps lie over the slices, away from the spine's load, and the table
+shows that they do not set the top's VSS drop.
+
 Scan
 ====
 
