@@ -204,17 +204,7 @@ bump-sources-fault: $(TOP)/pdn.odb scripts/bump_sources.tcl tests/cases/top_vdda
 	@grep -m1 -E '^bump VDDA at .*: no M9 strap' $(FAULTS)/bumps/bumps.log
 
 # HAND-OFF VIEWS
-# GDS, abstract, Liberty per corner, routed netlists, parasitics and constraints of the top.
-HANDOFF := $(BUILD)/handoff
-handoff: $(TOP)/bobolink_qu.gds $(TOP_VIEWS) $(TOP)/route.v $(TOP)/route.spef $(SLICE)/9_route.v $(SLICE)/9_route.spef
-	@mkdir -p $(HANDOFF)
-	cp $(TOP)/bobolink_qu.gds $(TOP)/views/bobolink_qu.lef $(HANDOFF)/
-	for corner in SS TT FF; do cp $(TOP)/views/bobolink_qu_$$corner.lib $(HANDOFF)/; done
-	cp $(TOP)/route.v $(HANDOFF)/bobolink_qu.v
-	cp $(TOP)/route.spef $(HANDOFF)/bobolink_qu.spef
-	cp $(SLICE)/9_route.v $(HANDOFF)/qu_slice.v
-	cp $(SLICE)/9_route.spef $(HANDOFF)/qu_slice.spef
-	cp constraints/bobolink_qu.sdc $(TOP)/views/bobolink_qu_func.sdc $(HANDOFF)/
+include handoff.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/slice $(BUILD)/top $(BUILD)/lec $(BUILD)/check $(BUILD)/faults $(STAMPS)

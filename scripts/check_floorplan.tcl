@@ -2,9 +2,14 @@ source flow/common/kit.tcl
 
 # INPUT
 # CHECK_ODB names a saved database, or CHECK_DEF a DEF, which needs the kit's LEF, the
-# SRAM's, the sensor's and the slice abstract (SLICE_LEF).
+# SRAM's, the sensor's and the slice abstract (SLICE_LEF). CHECK_LEF names the top's
+# abstract, of which only the pins and the outline can be checked.
+set abstract [info exists ::env(CHECK_LEF)]
 if {[info exists ::env(CHECK_ODB)]} {
   read_db $::env(CHECK_ODB)
+} elseif {$abstract} {
+  read_lef -tech $kit_tech_lef
+  read_lef -library $::env(CHECK_LEF)
 } else {
   read_lef -tech $kit_tech_lef
   foreach lef $kit_cell_lefs {
@@ -18,10 +23,7 @@ if {[info exists ::env(CHECK_ODB)]} {
   read_def $::env(CHECK_DEF)
 }
 
-set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set level [$block getName]
-set die [$block getDieArea]
 set failures 0
 
 proc um {value} {
@@ -77,6 +79,223 @@ proc signal_shapes {net} {
     }
   }
   return $shapes
+}
+
+# PORTS
+# Every signal port as {name side layer position}, the position being the centre of its
+# first shape along its edge. The outline is {x1 y1 x2 y2}.
+proc edge_side {outline box} {
+  lassign $outline x1 y1 x2 y2
+  if {[$box yMin] == $y1} {
+    return south
+  } elseif {[$box xMin] == $x1} {
+    return west
+  } elseif {[$box yMax] == $y2} {
+    return north
+  } elseif {[$box xMax] == $x2} {
+    return east
+  }
+  return inside
+}
+
+proc port_entry {outline name box} {
+  set side [edge_side $outline $box]
+  if {$side in {south north}} {
+    set position [expr {([$box xMin] + [$box xMax]) / 2}]
+  } else {
+    set position [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $name $side [[$box getTechLayer] getName] $position]
+}
+
+set ports {}
+if {$abstract} {
+  set master ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[$candidate isBlock]} {
+        set master $candidate
+      }
+    }
+  }
+  if {$master eq ""} {
+    puts "no block in $::env(CHECK_LEF)"
+    puts "abstract: 1 failed"
+    exit 1
+  }
+  set level [$master getName]
+  set outline [list 0 0 [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set boxes [concat {*}[lmap mpin [$mterm getMPins] {$mpin getGeometry}]]
+    if {[llength $boxes] == 0} {
+      lappend ports [list [$mterm getName] none none 0]
+    } else {
+      lappend ports [port_entry $outline [$mterm getName] [lindex $boxes 0]]
+    }
+  }
+} else {
+  set block [ord::get_db_block]
+  set level [$block getName]
+  set die [$block getDieArea]
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0 || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+      lappend ports [list [$bterm getName] none none 0]
+    } else {
+      lappend ports [port_entry $outline [$bterm getName] [lindex [[lindex $bpins 0] getBoxes] 0]]
+    }
+  }
+}
+
+# INTERFACE ORDER
+# The port tables of the Bobolink-QU interface (section Ports) give every port, its width
+# and, for the core and network ports, their order on the south edge: cores 0 to 3, the
+# network, cores 4 to 7, each in table order with bit 0 first. The west edge holds the rest,
+# from south to north in the order below, as the integration notes give it.
+set west_order {ring_in_valid ring_in_data ring_rst_n ring_clk clk ring_out_valid ring_out_data rst_n scan_en test_mode scan_in scan_out}
+
+proc port_bits {name width} {
+  if {$width == 1} {
+    return [list $name]
+  }
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+proc interface_tables {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set rows {}
+  set section ""
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [lindex $lines $i]
+    if {[regexp {^=+$} [lindex $lines [expr {$i + 1}]]] && [string trim $line] ne "" && ![regexp {^=+$} $line]} {
+      set section $line
+    }
+    if {$section eq "Ports" && [regexp {^``([A-Za-z0-9_<>]+)``\s+(\d+)\s+(in|out)\s} $line -> name width]} {
+      lappend rows [list $name $width]
+    }
+  }
+  return $rows
+}
+
+set interface_rows [interface_tables doc/interface.rst]
+set core_rows [lmap row $interface_rows { expr {[string match core<k>_* [lindex $row 0]] ? $row : [continue]} }]
+set net_rows [lmap row $interface_rows { expr {[string match net_* [lindex $row 0]] ? $row : [continue]} }]
+set west_rows [lmap row $interface_rows { expr {[regexp {^(core<k>_|net_)} [lindex $row 0]] ? [continue] : $row} }]
+set south_expected {}
+foreach group {0 1 2 3 net 4 5 6 7} {
+  set rows [expr {$group eq "net" ? $net_rows : $core_rows}]
+  foreach row $rows {
+    lassign $row name width
+    lappend south_expected {*}[port_bits [string map [list <k> $group] $name] $width]
+  }
+}
+set west_widths [concat {*}$west_rows]
+set west_expected {}
+foreach name $west_order {
+  if {[dict exists $west_widths $name]} {
+    lappend west_expected {*}[port_bits $name [dict get $west_widths $name]]
+  }
+}
+set interface_faults {}
+if {[llength $core_rows] == 0 || [llength $net_rows] == 0 || [llength $west_rows] == 0} {
+  lappend interface_faults "port tables not found in doc/interface.rst"
+}
+foreach name [dict keys $west_widths] {
+  if {$name ni $west_order} {
+    lappend interface_faults "$name has no place on the west edge"
+  }
+}
+foreach name $west_order {
+  if {![dict exists $west_widths $name]} {
+    lappend interface_faults "$name is not in the interface"
+  }
+}
+
+# Sides and layers: the core and network ports on the south edge (M3 and M5), the rest on
+# the west edge (M4 and M6). Order: each edge exactly as the interface gives it.
+proc check_port_sides {ports} {
+  global level south_expected west_expected interface_faults
+  set misplaced {}
+  set wrong_layer {}
+  set south {}
+  set west {}
+  foreach port $ports {
+    lassign $port name side layer position
+    if {$level eq "bobolink_qu"} {
+      set wanted [expr {[regexp {^(core[0-7]_|net_)} $name] ? "south" : "west"}]
+    } else {
+      set wanted south
+    }
+    if {$side ne $wanted} {
+      lappend misplaced "$name:$side"
+    }
+    set layers [dict get {south {M3 M5} west {M4 M6}} $wanted]
+    if {$level eq "bobolink_qu" && $side eq $wanted && $layer ni $layers} {
+      lappend wrong_layer "$name:$layer"
+    }
+    if {$side eq "south"} {
+      lappend south [list $name $position]
+    } elseif {$side eq "west"} {
+      lappend west [list $name $position]
+    }
+  }
+  result pin_sides [expr {[llength $misplaced] == 0}] \
+    "[llength $ports] ports, [llength $misplaced] off their edge [lrange $misplaced 0 2]"
+  if {$level ne "bobolink_qu"} {
+    result pin_layers n/a "the slice's own layers are free"
+    result pin_order n/a "the slice's own order is free"
+    return
+  }
+  result pin_layers [expr {[llength $wrong_layer] == 0}] \
+    "[llength $wrong_layer] on another layer [lrange $wrong_layer 0 2]"
+
+  set faults $interface_faults
+  foreach edge {south west} {
+    set found [lmap pin [lsort -integer -index 1 [set $edge]] {lindex $pin 0}]
+    set expected [set ${edge}_expected]
+    if {[llength $found] != [llength $expected]} {
+      lappend faults "[llength $found] $edge pins, the interface gives [llength $expected]"
+    }
+    for {set i 0} {$i < min([llength $found], [llength $expected])} {incr i} {
+      if {[lindex $found $i] ne [lindex $expected $i]} {
+        lappend faults "$edge pin $i is [lindex $found $i], the interface gives [lindex $expected $i]"
+        break
+      }
+    }
+  }
+  set text "[llength $south] south and [llength $west] west pins"
+  if {[llength $faults] == 0} {
+    append text " in the interface's order"
+  }
+  result pin_order [expr {[llength $faults] == 0}] [join [concat [list $text] [lrange $faults 0 2]] {; }]
+}
+
+# OUTLINE OF AN ABSTRACT
+# Only its pins and its shape are there to check.
+if {$abstract} {
+  check_port_sides $ports
+  lassign $outline x1 y1 x2 y2
+  set ratio [expr {double($x2 - $x1) / ($y2 - $y1)}]
+  result outline [expr {$ratio >= 3.5 && $ratio <= 4.5}] [format "%s x %s um, aspect %.2f" \
+    [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]] $ratio]
+  foreach check {utilization slvt_share keepout_cells keepout_wires sensor_centre pin_spans macro_orientation scan_chains routing_layers} {
+    result $check n/a "not in an abstract"
+  }
+  puts "$level: $failures failed"
+  exit [expr {$failures > 0}]
 }
 
 # LEVEL TARGETS
@@ -207,76 +426,12 @@ if {$level eq "bobolink_qu"} {
   result sensor_centre n/a "no sensor in $level"
 }
 
-# PIN SIDES
-proc pin_side {bterm} {
-  set die [[ord::get_db_block] getDieArea]
-  set bpins [$bterm getBPins]
-  if {[llength $bpins] == 0 || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
-    return none
-  }
-  set box [[lindex $bpins 0] getBBox]
-  if {[$box yMin] == [$die yMin]} {
-    return south
-  } elseif {[$box xMin] == [$die xMin]} {
-    return west
-  } elseif {[$box yMax] == [$die yMax]} {
-    return north
-  } elseif {[$box xMax] == [$die xMax]} {
-    return east
-  }
-  return inside
-}
+# PIN SIDES, LAYERS AND ORDER
+check_port_sides $ports
 
-set misplaced {}
-set south {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$bterm getName]
-  set side [pin_side $bterm]
-  if {$level eq "bobolink_qu"} {
-    set wanted [expr {[regexp {^(core[0-7]_|net_)} $name] ? "south" : "west"}]
-  } else {
-    set wanted south
-  }
-  if {$side ne $wanted} {
-    lappend misplaced "$name:$side"
-  }
-  if {$side eq "south"} {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    lappend south [list $name [expr {([$box xMin] + [$box xMax]) / 2}]]
-  }
-}
-result pin_sides [expr {[llength $misplaced] == 0}] \
-  "[llength [$block getBTerms]] ports, [llength $misplaced] off their edge [lrange $misplaced 0 2]"
-
-# SOUTH-EDGE ORDER
-# West to east: cores 0 to 3, the network, cores 4 to 7. Each core's pins lie beneath its
-# slice in one order shared by all cores, and the network's beneath the sensor bay.
+# The pins of each core lie beneath its slice, and the network's beneath the sensor bay.
 if {$level eq "bobolink_qu"} {
-  set south [lsort -integer -index 1 $south]
-  set groups {}
-  set faults {}
-  foreach pin $south {
-    lassign $pin name x
-    if {[regexp {^core([0-7])_(.*)$} $name -> core field]} {
-      set group core$core
-      lappend fields($group) $field
-    } else {
-      set group net
-    }
-    if {[lindex $groups end] ne $group} {
-      lappend groups $group
-    }
-    lappend positions($group) $x
-  }
-  set expected {core0 core1 core2 core3 net core4 core5 core6 core7}
-  if {$groups ne $expected} {
-    lappend faults "groups $groups"
-  }
-  set slices [block_insts qu_slice]
-  foreach entry $slices {
+  foreach entry [block_insts qu_slice] {
     lassign $entry name inst
     regexp {(\d+)$} $name -> k
     set box [$inst getBBox]
@@ -285,24 +440,29 @@ if {$level eq "bobolink_qu"} {
   if {[info exists span(core3)] && [info exists span(core4)]} {
     set span(net) [list [lindex $span(core3) 1] [lindex $span(core4) 0]]
   }
-  foreach group $expected {
-    if {![info exists positions($group)]} {
+  foreach port $ports {
+    lassign $port name side layer position
+    if {$side ne "south"} {
       continue
     }
-    if {[info exists fields($group)] && [info exists fields(core0)] && $fields($group) ne $fields(core0)} {
-      lappend faults "$group order differs from core0"
-    }
+    set group [expr {[regexp {^core([0-7])_} $name -> k] ? "core$k" : "net"}]
+    lappend positions($group) $position
+  }
+  set faults {}
+  foreach group [array names positions] {
     if {[info exists span($group)]} {
       lassign $span($group) from to
       set outside [llength [lmap x $positions($group) { expr {$x < $from || $x > $to ? $x : [continue]} }]]
       if {$outside} {
         lappend faults "$group: $outside pins outside ([um $from] [um $to])"
       }
+    } else {
+      lappend faults "no span for $group"
     }
   }
-  result pin_order [expr {[llength $faults] == 0}] "[llength $south] south pins; [join [lrange $faults 0 2] {; }]"
+  result pin_spans [expr {[llength $faults] == 0}] [join [lrange $faults 0 2] {; }]
 } else {
-  result pin_order n/a "the slice's own order is free"
+  result pin_spans n/a "the slice's own order is free"
 }
 
 # OUTLINE
