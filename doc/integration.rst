@@ -2,42 +2,104 @@
 Bobolink-QU integration notes
 =============================
 
-Bobolink-QU is a 733.10 x 183.60 um block with its wide ports on the south edge, where the cluster
-crossbar abuts it, and its clock, reset, ring and scan pins on the west edge. The ports themselves,
-their timing and their protocols are given in the Bobolink-QU interface.
+Bobolink-QU is a hard block of 733.104 x 183.60 um on ASAP7. Its wide ports lie on the south edge,
+where the cluster crossbar abuts it, and its clock, reset, ring and scan pins on the west edge.
+Eight ``qu_slice`` macros sit in a row above a shared spine, with the thermal and droop sensor in a
+bay between slices 3 and 4. The ports, their timing and their protocols are given in the
+Bobolink-QU interface. These notes give what the chip needs to place the block, feed it and time it.
 
-Pins
-====
+Unless a row says otherwise, figures come from the layout of ``a5edd67`` (slices of ``d802814``),
+from ``make handoff`` on that build or from the sign-off run records named beside them. The layout
+will be reworked, so the figures most likely to change are the timing figures and the supply
+currents, and ``make handoff`` writes them again with the views.
 
-The south edge carries 1,484 pins, alternating between M3 and M5, in this order from west to east:
+Outline and pins
+================
 
-=====  =====================================  =====
-Group  Ports                                  Pins
-=====  =====================================  =====
-1      core 0                                 169
-2      core 1                                 169
-3      core 2                                 169
-4      core 3                                 169
-5      network (``net_in_*``, ``net_out_*``)  132
-6      core 4                                 169
-7      core 5                                 169
-8      core 6                                 169
-9      core 7                                 169
-=====  =====================================  =====
+The abstract is 733.104 x 183.60 um with its origin at the south-west corner, and is placed R0. It
+obstructs M1 to M9 over the whole outline, so the chip routes nothing over the block. The block's
+supplies enter on its M9 straps from the bumps above it (see `Power and bumps`_).
 
-Core ``k``'s group lies beneath slice ``k`` and the network group beneath the sensor bay, between
-slices 3 and 4. Within a core group the order from west to east is ``req_valid``, ``req_ready``,
-``req_opcode``, ``req_queue``, ``req_warp``, ``req_tag``, ``req_data``, ``rsp_valid``,
-``rsp_ready``, ``rsp_status``, ``rsp_warp``, ``rsp_tag``, ``rsp_data``, each bus with bit 0 first.
-The network group is ``net_in_valid``, ``net_in_flit``, ``net_in_credit``, ``net_out_valid``,
-``net_out_flit``, ``net_out_credit`` in the same way. A core group is spread evenly over its slice's
-78.6 um (about 0.47 um a pin) and the network group over the 60 um bay (about 0.45 um). The block's
-LEF gives every pin's position.
+=====  =====  =========  ==============  ===================================
+Edge   Pins   Layers     Order           Pitch
+=====  =====  =========  ==============  ===================================
+south  1,484  M3 and M5  west to east    0.47 um (cores), 0.45 um (network)
+west   112    M4 and M6  south to north  0.39 um up to 29 um, 3.46 um above
+=====  =====  =========  ==============  ===================================
 
-The west edge carries 112 pins, alternating between M4 and M6. From south to north, between 2 and
-29 um: ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``ring_clk``, ``clk``,
-``ring_out_valid`` and ``ring_out_data``. From 32.6 um up follow ``rst_n``, ``scan_en``,
-``test_mode``, ``scan_in`` and ``scan_out``, about 3.2 um apart.
+The layers alternate pin by pin along each edge. On the south edge the groups follow each other from
+west to east:
+
+=====  =====================================  =====  ======================
+Group  Ports                                  Pins   Beneath
+=====  =====================================  =====  ======================
+1      core 0                                 169    slice 0
+2      core 1                                 169    slice 1
+3      core 2                                 169    slice 2
+4      core 3                                 169    slice 3
+5      network (``net_in_*``, ``net_out_*``)  132    the sensor bay, 60 um
+6      core 4                                 169    slice 4
+7      core 5                                 169    slice 5
+8      core 6                                 169    slice 6
+9      core 7                                 169    slice 7
+=====  =====================================  =====  ======================
+
+Within a core group the order is that of the interface's core port table, from ``req_valid`` to
+``rsp_data``, and within the network group that of its network table, each bus with bit 0 first. A
+core group is spread evenly over its slice's 78.6 um.
+
+The west edge carries, from south to north, ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``,
+``ring_clk``, ``clk``, ``ring_out_valid`` and ``ring_out_data`` between 2 and 29 um, then ``rst_n``,
+``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` from 32.7 um up.
+
+``make handoff`` runs the floorplan check on the abstract, which holds its pins to these tables as
+it does the placed top. The abstract gives every pin's shape.
+
+Sensor keep-out
+---------------
+
+The sensor's body lies at (351.504, 60.032) to (381.504, 90.032) um, its centre 16.8 um from the
+block's centre. Its keep-out is the body with a 5 um halo, (346.504, 55.032) to (386.504, 95.032)
+um, and holds no cell and no M1 to M5 wire of the block (``make top-check-route``). The chip adds
+nothing over the block in any case, since the abstract blocks every layer. The two VDDA bumps of the
+bump map stand over the sensor.
+
+Power and bumps
+===============
+
+The block has two supplies. VDD (0.7 V nominal, signed off at 0.63 V) feeds the logic and the SRAMs,
+and VDDA (0.7 V) feeds only the sensor. VSS is common to both.
+
+We assume that the die's bump map gives the following over the block, with the origin at its
+south-west corner:
+
+- VDD and VSS bumps on a 50 um grid at x = 25, 75, ..., 725 um and y = 25, 75, 125, 175 um,
+  alternating between VDD and VSS along each row and column, 29 of each.
+- Two VDDA bumps at the sensor, on the grid sites (375, 25) and (375, 75) um, whose pads both cover
+  the VDDA strap along the sensor's east edge.
+- Each bump feeds the M9 straps of its net under its pad footprint (taken as 20 x 20 um), at three
+  points along each strap.
+
+``scripts/bump_sources.tcl`` writes these feed points from the top's power grid into
+``signoff/bobolink_qu.bumps.toml``, which the sign-off reads, and ``make bump-sources`` checks that
+the committed list matches the grid. The static IR drop on this map is 0.75% on VDD, 1.38% on VSS
+and 0.12% on VDDA at the top (run record ``top_hold_surplus``) and 0.27% inside a slice
+(``signoff_final``), within the 2.5% that both levels share. A different bump map must be checked
+again at both levels.
+
+The supply currents are averages over the sign-off's workload at TT:
+
+============  ==========================================  =======  ===========  ==================================
+Supply        Load                                        Power    Current      Run
+============  ==========================================  =======  ===========  ==================================
+VDD           top logic                                   20.1 mW  28.7 mA      ``top_hold_surplus``
+VDD           one slice, its two register files included  18.9 mW  26.9 mA      ``signoff_final``
+VDD           the whole block                             171 mW   244 mA       sum of the rows above
+VDDA          sensor                                      0.84 mW  1.2 mA       sensor datasheet (assumed)
+============  ==========================================  =======  ===========  ==================================
+
+The top's sign-off power of 20.9 mW includes the sensor's 0.84 mW, which the row above leaves out.
+Currents are taken at 0.7 V.
 
 Clocks and resets
 =================
@@ -56,67 +118,155 @@ Input           Requirement
 ``scan_en``     0 in func, 1 in scan_shift
 ==============  ==================================================================================
 
-Both resets are synchronized inside the block, and either may be applied alone. In scan_shift both
-resets must be held at 1. The sensor's 20 MHz clock is generated inside the block and needs nothing
-from the cluster.
+Both resets are asserted asynchronously and released through synchronizers inside the block, and
+either may be applied alone, with all clocks running while it is low. In scan_shift both must be
+held at 1. The sensor's 20 MHz clock is generated inside the block and needs nothing from the cluster.
 
-Network partner
-===============
+Clock insertion delay
+---------------------
 
-The network router on the other side of ``net_in`` and ``net_out`` must follow these rules:
+The block's registers see ``clk`` and ``ring_clk`` late by the insertion delay of its own trees,
+the slices' included. The chip's clock tree must take the block's clock pins early by that much,
+so that the block's registers are balanced with the chip's. The timing models give it as their
+clock-tree paths, at zero input slew:
 
-- It resets together with ``rst_n``, and its reset release lies within 16 ``clk`` cycles of the
-  block's own release.
-- Its credit count for sending into ``net_in`` starts at 0 in reset. It grants its own receive
-  buffer (at most 15 flits) on ``net_out_credit`` 32 cycles after its release, one credit per cycle.
-- Every cluster that pushes into this block keeps at most one remote push unanswered.
+======  ====================  ====================
+Corner  ``clk``, min to max   ``ring_clk``
+======  ====================  ====================
+SS      636 to 737 ps         93 to 103 ps
+TT      467 to 538 ps         66 to 74 ps
+FF      369 to 425 ps         50 to 58 ps
+======  ====================  ====================
 
-Power and bumps
-===============
+These are the rising-edge values of ``min_clock_tree_path`` and ``max_clock_tree_path`` in
+``bobolink_qu_SS.lib``, ``_TT`` and ``_FF`` from ``make handoff``. The models were written without
+the BUFx2 driver that the block's own constraints put on every input, the clocks included, so the
+sign-off's clock arrival figures are not comparable with them.
 
-The block has two supplies. VDD (0.7 V nominal, signed off at 0.63 V) feeds the logic and the SRAMs,
-and VDDA (0.7 V) feeds only the sensor, which draws 1.2 mA. VSS is common.
+Port budgets
+============
 
-We assume that the die's bump map gives the following over the block, with the origin at its
-south-west corner:
+The budgets of the interface (430 ps on the core ports, 580 ps on the network ports, 5 ns on the
+ring ports) are input and output delays counted from the mean clock arrival at the block's
+registers, which a chip whose tree is balanced as above shares with its own registers. The
+constraints take one register as the reference, the one whose arrival lies nearest the mean at all
+three corners. The written constraints of ``make handoff`` name that register
+(``-reference_pin``). In scan_shift every port has 4 ns of the 10 ns cycle.
 
-- VDD and VSS bumps on a 50 um grid at x = 25, 75, ..., 725 um and y = 25, 75, 125, 175 um,
-  alternating between VDD and VSS along each row and column, 29 of each.
-- Two VDDA bumps at the sensor, on the grid sites (375, 25) and (375, 75) um, whose pads both cover
-  the VDDA strap along the sensor's east edge.
-- Each bump feeds the M9 straps of its net under its pad footprint (taken as 20 x 20 um), at three
-  points along each strap, not at one point.
+The block was closed with these budgets and 5% OCV on cells and wires. Its worst slack at sign-off
+is +32.3 ps of setup (func, SS) and +12.3 ps of hold (FF, both modes), run record
+``top_hold_surplus``. Read alone by the open timer on the routed top, the written constraints of
+``make handoff`` give:
 
-``scripts/bump_sources.tcl`` writes these feed points from the top's power grid into
-``signoff/bobolink_qu.bumps.toml``, which the sign-off reads, and fails if a bump has no strap of its
-net under its pad. ``make bump-sources`` checks that the committed list matches the grid. The static
-IR-drop figures of the block hold only for this map, and a different map must be checked again at both
-levels.
+==========  ===========  ==========
+Mode        Setup, SS    Hold, FF
+==========  ===========  ==========
+func        +28.4 ps     +10.5 ps
+scan_shift  +703.3 ps    +14.2 ps
+==========  ===========  ==========
+
+The flow's own final timing (``make top-final-timing``), which picks the reference register at each
+corner, gives +28.5 and +10.5 ps in func and +696.9 and +10.5 ps in scan_shift. The written files
+fix one register for all three corners, which moves the figures of the ports by a few picoseconds.
+
+Using the timing models
+=======================
+
+The models were written one corner a session, in func, without port drivers. Their setup and hold
+arcs already hold the block's 5% OCV derate, but their clock-to-output arcs do not. The chip must
+therefore derate the model's cell delays as it does its own cells' (5% late and early, as in the
+block), and must not derate its timing checks again. Without that derate the models' clock-to-output
+times miss the routed top's by about the derate itself, far beyond what the comparison below allows.
+
+``make handoff`` compares each model with the routed top's own timing at SS and FF
+(``scripts/model_timing.tcl``, ``scripts/compare_model.py``), on the worst input and output of each
+core port, the network and the ring, for setup, hold and the longest and shortest clock-to-output.
+Every figure must agree within 2 ps or 2%, whichever is larger. On the layout of ``a5edd67`` all 80
+figures agree. The largest differences are 8.2 ps on the network inputs' hold at SS (limit 11.8 ps)
+and about +6 ps on the longest clock-to-output at SS, where the model is pessimistic. ``make
+model-timing-fault`` shows that a model with one arc 5% slower fails the comparison.
+
+Scan chains
+===========
+
+The block has 20 chains. Each shifts one bit per rising edge of its clock, from ``scan_in[i]`` to
+``scan_out[i]``, in scan_shift:
+
+=========  ============================  ============  ==========  =========
+Chains     Flops                         Clock         Length      Polarity
+=========  ============================  ============  ==========  =========
+0 to 15    slice ``k``: 2k and 2k+1      ``clk``       4,171 each  inverting
+16 to 18   top core-domain flops         ``clk``       5,362 each  straight
+19         ring and sensor-domain flops  ``ring_clk``  405         inverting
+=========  ============================  ============  ==========  =========
+
+The lengths and polarities are those that ``make scan-shift-top`` measured on the routed top. A full
+load takes 5,362 shifts, 53.6 us at 10 ns. The reset synchronizers are not on a chain.
+
+Slice budgets
+=============
+
+Each slice was closed against its own budgets, counted from its mean clock arrival, and one slice
+netlist must meet them in all eight placements:
+
+===============================  ==================================
+Ports                            Budget outside the slice
+===============================  ==================================
+``park_*`` inputs                0.55 ns (52% of the cycle)
+every other data input           0.693 ns (65%)
+every output                     0.693 ns (65%)
+scan and test ports              0.693 ns in func, 4 ns in scan_shift
+===============================  ==================================
+
+Flat timing of the routed top with the eight slice netlists on their own parasitics (``make
+flat-timing``, delivered by ``make handoff``) gives at the slice boundaries at least +115.4 ps of
+setup (func, SS, slice 0) and +34.8 ps of hold (scan_shift, FF, slice 0). The whole design's worst
+setup is +31.5 ps (func, SS) and its worst hold +4.6 ps (scan_shift, FF, inside slice 2).
 
 Hand-off views
 ==============
 
-``make handoff`` builds these views from a clean checkout into ``build/handoff/``:
+``make handoff`` builds these views from a clean checkout (running the flow where needed) into
+``build/handoff/``, or into the folder that ``HANDOFF`` names, with a ``MANIFEST`` that gives each
+file's content, level, corner and md5:
 
-=============  ===============================================================================
-View           Content
-=============  ===============================================================================
-GDS            the block's layout, with the slices, SRAMs and the sensor's abstract merged
-LEF            the block's abstract, with pins in the order above and the M1 to M9 blockages
-Liberty        the block's timing models at SS (0.63 V, 100 C), TT and FF, each written with
-               only its own corner loaded
-netlist        the routed Verilog netlist of the top and of ``qu_slice``
-SPEF           extracted parasitics of the top and of ``qu_slice``, one file each, since the
-               kit has one set of extraction rules for every corner
-SDC            the block's constraints for func and scan_shift
-=============  ===============================================================================
+===========================  ===================================================================
+View                         Content
+===========================  ===================================================================
+GDS                          the block's layout, with all eight slices merged
+LEF                          the block's abstract
+Liberty                      the block's timing models at SS (0.63 V, 100 C), TT and FF
+netlist                      the routed Verilog netlists of the top and of ``qu_slice``
+SPEF                         the extracted parasitics of the top and of ``qu_slice``, one file
+                             each, since the kit has one set of extraction rules for all corners
+SDC                          the block's constraints in func and in scan_shift
+slice budgets                the slice's constraints and its timing models at SS, TT and FF,
+                             with the flat timing of both modes at SS and FF
+sensor                       the sensor's abstract, timing models at SS, TT and FF, simulation
+                             model and stub
+model comparison             the comparison of the models with the routed top
+===========================  ===================================================================
 
-The sensor's own views (abstract, timing models and stub) and the slice budgets with the flat timing
-behind them are handed over with them. The sensor and SRAM figures rest on models and abstracts, and
-are estimates:
+The target checks the views before it copies them. The GDS must hold eight placements of the slice,
+each with its layout, and only the sensor and the register file may stay empty cells. The abstract's
+pins must pass the floorplan check. The constraints are written whole from a timing session of the
+routed top, with every budget set against its reference register, so that they read in any timer
+without the sign-off's installation. The open timer must read each file with every line applied and
+no negative slack at SS and FF. The written constraints keep the BUFx2 drivers on the inputs, which
+the kit's libraries of each corner provide. The slice's own constraints still source the sign-off's
+helper for their reference register, and serve only as the record of the slice budgets. ``make
+handoff-faults`` runs each of these checks on a broken input, which it must fail.
 
-- The sensor's abstract, its SS, TT and FF timing views and its stub are our own, and its current
-  (1.2 mA) is assumed.
+Estimates
+=========
+
+These figures rest on models and views that we wrote or that the kit gives at one corner only:
+
+- The sensor's abstract, its SS, TT and FF timing views and its current (1.2 mA) follow its
+  datasheet, which gives one figure for every corner. Its views therefore count as typical only
+  and carry twice the OCV derate, and every timing figure through the sensor is an estimate.
 - The register file (``fakeregfile_128x64``) has a typical Liberty view only, so its delays carry
-  twice the OCV derate and its hold time stands unchanged at FF. It ships no layout and stays an empty
-  cell in the GDS. Its power (3 mW each) is assumed.
+  twice the OCV derate and its hold time stands unchanged at FF. Its power comes from that view, so
+  the slice's share of the VDD current is an estimate too. It ships no layout and stays an empty
+  cell in the GDS.
+- The IR-drop figures hold only for the assumed bump map above.
