@@ -544,7 +544,8 @@ result macro_orientation [expr {[llength $faults] == 0}] [join [lrange $faults 0
 # SCAN CHAINS
 # Each chain is traced from scan_in[i] through SI and QN, buffers and inverters, and the
 # slices' own chains, to scan_out[i].
-# True where the net is scan_en or lies behind it through buffers.
+# True where the net is scan_en or lies behind it through buffers and delay cells, which hold
+# repair puts on it.
 proc from_scan_enable {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -558,7 +559,11 @@ proc from_scan_enable {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
       return 0
     }
     set net [[lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet]
