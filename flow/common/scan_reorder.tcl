@@ -56,27 +56,34 @@ proc scan_repeater_net {inst io} {
   return "NULL"
 }
 
-# Whether a load leads, through repeaters, to a scan output port or its output gate alone
-proc scan_reaches_out {iterm} {
-  set inst [$iterm getInst]
-  if {[string match scan_out_gate* [$inst getName]]} {
-    return 1
-  }
-  if {![scan_is_buffer $inst]} {
-    return 0
-  }
-  set net [scan_repeater_net $inst OUTPUT]
-  foreach port [$net getBTerms] {
-    if {[string match scan_out* [$port getName]]} {
-      return 1
+# The pin that takes a chain's last output: the scan output port itself, the A input of the
+# gate in front of it, or the first repeater of those that serve the port alone. Moving it
+# leaves every functional load of the old last flop where it was.
+proc scan_out_sink {chain} {
+  set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  set sink [list port $port]
+  set net [$port getNet]
+  while {1} {
+    set driver [scan_driver $net]
+    if {$driver eq "" || [scan_is_flop $driver]} {
+      return $sink
+    }
+    if {[string match scan_out_gate* [$driver getName]]} {
+      return [list pin [$driver findITerm A]]
+    }
+    if {![scan_is_buffer $driver]} {
+      error "scan reorder: scan_out\[$chain\] is driven by [$driver getName]"
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set sink [list pin $iterm]
+      }
+    }
+    set net [[lindex $sink 1] getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+      return $sink
     }
   }
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [scan_reaches_out $load]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Connects or disconnects a pin, with the dont_touch marks of its cell and net lifted for it.
@@ -273,14 +280,8 @@ proc scan_reorder_chain {chain} {
   # Chain ends
   set first_si [[lindex $flops 0] findITerm SI]
   set chain_in [$first_si getNet]
-  set last_qn [[lindex $flops end] findITerm QN]
-  set tail_loads {}
-  foreach iterm [[$last_qn getNet] getITerms] {
-    if {[$iterm isInputSignal] && [scan_reaches_out $iterm]} {
-      lappend tail_loads $iterm
-    }
-  }
-  set tail_ports [[$last_qn getNet] getBTerms]
+  lassign [scan_out_sink $chain] sink_kind sink
+  set sink_net [$sink getNet]
 
   # New order
   set ::scan_here [scan_point [lindex $flops 0]]
@@ -319,18 +320,17 @@ proc scan_reorder_chain {chain} {
     set tail [odb::dbNet_create $block "scan_chain${chain}_out"]
     scan_rewire $output $tail
   }
-  foreach iterm $tail_loads {
-    scan_rewire $iterm $tail
-  }
-  foreach port $tail_ports {
-    set old [$port getNet]
-    set held [$old isDoNotTouch]
-    $old setDoNotTouch 0
-    $port disconnect
-    $port connect $tail
-    $old setDoNotTouch $held
+  if {$sink_kind eq "pin"} {
+    scan_rewire $sink $tail
+  } else {
+    set held [$sink_net isDoNotTouch]
+    $sink_net setDoNotTouch 0
+    $sink disconnect
+    $sink connect $tail
+    $sink_net setDoNotTouch $held
     $tail setDoNotTouch $held
   }
+  lappend old_nets $sink_net
 
   # Repeaters that the old order left without loads
   set removed 0
