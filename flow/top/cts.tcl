@@ -26,9 +26,9 @@ proc trunk_buffer {name master x y input} {
 # in three even levels to a tap below each slice. Every branch has the same length, so the
 # taps see one arrival.
 # The trunk runs 24 um up the spine, below the sensor's keep-out. Larger buffers on wires of
-# double width took the taps only 33 ps earlier once extracted (400 ps at SS), where the
-# estimates had them 85 ps earlier and the balance then spread the top's registers over 59 ps,
-# so the trunk keeps BUFx12f and the default rule.
+# double width reached the taps at 401 ps at SS once extracted, against 385 ps for these, where
+# the estimates had them 85 ps earlier, and the balance then spread the top's registers over
+# 59 ps. The trunk keeps BUFx12f and the default rule.
 set trunk_cell BUFx12f_ASAP7_75t_R
 set trunk_y 24.0
 set slices [lsort -dictionary [lmap slice [get_cells -filter "ref_name == qu_slice"] {get_full_name $slice}]]
