@@ -34,3 +34,5 @@ signoff_clean,bbafd0c,qu_slice,signoff,0.045,0.000,0.003,0,0,25664,9234
 signoff_clean,bbafd0c,bobolink_qu,signoff,0.021,0.000,0.012,0,0,97426,134598
 top_hold_surplus,4cc1fe0,bobolink_qu,signoff,0.020,0.000,0.012,0,0,96676,134598
 top_hold_surplus,a5edd67,bobolink_qu,signoff,0.032,0.000,0.012,0,0,97295,134598
+closure_rework,74dd4e1,qu_slice,signoff,0.029,0.000,0.009,0,0,21714,9234
+closure_rework,74dd4e1,bobolink_qu,signoff,0.052,0.000,0.006,0,0,63421,134598

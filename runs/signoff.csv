@@ -2,31 +2,31 @@ name,figure,value
 bobolink_qu,bench_pop_gbps,60.004
 bobolink_qu,bench_pop_latency_cycles,9
 bobolink_qu,bench_push_gbps,60.004
-bobolink_qu,cell_area_um2,13415.6
+bobolink_qu,cell_area_um2,10445.1
 bobolink_qu,core_area_um2,132622
 bobolink_qu,die_area_um2,134598
 bobolink_qu,excepted_endpoints,8930
 bobolink_qu,exceptions,20
-bobolink_qu,hold_slack_ns,0.012312
+bobolink_qu,hold_slack_ns,0.006318
 bobolink_qu,max_delays_ns,1
 bobolink_qu,period_ns,1.0666
-bobolink_qu,power_mw,20.9428
-bobolink_qu,setup_slack_ns,0.032345
+bobolink_qu,power_mw,168.755
+bobolink_qu,setup_slack_ns,0.05246
 bobolink_qu,synth_cells,49992
 bobolink_qu,timed_endpoints,71136
-bobolink_qu,wire_length_um,1.08822e+06
+bobolink_qu,wire_length_um,983343
 qu_slice,bench_pop_gbps,60.004
 qu_slice,bench_pop_latency_cycles,9
 qu_slice,bench_push_gbps,60.004
-qu_slice,cell_area_um2,4955.26
+qu_slice,cell_area_um2,4600.56
 qu_slice,core_area_um2,9234.39
 qu_slice,die_area_um2,9234.39
 qu_slice,excepted_endpoints,0
 qu_slice,exceptions,4
-qu_slice,hold_slack_ns,0.003345
+qu_slice,hold_slack_ns,0.008996
 qu_slice,period_ns,1.0666
-qu_slice,power_mw,18.8618
-qu_slice,setup_slack_ns,0.045277
+qu_slice,power_mw,18.8252
+qu_slice,setup_slack_ns,0.029005
 qu_slice,synth_cells,18140
 qu_slice,timed_endpoints,34184
-qu_slice,wire_length_um,200578
+qu_slice,wire_length_um,223366
