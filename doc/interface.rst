@@ -177,6 +177,12 @@ Bouncing is not seen at the ports. A served replay always finds its entry or fre
 request always answers OK and never parks twice. Requests that parked on one queue and direction are
 therefore served in their parking order, across all cores.
 
+A port sends its woken requests to the centre one at a time, each at least 4 cycles after the one
+before (the replay interval), whether that one was served or bounced. The waiter table has the next
+woken request ready within that time, so a port with woken requests whose replays are granted at once
+replays one every 4 cycles, and their responses leave 4 cycles apart. A replay waits longer only
+while its core's response path is full or while other requesters of its direction are granted first.
+
 Waiter room
 -----------
 

@@ -11,6 +11,7 @@ module qu_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real SENSOR_PERIOD_NS = 50.0;
   localparam int LATENCY_LIMIT = 12;
+  localparam int REPLAY_INTERVAL = 4;     // cycles between replays of one port
 
   // CLOCKS, RESETS AND PORTS
   real         period_ns = 1.0666;
@@ -718,6 +719,21 @@ module qu_tb;
                              i - 1, i, board.done_cycle[sorted[i - 1]], board.done_cycle[sorted[i]]));
   endfunction
 
+  // Woken requests of one port, all answered, leave exactly REPLAY_INTERVAL cycles apart.
+  function automatic void check_replay_rate(int ids[$], string what);
+    int sorted[$] = ids;
+    foreach (ids[i])
+      if (!board.is_answered(ids[i])) begin
+        bench_fail($sformatf("%s: request %0d unanswered", what, ids[i]));
+        return;
+      end
+    sort_by_response(sorted);
+    for (int i = 1; i < sorted.size(); i++)
+      if (board.done_cycle[sorted[i]] != board.done_cycle[sorted[i - 1]] + REPLAY_INTERVAL)
+        bench_fail($sformatf("%s: responses %0d and %0d in cycles %0d and %0d, not %0d apart", what, i - 1, i,
+                             board.done_cycle[sorted[i - 1]], board.done_cycle[sorted[i]], REPLAY_INTERVAL));
+  endfunction
+
   function automatic void check_latency(int id, string what);
     longint latency;
     if (!board.is_answered(id))
@@ -1217,7 +1233,47 @@ module qu_tb;
     repeat (SLOTS)
       void'(issue(4, OP_POP, 26));
     settle();
+
+    same_cycle_push_pop();
     end_exact();
+  endtask
+
+  // A push and a pop of one queue decided in one cycle, with entries and free slots: both
+  // complete and the pop takes the head. The queue holds 63 entries and then 57, so that the
+  // push writes the slot 1 or 7 places behind the head. Both pointers move on by one each
+  // round, so that in one of the eight rounds the push writes slice 0 in the same row as the
+  // pop's read of another slice, and a read of slice 0 that no pop called for would meet the
+  // write there.
+  task automatic same_cycle_push_pop();
+    localparam int QUEUE = 27;
+    int held[$];
+    int push;
+    int pop;
+    longint start;
+
+    for (int gap = 1; gap <= 7; gap += 6) begin
+      held.delete();
+      repeat (SLOTS - gap)
+        held.push_back(issue(2, OP_PUSH, QUEUE));
+      settle();
+      for (int round = 0; round < 8; round++) begin
+        start = cycle + 4;
+        push = issue(round % 2 ? 0 : 7, OP_PUSH, QUEUE, -1, start);
+        pop = issue(round % 2 ? 7 : 0, OP_POP, QUEUE, -1, start);
+        settle();
+        expect_status(push, ST_OK, "push decided with a pop of its queue");
+        expect_data(pop, stimulus.pushed_value[held.pop_front()], "pop decided with a push of its queue");
+        if (board.is_answered(push) && board.is_answered(pop) && board.done_cycle[push] != board.done_cycle[pop])
+          bench_fail($sformatf("push and pop of round %0d answered in cycles %0d and %0d, so not decided together",
+                               round, board.done_cycle[push], board.done_cycle[pop]));
+        held.push_back(push);
+      end
+      foreach (held[j])
+        void'(issue(4, OP_POP, QUEUE));
+      settle();
+      if (board.stored_entries(QUEUE) != 0)
+        bench_fail($sformatf("queue %0d holds %0d entries after draining", QUEUE, board.stored_entries(QUEUE)));
+    end
   endtask
 
   // TEST latency
@@ -1539,6 +1595,23 @@ module qu_tb;
       settle();
       foreach (pops[i])
         expect_data(pops[i], stimulus.pushed_value[pushes[i]], $sformatf("pop %0d of core %0d parked alone", i, k));
+    end
+
+    // WOKEN POPS OF ONE CORE DRAIN AT THE REPLAY RATE
+    // The other seven cores push one entry a cycle, faster than the port replays, so that the
+    // woken pops are never short of entries and the port's replays are answered one every
+    // REPLAY_INTERVAL cycles.
+    for (int k = 0; k < CORES; k++) begin
+      int pops[$];
+      longint start;
+      for (int i = 0; i < SLOTS; i++)
+        pops.push_back(issue(k, OP_POP, 4 * k + 1));
+      settle();
+      start = cycle + 4;
+      for (int i = 0; i < SLOTS; i++)
+        void'(issue((k + 1 + i % (CORES - 1)) % CORES, OP_PUSH, 4 * k + 1, -1, start + i));
+      settle();
+      check_replay_rate(pops, $sformatf("woken pops of core %0d", k));
     end
 
     // PARKED PUSHES WITH COMPLEMENTED VALUES
@@ -2039,6 +2112,60 @@ module qu_tb;
     check_final_events();
   endtask
 
+  // Event flits are held back by net_out's credits when ring_rst_n falls in mid-traffic, and
+  // leave while the ring is in reset; the counters run on through it. EVENT_COUNT is read in the
+  // ring's first cycle out of reset and must hold every flit sent.
+  task automatic ring_reset_event_case();
+    logic [31:0] out_header;
+    logic [31:0] out_payload;
+    bit          delivered;
+    logic [31:0] value;
+    int unsigned events_held;
+    longint      zero;
+
+    net_out_hold = 1;
+    traffic_on = 1;
+    wait_cycles(300);
+
+    // RESET WITH EVENTS PENDING
+    @(posedge ring_clk);
+    #4.4;
+    ring_rst_n = 0;
+    events_held = board.event_count;
+    repeat (2)
+      @(posedge ring_clk);
+    traffic_on = 0;
+    net_out_hold = 0;
+    repeat (10)
+      @(posedge ring_clk);
+    wait_quiet(40);
+    wait_cycles(60);
+    if (board.event_count == events_held)
+      bench_fail("no event flit was held back when ring_rst_n fell");
+    @(posedge ring_clk);
+    #3.1;
+    ring_rst_n = 1;
+    zero = ring_cycle + 2;
+
+    // FIRST CYCLE AFTER IT
+    ring_packet(ring_header(0, REG_EVENT_COUNT), '0, zero, out_header, out_payload, delivered);
+    // The core domain ran on, so the access completes.
+    if (!delivered || out_header[1:0] != RING_OK)
+      bench_fail($sformatf("EVENT_COUNT read in the first ring cycle after reset answered %h", out_header));
+    else if (out_payload != board.event_count)
+      bench_fail($sformatf("EVENT_COUNT reads %0d in the first ring cycle after reset, %0d event flits sent",
+                           out_payload, board.event_count));
+    ring_read(REG_EVENT_COUNT, value);
+    if (value != board.event_count)
+      bench_fail($sformatf("EVENT_COUNT reads %0d after a ring reset, %0d event flits sent", value, board.event_count));
+
+    release_parked();
+    settle();
+    check_counters();
+    drain_all();
+    check_final_events();
+  endtask
+
   task automatic run_resets();
     set_cluster_id(5'h07);
 
@@ -2049,6 +2176,9 @@ module qu_tb;
     // R7 AND S5: RING_RST_N ALONE, AT TWO PHASES AGAINST CLK
     ring_reset_case(3.1, 1);
     ring_reset_case(7.77, 0);
+
+    // RING_RST_N ALONE WITH EVENT FLITS PENDING
+    ring_reset_event_case();
   endtask
 
   // TEST workload
