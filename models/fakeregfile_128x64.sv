@@ -29,4 +29,18 @@ module fakeregfile_128x64 (
     end
   end
 
+  // CHECKS
+  // The slot store never reads a row on the edge that writes it, so a read beside a write of its
+  // address is a read that no pop called for. The first 16 edges are not judged, because the
+  // enables are not defined until the power-on reset has acted.
+  int unsigned edges = 0;
+
+  always_ff @(posedge rclk) begin
+    if (edges < 16) begin
+      edges <= edges + 1;
+    end
+  end
+
+  read_beside_write : assert property (@(posedge rclk) edges < 16 || !(ren_in && wen_in && raddr_in == waddr_in));
+
 endmodule
