@@ -8,10 +8,9 @@ Eight ``qu_slice`` macros sit in a row above a shared spine, with the thermal an
 bay between slices 3 and 4. The ports, their timing and their protocols are given in the
 Bobolink-QU interface. These notes give what the chip needs to place the block, feed it and time it.
 
-Unless a row says otherwise, figures come from the layout of ``a5edd67`` (slices of ``d802814``),
-from ``make handoff`` on that build or from the sign-off run records named beside them. The layout
-will be reworked, so the figures most likely to change are the timing figures and the supply
-currents, and ``make handoff`` writes them again with the views.
+Unless a row says otherwise, figures come from the layout of ``74dd4e1``, from ``make handoff`` on
+that build or from the sign-off run records named beside them. ``make handoff`` writes the timing
+figures again with the views.
 
 Outline and pins
 ================
@@ -82,23 +81,24 @@ south-west corner:
 
 ``scripts/bump_sources.tcl`` writes these feed points from the top's power grid into
 ``signoff/bobolink_qu.bumps.toml``, which the sign-off reads, and ``make bump-sources`` checks that
-the committed list matches the grid. The static IR drop on this map is 0.75% on VDD, 1.38% on VSS
-and 0.12% on VDDA at the top (run record ``top_hold_surplus``) and 0.27% inside a slice
-(``signoff_final``), within the 2.5% that both levels share. A different bump map must be checked
+the committed list matches the grid. The static IR drop on this map is 1.50% on VDD, 1.87% on VSS
+and 0.12% on VDDA at the top, with every slice drawing its own run's current (run record
+``closure_rework``), and 0.27% inside a slice, within the 2.5% that both levels share. A different bump map must be checked
 again at both levels.
 
-The supply currents are averages over the sign-off's workload at TT:
+The supply currents are averages over the sign-off's workload at SS:
 
 ============  ==========================================  =======  ===========  ==================================
 Supply        Load                                        Power    Current      Run
 ============  ==========================================  =======  ===========  ==================================
-VDD           top logic                                   20.1 mW  28.7 mA      ``top_hold_surplus``
-VDD           one slice, its two register files included  18.9 mW  26.9 mA      ``signoff_final``
-VDD           the whole block                             171 mW   244 mA       sum of the rows above
+VDD           top logic                                   17.3 mW  24.7 mA      ``closure_rework``
+VDD           one slice, its two register files included  18.8 mW  26.9 mA      ``closure_rework``
+VDD           the whole block                             168 mW   240 mA       ``closure_rework``
 VDDA          sensor                                      0.84 mW  1.2 mA       sensor datasheet (assumed)
 ============  ==========================================  =======  ===========  ==================================
 
-The top's sign-off power of 20.9 mW includes the sensor's 0.84 mW, which the row above leaves out.
+The top's sign-off power of 168.8 mW counts each slice at its own run's 18.8 mW and includes the
+sensor's 0.84 mW, which the VDD rows leave out.
 Currents are taken at 0.7 V.
 
 Clocks and resets
@@ -133,9 +133,9 @@ clock-tree paths, at zero input slew:
 ======  ====================  ====================
 Corner  ``clk``, min to max   ``ring_clk``
 ======  ====================  ====================
-SS      636 to 737 ps         93 to 103 ps
-TT      467 to 538 ps         66 to 74 ps
-FF      369 to 425 ps         50 to 58 ps
+SS      651 to 717 ps         92 to 103 ps
+TT      477 to 527 ps         66 to 73 ps
+FF      373 to 417 ps         51 to 57 ps
 ======  ====================  ====================
 
 These are the rising-edge values of ``min_clock_tree_path`` and ``max_clock_tree_path`` in
@@ -154,19 +154,19 @@ three corners. The written constraints of ``make handoff`` name that register
 (``-reference_pin``). In scan_shift every port has 4 ns of the 10 ns cycle.
 
 The block was closed with these budgets and 5% OCV on cells and wires. Its worst slack at sign-off
-is +32.3 ps of setup (func, SS) and +12.3 ps of hold (FF, both modes), run record
-``top_hold_surplus``. Read alone by the open timer on the routed top, the written constraints of
+is +52.5 ps of setup (func, SS) and +6.3 ps of hold (FF, both modes), run record
+``closure_rework``. Read alone by the open timer on the routed top, the written constraints of
 ``make handoff`` give:
 
 ==========  ===========  ==========
 Mode        Setup, SS    Hold, FF
 ==========  ===========  ==========
-func        +28.4 ps     +10.5 ps
-scan_shift  +703.3 ps    +14.2 ps
+func        +39.9 ps     +7.0 ps
+scan_shift  +723.5 ps    +8.0 ps
 ==========  ===========  ==========
 
 The flow's own final timing (``make top-final-timing``), which picks the reference register at each
-corner, gives +28.5 and +10.5 ps in func and +696.9 and +10.5 ps in scan_shift. The written files
+corner, gives +39.8 and +7.0 ps in func and +707.9 and +8.1 ps in scan_shift. The written files
 fix one register for all three corners, which moves the figures of the ports by a few picoseconds.
 
 Using the timing models
@@ -181,9 +181,12 @@ times miss the routed top's by about the derate itself, far beyond what the comp
 ``make handoff`` compares each model with the routed top's own timing at SS and FF
 (``scripts/model_timing.tcl``, ``scripts/compare_model.py``), on the worst input and output of each
 core port, the network and the ring, for setup, hold and the longest and shortest clock-to-output.
-Every figure must agree within 2 ps or 2%, whichever is larger. On the layout of ``a5edd67`` all 80
-figures agree. The largest differences are 8.2 ps on the network inputs' hold at SS (limit 11.8 ps)
-and about +6 ps on the longest clock-to-output at SS, where the model is pessimistic. ``make
+Every figure must agree within 2 ps or 2%, whichever is larger. On the layout of ``74dd4e1``, 74 of
+the 80 figures agree and six do not: the setup of ``rsp_ready`` on cores 1, 2, 3 and 6 at SS and on
+cores 1 and 2 at FF, where the model asks for 3 to 7.3 ps less than the routed top (limits 2.7 to
+5.0 ps). The model is optimistic there, so the chip must add 8 ps to the setup of every
+``rsp_ready`` input until the cause is found, and ``make handoff`` fails on this comparison. On the
+layout of ``a5edd67`` all 80 figures agreed. ``make
 model-timing-fault`` shows that a model with one arc 5% slower fails the comparison.
 
 Scan chains
@@ -219,9 +222,9 @@ scan and test ports              0.693 ns in func, 4 ns in scan_shift
 ===============================  ==================================
 
 Flat timing of the routed top with the eight slice netlists on their own parasitics (``make
-flat-timing``, delivered by ``make handoff``) gives at the slice boundaries at least +115.4 ps of
-setup (func, SS, slice 0) and +34.8 ps of hold (scan_shift, FF, slice 0). The whole design's worst
-setup is +31.5 ps (func, SS) and its worst hold +4.6 ps (scan_shift, FF, inside slice 2).
+flat-timing``, delivered by ``make handoff``) gives at the slice boundaries at least +39.7 ps of
+setup (func, SS, slice 0) and +24.5 ps of hold (scan_shift, FF, slice 0). The whole design's worst
+setup is +33.0 ps (func, SS) and its worst hold +7.0 ps (func, FF).
 
 Hand-off views
 ==============

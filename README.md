@@ -12,13 +12,13 @@ bay between slices 3 and 4.
 
 ![Routed slice](doc/images/slice_routed.png)
 
-Both levels are signed off: the whole sign-off run of `qu_slice` on the frozen RTL and its final
-layout (run record `signoff_final`, `d802814`) and that of `bobolink_qu` on its final layout (run
-record `top_hold_surplus`, `a5edd67`) end in SIGNOFF PASS, in `func` and `scan_shift` at SS, TT and
-FF on extracted parasitics. A rebuild of both levels from an empty build folder at `bbafd0c` gave
-the layouts of `d802814` again, with the same figures and SIGNOFF PASS (run record
-`signoff_clean`); the top's layout changed after it only in its hold ECO stage. The RTL is frozen at
-`8f1caf9`, and the outlines are fixed as sign-off goals. `signoff/pending` is empty.
+Both levels are signed off on their current layouts: the whole sign-off runs of `qu_slice` and of
+`bobolink_qu` from a build of `74dd4e1` end in SIGNOFF PASS, in `func` and `scan_shift` at SS, TT
+and FF on extracted parasitics, and the top's `levels` check passed on the slice's run of the same
+GDS and RTL (run record `closure_rework`). That layout follows a rework of the clock tree, the scan
+order and the hold margins at their causes, which took the top from 97,295 to 63,421 placed cells.
+The RTL is frozen at `8f1caf9`, and the outlines are fixed as sign-off goals. `signoff/pending` is
+empty.
 
 ## Targets and results
 
@@ -28,41 +28,48 @@ typical-only register-file view, and are estimates.
 
 | Target | Limit | Result | Run (record in `runs/`), commit |
 |---|---|---|---|
-| Pop latency, uncontended | at most 12 cycles | 9 cycles | `signoff_final`, bench run `latency`, `d802814` |
-| Push and pop throughput | 60 Gb/s each way | 60.004 Gb/s push, 60.004 Gb/s pop | `signoff_final`, bench run `workload`, `d802814` |
-| Back-to-back reservations on one queue | every cycle | assertion held in all 12 bench runs | `signoff_final`, `d802814` |
-| Mutants caught | 85% | slice 29 of 30 (control 19 of 20), top 28 of 30 (control 20 of 20) | `signoff_final`, `d802814` |
-| Coverage | 90% of lines and branches | slice 100% and 97.4%, top 100% and 98.7% | `signoff_final`, `d802814` |
-| Slice size | about 18,000 cells | 18,140 cells at synthesis, `WAITERS` 80, 25,664 placed | `signoff_final`, `d802814` |
-| Top size | about 18,000 cells (estimate) | 49,992 cells at synthesis, 97,295 placed | `top_hold_surplus`, `a5edd67` |
-| Slice utilization | 52% at start | 52.7% of the rows placed, cell area 53.7% of the slice routed | `make check-floorplan` and `signoff_final`, `d802814` |
-| Slice setup, func, SS, routed | 0 ps or more | +45.3 ps | `signoff_final`, `d802814` |
-| Slice hold, both modes, FF, routed | 0 ps or more | +3.3 ps | `signoff_final`, `d802814` |
-| Top setup, func, SS, routed | 0 ps or more | +32.3 ps | `top_hold_surplus`, `a5edd67` |
-| Top hold, both modes, FF, routed | 0 ps or more | +12.3 ps | `top_hold_surplus`, `a5edd67` |
-| Setup and hold flat across both levels, both modes, SS and FF | 0 ps or more | worst setup +31.5 ps (func, SS), worst hold +4.6 ps (shift, FF) | `top_hold_surplus`, `a5edd67` |
-| SLVT share | at most 35% of logic cells | slice 0.8%, top 7.0%, routed | `make slice-check-route top-check-route` on the slice of `d802814` and the top of `a5edd67` (`top_hold_surplus`) |
-| Static IR drop, slice | 0.5% of the 2.5% | 0.27% VDD and VSS | `signoff_final`, `d802814` |
-| Static IR drop, top, VDD, VSS and VDDA | 2.0% of the 2.5% | 0.75% VDD, 1.38% VSS, 0.12% VDDA, on the assumed bump map | `top_hold_surplus`, `a5edd67` |
-| Power, TT workload | none set | slice 18.9 mW, top 20.9 mW | `signoff_final`, `d802814` (slice); `top_hold_surplus`, `a5edd67` (top) |
-| Sensor keep-out and position | nothing in the keep-out, within 40 um of the centre | nothing in it, 16.8 um from the centre | `make top-check-route`, `a5edd67` |
-| Outline | about 4:1, fixed at RTL freeze | 733.104 x 183.60 um (3.99:1), fixed at `8f1caf9` | `signoff_final`, goals |
-| Routing markers | none | 0 at both levels | `signoff_final`, `d802814` (slice); `top_hold_surplus`, `a5edd67` (top) |
-| Sign-off, `qu_slice` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; again from a clean build with its record check, 29 | `signoff_final`, `d802814`; `signoff_clean`, `bbafd0c` |
-| Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, on the layout with surplus hold buffers taken off | `top_hold_surplus`, `a5edd67` (before it: `signoff_final`, `d802814`; `signoff_clean`, `bbafd0c`) |
+| Pop latency, uncontended | at most 12 cycles | 9 cycles | `closure_rework`, bench run `latency`, `74dd4e1` |
+| Push and pop throughput | 60 Gb/s each way | 60.004 Gb/s push, 60.004 Gb/s pop | `closure_rework`, bench run `workload`, `74dd4e1` |
+| Back-to-back reservations on one queue | every cycle | assertion held in all 12 bench runs | `closure_rework`, `74dd4e1` |
+| Mutants caught | 85% | slice 29 of 30 (control 19 of 20), top 28 of 30 (control 20 of 20); top 29 of 30 with the register-file model's read check (`6338bb8`) | `closure_rework`, `74dd4e1`; mutants check alone on the model of `6338bb8` |
+| Coverage | 90% of lines and branches | slice 100% and 97.4%, top 100% and 98.7% | `closure_rework`, `74dd4e1` |
+| Slice size | about 18,000 cells | 18,140 cells at synthesis, `WAITERS` 80, 21,714 placed (1.20 times) | `closure_rework`, `74dd4e1` |
+| Top size | about 18,000 cells (estimate) | 49,992 cells at synthesis, 63,421 placed (1.27 times) | `closure_rework`, `74dd4e1` |
+| Hold buffers | at most 5% of the top's placed cells | top 2,891 (4.6%), slice 935 (4.3%) | `make cell-accounting`, `closure_rework`, `74dd4e1` |
+| Top clock spread | 40 ps over the top's `clk` registers at SS | 27.6 ps at SS (770 to 797 ps), 25.0 ps at FF; port registers within 11.3 ps of their mean | `closure_rework`, `74dd4e1` |
+| Slice utilization | 52% at start | 52.4% of the rows placed, cell area 49.8% of the slice routed | `make check-floorplan` and `closure_rework`, `74dd4e1` |
+| Slice setup, func, SS, routed | 0 ps or more | +29.0 ps | `closure_rework`, `74dd4e1` |
+| Slice hold, both modes, FF, routed | 0 ps or more | +9.0 ps | `closure_rework`, `74dd4e1` |
+| Top setup, func, SS, routed | 0 ps or more | +52.5 ps | `closure_rework`, `74dd4e1` |
+| Top hold, both modes, FF, routed | 0 ps or more | +6.3 ps | `closure_rework`, `74dd4e1` |
+| Setup and hold flat across both levels, both modes, SS and FF | 0 ps or more | worst setup +33.0 ps (func, SS), worst hold +7.0 ps (func, FF) | `make flat-timing`, `closure_rework`, `74dd4e1` |
+| SLVT share | at most 35% of logic cells | slice 0.9%, top 3.3%, routed | `make slice-check-route top-check-route`, `74dd4e1` |
+| Static IR drop, slice | 0.5% of the 2.5% | 0.26% VDD, 0.27% VSS | `closure_rework`, `74dd4e1` |
+| Static IR drop, top, VDD, VSS and VDDA | 2.0% of the 2.5% | 1.50% VDD, 1.87% VSS, 0.12% VDDA, on the assumed bump map with every slice's current | `closure_rework`, `74dd4e1` |
+| Power, workload at SS | none set | slice 18.8 mW, whole unit 168.8 mW | `closure_rework`, `74dd4e1` |
+| Sensor keep-out and position | nothing in the keep-out, within 40 um of the centre | nothing in it, 16.8 um from the centre | `make top-check-route`, `74dd4e1` |
+| Outline | about 4:1, fixed at RTL freeze | 733.104 x 183.60 um (3.99:1), fixed at `8f1caf9`, a sign-off goal at both levels | `closure_rework`, goals |
+| Routing markers | none | 0 at both levels | `closure_rework`, `74dd4e1` |
+| Sign-off, `qu_slice` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `closure_rework`, `74dd4e1` |
+| Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `levels` among them | `closure_rework`, `74dd4e1` |
 
-Weaknesses that stay: the sign-off runs the bench at one seed. CI also runs all twelve tests at
-seeds 1 to 30 from unknown register states and at seeds 1 to 10 from random ones (`make
-bench-seeds`); 600 runs at seeds 1 to 30 and 1 to 20 passed at `5e4e2e1`. Two top mutants
-survive: 17, a spurious read of slice 0 that the pop crossbar never takes, and 29, a reset term of
-the ring client's event pulse that the reset's length hides. A probe of the bench found no stimulus
-within the interface's rules that kills either. Two slice mutants survive too. By reasoning, not
-by a test: 5 inverts the write clock of the second SRAM model, which writes half a cycle early and
-differs only where a read samples a row on the edge that writes it, which an assertion of the slot
-store rules out; 97 lets the waiter table stage its next pick only once the presented replay is
-taken, one cycle later, and the interface sets no rate for replays. The top's hold buffers were
-added before routing, and the hold ECO takes back only those in the buffer chains at its inputs
-(`top_hold_surplus`). Elsewhere, such as on the ring-to-sensor crossing, surplus buffers stay.
+Weaknesses that stay:
+
+- The sign-off runs the bench at one seed. CI also runs all twelve tests at seeds 1 to 30 from
+  unknown register states and at seeds 1 to 10 from random ones (`make bench-seeds`).
+- Mutant 29 at the top and mutants 5 and 97 at the slice survive; the bench notes
+  (`tb/README.rst`) give why no stimulus within the interface's rules reaches them. The fault cases
+  of the bench's newer checks (`tests/cases/*.sv`) were seen to fail once by hand and are not in CI.
+- The hand-off's comparison of the unit's timing model with the routed top fails on six figures:
+  the setup of `rsp_ready` on four cores, where the model asks for up to 7.3 ps less than the
+  routed top (integration notes, Using the timing models). `make handoff` stops there.
+- The top's VSS drop, 1.87% of its 2.0%, sits over the slices, where VSS has fewer feed points
+  than VDD (plan, Power).
+- The largest hold group left is the top's port inputs (1,651 buffers), set by 5% derates on about
+  760 ps of insertion, of which the trunk takes about 385 ps and the slices' own tree about 320 ps
+  (`closure_rework`).
+- The slice's setup fell to +29.0 ps, on an input into a clock gate whose branch runs 150 ps ahead
+  of the mean clock arrival.
 
 ## Building
 
@@ -70,7 +77,7 @@ The test command, which CI runs on a clean checkout (`.ci/run`):
 
     make ci
 
-It runs the sign-off's design, bench and mutant checks of both levels, the bench sweep over seeds
+It runs the sign-off's design, bench, coverage and mutant checks of both levels, the bench sweep over seeds
 and its fault case, the slice flow through global placement with its equivalence proof, the flow's
 fault cases, the early constraint checks of both levels and the floorplan check, and ends with a
 pass and fail count.
@@ -90,7 +97,8 @@ Other targets:
 | `make flat-timing flat-timing-fault` | flat timing of the routed top with its eight slices, each mode at SS and FF, and its fault case |
 | `make bump-sources` | checks the sign-off's supply feed points against the top's grid (`UPDATE=1` rewrites them) |
 | `make bench-seeds` | every bench test at seeds 1 to 30 from unknown and 1 to 10 from random register states |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) into `build/handoff/` |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, sensor views, slice budgets) into `build/handoff/`, each checked, with a manifest; `make handoff-faults` shows each check failing on a damaged view |
+| `make cell-accounting` | the cells that each stage of both levels adds, by role (`ACCOUNTING_FROM` names another build) |
 | `make signoff` | both levels from a clean checkout to GDS, the project's own checks of both, then the sign-off of each |
 
 The project needs the sign-off command `signoff`, the four tools described in `tools/README.rst`
