@@ -183,10 +183,11 @@ times miss the routed top's by about the derate itself, far beyond what the comp
 core port, the network and the ring, for setup, hold and the longest and shortest clock-to-output.
 Every figure must agree within 2 ps or 2%, whichever is larger. On the layout of ``74dd4e1``, 74 of
 the 80 figures agree and six do not: the setup of ``rsp_ready`` on cores 1, 2, 3 and 6 at SS and on
-cores 1 and 2 at FF, where the model asks for 3 to 7.3 ps less than the routed top (limits 2.7 to
-5.0 ps). The model is optimistic there, so the chip must add 8 ps to the setup of every
-``rsp_ready`` input until the cause is found, and ``make handoff`` fails on this comparison. On the
-layout of ``a5edd67`` all 80 figures agreed. ``make
+cores 1 and 2 at FF, where the model asks for 3.2 to 7.3 ps more than the open timer finds on the
+routed top (limits 2.7 to 5.0 ps). The layout tool, which writes the models, times these paths that
+much slower itself (``core2_rsp_ready`` to ``u_port2.credits_owed[2]``: 80.3 ps of slack at SS
+against 88.7 ps in the open timer), so the models err on the safe side there. ``make handoff``
+stops on this comparison. On the layout of ``a5edd67`` all 80 figures agreed. ``make
 model-timing-fault`` shows that a model with one arc 5% slower fails the comparison.
 
 Scan chains

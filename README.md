@@ -61,8 +61,9 @@ Weaknesses that stay:
   (`tb/README.rst`) give why no stimulus within the interface's rules reaches them. The fault cases
   of the bench's newer checks (`tests/cases/*.sv`) were seen to fail once by hand and are not in CI.
 - The hand-off's comparison of the unit's timing model with the routed top fails on six figures:
-  the setup of `rsp_ready` on four cores, where the model asks for up to 7.3 ps less than the
-  routed top (integration notes, Using the timing models). `make handoff` stops there.
+  the setup of `rsp_ready` on four cores, where the model asks for up to 7.3 ps more than the open
+  timer finds, because the layout tool that writes the model times those paths slower (integration
+  notes, Using the timing models). `make handoff` stops there.
 - The top's VSS drop, 1.87% of its 2.0%, sits over the slices, where VSS has fewer feed points
   than VDD (plan, Power).
 - The largest hold group left is the top's port inputs (1,651 buffers), set by 5% derates on about
