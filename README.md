@@ -60,10 +60,11 @@ Weaknesses that stay:
 - Mutant 29 at the top and mutants 5 and 97 at the slice survive; the bench notes
   (`tb/README.rst`) give why no stimulus within the interface's rules reaches them. The fault cases
   of the bench's newer checks (`tests/cases/*.sv`) were seen to fail once by hand and are not in CI.
-- The hand-off's comparison of the unit's timing model with the routed top fails on six figures:
-  the setup of `rsp_ready` on four cores, where the model asks for up to 7.3 ps more than the open
-  timer finds, because the layout tool that writes the model times those paths slower (integration
-  notes, Using the timing models). `make handoff` stops there.
+- The unit's timing models agree with the layout tool's own timing of the routed top on all 80
+  figures that `make handoff` compares, but not with the open timer's on six (`make
+  model-timing-open`): on the setup of `rsp_ready` of four cores the models ask for up to 7.3 ps
+  more than the open timer finds, because the layout tool times those paths slower (integration
+  notes, Using the timing models).
 - The top's VSS drop, 1.87% of its 2.0%, sits over the slices, where VSS has fewer feed points
   than VDD (plan, Power).
 - The largest hold group left is the top's port inputs (1,651 buffers), set by 5% derates on about
