@@ -313,7 +313,13 @@ VSS has fewer feed points than VDD for the same 29 bumps (108 against 138). A 20
 or two straps of a net at the 12.24 um M9 pitch, depending on where it falls in the pattern. The
 VSS M9 straps also end at y = 172.6 um, below the top row's bump centres, because VSS has one M8
 strap fewer than VDD. These bumps lie over the slices, away from the spine's load, and the table
-shows that they do not set the top's VSS drop.
+shows that they do not set the top's VSS drop while the slices draw nothing.
+
+Once the top's configuration names the slices' own sign-off runs, each slice draws its run's
+18.8 mW, and the worst points move over the slices: 1.50% on VDD at ``u_slice3`` and 1.87% on VSS at
+``u_slice6`` (run record ``closure_rework``). Near that point VSS has bumps that cover a single strap
+and single feed points on the top row, which we take as the cause of the difference, though no run
+has isolated it. VSS keeps 0.13 points of the 2.0% that the top may take.
 
 Scan
 ====
