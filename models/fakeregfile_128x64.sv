@@ -32,8 +32,15 @@ module fakeregfile_128x64 (
   // CHECKS
   // The slot store never reads a row on the edge that writes it, so a read beside a write of its
   // address is a read that no pop called for. The first 16 edges are not judged, because the
-  // enables are not defined until the power-on reset has acted.
+  // enables are not defined until the power-on reset has acted, and neither are unknown enables.
+  // Scan shift drives the enables with shifted data, so its runs turn the check off with the
+  // plusarg no_macro_checks.
   int unsigned edges = 0;
+  bit checks_on;
+
+  initial begin
+    checks_on = !$test$plusargs("no_macro_checks");
+  end
 
   always_ff @(posedge rclk) begin
     if (edges < 16) begin
@@ -41,6 +48,7 @@ module fakeregfile_128x64 (
     end
   end
 
-  read_beside_write : assert property (@(posedge rclk) edges < 16 || !(ren_in && wen_in && raddr_in == waddr_in));
+  read_beside_write : assert property (@(posedge rclk)
+    !checks_on || edges < 16 || $isunknown({ren_in, wen_in, raddr_in, waddr_in}) || !(ren_in && wen_in && raddr_in == waddr_in));
 
 endmodule
