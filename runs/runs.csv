@@ -36,3 +36,5 @@ top_hold_surplus,4cc1fe0,bobolink_qu,signoff,0.020,0.000,0.012,0,0,96676,134598
 top_hold_surplus,a5edd67,bobolink_qu,signoff,0.032,0.000,0.012,0,0,97295,134598
 closure_rework,74dd4e1,qu_slice,signoff,0.029,0.000,0.009,0,0,21714,9234
 closure_rework,74dd4e1,bobolink_qu,signoff,0.052,0.000,0.006,0,0,63421,134598
+signoff_release,10f9e78,qu_slice,signoff,0.029,0.000,0.009,0,0,21714,9234
+signoff_release,10f9e78,bobolink_qu,signoff,0.052,0.000,0.006,0,0,63421,134598

@@ -12,13 +12,15 @@ bay between slices 3 and 4.
 
 ![Routed slice](doc/images/slice_routed.png)
 
-Both levels are signed off on their current layouts: the whole sign-off runs of `qu_slice` and of
-`bobolink_qu` from a build of `74dd4e1` end in SIGNOFF PASS, in `func` and `scan_shift` at SS, TT
-and FF on extracted parasitics, and the top's `levels` check passed on the slice's run of the same
-GDS and RTL (run record `closure_rework`). That layout follows a rework of the clock tree, the scan
-order and the hold margins at their causes, which took the top from 97,295 to 63,421 placed cells.
-The RTL is frozen at `8f1caf9`, and the outlines are fixed as sign-off goals. `signoff/pending` is
-empty.
+Release 1.0 (tag `v1.0`, commit `10f9e78`) is signed off at both levels. `make signoff` from a
+clean checkout of that commit rebuilt both levels from synthesis and ran the whole sign-off of
+`qu_slice` and then of `bobolink_qu` with the release bars: both end in SIGNOFF PASS, in `func` and
+`scan_shift` at SS, TT and FF on extracted parasitics, with the top's `levels` check passed on the
+slice's run of the same GDS and RTL and the `record` check passed at both levels (run record
+`signoff_release`). That layout comes from a rework of the clock tree, the scan order and the hold
+margins at their causes (run record `closure_rework`), which took the top from 97,295 to 63,421
+placed cells. The RTL is frozen at `8f1caf9`, and the outlines are fixed as sign-off goals.
+`signoff/pending` is empty.
 
 ## Targets and results
 
@@ -28,30 +30,30 @@ typical-only register-file view, and are estimates.
 
 | Target | Limit | Result | Run (record in `runs/`), commit |
 |---|---|---|---|
-| Pop latency, uncontended | at most 12 cycles | 9 cycles | `closure_rework`, bench run `latency`, `74dd4e1` |
-| Push and pop throughput | 60 Gb/s each way | 60.004 Gb/s push, 60.004 Gb/s pop | `closure_rework`, bench run `workload`, `74dd4e1` |
-| Back-to-back reservations on one queue | every cycle | assertion held in all 12 bench runs | `closure_rework`, `74dd4e1` |
-| Mutants caught | 85% | slice 29 of 30 (control 19 of 20), top 28 of 30 (control 20 of 20); top 29 of 30 with the register-file model's read check (`6338bb8`) | `closure_rework`, `74dd4e1`; mutants check alone on the model of `6338bb8` |
-| Coverage | 90% of lines and branches | slice 100% and 97.4%, top 100% and 98.7% | `closure_rework`, `74dd4e1` |
-| Slice size | about 18,000 cells | 18,140 cells at synthesis, `WAITERS` 80, 21,714 placed (1.20 times) | `closure_rework`, `74dd4e1` |
-| Top size | about 18,000 cells (estimate) | 49,992 cells at synthesis, 63,421 placed (1.27 times) | `closure_rework`, `74dd4e1` |
-| Hold buffers | at most 5% of the top's placed cells | top 2,891 (4.6%), slice 935 (4.3%) | `make cell-accounting`, `closure_rework`, `74dd4e1` |
-| Top clock spread | 40 ps over the top's `clk` registers at SS | 27.6 ps at SS (770 to 797 ps), 25.0 ps at FF; port registers within 11.3 ps of their mean | `closure_rework`, `74dd4e1` |
-| Slice utilization | 52% at start | 52.4% of the rows placed, cell area 49.8% of the slice routed | `make check-floorplan` and `closure_rework`, `74dd4e1` |
-| Slice setup, func, SS, routed | 0 ps or more | +29.0 ps | `closure_rework`, `74dd4e1` |
-| Slice hold, both modes, FF, routed | 0 ps or more | +9.0 ps | `closure_rework`, `74dd4e1` |
-| Top setup, func, SS, routed | 0 ps or more | +52.5 ps | `closure_rework`, `74dd4e1` |
-| Top hold, both modes, FF, routed | 0 ps or more | +6.3 ps | `closure_rework`, `74dd4e1` |
-| Setup and hold flat across both levels, both modes, SS and FF | 0 ps or more | worst setup +33.0 ps (func, SS), worst hold +7.0 ps (func, FF) | `make flat-timing`, `closure_rework`, `74dd4e1` |
-| SLVT share | at most 35% of logic cells | slice 0.9%, top 3.3%, routed | `make slice-check-route top-check-route`, `74dd4e1` |
-| Static IR drop, slice | 0.5% of the 2.5% | 0.26% VDD, 0.27% VSS | `closure_rework`, `74dd4e1` |
-| Static IR drop, top, VDD, VSS and VDDA | 2.0% of the 2.5% | 1.50% VDD, 1.87% VSS, 0.12% VDDA, on the assumed bump map with every slice's current | `closure_rework`, `74dd4e1` |
-| Power, workload at SS | none set | slice 18.8 mW, whole unit 168.8 mW | `closure_rework`, `74dd4e1` |
-| Sensor keep-out and position | nothing in the keep-out, within 40 um of the centre | nothing in it, 16.8 um from the centre | `make top-check-route`, `74dd4e1` |
-| Outline | about 4:1, fixed at RTL freeze | 733.104 x 183.60 um (3.99:1), fixed at `8f1caf9`, a sign-off goal at both levels | `closure_rework`, goals |
-| Routing markers | none | 0 at both levels | `closure_rework`, `74dd4e1` |
-| Sign-off, `qu_slice` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `closure_rework`, `74dd4e1` |
-| Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `levels` among them | `closure_rework`, `74dd4e1` |
+| Pop latency, uncontended | at most 12 cycles | 9 cycles | `signoff_release`, bench run `latency`, `10f9e78` |
+| Push and pop throughput | 60 Gb/s each way | 60.004 Gb/s push, 60.004 Gb/s pop | `signoff_release`, bench run `workload`, `10f9e78` |
+| Back-to-back reservations on one queue | every cycle | assertion held in all 12 bench runs | `signoff_release`, `10f9e78` |
+| Mutants caught | 85% | slice 29 of 30 (control 19 of 20), top 29 of 30 (control 20 of 20) | `signoff_release`, `10f9e78` |
+| Coverage | 90% of lines and branches | slice 100% and 97.4%, top 100% and 98.7% | `signoff_release`, `10f9e78` |
+| Slice size | about 18,000 cells | 18,140 cells at synthesis, `WAITERS` 80, 21,714 placed (1.20 times) | `signoff_release`, `10f9e78` |
+| Top size | about 18,000 cells (estimate) | 49,992 cells at synthesis, 63,421 placed (1.27 times) | `signoff_release`, `10f9e78` |
+| Hold buffers | at most 5% of the top's placed cells | top 2,891 (4.6%), slice 935 (4.3%) | `make cell-accounting` on the build of `signoff_release`, `10f9e78` |
+| Top clock spread | 40 ps over the top's `clk` registers at SS | 27.6 ps at SS (770 to 797 ps), 25.0 ps at FF; port registers within 11.3 ps of their mean | `signoff_release`, `10f9e78` |
+| Slice utilization | 52% at start | 52.4% of the rows placed, cell area 49.8% of the slice routed | `make check-floorplan` in `signoff_release`, `10f9e78` |
+| Slice setup, func, SS, routed | 0 ps or more | +29.0 ps | `signoff_release`, `10f9e78` |
+| Slice hold, both modes, FF, routed | 0 ps or more | +9.0 ps | `signoff_release`, `10f9e78` |
+| Top setup, func, SS, routed | 0 ps or more | +52.5 ps | `signoff_release`, `10f9e78` |
+| Top hold, both modes, FF, routed | 0 ps or more | +6.3 ps | `signoff_release`, `10f9e78` |
+| Setup and hold flat across both levels, both modes, SS and FF | 0 ps or more | worst setup +33.0 ps (func, SS), worst hold +7.0 ps (func, FF) | `make flat-timing` in `signoff_release`, `10f9e78` |
+| SLVT share | at most 35% of logic cells | slice 1.0%, top 4.4%, routed | `make slice-check-route top-check-route` in `signoff_release`, `10f9e78` |
+| Static IR drop, slice | 0.5% of the 2.5% | 0.26% VDD, 0.27% VSS | `signoff_release`, `10f9e78` |
+| Static IR drop, top, VDD, VSS and VDDA | 2.0% of the 2.5% | 1.50% VDD, 1.87% VSS, 0.12% VDDA, on the assumed bump map with every slice's current | `signoff_release`, `10f9e78` |
+| Power, workload at SS | none set | slice 18.8 mW, whole unit 168.8 mW | `signoff_release`, `10f9e78` |
+| Sensor keep-out and position | nothing in the keep-out, within 40 um of the centre | nothing in it, 16.8 um from the centre | `make top-check-route` in `signoff_release`, `10f9e78` |
+| Outline | about 4:1, fixed at RTL freeze | 733.104 x 183.60 um (3.99:1), fixed at `8f1caf9`, a sign-off goal at both levels | `signoff_release`, goals, `10f9e78` |
+| Routing markers | none | 0 at both levels | `signoff_release`, `10f9e78` |
+| Sign-off, `qu_slice` | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed, `record` among them | `signoff_release`, `10f9e78` |
+| Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `levels` and `record` among them | `signoff_release`, `10f9e78` |
 
 Weaknesses that stay:
 
@@ -99,6 +101,7 @@ Other targets:
 | `make flat-timing flat-timing-fault` | flat timing of the routed top with its eight slices, each mode at SS and FF, and its fault case |
 | `make bump-sources` | checks the sign-off's supply feed points against the top's grid (`UPDATE=1` rewrites them) |
 | `make bench-seeds` | every bench test at seeds 1 to 30 from unknown and 1 to 10 from random register states |
+| `make model-timing-open` | the timing models against the open timer's own timing of the routed top (six misses, listed below) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, sensor views, slice budgets) into `build/handoff/`, each checked, with a manifest; `make handoff-faults` shows each check failing on a damaged view |
 | `make cell-accounting` | the cells that each stage of both levels adds, by role (`ACCOUNTING_FROM` names another build) |
 | `make signoff` | both levels from a clean checkout to GDS, the project's own checks of both, then the sign-off of each |
