@@ -271,11 +271,16 @@ centre above the sensor. The lanes beside the keep-out hold no rows, so that M3 
 only the wires between the spine and the bay above the sensor. The keep-out is the sensor's body plus its 5 um halo, 40 x 40 um, with no
 cell and no M1 to M5 wire.
 
-The core clock enters on the west edge and runs along the spine in a balanced trunk to each slice's
-clock pin and to the top's leaf trees. Each slice is tapped earlier than the top's leaves by the clock
-latency in the slice's own timing view, so that slice and top registers are balanced. Port registers
-across the whole width must lie within the sign-off's port-skew bound of the mean. The flat timing run
-checks both.
+The core clock enters on the west edge and runs along the spine in a balanced trunk of seven
+BUFx12f stages to a tap below each slice. Every tap drives the same loads: its slice's clock pin, a
+leaf root over the top's registers near it and, where it has any, a gate root over the clock gates
+near it. Each slice is tapped earlier than the top's leaves by the clock latency in the slice's own
+timing view (about 320 ps at SS), so that slice and top registers are balanced. Every branch of the
+top aims at the slices' mean register arrival, the gates of one root share the delay they all need
+ahead of it, and whole BUFx4 stages with up to two BUFx3 stages trim each branch. The stages estimate
+wires from the kit's extraction rules, so the balance holds once extracted: the top's ``clk``
+registers lie within 28 ps at SS and their port registers within 12 ps of the mean (run record
+``signoff_release``). The flat timing run checks the balance across both levels.
 
 Power
 =====
@@ -325,7 +330,9 @@ Scan
 ====
 
 Every flop except those of the reset synchronizers is a scan flop, stitched by location after the
-first global placement. Clock gates take ``scan_en`` as their test enable.
+first global placement. Once the clock tree is built, each chain on one clock keeps its flops but
+takes them in the order of a walk of the tree, so that neighbours share most of their clock path and
+shift needs few hold buffers. Clock gates take ``scan_en`` as their test enable.
 
 =========  =============================================  =============
 Chains     Flops                                          Clock
@@ -518,24 +525,24 @@ Flat timing
 
 ``make flat-timing`` times the routed top with all eight slice netlists, each copy on the slice's
 own extracted parasitics under its instance path, in each mode at SS and FF. Worst slack of the
-paths through each copy's pins, routed top of ``a5edd67``:
+paths through each copy's pins, routed top of release 1.0 (``signoff_release``):
 
 =========  ==============  =============  ==============  =============
 Slice      func SS setup   func FF hold   shift SS hold   shift FF hold
 =========  ==============  =============  ==============  =============
-0          +115.4 ps       +95.7 ps       +115.5 ps       +34.8 ps
-1          +130.0 ps       +71.3 ps       +157.4 ps       +69.8 ps
-2          +179.7 ps       +39.5 ps       +109.3 ps       +39.5 ps
-3          +303.3 ps       +63.0 ps       +143.6 ps       +63.0 ps
-4          +280.3 ps       +43.8 ps       +79.9 ps        +43.8 ps
-5          +218.2 ps       +42.7 ps       +79.1 ps        +42.7 ps
-6          +178.0 ps       +52.2 ps       +82.6 ps        +52.2 ps
-7          +154.3 ps       +43.5 ps       +79.2 ps        +43.5 ps
+0          +39.7 ps        +82.7 ps       +90.5 ps        +24.5 ps
+1          +75.5 ps        +67.3 ps       +135.5 ps       +67.3 ps
+2          +159.5 ps       +60.4 ps       +141.4 ps       +60.4 ps
+3          +299.9 ps       +44.2 ps       +79.1 ps        +44.2 ps
+4          +185.9 ps       +28.1 ps       +51.3 ps        +28.1 ps
+5          +137.9 ps       +25.9 ps       +47.6 ps        +25.9 ps
+6          +148.6 ps       +48.9 ps       +104.2 ps       +48.9 ps
+7          +115.8 ps       +38.3 ps       +84.1 ps        +38.3 ps
 =========  ==============  =============  ==============  =============
 
-The whole design's worst setup is +31.5 ps (func, SS), between registers of the top's sequencer, and
-its worst hold +4.6 ps (shift, FF), inside slice 2. The one slice netlist closes in all eight
-placements with at least 115 ps of setup and 34 ps of hold at its boundary. In func the shift
+The whole design's worst setup is +33.0 ps (func, SS) and its worst hold +7.0 ps (func, FF). The one
+slice netlist closes in all eight placements with at least 39 ps of setup and 24 ps of hold at its
+boundary. In func the shift
 paths into SI pins are left out, since ``scan_en`` holds every scan flop on D. The run reads the
 top's netlist with its SPEF, whose two renamed scan nets (``scan_out[2]``, ``scan_out[3]``) the
 SPEF still calls by the ports' names.
