@@ -554,7 +554,8 @@ the clock balance sets from the slice view's max clock-tree path (run record ``t
 The repairs before routing gave the inputs more hold buffers than the extracted top needs at FF,
 and these set the top's worst setup (+20.5 ps on ``net_in_flit``). The hold ECO now takes off those
 in the buffer chains behind each input while 25 ps of hold remain, which lifted the sign-off's setup
-to +32.3 ps (run record ``top_hold_surplus``).
+to +32.3 ps (run record ``top_hold_surplus``). Since the rework of the clock tree and hold margins
+(run record ``closure_rework``) the top's worst setup at sign-off is +52.5 ps, on ``net_out_credit``.
 
 Pop latency
 -----------
@@ -691,14 +692,13 @@ Layout status
 =============
 
 Measured by the sign-off with 5% OCV and 32 ps of setup uncertainty, SS at 0.63 V and 100 C, on
-extracted parasitics, on the slice of ``d802814`` (run record ``signoff_final``) and the top of
-``a5edd67`` (run record ``top_hold_surplus``):
+extracted parasitics, on both levels of release 1.0 (``10f9e78``, run record ``signoff_release``):
 
 ===================================  ====================  ====================
 Figure                               Slice, routed         Top, routed
 ===================================  ====================  ====================
-setup WNS, func, SS                  +45.3 ps              +32.3 ps
-hold WNS, both modes, FF             +3.3 ps               +12.3 ps
+setup WNS, func, SS                  +29.0 ps              +52.5 ps
+hold WNS, both modes, FF             +9.0 ps               +6.3 ps
 router violations                    0                     0
 verdict                              SIGNOFF PASS          SIGNOFF PASS
 ===================================  ====================  ====================
