@@ -171,6 +171,20 @@ proc scan_chain_flops {chain} {
   }
 }
 
+# Index of the point nearest to here, the first of equals
+proc scan_nearest {here points} {
+  set best 0
+  set best_distance [scan_distance $here [lindex $points 0]]
+  for {set k 1} {$k < [llength $points]} {incr k} {
+    set distance [scan_distance $here [lindex $points $k]]
+    if {$distance < $best_distance} {
+      set best $k
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # A walk of the clock tree below a net: its own flops first, by nearest neighbour, then the
 # nearest branch that is left
 proc scan_visit {net children flops_of centres} {
@@ -183,15 +197,7 @@ proc scan_visit {net children flops_of centres} {
   }
   set left [dict get $children $net]
   while {[llength $left]} {
-    set best 0
-    set best_distance [scan_distance $::scan_here [dict get $centres [lindex $left 0]]]
-    for {set k 1} {$k < [llength $left]} {incr k} {
-      set distance [scan_distance $::scan_here [dict get $centres [lindex $left $k]]]
-      if {$distance < $best_distance} {
-        set best $k
-        set best_distance $distance
-      }
-    }
+    set best [scan_nearest $::scan_here [lmap net $left {dict get $centres $net}]]
     scan_visit [lindex $left $best] $children $flops_of $centres
     set left [lreplace $left $best $best]
   }
@@ -202,15 +208,7 @@ proc scan_walk {members start} {
   set order {}
   set here $start
   while {[llength $members]} {
-    set best 0
-    set best_distance [scan_distance $here [lindex $members 0 1]]
-    for {set k 1} {$k < [llength $members]} {incr k} {
-      set distance [scan_distance $here [lindex $members $k 1]]
-      if {$distance < $best_distance} {
-        set best $k
-        set best_distance $distance
-      }
-    }
+    set best [scan_nearest $here [lmap member $members {lindex $member 1}]]
     lappend order [lindex $members $best 0]
     set here [lindex $members $best 1]
     set members [lreplace $members $best $best]
