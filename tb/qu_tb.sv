@@ -703,9 +703,10 @@ module qu_tb;
       end
   endfunction
 
-  // Requests of several cores to one queue are decided one per cycle, so their responses leave in
-  // consecutive cycles while every port drains at once.
-  function automatic void check_one_per_cycle(int ids[$], string what);
+  // Responses to the requests, all answered, leave exactly spacing cycles apart: requests of
+  // several cores to one queue are decided one per cycle, and woken requests of one port
+  // replay every REPLAY_INTERVAL cycles.
+  function automatic void check_spacing(int ids[$], int spacing, string what);
     int sorted[$] = ids;
     foreach (ids[i])
       if (!board.is_answered(ids[i])) begin
@@ -714,24 +715,9 @@ module qu_tb;
       end
     sort_by_response(sorted);
     for (int i = 1; i < sorted.size(); i++)
-      if (board.done_cycle[sorted[i]] != board.done_cycle[sorted[i - 1]] + 1)
-        bench_fail($sformatf("%s: responses %0d and %0d in cycles %0d and %0d, not one per cycle", what,
-                             i - 1, i, board.done_cycle[sorted[i - 1]], board.done_cycle[sorted[i]]));
-  endfunction
-
-  // Woken requests of one port, all answered, leave exactly REPLAY_INTERVAL cycles apart.
-  function automatic void check_replay_rate(int ids[$], string what);
-    int sorted[$] = ids;
-    foreach (ids[i])
-      if (!board.is_answered(ids[i])) begin
-        bench_fail($sformatf("%s: request %0d unanswered", what, ids[i]));
-        return;
-      end
-    sort_by_response(sorted);
-    for (int i = 1; i < sorted.size(); i++)
-      if (board.done_cycle[sorted[i]] != board.done_cycle[sorted[i - 1]] + REPLAY_INTERVAL)
+      if (board.done_cycle[sorted[i]] != board.done_cycle[sorted[i - 1]] + spacing)
         bench_fail($sformatf("%s: responses %0d and %0d in cycles %0d and %0d, not %0d apart", what, i - 1, i,
-                             board.done_cycle[sorted[i - 1]], board.done_cycle[sorted[i]], REPLAY_INTERVAL));
+                             board.done_cycle[sorted[i - 1]], board.done_cycle[sorted[i]], spacing));
   endfunction
 
   function automatic void check_latency(int id, string what);
@@ -1174,12 +1160,12 @@ module qu_tb;
       for (int k = 0; k < CORES; k++)
         pushes.push_back(issue(k, OP_PUSH, 20 + round, -1, start));
       settle();
-      check_one_per_cycle(pushes, "pushes of eight cores to one queue");
+      check_spacing(pushes, 1, "pushes of eight cores to one queue");
       start = cycle + 4;
       for (int k = 0; k < CORES; k++)
         pops.push_back(issue(k, OP_POP, 20 + round, -1, start));
       settle();
-      check_one_per_cycle(pops, "pops of eight cores from one queue");
+      check_spacing(pops, 1, "pops of eight cores from one queue");
       sort_by_response(pushes);
       sort_by_response(pops);
       foreach (pops[i])
@@ -1194,13 +1180,13 @@ module qu_tb;
       for (int k = 0; k < 4; k++)
         pushes.push_back(issue(k, OP_PUSH, 24, -1, start));
     settle();
-    check_one_per_cycle(pushes, "sustained pushes of four cores to one queue");
+    check_spacing(pushes, 1, "sustained pushes of four cores to one queue");
     start = cycle + 4;
     for (int i = 0; i < 16; i++)
       for (int k = 4; k < CORES; k++)
         pops.push_back(issue(k, OP_POP, 24, -1, start));
     settle();
-    check_one_per_cycle(pops, "sustained pops of four cores from one queue");
+    check_spacing(pops, 1, "sustained pops of four cores from one queue");
     sort_by_response(pushes);
     sort_by_response(pops);
     foreach (pops[i])
@@ -1611,7 +1597,7 @@ module qu_tb;
       for (int i = 0; i < SLOTS; i++)
         void'(issue((k + 1 + i % (CORES - 1)) % CORES, OP_PUSH, 4 * k + 1, -1, start + i));
       settle();
-      check_replay_rate(pops, $sformatf("woken pops of core %0d", k));
+      check_spacing(pops, REPLAY_INTERVAL, $sformatf("woken pops of core %0d", k));
     end
 
     // PARKED PUSHES WITH COMPLEMENTED VALUES
