@@ -64,6 +64,9 @@ include flow/slice.mk
 # TOP LAYOUT
 -include flow/top.mk
 
+# LATE CHANGE 1
+include flow/eco1.mk
+
 # FLOORPLAN CHECK
 # Both placed levels must pass, and the bad top floorplan and the all-SLVT slice of tests/cases
 # must fail: their logs must name the failed checks, so that a crash does not count as a failure.

@@ -1,0 +1,24 @@
+# LATE CHANGE 1
+# Release 1.0 stays as it is. The patches of eco/ go onto a copy of the RTL, the interface and the
+# bench, and the ECO stages start from release 1.0's routed top.
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_COPIED := $(RTL) $(wildcard tb/*) doc/interface.rst
+
+$(eval $(call stamp,eco1_src,cp rtl tb doc,$(ECO1_PATCHES) $(ECO1_COPIED)))
+
+$(ECO1_SRC)/applied: $(STAMPS)/eco1_src
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb doc $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO1_SRC) -i $(CURDIR)/$$patch > /dev/null \
+	    || { echo "$$patch does not apply"; rm -rf $(ECO1_SRC); exit 1; }; done
+	@echo $(ECO1_PATCHES) > $@
+
+.PHONY: eco1-src bench-eco1
+eco1-src: $(ECO1_SRC)/applied
+
+# The sign-off's design, bench and coverage checks on the patched RTL
+bench-eco1: eco1-src
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu_eco1.toml --only lock,design,bench,coverage --out $(BUILD)/bench/bobolink_qu_eco1

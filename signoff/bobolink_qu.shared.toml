@@ -1,0 +1,117 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/bobolink_qu.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/bobolink_qu.sdc"]
+
+# The slice's whole sign-off run, on this GDS and RTL, binds the top's levels check.
+[[macro]]
+name = "qu_slice"
+lef = "build/slice/views/qu_slice.lef"
+gds = "build/slice/qu_slice.gds"
+report = "build/signoff_slice/report.json"
+lib = { SS = "build/slice/views/qu_slice_SS.lib", TT = "build/slice/views/qu_slice_TT.lib", FF = "build/slice/views/qu_slice_FF.lib" }
+
+[[macro]]
+name = "thermal_droop_sensor"
+lef = "views/thermal_droop_sensor.lef"
+lib = { SS = "views/thermal_droop_sensor_ss.lib", TT = "views/thermal_droop_sensor_tt.lib", FF = "views/thermal_droop_sensor_ff.lib" }
+model = ["models/thermal_droop_sensor_model.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# The outgoing event and answer flits hold their unused fields at 0 (Bobolink-QU interface,
+# Flits), so those bits of the port are constant.
+[[allow]]
+what = "constant_output"
+names = ["net_out_flit*"]
+reason = "unused fields of the event and answer flits are 0 by the flit formats"
+
+# CROSSINGS
+# Toggles and ready flags between the core, ring and sensor domains, each into a two-flop
+# synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_client.ack_toggle", "u_ring_client.cfg_toggle", "u_ring_client.request_toggle", "u_sensor_if.cfg_seen", "u_sensor_if.sensor_toggle", "u_ring_client.core_link_ready", "u_ring_client.ring_link_ready"]
+reason = "request, acknowledge and configuration toggles and the domains' ready flags, each through qu_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1_q", "u_ring_reset.stage2_q", "u_sensor_reset.stage1_q", "u_sensor_reset.stage2_q"]
+modes = ["func"]
+reason = "ring reset into the ring and sensor reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
+modes = ["func"]
+reason = "core reset into its reset synchronizer"
+
+# Held words, taken only once the toggle that announces them has passed its synchronizer.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_client.held_data", "u_ring_client.held_address", "u_ring_client.held_write"]
+to = ["u_ring_client.access_data", "u_ring_client.access_address", "u_ring_client.access_write"]
+gated_by = ["u_ring_client.request_toggle"]
+reason = "ring access held stable until its request toggle is seen in the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_client.read_data"]
+to = ["u_ring_client.core_read_data"]
+gated_by = ["u_ring_client.ack_toggle"]
+reason = "read word held stable until its acknowledge toggle is seen in the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_client.sensor_cfg"]
+to = ["u_sensor_if.cfg_enable", "u_sensor_if.cfg_mode", "u_sensor_if.cfg_trim"]
+gated_by = ["u_ring_client.cfg_toggle"]
+reason = "configuration word held stable until its toggle is seen in the sensor domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_if.sensor_code"]
+to = ["u_ring_client.last_code"]
+gated_by = ["u_sensor_if.sensor_toggle"]
+reason = "sensor reading held stable until its toggle is seen in the ring domain"
+
+# Each reset synchronizer is cleared at once when its reset falls, and the registers behind it
+# take that clear as a synchronous reset. A register caught at that edge is cleared on a later
+# one, since the reset is held for at least 100 ns (Bobolink-QU interface, Resets), and the
+# release is synchronized.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion through the reset synchronizers into synchronous resets; the held reset clears every register on a later edge, and release is synchronized"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are read only in scan_shift; in func scan_en holds every scan flop on D"
+
+# The die is fixed at RTL freeze (Bobolink-QU plan, RTL freeze).
+[[goal]]
+figure = "die_width_um"
+min = 733.10
+max = 733.11
+
+[[goal]]
+figure = "die_height_um"
+min = 183.59
+max = 183.61
