@@ -17,6 +17,16 @@ puts [join [concat $kit_libs(SS) [list $kit_sram_lib]] " "]
 TCL
 )
 
+# The top also holds the sensor macro and the ring clock, so its clock rule is off and
+# crossings are left to the sign-off.
+clocks="'clk'"
+rules=""
+if [ "$top" = bobolink_qu ]; then
+  libs="$libs views/thermal_droop_sensor_ss.lib"
+  clocks="'clk', 'ring_clk'"
+  rules="control_rule: off"
+fi
+
 mkdir -p "$work"
 work=$(cd "$work" && pwd -P)
 rm -rf "$work/in"
@@ -52,11 +62,12 @@ input_paths:
   - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
-liberty_files: [$(echo $libs | sed 's/ /, /g')]
+liberty_files: [$(for lib in $libs; do case $lib in /*) printf '%s, ' $lib;; *) printf '%s, ' $PWD/$lib;; esac; done | sed 's/, $//')]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [$clocks]
+$rules
 hints: ['in/stages']
 threads: 4
 budget_wall_s: 1200
