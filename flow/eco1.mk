@@ -39,3 +39,81 @@ $(ECO1)/synth/bobolink_qu.v: $(ECO1_SRC)/applied $(STAMPS)/eco1_synth
 eco1-synth: $(ECO1)/synth/bobolink_qu.v
 lec-eco1-synth: $(ECO1)/synth/bobolink_qu.v
 	$(LEC_RUN) bobolink_qu $(ECO1)/synth $< $(BUILD)/lec/eco1_synth
+
+# ECO STAGES
+# Each stage reads the database of the one before. The first reads release 1.0's routed top.
+ECO1_ENV := ECO_BUILD=$(ECO1) TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/bobolink_qu.sdc \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) LAYOUT_HOOK=$(LAYOUT_HOOK)
+$(eval $(call stamp,eco1_cones,$(PNR_RUN),flow/eco1/cones.tcl flow/common/kit.tcl))
+$(eval $(call stamp,eco1_netlist,$(PNR_RUN),flow/eco1/netlist.tcl $(TOP_COMMON)))
+
+$(ECO1)/cones.tcl: $(ECO1)/synth/bobolink_qu.v $(STAMPS)/eco1_cones
+	$(ECO1_ENV) $(PNR_RUN) -log $(ECO1)/cones.log flow/eco1/cones.tcl > /dev/null
+	@grep '^cones:' $(ECO1)/cones.log
+
+$(ECO1)/netlist.odb: $(TOP)/route.odb $(ECO1)/cones.tcl $(STAMPS)/eco1_netlist
+	$(ECO1_ENV) $(PNR_RUN) -log $(ECO1)/netlist.log flow/eco1/netlist.tcl > /dev/null
+	@grep '^eco:' $(ECO1)/netlist.log
+
+.PHONY: eco1-netlist
+eco1-netlist: $(ECO1)/netlist.odb
+$(eval $(call stamp,eco1_place,$(PNR_RUN),flow/eco1/place.tcl flow/eco1/windows.tcl $(TOP_COMMON)))
+
+$(ECO1)/place.odb: $(ECO1)/netlist.odb $(STAMPS)/eco1_place
+	$(ECO1_ENV) TOP_BUILD=$(ECO1) $(PNR_RUN) -log $(ECO1)/place.log flow/eco1/place.tcl > /dev/null
+	@grep '^eco:' $(ECO1)/place.log
+
+.PHONY: eco1-place
+eco1-place: $(ECO1)/place.odb
+$(eval $(call stamp,eco1_repair,$(PNR_RUN),flow/eco1/repair.tcl flow/eco1/windows.tcl $(TOP_COMMON)))
+
+$(ECO1)/repair.odb: $(ECO1)/place.odb $(STAMPS)/eco1_repair
+	REPAIR_STEP=design $(ECO1_ENV) TOP_BUILD=$(ECO1) $(PNR_RUN) -log $(ECO1)/repair.log flow/eco1/repair.tcl > /dev/null
+	@grep '^eco:' $(ECO1)/repair.log
+
+$(ECO1)/hold.odb: $(ECO1)/repair.odb $(STAMPS)/eco1_repair
+	REPAIR_STEP=hold $(ECO1_ENV) TOP_BUILD=$(ECO1) $(PNR_RUN) -log $(ECO1)/hold.log flow/eco1/repair.tcl > /dev/null
+	@grep '^eco:' $(ECO1)/hold.log
+
+.PHONY: eco1-repair
+eco1-repair: $(ECO1)/hold.odb
+$(eval $(call stamp,eco1_route,$(PNR_RUN),flow/eco1/route.tcl $(TOP_COMMON)))
+
+$(ECO1)/route.odb: $(ECO1)/hold.odb $(STAMPS)/eco1_route
+	$(ECO1_ENV) TOP_BUILD=$(ECO1) $(PNR_RUN) -log $(ECO1)/route.log flow/eco1/route.tcl > /dev/null
+	@grep '^eco:' $(ECO1)/route.log
+
+$(ECO1)/route.def $(ECO1)/route.v: $(ECO1)/route.odb
+
+.PHONY: eco1-route
+eco1-route: $(ECO1)/route.odb
+
+# EXTRACTION, GDS AND TIMING
+# The release's own scripts, run on the ECO's database
+$(ECO1)/route.spef: $(ECO1)/route.odb $(STAMPS)/top_extract
+	EXTRACT_STAGE=route $(ECO1_ENV) TOP_BUILD=$(ECO1) $(PNR_RUN) -log $(ECO1)/extract.log flow/top/extract.tcl > /dev/null
+
+$(ECO1)/bobolink_qu.gds: $(ECO1)/route.odb $(SLICE)/qu_slice.gds flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=$(ECO1)/route.def \
+	  -rd lefs="$(TOP_GDS_LEFS)" -rd blocks=$(SLICE)/qu_slice.gds -rd cells="$(SLICE_GDS_CELLS)" \
+	  -rd allow_empty='fakeregfile_.*|thermal_droop_sensor' \
+	  -rd out=$@ > $(ECO1)/gds.log 2>&1 || { tail -5 $(ECO1)/gds.log; rm -f $@; exit 1; }
+	@grep '^merge:' $(ECO1)/gds.log
+
+.PHONY: eco1-gds eco1-final-timing
+eco1-gds: $(ECO1)/bobolink_qu.gds
+eco1-final-timing: $(ECO1)/route.spef flow/top/final_timing.tcl
+	@for corner in SS FF; do for mode in func scan_shift; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner $(ECO1_ENV) TOP_BUILD=$(ECO1) \
+	    $(PNR_RUN) -log $(ECO1)/final_$${mode}_$$corner.log flow/top/final_timing.tcl > /dev/null || exit 1; \
+	  grep -H -E '^(worst slack|tns)' $(ECO1)/final_$${mode}_$$corner.log; \
+	done; done
+
+# FROZEN TABLE
+# The committed except list must equal the one written from this build; UPDATE=1 replaces it.
+.PHONY: eco1-frozen-list
+eco1-frozen-list: $(ECO1)/route.odb scripts/frozen_except.py
+	python3 scripts/frozen_except.py $(ECO1)/removed.txt $(ECO1)/cones.tcl $(ECO1)/frozen.toml
+	@if [ -n "$(UPDATE)" ]; then cp $(ECO1)/frozen.toml signoff/bobolink_qu_eco1.frozen.toml; fi
+	@cmp -s $(ECO1)/frozen.toml signoff/bobolink_qu_eco1.frozen.toml || \
+	  { echo "signoff/bobolink_qu_eco1.frozen.toml differs from the ECO of this build"; exit 1; }
