@@ -1,3 +1,9 @@
+# The timing audit of func at SS searches from each of the top's 1,594 port directions twice,
+# and each search visits every one of its 71,136 endpoints: 0.7 s on an idle machine and up to
+# 1.6 s beside four other timer sessions. It took 51.5 minutes here (run record
+# signoff_timeouts) and over 60 on a loaded machine, so every time-out is tripled (180 minutes).
+patience = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bobolink_qu.sdc"]
