@@ -1,4 +1,4 @@
-include = "signoff/qu_slice.limits.toml"
+include = ["signoff/qu_slice.limits.toml", "signoff/qu_slice.faults.toml"]
 design = "designs/qu_slice.json"
 
 [[mode]]
