@@ -8,15 +8,19 @@ ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 # Every bench test at more seeds than the sign-off's one, from unknown and from random register
-# states. The fault case breaks the find-first unit, and the sweep must fail on it.
+# states. The fault case breaks the find-first unit, and the sweep must fail on it. Its module is
+# made from the patch that the slice's faults check plants.
 BENCH_SEEDS_RUN := sh tools/bench_seeds.sh
 BENCH_SEEDS_UNKNOWN := $(shell seq 1 30)
 BENCH_SEEDS_RANDOM := $(shell seq 1 10)
 bench-seeds:
 	$(BENCH_SEEDS_RUN) $(BUILD)/bench_seeds "$(BENCH_SEEDS_UNKNOWN)" "$(BENCH_SEEDS_RANDOM)"
 
-bench-seeds-fault: tests/cases/find_first_not_one_hot.sv
-	@if $(BENCH_SEEDS_RUN) $(BUILD)/bench_seeds_fault 1 "" $< > $(BUILD)/bench_seeds_fault.log 2>&1; then \
+BENCH_SEEDS_FAULT_SOURCE := $(BUILD)/bench_seeds_fault_qu_find_first.sv
+bench-seeds-fault: tests/cases/find_first_not_one_hot.patch rtl/qu_find_first.sv
+	@mkdir -p $(BUILD)
+	@patch --batch --silent -o - rtl/qu_find_first.sv < $< > $(BENCH_SEEDS_FAULT_SOURCE)
+	@if $(BENCH_SEEDS_RUN) $(BUILD)/bench_seeds_fault 1 "" $(BENCH_SEEDS_FAULT_SOURCE) > $(BUILD)/bench_seeds_fault.log 2>&1; then \
 	  echo "the bench sweep passed a find-first that is not one-hot"; exit 1; fi
 	@grep -m1 '^bench seeds: .* [1-9][0-9]* failed' $(BUILD)/bench_seeds_fault.log
 
