@@ -61,7 +61,8 @@ Weaknesses that stay:
   unknown register states and at seeds 1 to 10 from random ones (`make bench-seeds`).
 - Mutant 29 at the top and mutants 5 and 97 at the slice survive; the bench notes
   (`tb/README.rst`) give why no stimulus within the interface's rules reaches them. The fault cases
-  of the bench's newer checks (`tests/cases/*.sv`) were seen to fail once by hand and are not in CI.
+  of the bench's newer checks (`tests/cases/*.patch`) are planted by the sign-off's faults check at
+  both levels, and each must fail the bench test written for it.
 - The unit's timing models agree with the layout tool's own timing of the routed top on all 80
   figures that `make handoff` compares, but not with the open timer's on six (`make
   model-timing-open`): on the setup of `rsp_ready` of four cores the models ask for up to 7.3 ps
