@@ -77,7 +77,8 @@
    "+test=ring_sensor",
    "+test=resets",
    "+test=workload",
-   "+test=latency"
+   "+test=latency",
+   "+test=sensor_peak"
   ],
   "timescale": "1ns/1ps"
  },
