@@ -176,14 +176,21 @@ early: $(SLICE)/5_place.def $(BUILD)/synth/bobolink_qu/bobolink_qu.v
 $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 
 # SIGN-OFF
-# Both levels from synthesis to GDS, the slice first, with the project's own checks of both,
-# then the slice's sign-off and the top's. The configurations read the default build folder.
+# Both levels from synthesis to GDS, the slice first, and late change 1 as an ECO on the routed
+# top, with the project's own checks of each. The slice is signed off first, since the tops'
+# levels checks read its run, and then release 1.0's top and the ECO top side by side. The
+# configurations read the default build folder.
+ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: handoff
 signoff: slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources bump-sources-fault \
   flat-timing flat-timing-fault check-floorplan slice-check-route top-check-route scan-shift-slice scan-shift-top \
-  four-state-slice four-state-top checks-faults
+  four-state-slice four-state-top checks-faults eco1-gds eco1-final-timing eco1-checks lec-eco1-synth
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml --out $(BUILD)/signoff_slice
-	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml --out $(BUILD)/signoff_top
+	@status=0; \
+	  $(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml --out $(BUILD)/signoff_top > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
+	  $(SIGNOFF) run $(ECO1_SIGNOFF_FLAGS) signoff/bobolink_qu_eco1.toml --out $(BUILD)/signoff_eco1 > $(BUILD)/signoff_eco1.log 2>&1 & eco=$$!; \
+	  wait $$top || status=1; wait $$eco || status=1; \
+	  tail -n 1 $(BUILD)/signoff_top.log $(BUILD)/signoff_eco1.log; exit $$status
 
 # BUMP FEED POINTS
 # The sign-off's supply sources follow the top's power grid. The committed list must equal

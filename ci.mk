@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step is a make target of its own; scripts/ci_steps.sh runs them
 # all, logs each under build/ci/ and ends with a pass and fail count.
-CI_STEPS := bench-top bench-slice bench-seeds bench-seeds-fault mutants-top mutants-slice ci-flow ci-flow-faults early-ci check-floorplan-ci
+CI_STEPS := bench-top bench-slice bench-eco1 lec-eco1-synth bench-seeds bench-seeds-fault mutants-top mutants-slice ci-flow ci-flow-faults early-ci check-floorplan-ci
 
 .PHONY: ci bench-seeds bench-seeds-fault mutants-top mutants-slice early-ci check-floorplan-ci
 ci:

@@ -66,7 +66,7 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=basic",
+   "+test=basic+latency",
    "+test=full_empty",
    "+test=park_wake",
    "+test=back_to_back",
@@ -77,7 +77,6 @@
    "+test=ring_sensor",
    "+test=resets",
    "+test=workload",
-   "+test=latency",
    "+test=sensor_peak"
   ],
   "timescale": "1ns/1ps"

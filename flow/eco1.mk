@@ -117,3 +117,21 @@ eco1-frozen-list: $(ECO1)/route.odb scripts/frozen_except.py
 	@if [ -n "$(UPDATE)" ]; then cp $(ECO1)/frozen.toml signoff/bobolink_qu_eco1.frozen.toml; fi
 	@cmp -s $(ECO1)/frozen.toml signoff/bobolink_qu_eco1.frozen.toml || \
 	  { echo "signoff/bobolink_qu_eco1.frozen.toml differs from the ECO of this build"; exit 1; }
+
+# PROJECT CHECKS OF THE ECO TOP
+# The release's checks, pointed at the ECO's database and netlists
+ECO1_FLAT_ENV := FLAT_TOP_NETLIST=$(ECO1)/route.v FLAT_TOP_SPEF=$(ECO1)/route.spef \
+  FLAT_SLICE_NETLIST=$(SLICE)/9_route.v FLAT_SLICE_SPEF=$(SLICE)/9_route.spef
+ECO1_CHECKS := CHECK_TOP_NETLIST=$(ECO1)/route.v CHECKS=$(ECO1)/checks FLAT=$(ECO1)/flat \
+  FLAT_INPUTS="$(ECO1)/route.v $(ECO1)/route.spef $(SLICE)/9_route.v $(SLICE)/9_route.spef" \
+  FLAT_ENV="$(ECO1_FLAT_ENV)"
+
+.PHONY: eco1-checks eco1-check-route eco1-scan-shift eco1-four-state eco1-flat-timing
+eco1-checks: eco1-check-route eco1-scan-shift eco1-four-state eco1-flat-timing eco1-frozen-list
+
+eco1-check-route: $(ECO1)/route.odb scripts/check_floorplan.tcl
+	CHECK_ODB=$(ECO1)/route.odb $(PNR_RUN) -log $(ECO1)/check_route.log scripts/check_floorplan.tcl > /dev/null
+	@grep -E '^(PASS|FAIL|N/A) |failed$$' $(ECO1)/check_route.log
+
+eco1-scan-shift eco1-four-state eco1-flat-timing: eco1-%: $(ECO1)/route.spef
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) $(subst scan-shift,scan-shift-top,$(subst four-state,four-state-top,$*))
