@@ -659,9 +659,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend faults "chain $chain ends after $flops flops"
   }
 }
+# Spare flops have their clock tied off, so they stay out of the chains until a change uses them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_driver ""
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL"} {
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set clock_driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+  }
+  if {[string match TIE* $clock_driver]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -669,7 +685,7 @@ if {$stitched != $scan_flops} {
   lappend faults "$stitched of $scan_flops scan flops on chains"
 }
 result scan_chains [expr {[llength $faults] == 0}] \
-  "$complete of $chain_count chains complete, $stitched flops; [join [lrange $faults 0 2] {; }]"
+  "$complete of $chain_count chains complete, $stitched flops, $spare_flops spare flops with a tied clock; [join [lrange $faults 0 2] {; }]"
 
 # ROUTING LAYERS
 set faults {}
