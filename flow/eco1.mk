@@ -135,3 +135,12 @@ eco1-check-route: $(ECO1)/route.odb scripts/check_floorplan.tcl
 
 eco1-scan-shift eco1-four-state eco1-flat-timing: eco1-%: $(ECO1)/route.spef
 	$(MAKE) --no-print-directory $(ECO1_CHECKS) $(subst scan-shift,scan-shift-top,$(subst four-state,four-state-top,$*))
+
+# Pictures of the ECO top and of its patch area
+$(ECO1)/patch.png $(ECO1)/route.png: $(ECO1)/route.def flow/eco1/picture.tcl
+	QT_QPA_PLATFORM=offscreen ECO_BUILD=$(ECO1) SLICE_LEF=$(TOP_SLICE_LEF) \
+	  openroad -no_init -exit flow/eco1/picture.tcl > $(ECO1)/picture.log 2>&1
+	@grep '^patch area' $(ECO1)/picture.log
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/patch.png
