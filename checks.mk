@@ -101,6 +101,15 @@ cell-accounting: scripts/cell_roles.tcl
 	  grep -E '^(placed cells|routed to synthesized)' $(ACCOUNTING)/$$level.txt | sed "s/^/$$level: /"; \
 	done
 
+# Late change 1, from release 1.0's routed top through the ECO's stages
+.PHONY: cell-accounting-eco1
+cell-accounting-eco1: scripts/cell_roles.tcl
+	@mkdir -p $(ACCOUNTING)
+	@rm -f $(ACCOUNTING)/eco1.txt
+	@ECO_BUILD=$(ACCOUNTING_FROM)/eco1 $(call cell_roles,eco1,$(ACCOUNTING_FROM)/slice,$(ACCOUNTING_FROM)/top,$(ACCOUNTING)/eco1) \
+	  || { grep '^cell roles: ' $(ACCOUNTING)/eco1.log | tail -3; exit 1; }
+	@grep -E '^(placed cells|routed to synthesized)' $(ACCOUNTING)/eco1.txt | sed "s/^/eco1: /"
+
 # The slice's stages must fail without 6_cts.odb, and with a cell that no rule gives a role to
 # in 3_pdn.odb. Each folder links the other stages, and each log must name its fault.
 ACCOUNTING_FAULTS := $(ACCOUNTING)/faults

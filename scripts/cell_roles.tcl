@@ -46,12 +46,38 @@ if {$level eq "slice"} {
     route          func       1
   }
   set eco_stage route
+} elseif {$level eq "eco1"} {
+  # Late change 1: release 1.0's routed top, then each stage of the ECO on it
+  set design "bobolink_qu, late change 1"
+  set folder $::env(ECO_BUILD)
+  set release_folder $::env(TOP_BUILD)
+  set netlist $::env(TOP_NETLIST)
+  set stages {
+    route          func       1
+    netlist        func       1
+    place          func       1
+    repair         func       1
+    hold           func       1
+    eco1_route     func       1
+  }
+  set eco_stage route
 } else {
-  fail "ACCOUNTING_LEVEL is $level, not slice or top"
+  fail "ACCOUNTING_LEVEL is $level, not slice, top or eco1"
+}
+
+# The ECO's stages lie in its own folder, where its routed stage is route.odb too.
+proc stage_file {stage} {
+  if {$::level ne "eco1"} {
+    return $::folder/$stage.odb
+  }
+  if {$stage eq "route"} {
+    return $::release_folder/route.odb
+  }
+  return $::folder/[string map {eco1_ {}} $stage].odb
 }
 
 set missing {}
-foreach input [concat [list $netlist] [lmap {stage mode propagated} $stages {string cat $folder/$stage.odb}]] {
+foreach input [concat [list $netlist] [lmap {stage mode propagated} $stages {stage_file $stage}]] {
   if {![file readable $input]} {
     lappend missing $input
   }
@@ -71,7 +97,9 @@ proc open_stage {stage mode propagated} {
     set ::sdc_mode $mode
     uplevel #0 {source flow/common/open.tcl}
   } else {
-    set ::top_stage_in $stage
+    set file [stage_file $stage]
+    set ::env(TOP_BUILD) [file dirname $file]
+    set ::top_stage_in [file rootname [file tail $file]]
     set ::top_sdc_mode $mode
     uplevel #0 {source flow/top/load.tcl}
   }
@@ -357,8 +385,21 @@ proc new_role {inst stage} {
     }
     return "clock buffers"
   }
+  if {$::level eq "eco1" && $stage eq "route"} {
+    return "release 1.0 repairs"
+  }
   if {$stage eq $::eco_stage} {
     return "ECO cells"
+  }
+  if {$::level eq "eco1"} {
+    foreach {pattern role} {spare_* "spare cells" eco1_feed_* "late change feed buffers" eco1_gate_* "late change cone gates"} {
+      if {[string match $pattern $name]} {
+        return $role
+      }
+    }
+    if {$kind eq "register"} {
+      return "late change registers"
+    }
   }
   set output [$inst getFirstOutput]
   if {$kind eq "logic" && $output ne "NULL"} {
@@ -406,7 +447,8 @@ set role_order {
   registers "clock gates" logic macros taps "edge cells" "tie cells" "scan stitch gates" "port buffers"
   "clock buffers" "clock delay stages" "long-net repeaters" "slew and load repair" "setup repair"
   "hold, scan shift" "hold, port input" "hold, register to register" "hold, clock crossing"
-  "hold, shift-only functional" "hold, output port" "ECO cells" fillers decaps
+  "hold, shift-only functional" "hold, output port" "ECO cells" "release 1.0 repairs" "late change registers"
+  "late change cone gates" "late change feed buffers" "spare cells" fillers decaps
 }
 
 # STAGE BY STAGE
