@@ -172,6 +172,72 @@ variants named below put the superseded rule back and must fail.
      - not yet covered: the models have one queue and one entry a core, and a model with two of each
        does not fit the five-minute run
 
-Every bench run passes except resets, which fails at present: ``req_ready`` is 1 while the core
-domain is in reset, and the first request after a reset is accepted in cycle 1, not cycle 0. Rows R7,
-S4 and S5 are therefore not yet covered by the bench.
+All twelve bench runs pass in release 1.0's sign-off, so rows R7, S4 and S5 are covered by the
+bench run resets as stated.
+
+Late change 1
+=============
+
+The plan for SENSOR_PEAK, made as an ECO on release 1.0's routed top (Bobolink-QU architecture,
+Late change 1), got the same review. Rows L1 to L3 are serious and each has a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - To change in the same ring cycle as SENSOR_CODE, the peak's next state compares
+       ``sensor_code`` itself, a ``sensor_clk`` word. The peak flops then become a new endpoint of the
+       sensor crossing, which lists only ``last_code``, and the comparator sits on an unqualified
+       word under the 1 ns bound in the sensor bay.
+     - serious
+     - The peak is updated from ``last_code`` one ring cycle later, and a reading that lands at the
+       edge of a clearing read is the first of the new interval.
+     - the crossings check of ``bobolink_qu_eco1`` with the crossing list of ``bobolink_qu``
+       unchanged, bench run sensor_peak (reads that meet a reading in the same cycle, counts that
+       must add up) and its fault cases eco1_peak_update_lost and eco1_peak_update_twice
+   * - L2
+     - The copied cones carry no wire buffers, so a net from the sensor bay to the west end breaks an
+       x1 flop's 46 fF limit at SS. A new flop spliced into the ``ring_clk`` chain gets a hop across
+       the sensor clock mux's late branch, and a hold repair in func alone leaves shift hold failing
+       at FF.
+     - serious
+     - After placement the ECO runs design repair at SS, then hold repair at FF in func and in
+       scan_shift, then extraction, the top's timing and flat timing. Each released input of a cone
+       enters through a feed buffer of its own, so that repair can work on new nets alone.
+     - the ECO's sign-off (slack and electrical in both modes) and flat timing of the ECO top; the
+       ECO record lists the buffers that the repairs added
+   * - L3
+     - The fill stage fills every row before routing, so the routed top has no free sites. Once
+       fillers are removed, a [frozen] placement counts every removed cell, and clock_tree counts each
+       new flop as an added sink.
+     - serious
+     - Fillers are removed only around the new cells and put back after. [frozen] keeps ports, pins,
+       pin order, outline, placement and the clock tree, with a generated except list for the removed
+       gates, the new registers and the spare flops.
+     - the frozen check of ``bobolink_qu_eco1``, with cells added, removed and moved and nets routed
+       again in the ECO record
+   * - L4
+     - A read of 0x018 changes from ERROR to OK, so the response status bits change too.
+     - minor
+     - The cones of the status bits are copied with those of the read data.
+     - bench runs ring_sensor and resets (0x018 read OK, before and after ring reset), fault case
+       eco1_peak_read_error
+   * - L5
+     - With one reading every 50 ns and a read every 300 us, an 8-bit count always saturates.
+     - minor
+     - The count is 16 bits ([31:16]) and saturates at 65,535.
+     - bench run sensor_peak (65,600 readings with ``clk`` stopped), fault cases eco1_peak_count_wraps
+       and eco1_peak_frozen_at_saturation
+   * - L6
+     - The sensor model's code carries ``cfg_mode`` in its top bits, so a peak spans a configuration
+       change.
+     - minor
+     - A SENSOR_CFG write does not clear the peak, and software reads it once to start afresh.
+     - bench run sensor_peak (three configurations in one interval), fault case
+       eco1_peak_cfg_write_clears
