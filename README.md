@@ -82,7 +82,8 @@ The test command, which CI runs on a clean checkout (`.ci/run`):
 
     make ci
 
-It runs the sign-off's design, bench, coverage and mutant checks of both levels, the bench sweep over seeds
+It runs the sign-off's design, bench, coverage and mutant checks of both levels, the design, bench and
+coverage checks of late change 1 with the proof of its synthesized netlist, the bench sweep over seeds
 and its fault case, the slice flow through global placement with its equivalence proof, the flow's
 fault cases, the early constraint checks of both levels and the floorplan check, and ends with a
 pass and fail count.
@@ -105,7 +106,12 @@ Other targets:
 | `make model-timing-open` | the timing models against the open timer's own timing of the routed top (six misses, listed below) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, sensor views, slice budgets) into `build/handoff/`, each checked, with a manifest; `make handoff-faults` shows each check failing on a damaged view |
 | `make cell-accounting` | the cells that each stage of both levels adds, by role (`ACCOUNTING_FROM` names another build) |
-| `make signoff` | both levels from a clean checkout to GDS, the project's own checks of both, then the sign-off of each |
+| `make eco1-src bench-eco1` | late change 1's patches (`eco/`) applied to a copy of the RTL, the interface and the bench, and the sign-off's design, bench and coverage checks on it |
+| `make eco1-synth lec-eco1-synth` | synthesis of the patched top and its proof against the patched RTL |
+| `make eco1-gds eco1-final-timing` | the ECO on release 1.0's routed top (cones, sweep, spares, placement, repairs, routing), its GDS and its own final timing |
+| `make eco1-checks` | floorplan, scan shift, four-state and flat timing on the ECO top, and its frozen except list against `signoff/bobolink_qu_eco1.frozen.toml` (`UPDATE=1` rewrites it) |
+| `make cell-accounting-eco1 eco1-picture` | the ECO's cells by role, and a picture of its patch area |
+| `make signoff` | both levels from a clean checkout to GDS and the ECO on the routed top, the project's own checks of each, then the sign-off of the slice, and of release 1.0's top and the ECO top side by side |
 
 The project needs the sign-off command `signoff`, the four tools described in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), and the open tools on the machine: Verilator,
@@ -125,6 +131,8 @@ Yosys, OpenROAD, KLayout and, for the models, rumur. The ASAP7 kit is read from 
 | `flow/` | the layout stages of each level, and their make fragments |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the four tools |
+| `eco/` | late change 1 as patches to the RTL, the interface and the bench |
+| `designs/` | the design files of the slice and of late change 1 |
 | `signoff/` | sign-off configurations; the limits files are locked copies |
 | `doc/` | the plan, the interface, the design review and the integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
