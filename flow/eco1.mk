@@ -100,8 +100,17 @@ $(ECO1)/bobolink_qu.gds: $(ECO1)/route.odb $(SLICE)/qu_slice.gds flow/common/mer
 	  -rd out=$@ > $(ECO1)/gds.log 2>&1 || { tail -5 $(ECO1)/gds.log; rm -f $@; exit 1; }
 	@grep '^merge:' $(ECO1)/gds.log
 
-.PHONY: eco1-gds eco1-final-timing
+# Timing models, one corner a run, and the abstract with the SS model
+ECO1_VIEWS := $(foreach corner,SS TT FF,$(ECO1)/views/bobolink_qu_$(corner).lib)
+
+$(ECO1)/views/bobolink_qu_%.lib: $(ECO1)/route.odb $(ECO1)/route.spef $(STAMPS)/top_views
+	VIEW_CORNER=$* $(ECO1_ENV) TOP_BUILD=$(ECO1) $(PNR_RUN) -log $(ECO1)/views_$*.log flow/top/views.tcl > /dev/null
+
+$(ECO1)/views/bobolink_qu.lef $(ECO1)/views/bobolink_qu_func.sdc: $(ECO1)/views/bobolink_qu_SS.lib
+
+.PHONY: eco1-gds eco1-views eco1-final-timing
 eco1-gds: $(ECO1)/bobolink_qu.gds
+eco1-views: $(ECO1_VIEWS)
 eco1-final-timing: $(ECO1)/route.spef flow/top/final_timing.tcl
 	@for corner in SS FF; do for mode in func scan_shift; do \
 	  REPORT_MODE=$$mode REPORT_CORNER=$$corner $(ECO1_ENV) TOP_BUILD=$(ECO1) \
