@@ -129,19 +129,3 @@ cell-accounting-faults: scripts/cell_roles.tcl tests/cases/slice_spare_cell.tcl
 	  || { echo "missing: failed for another reason"; tail -5 $(ACCOUNTING_FAULTS)/missing.log; exit 1; }
 	@grep -m1 -E '^cell roles: 3_pdn: no role for spare_buffer ' $(ACCOUNTING_FAULTS)/spare.log | sed 's/^/spare: caught: /' | grep . \
 	  || { echo "spare: failed for another reason"; tail -5 $(ACCOUNTING_FAULTS)/spare.log; exit 1; }
-
-# MODEL TIMING FAULT
-# A copy of the SS model whose late clock-to-output arc of core3_rsp_valid is 5% slower must
-# fail the comparison with the routed top, on that figure.
-MODEL_FAULT := $(BUILD)/model_timing/fault
-
-.PHONY: model-timing-fault
-model-timing-fault: $(BUILD)/model_timing/top_SS.txt $(TOP)/views/bobolink_qu_SS.lib scripts/model_timing.tcl \
-  scripts/compare_model.py tests/cases/top_model_arc_scaled.py
-	@rm -rf $(MODEL_FAULT) && mkdir -p $(MODEL_FAULT)
-	python3 tests/cases/top_model_arc_scaled.py $(TOP)/views/bobolink_qu_SS.lib $(MODEL_FAULT)/bobolink_qu_SS.lib
-	@MODEL_SIDE=model MODEL_CORNER=SS MODEL_TOP_NETLIST=$(TOP)/route.v MODEL_LIB=$(MODEL_FAULT)/bobolink_qu_SS.lib \
-	  MODEL_OUT=$(MODEL_FAULT) $(STA) $(STA_FLAGS) scripts/model_timing.tcl > $(MODEL_FAULT)/model_SS.log 2>&1
-	@if python3 scripts/compare_model.py $(BUILD)/model_timing/top_SS.txt $(MODEL_FAULT)/model_SS.log SS \
-	  > $(MODEL_FAULT)/compare.log; then echo "model timing passed a damaged model"; exit 1; fi
-	@grep -E '^SS +core3 +clock_to_output_max .*FAIL$$' $(MODEL_FAULT)/compare.log

@@ -2,30 +2,52 @@
 # Everything the chip team takes, in one folder with a manifest: the unit's GDS, abstract,
 # timing models, routed netlists, parasitics and constraints of both levels, the sensor's
 # views, and the slice budgets with the flat timing behind them. Each view is checked first.
+# HANDOFF_RELEASE picks the top: 1.1 is late change 1's ECO top, 1.0 the signed-off top of
+# release 1.0. The checks of each release keep their own folders.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_TOP := $(ECO1)
+HANDOFF_FLAT := $(ECO1)/flat
+HANDOFF_FLAT_TIMING := eco1-flat-timing
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CHECKS := $(BUILD)/handoff_checks
+else ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP := $(TOP)
+HANDOFF_FLAT := $(FLAT)
+HANDOFF_FLAT_TIMING := flat-timing
+HANDOFF := $(BUILD)/handoff_1.0
+else
+$(error HANDOFF_RELEASE is 1.1 or 1.0, not $(HANDOFF_RELEASE))
+endif
+HANDOFF_CHECKS := $(BUILD)/handoff_checks/$(HANDOFF_RELEASE)
+HANDOFF_FAULTS := $(HANDOFF_FAULTS)/$(HANDOFF_RELEASE)
+HANDOFF_VIEWS := $(foreach corner,SS TT FF,$(HANDOFF_TOP)/views/bobolink_qu_$(corner).lib)
 STA := sta
 STA_FLAGS := -no_splash -exit
 TOP_MODES := func scan_shift
-TOP_SDCS := $(foreach mode,$(TOP_MODES),$(TOP)/views/bobolink_qu_$(mode).sdc)
+HANDOFF_SDCS := $(foreach mode,$(TOP_MODES),$(HANDOFF_TOP)/views/bobolink_qu_$(mode).sdc)
 
 # CONSTRAINTS OF EACH MODE
 # Written whole from a timing session of the routed top, so that they read without the
 # sign-off's helper that picks the budgets' reference register.
-$(TOP)/views/bobolink_qu_%.sdc: $(TOP)/route.odb $(TOP)/route.spef $(STAMPS)/top_views
-	VIEW_MODE=$* $(TOP_ENV) $(PNR_RUN) -log $(TOP)/views_$*.log flow/top/views.tcl > /dev/null
+# $(call mode_sdc,FOLDER,ENV): the rule of a routed top in FOLDER, whose stages run with ENV
+define mode_sdc
+$(1)/views/bobolink_qu_%.sdc: $(1)/route.odb $(1)/route.spef $(STAMPS)/top_views
+	VIEW_MODE=$$* $(2) $(PNR_RUN) -log $(1)/views_$$*.log flow/top/views.tcl > /dev/null
+endef
+$(eval $(call mode_sdc,$(TOP),$(TOP_ENV)))
+$(eval $(call mode_sdc,$(ECO1),$(ECO1_ENV) TOP_BUILD=$(ECO1)))
 
 # Each written file, read alone by the open timer at SS and FF on the routed top, must apply
 # every line and leave no negative slack.
 # $(call sdc_check_run,MODE,CORNER,SDC,LOG)
 define sdc_check_run
-SDC_CHECK_MODE=$(1) SDC_CHECK_CORNER=$(2) SDC_CHECK_FILE=$(3) SDC_CHECK_NETLIST=$(TOP)/route.v \
-  SDC_CHECK_SPEF=$(TOP)/route.spef SDC_CHECK_SLICE_VIEWS=$(SLICE)/views $(STA) $(STA_FLAGS) scripts/check_sdc.tcl > $(4) 2>&1 \
+SDC_CHECK_MODE=$(1) SDC_CHECK_CORNER=$(2) SDC_CHECK_FILE=$(3) SDC_CHECK_NETLIST=$(HANDOFF_TOP)/route.v \
+  SDC_CHECK_SPEF=$(HANDOFF_TOP)/route.spef SDC_CHECK_SLICE_VIEWS=$(SLICE)/views $(STA) $(STA_FLAGS) scripts/check_sdc.tcl > $(4) 2>&1 \
   && ! grep -E '^Warning.*$(notdir $(3))' $(4)
 endef
 
 define sdc_check
-$(HANDOFF_CHECKS)/sdc_$(1)_$(2).log: $(TOP)/views/bobolink_qu_$(1).sdc $(TOP)/route.v $(TOP)/route.spef $(SLICE_VIEWS) scripts/check_sdc.tcl
+$(HANDOFF_CHECKS)/sdc_$(1)_$(2).log: $(HANDOFF_TOP)/views/bobolink_qu_$(1).sdc $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE_VIEWS) scripts/check_sdc.tcl
 	@mkdir -p $(HANDOFF_CHECKS)
 	@$(call sdc_check_run,$(1),$(2),$$<,$$@.new) || { grep '^sdc check' $$@.new; tail -3 $$@.new; exit 1; }
 	@mv $$@.new $$@
@@ -37,20 +59,20 @@ HANDOFF_SDC_CHECKS := $(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(HANDO
 # The project's own constraints, which source the sign-off's helper, must fail, and so must a
 # written file with a line that names a port the block does not have.
 .PHONY: handoff-sdc-fault
-handoff-sdc-fault: $(TOP)/views/bobolink_qu_func.sdc $(TOP)/route.v $(TOP)/route.spef $(SLICE_VIEWS) scripts/check_sdc.tcl \
+handoff-sdc-fault: $(HANDOFF_TOP)/views/bobolink_qu_func.sdc $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE_VIEWS) scripts/check_sdc.tcl \
   tests/cases/top_sdc_unmatched.py
-	@mkdir -p $(FAULTS)/handoff
-	@if $(call sdc_check_run,func,SS,constraints/bobolink_qu.sdc,$(FAULTS)/handoff/sdc_sourced.log); then \
+	@mkdir -p $(HANDOFF_FAULTS)
+	@if $(call sdc_check_run,func,SS,constraints/bobolink_qu.sdc,$(HANDOFF_FAULTS)/sdc_sourced.log); then \
 	  echo "the sdc check passed constraints that source other files"; exit 1; fi
-	@grep -E '^sdc check: .* sources other files' $(FAULTS)/handoff/sdc_sourced.log
-	python3 tests/cases/top_sdc_unmatched.py $< $(FAULTS)/handoff/bobolink_qu_func.sdc
-	@if $(call sdc_check_run,func,SS,$(FAULTS)/handoff/bobolink_qu_func.sdc,$(FAULTS)/handoff/sdc_unmatched.log); then \
+	@grep -E '^sdc check: .* sources other files' $(HANDOFF_FAULTS)/sdc_sourced.log
+	python3 tests/cases/top_sdc_unmatched.py $< $(HANDOFF_FAULTS)/bobolink_qu_func.sdc
+	@if $(call sdc_check_run,func,SS,$(HANDOFF_FAULTS)/bobolink_qu_func.sdc,$(HANDOFF_FAULTS)/sdc_unmatched.log); then \
 	  echo "the sdc check passed a line that applies to nothing"; exit 1; fi
-	@grep -m1 -E '^Warning.*bobolink_qu_func\.sdc.*core8_rsp_valid' $(FAULTS)/handoff/sdc_unmatched.log
+	@grep -m1 -E '^Warning.*bobolink_qu_func\.sdc.*core8_rsp_valid' $(HANDOFF_FAULTS)/sdc_unmatched.log
 
 # ABSTRACT
 # The floorplan check holds the abstract's pins to the interface, as it does the placed top.
-$(HANDOFF_CHECKS)/lef.log: $(TOP)/views/bobolink_qu.lef scripts/check_floorplan.tcl doc/interface.rst
+$(HANDOFF_CHECKS)/lef.log: $(HANDOFF_TOP)/views/bobolink_qu.lef scripts/check_floorplan.tcl doc/interface.rst
 	@mkdir -p $(HANDOFF_CHECKS)
 	@CHECK_LEF=$< $(PNR_RUN) -log $@.new scripts/check_floorplan.tcl > /dev/null || { grep -E '^FAIL |failed$$' $@.new; exit 1; }
 	@mv $@.new $@
@@ -58,18 +80,18 @@ $(HANDOFF_CHECKS)/lef.log: $(TOP)/views/bobolink_qu.lef scripts/check_floorplan.
 
 # Two neighbouring pins swapped in a copy of the abstract must fail the order check.
 .PHONY: handoff-lef-fault
-handoff-lef-fault: $(TOP)/views/bobolink_qu.lef scripts/check_floorplan.tcl tests/cases/top_lef_pins_swapped.py
-	@mkdir -p $(FAULTS)/handoff
-	python3 tests/cases/top_lef_pins_swapped.py $< $(FAULTS)/handoff/bobolink_qu.lef
-	@if CHECK_LEF=$(FAULTS)/handoff/bobolink_qu.lef $(PNR_RUN) -log $(FAULTS)/handoff/lef.log \
+handoff-lef-fault: $(HANDOFF_TOP)/views/bobolink_qu.lef scripts/check_floorplan.tcl tests/cases/top_lef_pins_swapped.py
+	@mkdir -p $(HANDOFF_FAULTS)
+	python3 tests/cases/top_lef_pins_swapped.py $< $(HANDOFF_FAULTS)/bobolink_qu.lef
+	@if CHECK_LEF=$(HANDOFF_FAULTS)/bobolink_qu.lef $(PNR_RUN) -log $(HANDOFF_FAULTS)/lef.log \
 	  scripts/check_floorplan.tcl > /dev/null; then echo "the floorplan check passed swapped pins"; exit 1; fi
-	@grep -E '^FAIL  pin_order .*south pin [0-9]+ is core5_rsp_tag\[4\]' $(FAULTS)/handoff/lef.log
+	@grep -E '^FAIL  pin_order .*south pin [0-9]+ is core5_rsp_tag\[4\]' $(HANDOFF_FAULTS)/lef.log
 
 # MERGED GDS
 # Every slice placement must carry the slice's own layout. The sensor and the register file
 # ship none and stay empty cells.
 GDS_EMPTY := fakeregfile_.*|thermal_droop_sensor
-$(HANDOFF_CHECKS)/gds.log: $(TOP)/bobolink_qu.gds scripts/check_gds.py
+$(HANDOFF_CHECKS)/gds.log: $(HANDOFF_TOP)/bobolink_qu.gds scripts/check_gds.py
 	@mkdir -p $(HANDOFF_CHECKS)
 	@klayout -zz -r scripts/check_gds.py -rd gds=$< -rd slices=8 -rd allow_empty='$(GDS_EMPTY)' > $@.new 2>&1 \
 	  || { cat $@.new; exit 1; }
@@ -78,12 +100,12 @@ $(HANDOFF_CHECKS)/gds.log: $(TOP)/bobolink_qu.gds scripts/check_gds.py
 
 # A copy of the GDS without one slice placement must fail.
 .PHONY: handoff-gds-fault
-handoff-gds-fault: $(TOP)/bobolink_qu.gds scripts/check_gds.py tests/cases/top_gds_slice_lost.py
-	@mkdir -p $(FAULTS)/handoff
-	klayout -zz -r tests/cases/top_gds_slice_lost.py -rd gds=$< -rd out=$(FAULTS)/handoff/bobolink_qu.gds
-	@if klayout -zz -r scripts/check_gds.py -rd gds=$(FAULTS)/handoff/bobolink_qu.gds -rd slices=8 \
-	  -rd allow_empty='$(GDS_EMPTY)' > $(FAULTS)/handoff/gds.log 2>&1; then echo "the GDS check passed a lost slice"; exit 1; fi
-	@grep -E '^gds check: 7 placements of qu_slice' $(FAULTS)/handoff/gds.log
+handoff-gds-fault: $(HANDOFF_TOP)/bobolink_qu.gds scripts/check_gds.py tests/cases/top_gds_slice_lost.py
+	@mkdir -p $(HANDOFF_FAULTS)
+	klayout -zz -r tests/cases/top_gds_slice_lost.py -rd gds=$< -rd out=$(HANDOFF_FAULTS)/bobolink_qu.gds
+	@if klayout -zz -r scripts/check_gds.py -rd gds=$(HANDOFF_FAULTS)/bobolink_qu.gds -rd slices=8 \
+	  -rd allow_empty='$(GDS_EMPTY)' > $(HANDOFF_FAULTS)/gds.log 2>&1; then echo "the GDS check passed a lost slice"; exit 1; fi
+	@grep -E '^gds check: 7 placements of qu_slice' $(HANDOFF_FAULTS)/gds.log
 
 # TIMING MODEL AGAINST THE ROUTED TOP
 # Each interface's worst input and output at SS and FF, on the model in the open timer and on
@@ -91,26 +113,26 @@ handoff-gds-fault: $(TOP)/bobolink_qu.gds scripts/check_gds.py tests/cases/top_g
 # writes the model. The comparison fails beyond 2 ps or 2%. The open timer reads some input paths
 # of the routed top up to 8 ps faster than the layout tool does, so its own figures of the top
 # are compared apart (model-timing-open).
-MODEL_TIMING := $(BUILD)/model_timing
+MODEL_TIMING := $(BUILD)/model_timing/$(HANDOFF_RELEASE)
 
 # $(call model_top_figures,CORNER,RUN,STEM)
 define model_top_figures
 @mkdir -p $(MODEL_TIMING)
-@MODEL_SIDE=top MODEL_CORNER=$(1) MODEL_TOP_NETLIST=$(TOP)/route.v MODEL_TOP_SPEF=$(TOP)/route.spef \
+@MODEL_SIDE=top MODEL_CORNER=$(1) MODEL_TOP_NETLIST=$(HANDOFF_TOP)/route.v MODEL_TOP_SPEF=$(HANDOFF_TOP)/route.spef \
   MODEL_SLICE_LIB=$(SLICE)/views/qu_slice_$(1).lib $(2) scripts/model_timing.tcl > $(3).log 2>&1 \
   || { grep '^model timing' $(3).log; tail -3 $(3).log; exit 1; }
 @grep '^figure ' $(3).log > $(3).txt
 endef
 
-$(MODEL_TIMING)/top_%.txt: $(TOP)/route.v $(TOP)/route.spef $(SLICE)/views/qu_slice_%.lib constraints/bobolink_qu.sdc scripts/model_timing.tcl
+$(MODEL_TIMING)/top_%.txt: $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE)/views/qu_slice_%.lib constraints/bobolink_qu.sdc scripts/model_timing.tcl
 	$(call model_top_figures,$*,$(PNR_RUN),$(MODEL_TIMING)/top_$*)
 
-$(MODEL_TIMING)/open_%.txt: $(TOP)/route.v $(TOP)/route.spef $(SLICE)/views/qu_slice_%.lib constraints/bobolink_qu.sdc scripts/model_timing.tcl
+$(MODEL_TIMING)/open_%.txt: $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE)/views/qu_slice_%.lib constraints/bobolink_qu.sdc scripts/model_timing.tcl
 	$(call model_top_figures,$*,$(STA) $(STA_FLAGS),$(MODEL_TIMING)/open_$*)
 
-$(MODEL_TIMING)/model_%.txt: $(TOP)/views/bobolink_qu_%.lib $(TOP)/route.v scripts/model_timing.tcl
+$(MODEL_TIMING)/model_%.txt: $(HANDOFF_TOP)/views/bobolink_qu_%.lib $(HANDOFF_TOP)/route.v scripts/model_timing.tcl
 	@mkdir -p $(@D)/$*
-	@MODEL_SIDE=model MODEL_CORNER=$* MODEL_TOP_NETLIST=$(TOP)/route.v MODEL_LIB=$< MODEL_OUT=$(@D)/$* \
+	@MODEL_SIDE=model MODEL_CORNER=$* MODEL_TOP_NETLIST=$(HANDOFF_TOP)/route.v MODEL_LIB=$< MODEL_OUT=$(@D)/$* \
 	  $(STA) $(STA_FLAGS) scripts/model_timing.tcl > $(@D)/model_$*.log 2>&1 \
 	  || { grep '^model timing' $(@D)/model_$*.log; tail -3 $(@D)/model_$*.log; exit 1; }
 	@grep '^figure ' $(@D)/model_$*.log > $@
@@ -142,33 +164,34 @@ endef
 
 SENSOR_FILES := views/thermal_droop_sensor.lef $(foreach corner,ss tt ff,views/thermal_droop_sensor_$(corner).lib) \
   models/thermal_droop_sensor_model.sv rtl/thermal_droop_sensor.sv
-HANDOFF_INPUTS := $(TOP)/bobolink_qu.gds $(TOP)/views/bobolink_qu.lef $(TOP_VIEWS) $(TOP_SDCS) \
-  $(TOP)/route.v $(TOP)/route.spef $(SLICE)/9_route.v $(SLICE)/9_route.spef $(SLICE_VIEWS) constraints/qu_slice.sdc \
+HANDOFF_INPUTS := $(HANDOFF_TOP)/bobolink_qu.gds $(HANDOFF_TOP)/views/bobolink_qu.lef $(HANDOFF_VIEWS) $(HANDOFF_SDCS) \
+  $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE)/9_route.v $(SLICE)/9_route.spef $(SLICE_VIEWS) constraints/qu_slice.sdc \
   $(SENSOR_FILES) $(HANDOFF_CHECKS)/gds.log $(HANDOFF_CHECKS)/lef.log $(HANDOFF_SDC_CHECKS) $(MODEL_TIMING)/compare.log
 
-# Flat timing of the top with its eight slices runs first; it fails on any negative slack.
-handoff: $(HANDOFF_INPUTS) flat-timing
+# Flat timing of the delivered top with its eight slices runs first; it fails on any negative
+# slack.
+handoff: $(HANDOFF_INPUTS) $(HANDOFF_FLAT_TIMING)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@printf 'file\tcontent\tlevel\tcorner\tmd5\n' > $(HANDOFF)/manifest.tsv
-	$(call deliver,$(TOP)/bobolink_qu.gds,bobolink_qu.gds,bobolink_qu,all,layout with the eight slices merged)
-	$(call deliver,$(TOP)/views/bobolink_qu.lef,bobolink_qu.lef,bobolink_qu,all,abstract)
-	$(foreach corner,SS TT FF,$(call deliver,$(TOP)/views/bobolink_qu_$(corner).lib,bobolink_qu_$(corner).lib,bobolink_qu,$(corner),timing model)$(newline))
-	$(call deliver,$(TOP)/route.v,bobolink_qu.v,bobolink_qu,all,routed netlist)
-	$(call deliver,$(TOP)/route.spef,bobolink_qu.spef,bobolink_qu,all,extracted parasitics)
+	$(call deliver,$(HANDOFF_TOP)/bobolink_qu.gds,bobolink_qu.gds,bobolink_qu,all,layout with the eight slices merged)
+	$(call deliver,$(HANDOFF_TOP)/views/bobolink_qu.lef,bobolink_qu.lef,bobolink_qu,all,abstract)
+	$(foreach corner,SS TT FF,$(call deliver,$(HANDOFF_TOP)/views/bobolink_qu_$(corner).lib,bobolink_qu_$(corner).lib,bobolink_qu,$(corner),timing model)$(newline))
+	$(call deliver,$(HANDOFF_TOP)/route.v,bobolink_qu.v,bobolink_qu,all,routed netlist)
+	$(call deliver,$(HANDOFF_TOP)/route.spef,bobolink_qu.spef,bobolink_qu,all,extracted parasitics)
 	$(call deliver,$(SLICE)/9_route.v,qu_slice.v,qu_slice,all,routed netlist)
 	$(call deliver,$(SLICE)/9_route.spef,qu_slice.spef,qu_slice,all,extracted parasitics)
-	$(foreach mode,$(TOP_MODES),$(call deliver,$(TOP)/views/bobolink_qu_$(mode).sdc,bobolink_qu_$(mode).sdc,bobolink_qu,all,constraints of $(mode)$(comma) written out)$(newline))
+	$(foreach mode,$(TOP_MODES),$(call deliver,$(HANDOFF_TOP)/views/bobolink_qu_$(mode).sdc,bobolink_qu_$(mode).sdc,bobolink_qu,all,constraints of $(mode)$(comma) written out)$(newline))
 	$(call deliver,constraints/qu_slice.sdc,qu_slice.sdc,qu_slice,all,slice budgets and constraints (SDC_MODE picks the mode))
 	$(foreach corner,SS TT FF,$(call deliver,$(SLICE)/views/qu_slice_$(corner).lib,qu_slice_$(corner).lib,qu_slice,$(corner),slice timing model)$(newline))
-	$(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(call deliver,$(FLAT)/$(mode)_$(corner).log,flat_timing_$(mode)_$(corner).log,bobolink_qu with eight qu_slice,$(corner),flat timing of $(mode) behind the slice budgets)$(newline)))
+	$(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(call deliver,$(HANDOFF_FLAT)/$(mode)_$(corner).log,flat_timing_$(mode)_$(corner).log,bobolink_qu with eight qu_slice,$(corner),flat timing of $(mode) behind the slice budgets)$(newline)))
 	$(call deliver,views/thermal_droop_sensor.lef,thermal_droop_sensor.lef,thermal_droop_sensor,all,sensor abstract)
 	$(foreach corner,SS TT FF,$(call deliver,views/thermal_droop_sensor_$(call lower,$(corner)).lib,thermal_droop_sensor_$(call lower,$(corner)).lib,thermal_droop_sensor,$(corner),sensor timing model from its datasheet)$(newline))
 	$(call deliver,models/thermal_droop_sensor_model.sv,thermal_droop_sensor_model.sv,thermal_droop_sensor,all,sensor simulation model)
 	$(call deliver,rtl/thermal_droop_sensor.sv,thermal_droop_sensor.sv,thermal_droop_sensor,all,sensor stub)
 	$(call deliver,$(MODEL_TIMING)/compare.log,model_timing.txt,bobolink_qu,SS and FF,timing models against the routed top)
-	@column -t -s "$$(printf '\t')" $(HANDOFF)/manifest.tsv > $(HANDOFF)/MANIFEST
+	@{ echo 'Bobolink-QU release $(HANDOFF_RELEASE)'; echo; column -t -s "$$(printf '\t')" $(HANDOFF)/manifest.tsv; } > $(HANDOFF)/MANIFEST
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/manifest.tsv) - 1)) files of release $(HANDOFF_RELEASE) in $(HANDOFF)"
 	@rm $(HANDOFF)/manifest.tsv
-	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files in $(HANDOFF)"
 
 comma := ,
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
@@ -177,6 +200,28 @@ define newline
 
 endef
 
+# MODEL TIMING FAULT
+# A copy of the SS model whose late clock-to-output arc of core3_rsp_valid is 5% slower must
+# fail the comparison with the routed top, on that figure.
+MODEL_FAULT := $(MODEL_TIMING)/fault
+
+.PHONY: model-timing-fault
+model-timing-fault: $(MODEL_TIMING)/top_SS.txt $(HANDOFF_TOP)/views/bobolink_qu_SS.lib scripts/model_timing.tcl \
+  scripts/compare_model.py tests/cases/top_model_arc_scaled.py
+	@rm -rf $(MODEL_FAULT) && mkdir -p $(MODEL_FAULT)
+	python3 tests/cases/top_model_arc_scaled.py $(HANDOFF_TOP)/views/bobolink_qu_SS.lib $(MODEL_FAULT)/bobolink_qu_SS.lib
+	@MODEL_SIDE=model MODEL_CORNER=SS MODEL_TOP_NETLIST=$(HANDOFF_TOP)/route.v MODEL_LIB=$(MODEL_FAULT)/bobolink_qu_SS.lib \
+	  MODEL_OUT=$(MODEL_FAULT) $(STA) $(STA_FLAGS) scripts/model_timing.tcl > $(MODEL_FAULT)/model_SS.log 2>&1
+	@if python3 scripts/compare_model.py $(MODEL_TIMING)/top_SS.txt $(MODEL_FAULT)/model_SS.log SS \
+	  > $(MODEL_FAULT)/compare.log; then echo "model timing passed a damaged model"; exit 1; fi
+	@grep -E '^SS +core3 +clock_to_output_max .*FAIL$$' $(MODEL_FAULT)/compare.log
+
 # Each check of the hand-off on its own bad input.
 .PHONY: handoff-faults
 handoff-faults: handoff-lef-fault handoff-gds-fault handoff-sdc-fault model-timing-fault
+
+# RELEASE 1.0
+# Release 1.0's signed-off top, delivered and checked as it was, beside release 1.1.
+.PHONY: handoff-1.0 handoff-faults-1.0
+handoff-1.0 handoff-faults-1.0: %-1.0:
+	$(MAKE) --no-print-directory HANDOFF_RELEASE=1.0 $*
