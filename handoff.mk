@@ -19,7 +19,7 @@ else
 $(error HANDOFF_RELEASE is 1.1 or 1.0, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_CHECKS := $(BUILD)/handoff_checks/$(HANDOFF_RELEASE)
-HANDOFF_FAULTS := $(HANDOFF_FAULTS)/$(HANDOFF_RELEASE)
+HANDOFF_FAULTS := $(FAULTS)/handoff/$(HANDOFF_RELEASE)
 HANDOFF_VIEWS := $(foreach corner,SS TT FF,$(HANDOFF_TOP)/views/bobolink_qu_$(corner).lib)
 STA := sta
 STA_FLAGS := -no_splash -exit
