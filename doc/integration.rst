@@ -233,9 +233,11 @@ setup is +33.0 ps (func, SS) and its worst hold +7.0 ps (func, FF).
 Hand-off views
 ==============
 
-``make handoff`` builds these views from a clean checkout (running the flow where needed) into
-``build/handoff/``, or into the folder that ``HANDOFF`` names, with a ``MANIFEST`` that gives each
-file's content, level, corner and md5:
+``make handoff`` builds the views of release 1.1 (see `Release 1.1`_) from a clean checkout
+(running the flow where needed) into ``build/handoff/``, or into the folder that ``HANDOFF`` names.
+``make handoff-1.0`` builds those of release 1.0 into ``build/handoff_1.0/`` with the same checks.
+Each folder has a ``MANIFEST`` that names the release and gives each file's content, level, corner
+and md5:
 
 ===========================  ===================================================================
 View                         Content
@@ -277,3 +279,120 @@ These figures rest on models and views that we wrote or that the kit gives at on
   the slice's share of the VDD current is an estimate too. It ships no layout and stays an empty
   cell in the GDS.
 - The IR-drop figures hold only for the assumed bump map above.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with late change 1, which adds one register to the ring client. We made
+it as an ECO on release 1.0's routed top, so no cell of release 1.0 moved, and the outline, pins,
+power grid and slices are unchanged. The abstract of both releases is the same file, byte for byte.
+The sections above hold for release 1.1 except where this one says otherwise. Its figures come from
+the ECO stages and from ``make handoff`` on them.
+
+SENSOR_PEAK
+-----------
+
+SENSOR_PEAK (0x018, read-only, ring domain) holds the largest sensor code and the number of readings
+since it was last read. Each read that answers OK returns the value and clears the register. A ring
+read of 0x018 now answers OK, where release 1.0 answered ERROR as for an unknown address. A write to
+0x018 still answers ERROR. The bits, the reset and the cases where a reading meets a read are given
+in the Bobolink-QU interface of release 1.1 (Registers, and Sensor, Sensor peak).
+
+Cells
+-----
+
+The cones of the new registers and of the read data and status bits were copied from a synthesis of
+the changed RTL into the routed top:
+
+===============  =====  ================================================================
+Cells            Count  Use
+===============  =====  ================================================================
+new flops        29     the peak code (12), the count (16) and the reading delay (1)
+cone gates       269    the new next-state logic and the read data and status bits
+feed buffers     101    one on each net of release 1.0 that enters a copied cone
+removed          69     gates of release 1.0 that the copied cones left without a load
+spare cells      640    16 clusters of 40 on the spine, inputs tied low
+tie cells        80     5 per cluster, one for every 8 spares
+===============  =====  ================================================================
+
+Each spare cluster holds the mix of the top's own logic (8 INVx2, 6 BUFx2, 4 each of NAND2x1,
+NOR2x1, AND2x2 and OR2x2, 2 each of AOI21x1, OAI21x1, AO21x1, OA21x2 and SDFHx1). The spare flops
+have their clock pins tied, so they stay off the clock tree until a later change uses them. The
+fillers around the new cells (964) were taken out for placement and put back.
+
+The new flops join scan chain 19 after ``last_code[0]``. Chain 19 is now 434 flops long and
+straight, where it was 405 flops and inverting (``make eco1-scan-shift`` on the ECO's netlist).
+A test program written for release 1.0 must take the new length and polarity. The other chains are
+unchanged.
+
+Metal layers
+------------
+
+We compared the routed DEF of both releases net by net. 692 nets have new wiring: 479 added (269
+cone outputs, 101 feed buffer outputs, 29 flop outputs and 80 tie nets), 153 with other pins and 60
+whose pins did not change but that the router took up and laid again. 69 nets were removed. The
+table counts the wire segments on each layer and the vias up from it, on these nets before and
+after the change:
+
+=====  ==================  ==================  =================  =================
+Layer  Wires, release 1.0  Wires, release 1.1  Vias, release 1.0  Vias, release 1.1
+=====  ==================  ==================  =================  =================
+M1     0                   0                   1,105              3,430
+M2     1,448               4,094               1,918              4,459
+M3     1,519               3,584               719                1,752
+M4     515                 1,300               238                682
+M5     145                 490                 40                 233
+M6     23                  136                 4                  24
+M7     2                   13                  0                  0
+M8     0                   0                   0                  0
+M9     0                   0                   0                  0
+=====  ==================  ==================  =================  =================
+
+The wiring of these nets grows from 3,982 to 6,785 um, most of it on M2 to M4. M8 and M9 carry only
+the power grid, whose special wiring is identical in both DEFs, and no signal net of release 1.1 has
+a wire or via there. The router leaves the three M6 spacing markers of release 1.0 between VDD and
+slices 0, 4 and 6, and adds none.
+
+Ring port timing
+----------------
+
+We compared the Liberty models of both releases arc by arc on every ``ring_*`` pin, at the slews
+and loads that both tables share. The inputs' setup and hold and ``ring_out_data``'s clock-to-output
+moved by less than 3.5 ps at every corner, and the output transitions by less than 0.2 ps. Three arcs
+changed more:
+
+================================  ======  ======  ======  ======  ======  ======
+Arc (ps)                          SS 1.0  SS 1.1  TT 1.0  TT 1.1  FF 1.0  FF 1.1
+================================  ======  ======  ======  ======  ======  ======
+``ring_clk`` insertion, min       92.2    92.8    65.5    66.0    50.6    50.9
+``ring_clk`` insertion, max       102.6   113.0   73.1    80.1    56.5    61.8
+``ring_out_valid`` from ring_clk  388.3   407.0   272.0   283.7   206.0   214.1
+``ring_rst_n`` setup to ring_clk  244.0   664.1   164.1   434.3   124.5   312.7
+================================  ======  ======  ======  ======  ======  ======
+
+Each figure is the worst of the arc's rise and fall at zero input slew and the lightest load of its
+table. The
+new flops lengthen the latest ``ring_clk`` branch, so the chip's tree takes ``ring_clk`` early by
+up to 113 ps at SS. The reset synchronizer that launches ``ring_out_valid`` now also drives the new
+logic, which adds about 18 ps at SS. The release's 5 ns budget on the ring ports still leaves
+4.62 ns of slack on ``ring_out_valid`` at SS. ``ring_rst_n`` now reaches the new flops through the
+copied cones, at 764 ps at SS against its 1 ns bound (+327 ps of slack, where release 1.0 had
++748 ps). The reset is asynchronous at the chip, so the larger setup arc asks nothing more of it.
+The arcs of ``clk`` moved by less than 0.1 ps.
+
+The checks of ``make handoff`` pass on release 1.1:
+
+=================================  =========================  =========================
+Check                              Release 1.0                Release 1.1
+=================================  =========================  =========================
+written constraints, func          +39.9 ps (SS), +7.0 (FF)   +39.9 ps (SS), +7.5 (FF)
+written constraints, scan_shift    +723.5 ps (SS), +8.0 (FF)  +723.5 ps (SS), +10.3 (FF)
+flat timing, worst setup           +33.0 ps (func, SS)        +33.0 ps (func, SS)
+flat timing, worst hold            +7.0 ps (func, FF)         +7.5 ps (func, FF)
+flat timing, slice boundary hold   +24.5 ps (slice 0)         +24.2 ps (slice 0)
+models against the routed top      80 of 80 agree             80 of 80 agree
+=================================  =========================  =========================
+
+The slice boundary hold is that of scan_shift at FF. Every other slice boundary figure moves by
+3.7 ps or less, except the scan_shift setup at FF of slice 1 (+14.1 ps) and slice 3 (-7.2 ps), where
+the slack is above 5.5 ns.
