@@ -310,7 +310,7 @@ Cells            Count  Use
 new flops        29     the peak code (12), the count (16) and the reading delay (1)
 cone gates       269    the new next-state logic and the read data and status bits
 feed buffers     101    one on each net of release 1.0 that enters a copied cone
-removed          69     gates of release 1.0 that the copied cones left without a load
+removed          69     cells of release 1.0 that the copied cones left without a load
 spare cells      640    16 clusters of 40 on the spine, inputs tied low
 tie cells        80     5 per cluster, one for every 8 spares
 ===============  =====  ================================================================
@@ -348,7 +348,8 @@ M8     0                   0                   0                  0
 M9     0                   0                   0                  0
 =====  ==================  ==================  =================  =================
 
-The wiring of these nets grows from 3,982 to 6,785 um, most of it on M2 to M4. M8 and M9 carry only
+The router's short patches at pins come on top (365 before, 1,114 after). The wiring of these
+nets grows from 3,982 to 6,785 um, most of it on M2 to M4. M8 and M9 carry only
 the power grid, whose special wiring is identical in both DEFs, and no signal net of release 1.1 has
 a wire or via there. The router leaves the three M6 spacing markers of release 1.0 between VDD and
 slices 0, 4 and 6, and adds none.
