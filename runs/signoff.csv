@@ -15,6 +15,22 @@ bobolink_qu,setup_slack_ns,0.05246
 bobolink_qu,synth_cells,49992
 bobolink_qu,timed_endpoints,71136
 bobolink_qu,wire_length_um,983343
+bobolink_qu_eco1,bench_pop_gbps,60.004
+bobolink_qu_eco1,bench_pop_latency_cycles,9
+bobolink_qu_eco1,bench_push_gbps,60.004
+bobolink_qu_eco1,cell_area_um2,10545.5
+bobolink_qu_eco1,core_area_um2,132622
+bobolink_qu_eco1,die_area_um2,134598
+bobolink_qu_eco1,excepted_endpoints,8988
+bobolink_qu_eco1,exceptions,20
+bobolink_qu_eco1,hold_slack_ns,0.006846
+bobolink_qu_eco1,max_delays_ns,1
+bobolink_qu_eco1,period_ns,1.0666
+bobolink_qu_eco1,power_mw,168.764
+bobolink_qu_eco1,setup_slack_ns,0.054715
+bobolink_qu_eco1,synth_cells,50189
+bobolink_qu_eco1,timed_endpoints,71252
+bobolink_qu_eco1,wire_length_um,986146
 qu_slice,bench_pop_gbps,60.004
 qu_slice,bench_pop_latency_cycles,9
 qu_slice,bench_push_gbps,60.004
