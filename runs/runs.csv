@@ -38,3 +38,6 @@ closure_rework,74dd4e1,qu_slice,signoff,0.029,0.000,0.009,0,0,21714,9234
 closure_rework,74dd4e1,bobolink_qu,signoff,0.052,0.000,0.006,0,0,63421,134598
 signoff_release,10f9e78,qu_slice,signoff,0.029,0.000,0.009,0,0,21714,9234
 signoff_release,10f9e78,bobolink_qu,signoff,0.052,0.000,0.006,0,0,63421,134598
+signoff_release_1_1,6c072ea,qu_slice,signoff,0.029,0.000,0.009,0,0,21714,9234
+signoff_release_1_1,6c072ea,bobolink_qu,signoff,0.052,0.000,0.006,0,0,63421,134598
+signoff_release_1_1,6c072ea,bobolink_qu_eco1,signoff,0.055,0.000,0.007,0,0,64471,134598
