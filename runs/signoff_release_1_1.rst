@@ -34,16 +34,16 @@ Release 1.0's routed layouts came out byte for byte equal to those of ``10f9e78`
 and the ECO's equal to that of ``655cb97``. The GDS files carry the time of their merge, so they
 differ from build to build.
 
-=======================  ================================================================
-File                     sha256
-=======================  ================================================================
-``slice/9_route.def``    ``770a6b4c8c9b25dda0cc4b91fe626b57be8cbe3b38a228dfa55fc99e3bea7770``
-``top/route.def``        ``d2f865af5cfb52298a15590825480ba76836ff10aca25f6a913f23a6477e7c88``
-``eco1/route.def``       ``f3be5e9dbe95661a0f9a6e5bd51c46cd4727f84e143dfbc66fb318feaa43eeff``
-``slice/qu_slice.gds``   ``6625253346456b1e42872b92f4328d8ea5d1d03f2935f32534bf92e90fafc8ba``
-``top/bobolink_qu.gds``  ``af280780240d17169f697cc8b89286a5c7395397a9308d116b8e7dcbb3738b20``
-``eco1/bobolink_qu.gds`` ``6d6a52203fd462eb63c2c506a9c2fc71605e5742a685d9df3150c47c48ca0ac6``
-=======================  ================================================================
+========================  ================================================================
+File                      sha256
+========================  ================================================================
+``slice/9_route.def``     ``770a6b4c8c9b25dda0cc4b91fe626b57be8cbe3b38a228dfa55fc99e3bea7770``
+``top/route.def``         ``d2f865af5cfb52298a15590825480ba76836ff10aca25f6a913f23a6477e7c88``
+``eco1/route.def``        ``f3be5e9dbe95661a0f9a6e5bd51c46cd4727f84e143dfbc66fb318feaa43eeff``
+``slice/qu_slice.gds``    ``6625253346456b1e42872b92f4328d8ea5d1d03f2935f32534bf92e90fafc8ba``
+``top/bobolink_qu.gds``   ``af280780240d17169f697cc8b89286a5c7395397a9308d116b8e7dcbb3738b20``
+``eco1/bobolink_qu.gds``  ``6d6a52203fd462eb63c2c506a9c2fc71605e5742a685d9df3150c47c48ca0ac6``
+========================  ================================================================
 
 Figures
 -------
