@@ -12,15 +12,26 @@ bay between slices 3 and 4.
 
 ![Routed slice](doc/images/slice_routed.png)
 
+Release 1.1 (tag `v1.1`, commit `6c072ea`) is release 1.0 with late change 1: SENSOR_PEAK, a
+clear-on-read peak register of the sensor readings at ring address 0x018, made as an ECO on release
+1.0's routed top (run record `eco1_sensor_peak`). Release 1.0's RTL and scripts are unchanged; the
+change is the patches of `eco/`, and its own sign-off configuration is `bobolink_qu_eco1`, with the
+top's limits and a [frozen] table against release 1.0's routed top. `make signoff` from a clean
+checkout of `6c072ea` rebuilt release 1.0 byte for byte, applied the ECO and ended in SIGNOFF PASS
+for `qu_slice` and `bobolink_qu` with the release bars and for `bobolink_qu_eco1` with its first
+record (run record `signoff_release_1_1`). The ECO top's sign-off with the release bars, which
+compares with that record, is still open. The top's time-outs are tripled (`patience = 3`), since
+its timing audit takes 50 to 75 minutes (run record `signoff_timeouts`).
+
 Release 1.0 (tag `v1.0`, commit `10f9e78`) is signed off at both levels. `make signoff` from a
 clean checkout of that commit rebuilt both levels from synthesis and ran the whole sign-off of
 `qu_slice` and then of `bobolink_qu` with the release bars: both end in SIGNOFF PASS, in `func` and
-`scan_shift` at SS, TT and FF on extracted parasitics, with the top's `levels` check passed on the
-slice's run of the same GDS and RTL and the `record` check passed at both levels (run record
-`signoff_release`). That layout comes from a rework of the clock tree, the scan order and the hold
-margins at their causes (run record `closure_rework`), which took the top from 97,295 to 63,421
-placed cells. The RTL is frozen at `8f1caf9`, and the outlines are fixed as sign-off goals.
-`signoff/pending` is empty.
+`scan_shift` at SS, TT and FF on extracted parasitics (run record `signoff_release`). That layout
+comes from a rework of the clock tree, the scan order and the hold margins at their causes (run
+record `closure_rework`). The RTL is frozen at `8f1caf9`, and the outlines are fixed as sign-off
+goals. `signoff/pending` is empty.
+
+![Patch area of late change 1](doc/images/eco1_patch.png)
 
 ## Targets and results
 
@@ -55,7 +66,38 @@ typical-only register-file view, and are estimates.
 | Sign-off, `qu_slice` | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed, `record` among them | `signoff_release`, `10f9e78` |
 | Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `levels` and `record` among them | `signoff_release`, `10f9e78` |
 
+Release 1.1 adds late change 1. Its figures come from run record `signoff_release_1_1` on
+`6c072ea` unless the row says otherwise.
+
+| Target | Limit | Result | Run (record in `runs/`), commit |
+|---|---|---|---|
+| Sign-off, `qu_slice` | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `faults` (2 of 2) and `record` among them | `signoff_release_1_1`, `6c072ea` |
+| Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks passed, `faults` (2 of 2), `levels` and `record` among them | `signoff_release_1_1`, `6c072ea` |
+| Sign-off, `bobolink_qu_eco1` | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks passed, `frozen`, `faults` (19 of 19) and `levels` among them; its first record written, the release-bar run open | `signoff_release_1_1`, `6c072ea` |
+| Release 1.0 rebuilt | byte for byte | `route.def` and `9_route.def` equal to release 1.0's (sha256 in the record) | `signoff_release_1_1`, `6c072ea` |
+| ECO: no released cell moved | 0 | 0 moved or resized; 1,119 added, 69 removed, 761 nets routed again | `signoff_release_1_1`, frozen, `6c072ea` |
+| ECO: cells added by role | none set | 29 registers, 269 cone gates, 101 feed buffers, 640 spare cells, 80 tie cells | `make cell-accounting-eco1`, `06e4cd6` |
+| ECO top setup, func, SS / hold, FF | 0 ps or more | +54.7 ps / +6.8 ps func, +10.1 ps scan_shift | `signoff_release_1_1`, `6c072ea` |
+| ECO top flat timing, both modes, SS and FF | 0 ps or more | worst setup +33.0 ps (func, SS), worst hold +7.5 ps (func, FF) | `make eco1-checks` in `signoff_release_1_1`, `6c072ea` |
+| ECO top mutants and coverage | 85%, 90% | 29 of 30 (control 20 of 20), lines 100%, branches 98.7% with every new line and branch covered | `signoff_release_1_1`, `6c072ea` |
+| ECO top IR drop and power | 2.0%, none set | 1.87% (VSS), 168.8 mW | `signoff_release_1_1`, `6c072ea` |
+| Top timing audit against its time-out | within the time-out | 75 minutes beside the other top's sign-off, against 180 minutes with `patience = 3` | `signoff_release_1_1`, `6c072ea` |
+| CI | about 20 minutes | 12 passed, 0 failed, in 24.8 minutes beside a sign-off; the late change's steps add 2.4 minutes | `.ci/run` on a clean clone of `85f591c` |
+
 Weaknesses that stay:
+
+- The ECO top is signed off without the release bars: a release compares its figures with a record,
+  and its first record came from the release run itself.
+- Late change 1's design file runs `basic` and `latency` as one bench run (`+test=basic+latency`),
+  because the sign-off takes at most twelve runs and `sensor_peak` needs its own.
+- The spare cells are placed and tied, but no change has used them, so a metal-only edit on them is
+  untried. The 29 new flops sit in chain 19 after `last_code[0]` in the order of their names, not
+  along the clock tree; chain 19 is now 434 flops and straight, where it was 405 and inverting.
+- `ring_rst_n` now reaches the new count flops through the copied reset logic, and its setup to
+  `ring_clk` in the timing model grew from 244 to 664 ps at SS, within its 1 ns bound (integration
+  notes, Release 1.1).
+- The ECO script repeats the route checks of the release's hold ECO, and the GDS rule of the ECO
+  top repeats the release's, since release 1.0's scripts stay as they are.
 
 - The sign-off runs the bench at one seed. CI also runs all twelve tests at seeds 1 to 30 from
   unknown register states and at seeds 1 to 10 from random ones (`make bench-seeds`).
