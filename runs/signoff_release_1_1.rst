@@ -23,7 +23,7 @@ the chains; ``6c072ea`` counts a flop whose clock a tie cell drives as a spare.
 
 The slice and release 1.0's top passed with the release bars, their ``record`` checks within bounds.
 The ECO top passed every check without the release bars, since a release compares its figures with
-a record, and this run wrote the first one (``runs/signoff.csv``). Its ``faults`` check planted 19
+a record, and this run wrote the first one (``runs/signoff.csv``). Its release-bar run follows below. Its ``faults`` check planted 19
 faults (15 of SENSOR_PEAK, 4 of release 1.0's bench) and each was caught by its bench test; the
 released levels' ``faults`` checks caught their 2 each.
 
@@ -110,6 +110,18 @@ exceptions
 faults         236              1,039
 =============  ===============  ====================
 
+Release bars for the ECO top
+----------------------------
+
+With the record of this run committed (``bf1b07f``, which changes only ``runs/signoff.csv``), we ran
+the ECO top's sign-off again on the same build and checkout, alone, with the release bars::
+
+    signoff run -j 12 --release signoff/bobolink_qu_eco1.toml --out build/signoff_eco1_release
+
+    SIGNOFF PASS bobolink_qu_eco1: 32 passed; not applicable: antenna, rebuilt
+
+``record`` passed on its 18 figures and ``faults`` caught 19 of 19. Its timing audit took 64
+minutes (``clocks`` 3,837 s) and the whole run 74 minutes.
+
 Not run here: ``make handoff`` on this build (it ran on a copy of the build of ``655cb97``, whose
-layouts are the same), and the ECO top's sign-off with the release bars, which needs the record that
-this run wrote.
+layouts are the same).

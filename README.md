@@ -19,8 +19,8 @@ change is the patches of `eco/`, and its own sign-off configuration is `bobolink
 top's limits and a [frozen] table against release 1.0's routed top. `make signoff` from a clean
 checkout of `6c072ea` rebuilt release 1.0 byte for byte, applied the ECO and ended in SIGNOFF PASS
 for `qu_slice` and `bobolink_qu` with the release bars and for `bobolink_qu_eco1` with its first
-record (run record `signoff_release_1_1`). The ECO top's sign-off with the release bars, which
-compares with that record, is still open. The top's time-outs are tripled (`patience = 3`), since
+record; a second sign-off of the ECO top on that build, with the release bars and that record, ended
+in SIGNOFF PASS too (run record `signoff_release_1_1`). All three are signed off. The top's time-outs are tripled (`patience = 3`), since
 its timing audit takes 50 to 75 minutes (run record `signoff_timeouts`).
 
 Release 1.0 (tag `v1.0`, commit `10f9e78`) is signed off at both levels. `make signoff` from a
@@ -73,7 +73,7 @@ Release 1.1 adds late change 1. Its figures come from run record `signoff_releas
 |---|---|---|---|
 | Sign-off, `qu_slice` | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `faults` (2 of 2) and `record` among them | `signoff_release_1_1`, `6c072ea` |
 | Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks passed, `faults` (2 of 2), `levels` and `record` among them | `signoff_release_1_1`, `6c072ea` |
-| Sign-off, `bobolink_qu_eco1` | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks passed, `frozen`, `faults` (19 of 19) and `levels` among them; its first record written, the release-bar run open | `signoff_release_1_1`, `6c072ea` |
+| Sign-off, `bobolink_qu_eco1` | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 32 checks passed, `frozen`, `faults` (19 of 19), `levels` and `record` among them | `signoff_release_1_1` (second run, on the release build of `6c072ea` with the record of `bf1b07f`) |
 | Release 1.0 rebuilt | byte for byte | `route.def` and `9_route.def` equal to release 1.0's (sha256 in the record) | `signoff_release_1_1`, `6c072ea` |
 | ECO: no released cell moved | 0 | 0 moved or resized; 1,119 added, 69 removed, 761 nets routed again | `signoff_release_1_1`, frozen, `6c072ea` |
 | ECO: cells added by role | none set | 29 registers, 269 cone gates, 101 feed buffers, 640 spare cells, 80 tie cells | `make cell-accounting-eco1`, `06e4cd6` |
@@ -86,8 +86,8 @@ Release 1.1 adds late change 1. Its figures come from run record `signoff_releas
 
 Weaknesses that stay:
 
-- The ECO top is signed off without the release bars: a release compares its figures with a record,
-  and its first record came from the release run itself.
+- The ECO top's release-bar run is a second run on the release build, since a release compares its
+  figures with a record and the first record came from the release run itself.
 - Late change 1's design file runs `basic` and `latency` as one bench run (`+test=basic+latency`),
   because the sign-off takes at most twelve runs and `sensor_peak` needs its own.
 - The spare cells are placed and tied, but no change has used them, so a metal-only edit on them is
