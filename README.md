@@ -31,6 +31,8 @@ comes from a rework of the clock tree, the scan order and the hold margins at th
 record `closure_rework`). The RTL is frozen at `8f1caf9`, and the outlines are fixed as sign-off
 goals. `signoff/pending` is empty.
 
+![Routed top of release 1.1](doc/images/eco1_routed.png)
+
 ![Patch area of late change 1](doc/images/eco1_patch.png)
 
 ## Targets and results
@@ -82,7 +84,7 @@ Release 1.1 adds late change 1. Its figures come from run record `signoff_releas
 | ECO top mutants and coverage | 85%, 90% | 29 of 30 (control 20 of 20), lines 100%, branches 98.7% with every new line and branch covered | `signoff_release_1_1`, `6c072ea` |
 | ECO top IR drop and power | 2.0%, none set | 1.87% (VSS), 168.8 mW | `signoff_release_1_1`, `6c072ea` |
 | Top timing audit against its time-out | within the time-out | 75 minutes beside the other top's sign-off, against 180 minutes with `patience = 3` | `signoff_release_1_1`, `6c072ea` |
-| CI | about 20 minutes | 12 passed, 0 failed, in 24.6 minutes alone, over the aim; the late change's steps add 2.7 minutes, and mutants of the top (8 minutes) and the early checks (3.3 minutes) take the most | `.ci/run` on a clean clone of `6da1e72` |
+| CI | about 20 minutes | 12 passed, 0 failed, in 24.6 minutes alone, over the aim; the late change's steps add 2.7 minutes, and mutants of the top (8 minutes) and the bench sweep (4.1 minutes) take the most | `.ci/run` on a clean clone of `6da1e72` |
 
 Weaknesses that stay:
 
