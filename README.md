@@ -29,7 +29,7 @@ clean checkout of that commit rebuilt both levels from synthesis and ran the who
 `scan_shift` at SS, TT and FF on extracted parasitics (run record `signoff_release`). That layout
 comes from a rework of the clock tree, the scan order and the hold margins at their causes (run
 record `closure_rework`). The RTL is frozen at `8f1caf9`, and the outlines are fixed as sign-off
-goals. `signoff/pending` is empty.
+goals. The list of open items, `tb/pending`, is empty.
 
 ![Routed top of release 1.1](doc/images/eco1_routed.png)
 
