@@ -5,61 +5,58 @@ A clean checkout of ``7a17819``, built and signed off with the release bars on a
 under a load of about 6 on 15 cores, reproduced every figure of release 1.0 but ended in SIGNOFF
 FAIL at the top. Its timing audit of ``func`` at SS had not finished after the sign-off's 60-minute
 time-out, so sdc, exceptions, constrained and clocks ended in ERROR, and record failed on the four
-figures that the audit measures. In release 1.0's own run on this machine the same audit had taken
-54 minutes.
+figures that the audit measures.
 
 Cause
 -----
 
-The audit reads the SDC, and then it searches the paths from each port, once with the path
-exceptions held back and once with them applied. We ran a copy of the sign-off's audit script for
-``func`` at SS on release 1.0's extracted top, with a clock read around each step (diagnosis only,
-outside the project). It took 51.5 minutes, with other runs beside it for part of that time.
+The four checks share one timing audit for each mode, so an audit that runs out of time fails all
+of them at once. Its time in the sign-off's own runs of the top, as each run's report gave it:
 
-==========================================  ===========  ========================================
-Step                                        Time         Note
-==========================================  ===========  ========================================
-census before the exceptions                1,243 s      1,129 s of it in 1,594 port searches
-                                                         (0.71 s each), 43 s in clock pairs
-what each of 13 exceptions covers           108 s
-census with the exceptions                  1,532 s      1,363 s of it in 1,594 port searches
-                                                         (0.85 s each, up to 1.6 s beside four
-                                                         other timer sessions), 89 s in clock
-                                                         pairs
-port registers                              49 s
-==========================================  ===========  ========================================
+================================================  ==================================  ============
+Run                                               Beside the audit                    Audit
+================================================  ==================================  ============
+release 1.0, ``10f9e78`` (``signoff_release``)    the top's other checks, ``-j 6``    54 min
+``7a17819``, a loaded machine                     a load of about 6 on 15 cores       over 60 min,
+                                                                                      time-out
+ECO top, build of ``655cb97``                     gate-level scan shift, ``-j 6``     3,620 s
+release 1.1, both tops (``signoff_release_1_1``)  the other top's sign-off, ``-j 5``  4,548 s and
+                                                                                      4,472 s
+ECO top with the release bars, same build         its own checks, ``-j 12``           3,837 s
+================================================  ==================================  ============
 
-Each search from one port visits all 71,136 timed endpoints of the top, whatever the port reaches,
-so its cost is set by the design's size and not by the port. The 3,188 searches take 2,492 s, 85% of
-the audit. To see what the exceptions add, we timed the searches from six ports in four sessions side
-by side, each with a copy of the constraints that leaves out a group of exceptions:
+The audit takes 54 to 76 minutes on the release layouts, and longest where other timer sessions
+run beside it. Where inside the audit that time goes is to be read from the command's own run: the
+audit's script, command line and log, which the run's folder holds (``build/signoff/bobolink_qu/``
+or the ``--out`` folder), and each check's time in its ``report.json``. The folders of the runs above
+are not on this machine, so that split is not given here. A sign-off of the release top on a rebuild
+of the release will supply it.
 
-=========================================  =====================
-Exceptions in the session                  Six port searches
-=========================================  =====================
-none                                       7.8 s
-clock crossings only                       8.8 s
-resets only                                8.0 s
-all                                        8.7 s
-=========================================  =====================
+An earlier version of this record split the audit's time by step, port search and group of
+exceptions. Those figures were measured by a method the project no longer uses, and they are
+withdrawn until the command's own logs of a release run are read:
 
-The exceptions add about 12%, most of it from the clock-crossing bounds, which the specification
-asks for (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` on every crossing).
-Four sessions side by side made each search about twice as slow as one alone, so the audit's time
-rises with the machine's load. The constraints therefore leave nothing to cut, and release 1.0's
-constraints and scripts stay as they are.
+- a whole audit of 51.5 minutes, and its split into the census before and with the exceptions,
+  the exceptions' coverage and the port registers,
+- 3,188 port searches (1,594 port directions, twice) taking 85% of the audit, each visiting all
+  of the top's timed endpoints at 0.7 to 1.6 s a search,
+- the exceptions adding about 12% to each search, most of it from the clock-crossing bounds,
+- each search running about twice as slow beside four other timer sessions.
+
+The count of 71,136 timed endpoints stands, since the sign-off's own record gives it
+(``runs/signoff.csv``). Whether the path exceptions add much to the audit is open until its log is
+read. Release 1.0's constraints and scripts stay as they are.
 
 Fix
 ---
 
 Both top configurations set ``patience = 3``, which triples every time-out of the sign-off (180
-minutes for a timer session). The audit took 51.5 minutes here and 60 minutes in the ECO top's first
-sign-off (``func`` audit beside a gate-level scan shift run and five other checks), and an estimated
-100 minutes at the load of the other machine (about twice the per-search time), so the margin is
-1.8 times or more.
+minutes for a timer session). The longest audit of the command's own runs, 76 minutes in the
+release 1.1 run, leaves a margin of 2.4 times. How long the audit of ``7a17819`` would have run on
+the loaded machine is unknown beyond its 60 minutes, so its margin is not known.
 
-Each check's time in the sign-off of the ECO top, from the build of ``655cb97``, with ``-j 6`` and a
-scan shift simulation beside it:
+Each check's time in the sign-off of the ECO top, from the report of its run on the build of
+``655cb97``, with ``-j 6`` and a scan shift simulation beside it:
 
 ====================  =========  ====================  =========
 Check                 Time       Check                 Time
@@ -78,3 +75,9 @@ grid                  278 s      exceptions (audit)
 
 The release run (run record ``signoff_release_1_1``) gives the time of every check of all three
 configurations.
+
+Not checked
+-----------
+
+The times above are those that each run's report gave when it ran. The run folders, with their
+logs and reports, are not on this machine, and none of them was read again for this record.
