@@ -29,8 +29,11 @@ SYNTH_COMMON := $(SYNTH_SCRIPT) flow/common/kit.tcl $(RTL)
 SYNTH_SDC_qu_slice := constraints/qu_slice.sdc
 SYNTH_SDC_bobolink_qu := constraints/bobolink_qu.sdc
 
-$(eval $(call stamp,synth_qu_slice,$(SYNTH_RUN),$(SYNTH_COMMON) $(SYNTH_SDC_qu_slice)))
-$(eval $(call stamp,synth_bobolink_qu,$(SYNTH_RUN),$(SYNTH_COMMON) $(SYNTH_SDC_bobolink_qu)))
+# A speed grade's constraints set its clock and bounds and then read the release's, which
+# GRADE_SDC_SOURCES names, so that the stamps follow them too.
+GRADE_SDC_SOURCES :=
+$(eval $(call stamp,synth_qu_slice,$(SYNTH_RUN),$(SYNTH_COMMON) $(SYNTH_SDC_qu_slice) $(GRADE_SDC_SOURCES)))
+$(eval $(call stamp,synth_bobolink_qu,$(SYNTH_RUN),$(SYNTH_COMMON) $(SYNTH_SDC_bobolink_qu) $(GRADE_SDC_SOURCES)))
 
 # A constraint that synthesis could not apply fails the run and removes the netlist.
 define synthesis
@@ -66,6 +69,7 @@ include flow/slice.mk
 
 # LATE CHANGE 1
 include flow/eco1.mk
+include flow/grade.mk
 
 # FLOORPLAN CHECK
 # Both placed levels must pass, and the bad top floorplan and the all-SLVT slice of tests/cases

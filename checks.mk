@@ -55,11 +55,11 @@ $(foreach case,$(CHECK_FAULT_CASES),$(eval $(call check_fault,$(case))))
 # case tightens the core clock, and the check must fail on it with a count of failures.
 FLAT := $(BUILD)/flat
 FLAT_INPUTS := $(TOP)/route.v $(TOP)/route.spef $(SLICE)/9_route.v $(SLICE)/9_route.spef
-FLAT_ENV := FLAT_TOP_NETLIST=$(TOP)/route.v FLAT_TOP_SPEF=$(TOP)/route.spef \
+FLAT_ENV := FLAT_SDC=$(TOP_SDC) FLAT_TOP_NETLIST=$(TOP)/route.v FLAT_TOP_SPEF=$(TOP)/route.spef \
   FLAT_SLICE_NETLIST=$(SLICE)/9_route.v FLAT_SLICE_SPEF=$(SLICE)/9_route.spef
 
 .PHONY: flat-timing flat-timing-fault
-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_SDC)
 	@mkdir -p $(FLAT)
 	@status=0; for corner in SS FF; do for mode in func scan_shift; do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) $(PNR) -threads 4 -no_splash -exit \
@@ -80,7 +80,7 @@ flat-timing-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl tests/cases/flat_fast_
 # ACCOUNTING_FROM can name another build folder, such as a released one, than BUILD.
 ACCOUNTING := $(BUILD)/accounting
 ACCOUNTING_FROM ?= $(BUILD)
-ACCOUNTING_ENV = SLICE_SDC=$(SLICE_SDC) TOP_SDC=constraints/bobolink_qu.sdc \
+ACCOUNTING_ENV = SLICE_SDC=$(SLICE_SDC) TOP_SDC=$(TOP_SDC) \
   SLICE_NETLIST=$(ACCOUNTING_FROM)/synth/qu_slice/qu_slice.v TOP_NETLIST=$(ACCOUNTING_FROM)/synth/bobolink_qu/bobolink_qu.v \
   SLICE_LEF=$(ACCOUNTING_FROM)/slice/views/qu_slice.lef SLICE_LIB=$(ACCOUNTING_FROM)/slice/views/qu_slice_SS.lib
 

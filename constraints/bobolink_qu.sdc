@@ -9,6 +9,13 @@ if {[info exists ::env(SDC_MODE)]} {
   set mode $::env(SDC_MODE)
 }
 
+# SPEED GRADE
+# A grade's own constraints set these and then read this file.
+if {![info exists core_period]} {
+  set core_period 1066.6
+  set crossing_bound 1000
+}
+
 # CLOCKS
 # The sensor drives its own clock out of the macro. In shift its readings are still
 # timed, at the shift period, which is shorter than the sensor's own.
@@ -17,7 +24,7 @@ if {$mode eq "scan_shift"} {
   create_clock -name ring_clk -period 10000 [get_ports ring_clk]
   create_clock -name sensor_clk -period 10000 [get_pins u_sensor/clk_out]
 } else {
-  create_clock -name clk -period 1066.6 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
   create_clock -name ring_clk -period 10000 [get_ports ring_clk]
   create_clock -name sensor_clk -period 50000 [get_pins u_sensor/clk_out]
 }
@@ -162,14 +169,14 @@ if {$mode ne "scan_shift"} {
   # Both resets reach reset synchronizers and a few handshake flops, in their own domain and
   # in the other ones, so they carry no port budget. Their delay to those registers is
   # bounded instead.
-  set_max_delay 1000 -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
+  set_max_delay $crossing_bound -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
   # The resets are asynchronous to every clock, so they have no hold relation.
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
   # The ring client samples each raw reset as data in the other domain, so that a running
   # domain enters reset on one edge. These first stages get the same 1 ns bound.
   set foreign_reset_stages [get_pins {u_ring_client.u_core_reset_sync.stage1_q*/D u_ring_client.u_ring_reset_sync.stage1_q*/D}]
-  set_max_delay 1000 -ignore_clock_latency -to $foreign_reset_stages
+  set_max_delay $crossing_bound -ignore_clock_latency -to $foreign_reset_stages
   # A raw reset has no clock of its own, so these stages have no hold relation.
   set_false_path -hold -to $foreign_reset_stages
 }
@@ -179,22 +186,22 @@ if {$mode ne "scan_shift"} {
 # synchronizer qualifies, so only the data delay is bounded. The bound stays under the core
 # clock period, so that a held word has settled before its toggle can be seen.
 # Core clock to ring clock: ring access acknowledge, read data and the core reset
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Synchronized crossing, so the core to ring paths have no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Ring clock to core clock: ring access request, its held word and the ring reset
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Synchronized crossing, so the ring to core paths have no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The sensor crossings lie beside the sensor. Their bound is far below both periods, so the
 # ring side of each must be placed there and not with the rest of the ring client.
 # Ring clock to sensor clock: configuration word, its toggle and the ring reset
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks sensor_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks sensor_clk]
 # Synchronized crossing, so the ring to sensor paths have no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks sensor_clk]
 # Sensor clock to ring clock: reading, its toggle and the configuration acknowledge
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks ring_clk]
 # Synchronized crossing, so the sensor to ring paths have no hold relation.
 set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks ring_clk]
 

@@ -9,11 +9,19 @@ if {[info exists ::env(SDC_MODE)]} {
   set mode $::env(SDC_MODE)
 }
 
+# SPEED GRADE
+# A grade's own constraints set these and then read this file.
+if {![info exists core_period]} {
+  set core_period 1066.6
+  set slice_budget 693
+  set park_budget 550
+}
+
 # CORE CLOCK
 if {$mode eq "scan_shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
 } else {
-  create_clock -name clk -period 1066.6 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
 }
 set_clock_uncertainty -setup 32 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -53,7 +61,7 @@ set outside [at_mean_arrival clk]
 if {$mode eq "scan_shift"} {
   set budget 4000
 } else {
-  set budget 693
+  set budget $slice_budget
 }
 
 # Reset and test inputs
@@ -85,13 +93,11 @@ set_output_delay {*}$outside -max $budget $waiter_outputs
 set_output_delay {*}$outside -min 0 $waiter_outputs
 
 # Park request
-# The park inputs get 0.55 ns, not 0.693. The core port's park registers sit directly beneath
+# The park inputs get less than the other inputs. The core port's park registers sit directly beneath
 # the slice, so the outside needs less, and every park bit loads the clock-gated storage of all
 # waiter entries, so the slice needs more of the cycle.
 if {$mode eq "scan_shift"} {
   set park_budget $budget
-} else {
-  set park_budget 550
 }
 set_input_delay {*}$outside -max $park_budget [get_ports park_*]
 set_input_delay {*}$outside -min 0 [get_ports park_*]

@@ -42,7 +42,7 @@ lec-eco1-synth: $(ECO1)/synth/bobolink_qu.v
 
 # ECO STAGES
 # Each stage reads the database of the one before. The first reads release 1.0's routed top.
-ECO1_ENV := ECO_BUILD=$(ECO1) TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/bobolink_qu.sdc \
+ECO1_ENV := ECO_BUILD=$(ECO1) TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) LAYOUT_HOOK=$(LAYOUT_HOOK)
 $(eval $(call stamp,eco1_cones,$(PNR_RUN),flow/eco1/cones.tcl flow/common/kit.tcl))
 $(eval $(call stamp,eco1_netlist,$(PNR_RUN),flow/eco1/netlist.tcl $(TOP_COMMON)))
@@ -129,7 +129,7 @@ eco1-frozen-list: $(ECO1)/route.odb scripts/frozen_except.py
 
 # PROJECT CHECKS OF THE ECO TOP
 # The release's checks, pointed at the ECO's database and netlists
-ECO1_FLAT_ENV := FLAT_TOP_NETLIST=$(ECO1)/route.v FLAT_TOP_SPEF=$(ECO1)/route.spef \
+ECO1_FLAT_ENV := FLAT_SDC=$(TOP_SDC) FLAT_TOP_NETLIST=$(ECO1)/route.v FLAT_TOP_SPEF=$(ECO1)/route.spef \
   FLAT_SLICE_NETLIST=$(SLICE)/9_route.v FLAT_SLICE_SPEF=$(SLICE)/9_route.spef
 ECO1_CHECKS := CHECK_TOP_NETLIST=$(ECO1)/route.v CHECKS=$(ECO1)/checks FLAT=$(ECO1)/flat \
   FLAT_INPUTS="$(ECO1)/route.v $(ECO1)/route.spef $(SLICE)/9_route.v $(SLICE)/9_route.spef" \

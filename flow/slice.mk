@@ -3,7 +3,7 @@
 SLICE := $(BUILD)/slice
 SLICE_NETLIST := $(BUILD)/synth/qu_slice/qu_slice.v
 SLICE_SDC := constraints/qu_slice.sdc
-SLICE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/checks.tcl $(LAYOUT_HOOK) $(SLICE_SDC)
+SLICE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/checks.tcl $(LAYOUT_HOOK) $(SLICE_SDC) $(GRADE_SDC_SOURCES)
 SLICE_RUN = SLICE_BUILD=$(SLICE) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK) $(PNR_RUN)
 
 # The floorplan's stamp holds the netlist's content, so that a synthesis that writes the same

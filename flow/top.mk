@@ -6,8 +6,10 @@ TOP_NETLIST := $(BUILD)/synth/bobolink_qu/bobolink_qu.v
 TOP_SLICE_LEF ?= $(SLICE)/views/qu_slice.lef
 TOP_SLICE_LIB ?= $(SLICE)/views/qu_slice_SS.lib
 TOP_SENSOR_VIEWS := views/thermal_droop_sensor.lef views/thermal_droop_sensor_ss.lib
-TOP_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/top/load.tcl $(LAYOUT_HOOK) flow/top/outline.tcl constraints/bobolink_qu.sdc $(TOP_SENSOR_VIEWS)
-TOP_ENV := TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/bobolink_qu.sdc \
+TOP_SDC := constraints/bobolink_qu.sdc
+TOP_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/top/load.tcl $(LAYOUT_HOOK) flow/top/outline.tcl $(TOP_SDC) $(TOP_SENSOR_VIEWS) \
+  $(GRADE_SDC_SOURCES)
+TOP_ENV := TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) LAYOUT_HOOK=$(LAYOUT_HOOK)
 
 # As at the slice, the floorplan's stamp holds the netlist's content.

@@ -6,7 +6,7 @@ set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set slice_netlist $::env(FLAT_SLICE_NETLIST)
 set slice_spef $::env(FLAT_SLICE_SPEF)
-set sdc_files [list constraints/bobolink_qu.sdc]
+set sdc_files [list $::env(FLAT_SDC)]
 if {[info exists ::env(FLAT_EXTRA_SDC)]} {
   lappend sdc_files {*}$::env(FLAT_EXTRA_SDC)
 }
