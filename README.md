@@ -20,8 +20,9 @@ top's limits and a [frozen] table against release 1.0's routed top. `make signof
 checkout of `6c072ea` rebuilt release 1.0 byte for byte, applied the ECO and ended in SIGNOFF PASS
 for `qu_slice` and `bobolink_qu` with the release bars and for `bobolink_qu_eco1` with its first
 record; a second sign-off of the ECO top on that build, with the release bars and that record, ended
-in SIGNOFF PASS too (run record `signoff_release_1_1`). All three are signed off. The top's time-outs are tripled (`patience = 3`), since
-its timing audit takes 50 to 75 minutes (run record `signoff_timeouts`).
+in SIGNOFF PASS too (run record `signoff_release_1_1`). All three are signed off. The top's
+time-outs are tripled (`patience = 3`), since its timing audit took 54 to 76 minutes in the
+sign-off's own runs (run record `signoff_timeouts`).
 
 Release 1.0 (tag `v1.0`, commit `10f9e78`) is signed off at both levels. `make signoff` from a
 clean checkout of that commit rebuilt both levels from synthesis and ran the whole sign-off of
