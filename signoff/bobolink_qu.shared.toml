@@ -4,22 +4,6 @@
 # signoff_timeouts) and over 60 on a loaded machine, so every time-out is tripled (180 minutes).
 patience = 3
 
-[[mode]]
-name = "func"
-sdc = ["constraints/bobolink_qu.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/bobolink_qu.sdc"]
-
-# The slice's whole sign-off run, on this GDS and RTL, binds the top's levels check.
-[[macro]]
-name = "qu_slice"
-lef = "build/slice/views/qu_slice.lef"
-gds = "build/slice/qu_slice.gds"
-report = "build/signoff_slice/report.json"
-lib = { SS = "build/slice/views/qu_slice_SS.lib", TT = "build/slice/views/qu_slice_TT.lib", FF = "build/slice/views/qu_slice_FF.lib" }
-
 [[macro]]
 name = "thermal_droop_sensor"
 lef = "views/thermal_droop_sensor.lef"

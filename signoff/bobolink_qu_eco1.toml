@@ -2,8 +2,8 @@
 # same limits, bumps, modes, macros and crossings as bobolink_qu, with the patched RTL and bench.
 # The [frozen] table's except list is generated (make eco1-frozen-list). The fault cases of the
 # change and of release 1.0's bench are planted in the patched copy.
-include = ["signoff/bobolink_qu.limits.toml", "signoff/bobolink_qu.bumps.toml", "signoff/bobolink_qu.shared.toml",
-  "signoff/bobolink_qu_eco1.frozen.toml", "signoff/bobolink_qu_eco1.faults.toml"]
+include = ["signoff/bobolink_qu.limits.toml", "signoff/bobolink_qu.bumps.toml", "signoff/bobolink_qu.release.toml",
+  "signoff/bobolink_qu.shared.toml", "signoff/bobolink_qu_eco1.frozen.toml", "signoff/bobolink_qu_eco1.faults.toml"]
 design = "designs/bobolink_qu_eco1.json"
 
 [files]
