@@ -47,7 +47,7 @@ ECO1_ENV := ECO_BUILD=$(ECO1) TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP_NETLIST) TOP_SD
 $(eval $(call stamp,eco1_cones,$(PNR_RUN),flow/eco1/cones.tcl flow/common/kit.tcl))
 $(eval $(call stamp,eco1_netlist,$(PNR_RUN),flow/eco1/netlist.tcl $(TOP_COMMON)))
 
-$(ECO1)/cones.tcl: $(ECO1)/synth/bobolink_qu.v $(STAMPS)/eco1_cones
+$(ECO1)/cones.tcl: $(ECO1)/synth/bobolink_qu.v $(TOP_SLICE_LEF) $(STAMPS)/eco1_cones
 	$(ECO1_ENV) $(PNR_RUN) -log $(ECO1)/cones.log flow/eco1/cones.tcl > /dev/null
 	@grep '^cones:' $(ECO1)/cones.log
 
