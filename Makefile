@@ -219,6 +219,7 @@ bump-sources-fault: $(TOP)/pdn.odb scripts/bump_sources.tcl tests/cases/top_vdda
 
 # HAND-OFF VIEWS
 include handoff.mk
+include release.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/slice $(BUILD)/top $(BUILD)/lec $(BUILD)/check $(BUILD)/faults $(STAMPS)
