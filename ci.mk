@@ -1,11 +1,25 @@
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step is a make target of its own; scripts/ci_steps.sh runs them
 # all, logs each under build/ci/ and ends with a pass and fail count.
-CI_STEPS := bench-top bench-slice bench-eco1 lec-eco1-synth bench-seeds bench-seeds-fault mutants-top mutants-slice ci-flow ci-flow-faults early-ci check-floorplan-ci
+CI_BENCH_STEPS := bench-top bench-slice bench-eco1 lec-eco1-synth bench-1000 bench-seeds bench-seeds-fault
+CI_MUTANT_STEPS := mutants-top mutants-slice mutants-eco1
+CI_FLOW_STEPS := ci-flow ci-flow-faults early-ci check-floorplan-ci
+CI_GRADE_STEPS := grade-ci-flow grade-check-floorplan-ci early-ci-1000
+CI_STEPS := $(CI_BENCH_STEPS) $(CI_MUTANT_STEPS) $(CI_FLOW_STEPS) $(CI_GRADE_STEPS)
 
-.PHONY: ci bench-seeds bench-seeds-fault mutants-top mutants-slice early-ci check-floorplan-ci
+.PHONY: ci bench-1000 bench-seeds bench-seeds-fault mutants-top mutants-slice mutants-eco1
+.PHONY: early-ci early-ci-1000 check-floorplan-ci slice-global-def
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# Speed grade bench
+# The grade runs release 1.1's RTL and bench, whose coverage and mutants bench-eco1 and
+# mutants-eco1 judge, so only the lock, the design files and the bench at 1.0 ns are run here.
+# The sign-off passes the first clock's period to every run as +period_ns.
+bench-1000: eco1-src
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice_1000.toml --only lock,design --out $(BUILD)/bench/qu_slice_1000
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu_1000.toml --only lock,design,bench --out $(BUILD)/bench/bobolink_qu_1000
+	@grep -E '^FIGURE (push|pop)_gbps ' '$(BUILD)/bench/bobolink_qu_1000/bench/run.test=workload.log'
 
 # Every bench test at more seeds than the sign-off's one, from unknown and from random register
 # states. The fault case breaks the find-first unit, and the sweep must fail on it. Its module is
@@ -24,21 +38,32 @@ bench-seeds-fault: tests/cases/find_first_not_one_hot.patch rtl/qu_find_first.sv
 	  echo "the bench sweep passed a find-first that is not one-hot"; exit 1; fi
 	@grep -m1 '^bench seeds: .* [1-9][0-9]* failed' $(BUILD)/bench_seeds_fault.log
 
-# Mutants of each level, on its own draw; they need most of the machine.
+# Mutants of each distinct RTL, on its own draw: release 1.0's top, release 1.1's top (which the
+# speed grade builds too) and the slice, which every release shares. They need most of the machine.
 MUTANT_FLAGS := -j 8
 mutants-top:
 	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu.toml --only mutants --out $(BUILD)/mutants/bobolink_qu
 mutants-slice:
 	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/qu_slice.toml --only mutants --out $(BUILD)/mutants/qu_slice
+mutants-eco1: eco1-src
+	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu_eco1.toml --only mutants --out $(BUILD)/mutants/bobolink_qu_eco1
 
 # Early constraint checks: the slice on the database that CI placed, the top on its netlist.
 $(SLICE)/4_global.def $(SLICE)/4_global.lef: $(SLICE)/4_global.odb
 	CHECK_ODB=$< DEF_OUT=$(SLICE)/4_global.def LEF_OUT=$(SLICE)/4_global.lef \
 	  $(PNR_RUN) -log $(SLICE)/4_global_def.log flow/common/write_def.tcl > /dev/null
 
+slice-global-def: $(SLICE)/4_global.def
+
 early-ci: $(SLICE)/4_global.def $(BUILD)/synth/bobolink_qu/bobolink_qu.v
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml --early $(SLICE)/4_global.def --out $(BUILD)/early/qu_slice
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml --early $(BUILD)/synth/bobolink_qu/bobolink_qu.v --out $(BUILD)/early/bobolink_qu
+
+# The speed grade's levels, on what grade-ci-flow built in the grade's folder
+early-ci-1000: grade-slice-global-def grade-synth-top
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice_1000.toml --early $(GRADE)/slice/4_global.def --out $(BUILD)/early/qu_slice_1000
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu_1000.toml --early $(GRADE)/synth/bobolink_qu/bobolink_qu.v \
+	  --out $(BUILD)/early/bobolink_qu_1000
 
 # Floorplan and scan targets on the slice that CI placed, and on two bad inputs that must fail.
 check-floorplan-ci: $(SLICE)/4_global.odb $(SLICE)/4_global.lef

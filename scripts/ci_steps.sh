@@ -15,7 +15,10 @@ for target in "$@"; do
     failed=$((failed + 1))
   fi
   seconds=$(( $(date +%s) - start ))
-  printf '%-4s %-20s %5d s\n' "$result" "$target" "$seconds"
+  printf '%-4s %-24s %5d s\n' "$result" "$target" "$seconds"
+
+  # The bench's figures and the sign-off's, so that the throughput at each period shows here
+  grep -E '^(FIGURE|figures:) ' "build/ci/$target.log" | sed 's/^/    /'
   if [ "$result" = FAIL ]; then
     tail -n 30 "build/ci/$target.log" | sed 's/^/    /'
   fi
