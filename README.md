@@ -65,7 +65,7 @@ typical-only register-file view, and are estimates.
 | Power, workload at SS | none set | slice 18.8 mW, whole unit 168.8 mW | `signoff_release`, `10f9e78` |
 | Sensor keep-out and position | nothing in the keep-out, within 40 um of the centre | nothing in it, 16.8 um from the centre | `make top-check-route` in `signoff_release`, `10f9e78` |
 | Outline | about 4:1, fixed at RTL freeze | 733.104 x 183.60 um (3.99:1), fixed at `8f1caf9`, a sign-off goal at both levels | `signoff_release`, goals, `10f9e78` |
-| Routing markers | none | 0 at both levels | `signoff_release`, `10f9e78` |
+| Routing markers (router's own check) | none | 3 M6 metal-spacing markers at the top (VDD against `u_slice0`, `u_slice4`, `u_slice6`), 0 at the slice, not judged by the sign-off (weaknesses below) | reports of the top's route and hold-ECO stages and the slice's route stage, in a rebuild at `b0d2732` whose layouts equal `10f9e78`'s |
 | Sign-off, `qu_slice` | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed, `record` among them | `signoff_release`, `10f9e78` |
 | Sign-off, `bobolink_qu` | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `levels` and `record` among them | `signoff_release`, `10f9e78` |
 
@@ -101,7 +101,17 @@ Weaknesses that stay:
   notes, Release 1.1).
 - The ECO script repeats the route checks of the release's hold ECO, and the GDS rule of the ECO
   top repeats the release's, since release 1.0's scripts stay as they are.
+- The ECO top keeps release 1.0's three M6 spacing markers (below), since the ECO routes only its
+  own nets again.
 
+- The top's route leaves three M6 Metal Spacing markers in the router's own check, between the top's
+  VDD and `u_slice0`, `u_slice4` and `u_slice6`, at (46.01, 175.18), (402.95, 132.04) and (607.61,
+  175.18) um. The route stage's later passes found no signal net to route again at them
+  (`route: pass 2 routes 0 nets again`). The top's route and hold-ECO stages print the count and
+  keep the routed database for the sign-off to judge, where the slice's route stage stops on any
+  marker. The sign-off's routing check leaves spacing between supply wires to its DRC, which checks
+  a sample of windows, so these markers were never judged. They stay in releases 1.0 and 1.1, whose
+  layouts are kept byte for byte.
 - The sign-off runs the bench at one seed. CI also runs all twelve tests at seeds 1 to 30 from
   unknown register states and at seeds 1 to 10 from random ones (`make bench-seeds`).
 - Mutant 29 at the top and mutants 5 and 97 at the slice survive; the bench notes
