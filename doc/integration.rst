@@ -266,6 +266,11 @@ the kit's libraries of each corner provide. The slice's own constraints still so
 helper for their reference register, and serve only as the record of the slice budgets. ``make
 handoff-faults`` runs each of these checks on a broken input, which it must fail.
 
+The top's GDS of both releases holds three M6 Metal Spacing markers of the router's own check,
+between the top's VDD and slices 0, 4 and 6 (``u_slice0``, ``u_slice4``, ``u_slice6``), at (46.01,
+175.18), (402.95, 132.04) and (607.61, 175.18) um. The sign-off's DRC checks a sample of windows and
+did not judge them, so a full DRC of the chip will report them.
+
 Estimates
 =========
 
@@ -351,8 +356,8 @@ M9     0                   0                   0                  0
 The router's short patches at pins come on top (365 before, 1,114 after). The wiring of these
 nets grows from 3,982 to 6,785 um, most of it on M2 to M4. M8 and M9 carry only
 the power grid, whose special wiring is identical in both DEFs, and no signal net of release 1.1 has
-a wire or via there. The router leaves the three M6 spacing markers of release 1.0 between VDD and
-slices 0, 4 and 6, and adds none.
+a wire or via there. The router leaves release 1.0's three M6 spacing markers (see `Hand-off
+views`_) as they were, and adds none.
 
 Ring port timing
 ----------------

@@ -699,9 +699,13 @@ Figure                               Slice, routed         Top, routed
 ===================================  ====================  ====================
 setup WNS, func, SS                  +29.0 ps              +52.5 ps
 hold WNS, both modes, FF             +9.0 ps               +6.3 ps
-router violations                    0                     0
+markers, router's own check          0                     3, M6 spacing
 verdict                              SIGNOFF PASS          SIGNOFF PASS
 ===================================  ====================  ====================
+
+The top's three markers lie between its VDD and slices 0, 4 and 6. The sign-off's routing check
+leaves spacing between supply wires to its DRC, which checks a sample of windows, so it did not
+judge them. They stay in releases 1.0 and 1.1, whose layouts are fixed.
 
 Some figures rest on models and abstracts rather than on silicon data:
 
