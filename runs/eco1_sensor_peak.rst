@@ -50,8 +50,9 @@ in 9 s (``make lec-eco1-synth``)::
       eco: scan_shift hold repair added 0 buffers   worst slack min 12.2
 
 - ``route``: every net on a new cell and every released net that lost a pin (632 nets) loses its
-  wires and is routed again inside the router's incremental session. The three router markers left
-  are those of release 1.0 (VDD beside three slices on M6); the sign-off's routing check passes::
+  wires and is routed again inside the router's incremental session. The three markers left are
+  release 1.0's M6 spacing markers between VDD and slices 0, 4 and 6. The sign-off's routing check
+  passes, since it leaves spacing between supply wires to its DRC, which did not sample them::
 
       eco: 632 nets routed again
       eco: 3 violations left

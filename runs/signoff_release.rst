@@ -49,4 +49,9 @@ CI (``.ci/run``) on a clean clone of ``10f9e78`` with an empty ``HOME`` passed a
 
 Open at this release, as the README lists: the survivors 29 (top), 5 and 97 (slice), argued in the
 bench notes; the timing models' difference from the open timer on six ``rsp_ready`` setups; the
-top's VSS drop of 1.87% against its 2.0%.
+top's VSS drop of 1.87% against its 2.0%; three M6 spacing markers that the top's route leaves
+between VDD and slices 0, 4 and 6.
+
+Not judged: those three markers. The router's own check of the top's route and hold-ECO stages
+reports them (``route_drc.rpt``, ``eco_drc.rpt``), but the sign-off's routing check leaves spacing
+between supply wires to its DRC, which checks a sample of windows and did not take them in.
