@@ -14,12 +14,14 @@ all: slice-place
 
 # STAMPS
 # $(call stamp,NAME,COMMAND,FILES): build/stamps/NAME holds the hash of the command line, the
-# tool versions and the files' content. The files' paths stay out of it, so that a build in
-# another folder (BUILD=...) keeps the stamps of the same netlist.
+# tool versions, a grade's settings of that level (FLOW_SETTINGS_slice for slice_*, and so on)
+# and the files' content. The files' paths stay out of it, so that a build in another folder
+# (BUILD=...) keeps the stamps of the same netlist.
+stamp_settings = $(if $(FLOW_SETTINGS_$(firstword $(subst _, ,$(1)))),echo '$(FLOW_SETTINGS_$(firstword $(subst _, ,$(1))))';)
 define stamp
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo '$(2)'; echo '$(TOOL_VERSIONS)'; sha256sum $(3) | cut -d ' ' -f 1; } | sha256sum > $$@.new
+	@{ echo '$(2)'; echo '$(TOOL_VERSIONS)'; $(call stamp_settings,$(1)) sha256sum $(3) | cut -d ' ' -f 1; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -200,12 +202,13 @@ signoff: slice-gds slice-views slice-final-timing top-gds top-final-timing bump-
 # The sign-off's supply sources follow the top's power grid. The committed list must equal
 # the one written from the grid of this build; UPDATE=1 replaces it.
 .PHONY: bump-sources
+BUMPS_FILE := signoff/bobolink_qu.bumps.toml
 bump-sources: $(TOP)/pdn.odb scripts/bump_sources.tcl
 	BUMP_ODB=$(TOP)/pdn.odb BUMP_OUT=$(TOP)/bumps.toml $(PNR_RUN) -log $(TOP)/bumps.log scripts/bump_sources.tcl > /dev/null
 	@grep '^bump sources:' $(TOP)/bumps.log
-	@if [ -n "$(UPDATE)" ]; then cp $(TOP)/bumps.toml signoff/bobolink_qu.bumps.toml; fi
-	@cmp -s $(TOP)/bumps.toml signoff/bobolink_qu.bumps.toml || \
-	  { echo "signoff/bobolink_qu.bumps.toml differs from the grid of this build"; exit 1; }
+	@if [ -n "$(UPDATE)" ]; then cp $(TOP)/bumps.toml $(BUMPS_FILE); fi
+	@cmp -s $(TOP)/bumps.toml $(BUMPS_FILE) || \
+	  { echo "$(BUMPS_FILE) differs from the grid of this build"; exit 1; }
 
 # The grid without its VDDA straps must fail, naming a VDDA bump.
 .PHONY: bump-sources-fault

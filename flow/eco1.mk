@@ -57,7 +57,7 @@ $(ECO1)/netlist.odb: $(TOP)/route.odb $(ECO1)/cones.tcl $(STAMPS)/eco1_netlist
 
 .PHONY: eco1-netlist
 eco1-netlist: $(ECO1)/netlist.odb
-$(eval $(call stamp,eco1_place,$(PNR_RUN),flow/eco1/place.tcl flow/eco1/windows.tcl $(TOP_COMMON)))
+$(eval $(call stamp,eco1_place,$(PNR_RUN),flow/eco1/place.tcl flow/eco1/windows.tcl flow/top/spares.tcl $(TOP_COMMON)))
 
 $(ECO1)/place.odb: $(ECO1)/netlist.odb $(STAMPS)/eco1_place
 	$(ECO1_ENV) TOP_BUILD=$(ECO1) $(PNR_RUN) -log $(ECO1)/place.log flow/eco1/place.tcl > /dev/null

@@ -216,27 +216,10 @@ proc scan_walk {members start} {
   return [list $order $here]
 }
 
-proc scan_reorder_chain {chain} {
-  set block [ord::get_db_block]
-  set flops [scan_chain_flops $chain]
-  if {[llength $flops] < 2} {
-    return
-  }
-  set clocks {}
-  foreach inst $flops {
-    foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
-      set name [get_property $clock full_name]
-      if {$name ni $clocks} {
-        lappend clocks $name
-      }
-    }
-  }
-  if {[llength $clocks] != 1} {
-    puts "scan reorder: chain $chain runs on [llength $clocks] clocks ([join $clocks {, }]), left as stitched"
-    return
-  }
-
-  # Clock tree above the chain's flops, as nets from each leaf up to the clock's root
+# Walks the clock tree above a run of flops of one clock, from ::scan_here, and appends them
+# to ::scan_order. Returns the number of tree leaves that the run uses.
+proc scan_tree_order {flops} {
+  # Clock tree above the run's flops, as nets from each leaf up to the clock's root
   set flops_of [dict create]
   foreach inst $flops {
     dict lappend flops_of [[$inst findITerm CLK] getNet] [list $inst [scan_point $inst]]
@@ -274,18 +257,60 @@ proc scan_reorder_chain {chain} {
     }
     dict set centres $net [list [expr {$x / [llength $list]}] [expr {$y / [llength $list]}]]
   }
+  foreach root $roots {
+    scan_visit $root $children $flops_of $centres
+  }
+  return [dict size $flops_of]
+}
 
-  # Chain ends
-  set first_si [[lindex $flops 0] findITerm SI]
-  set chain_in [$first_si getNet]
-  lassign [scan_out_sink $chain] sink_kind sink
-  set sink_net [$sink getNet]
+proc scan_reorder_chain {chain} {
+  set block [ord::get_db_block]
+  set flops [scan_chain_flops $chain]
+  if {[llength $flops] < 2} {
+    return
+  }
+
+  # Runs of flops on one clock, in chain order
+  set clocks {}
+  set runs {}
+  set run_clock ""
+  foreach inst $flops {
+    set names {}
+    foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
+      set name [get_property $clock full_name]
+      lappend names $name
+      if {$name ni $clocks} {
+        lappend clocks $name
+      }
+    }
+    if {$names ne $run_clock || ![llength $runs]} {
+      lappend runs [list $names [list $inst]]
+      set run_clock $names
+    } else {
+      lset runs end 1 [concat [lindex $runs end 1] [list $inst]]
+    }
+  }
+
+  # A chain on several clocks is reordered within each clock's run where SCAN_REORDER_CLOCKS
+  # is "each" and every clock has one run, so that it crosses between clocks as often as the
+  # stitched chain did.
+  set run_clocks [lmap run $runs {lindex $run 0}]
+  if {[llength $clocks] == 1} {
+    set runs [list [list $clocks $flops]]
+  } else {
+    set each [expr {[info exists ::env(SCAN_REORDER_CLOCKS)] && $::env(SCAN_REORDER_CLOCKS) eq "each"}]
+    if {!$each || [llength [lsort -unique $run_clocks]] != [llength $run_clocks]} {
+      puts "scan reorder: chain $chain runs on [llength $clocks] clocks ([join $clocks {, }]), left as stitched"
+      return
+    }
+  }
 
   # New order
   set ::scan_here [scan_point [lindex $flops 0]]
   set ::scan_order {}
-  foreach root $roots {
-    scan_visit $root $children $flops_of $centres
+  set leaves 0
+  foreach run $runs {
+    incr leaves [scan_tree_order [lindex $run 1]]
   }
   set order $::scan_order
   if {[llength $order] != [llength $flops]} {
@@ -294,6 +319,12 @@ proc scan_reorder_chain {chain} {
   if {[string match *stage1_q* [[lindex $order end] getName]]} {
     set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
   }
+
+  # Chain ends
+  set first_si [[lindex $flops 0] findITerm SI]
+  set chain_in [$first_si getNet]
+  lassign [scan_out_sink $chain] sink_kind sink
+  set sink_net [$sink getNet]
 
   # Rewiring
   set old_nets {}
@@ -350,7 +381,7 @@ proc scan_reorder_chain {chain} {
     lappend nets $input
   }
   puts [format "scan reorder: chain %d, %d flops on %d leaves, %d repeaters removed" \
-    $chain [llength $order] [dict size $flops_of] $removed]
+    $chain [llength $order] $leaves $removed]
 }
 
 set chain 0

@@ -25,16 +25,29 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.5 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0 -nets {VDD VSS}
+# TOP_M8_PITCH and TOP_M9_PITCH change the pitches, with each net's straps half a pitch apart.
+set m8_pattern {-spacing 4.65 -pitch 12.5}
+if {[info exists ::env(TOP_M8_PITCH)]} {
+  set m8_pattern [list -spacing [expr {$::env(TOP_M8_PITCH) / 2.0 - 1.6}] -pitch $::env(TOP_M8_PITCH)]
+}
+add_pdn_stripe -grid top -layer M8 -width 1.6 {*}$m8_pattern -offset 2.0 -nets {VDD VSS}
 
 # The M9 pattern is anchored to the sensor. Two of its gaps, 30.6 um apart at the sensor's
 # west and east edges, take the VDDA straps that run from the VDDA bumps to the sensor.
+# With TOP_M9_PITCH, TOP_M9_SHIFT moves the pattern west, so that a narrower gap stays
+# centred on them.
 set sensor_x [ord::dbu_to_microns [[[$block findInst $sensor] getBBox] xMin]]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set vdda_west [expr {$sensor_x - 0.2}]
 set vdda_east [expr {$vdda_west + 30.6}]
 set m9_offset [expr {fmod($vdda_west - 3.06 - $core_x, 12.24)}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.52 -pitch 12.24 -offset $m9_offset -nets {VDD VSS}
+set m9_pattern {-spacing 4.52 -pitch 12.24}
+if {[info exists ::env(TOP_M9_PITCH)]} {
+  set m9_pitch $::env(TOP_M9_PITCH)
+  set m9_offset [expr {fmod($vdda_west - $m9_pitch / 4.0 - $::env(TOP_M9_SHIFT) - $core_x, $m9_pitch)}]
+  set m9_pattern [list -spacing [expr {$m9_pitch / 2.0 - 1.6}] -pitch $m9_pitch]
+}
+add_pdn_stripe -grid top -layer M9 -width 1.6 {*}$m9_pattern -offset $m9_offset -nets {VDD VSS}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -44,8 +57,13 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICES
-# Each slice brings its supply up on M6, joined by the top's M7 straps.
-define_pdn_grid -name slices -macro -cells {^qu_slice$} -grid_over_boundary -voltage_domains CORE
+# Each slice brings its supply up on M6, joined by the top's M7 straps. TOP_SLICE_HALO keeps the
+# top's own straps below M7 that far from the slices.
+set slice_halo {}
+if {[info exists ::env(TOP_SLICE_HALO)]} {
+  set slice_halo [list -halo $::env(TOP_SLICE_HALO)]
+}
+define_pdn_grid -name slices -macro -cells {^qu_slice$} -grid_over_boundary -voltage_domains CORE {*}$slice_halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SENSOR
@@ -164,6 +182,96 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "grid: $removed overlapping M6 to M7 via arrays removed"
+
+# TOP STRAPS OVER THE SLICES
+# The grid generator runs the top's M5 and M6 straps into a slice's outline, up to the next
+# strap above, where they end beside the slice's own shapes and break the spacing rule. Where
+# TOP_SLICE_CLEARANCE is set, those straps stop that far outside every slice, with their vias.
+# The pieces between slices keep their feed through the M5 straps from the spine.
+proc cut_pieces {from to cut_from cut_to} {
+  if {$to <= $cut_from || $from >= $cut_to} {
+    return [list [list $from $to]]
+  }
+  set pieces {}
+  if {$from < $cut_from} {
+    lappend pieces [list $from $cut_from]
+  }
+  if {$to > $cut_to} {
+    lappend pieces [list $cut_to $to]
+  }
+  return $pieces
+}
+
+if {[info exists ::env(TOP_SLICE_CLEARANCE)]} {
+  set clearance [ord::microns_to_dbu $::env(TOP_SLICE_CLEARANCE)]
+  set keepouts [lmap inst $slice_insts {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]
+  }]
+  set trimmed 0
+  set vias_removed 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set cut_boxes {}
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni {M5 M6}} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        set across [expr {[$layer getName] eq "M6"}]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] xa ya xb yb
+        set pieces [expr {$across ? [list [list $xa $xb]] : [list [list $ya $yb]]}]
+        foreach keepout $keepouts {
+          lassign $keepout kx1 ky1 kx2 ky2
+          if {$xb <= $kx1 || $xa >= $kx2 || $yb <= $ky1 || $ya >= $ky2} {
+            continue
+          }
+          set next {}
+          foreach piece $pieces {
+            lassign $piece from to
+            set kept [expr {$across ? [cut_pieces $from $to $kx1 $kx2] : [cut_pieces $from $to $ky1 $ky2]}]
+            if {$kept ne [list $piece]} {
+              lappend cut_boxes [expr {$across ? [list $kx1 $ya $kx2 $yb] : [list $xa $ky1 $xb $ky2]}]
+            }
+            lappend next {*}$kept
+          }
+          set pieces $next
+        }
+        if {$pieces eq [expr {$across ? [list [list $xa $xb]] : [list [list $ya $yb]]}]} {
+          continue
+        }
+        odb::dbSBox_destroy $box
+        incr trimmed
+        foreach piece $pieces {
+          lassign $piece from to
+          if {$across} {
+            odb::dbSBox_create $swire $layer $from $ya $to $yb STRIPE
+          } else {
+            odb::dbSBox_create $swire $layer $xa $from $xb $to STRIPE
+          }
+        }
+      }
+      # Vias centred on the removed parts
+      foreach box [$swire getWires] {
+        if {![$box isVia] || ("M5" ni [via_layers $box] && "M6" ni [via_layers $box])} {
+          continue
+        }
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach cut $cut_boxes {
+          lassign $cut x1 y1 x2 y2
+          if {$cx >= $x1 && $cx <= $x2 && $cy >= $y1 && $cy <= $y2} {
+            odb::dbSBox_destroy $box
+            incr vias_removed
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "grid: $trimmed M5 and M6 straps cut back from the slices, $vias_removed vias removed"
+}
 
 # SLICE INTERIORS
 # The top routes no signal over a slice below M7, except in a strip along its south edge.

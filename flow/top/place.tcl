@@ -1,6 +1,28 @@
 set top_stage_in global_place
 source flow/top/load.tcl
 
+# SPARE CLUSTERS
+# Where TOP_SPARE_CLUSTERS is set, the spares go in here, on the spine below the sensor's
+# keep-out, and are legalized with the rest. Repair leaves them and their tie nets alone. The
+# flops stay free, since a flop that may not be touched stops the clock tree builder.
+if {[info exists ::env(TOP_SPARE_CLUSTERS)]} {
+  source flow/top/spares.tcl
+  set spare_cells [add_spare_clusters $::env(TOP_SPARE_CLUSTERS) [ord::microns_to_dbu 30.0]]
+  foreach inst $spare_cells {
+    $inst setPlacementStatus PLACED
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+  connect_supplies
+  puts "spares: [llength $spare_cells] cells in $::env(TOP_SPARE_CLUSTERS) clusters"
+}
+
 # REPAIR AND LEGALIZATION
 # test_mode is held by case analysis here but still reaches all eight slices, so its net is
 # buffered too.
