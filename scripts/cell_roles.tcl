@@ -385,6 +385,9 @@ proc new_role {inst stage} {
     }
     return "clock buffers"
   }
+  if {[string match spare_* $name]} {
+    return "spare cells"
+  }
   if {$::level eq "eco1" && $stage eq "route"} {
     return "release 1.0 repairs"
   }

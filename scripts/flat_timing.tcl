@@ -55,6 +55,71 @@ if {$mode eq "func"} {
   set_false_path -to [get_pins -hierarchical */SI]
 }
 
+# SLICE PORT BUDGETS
+# With FLAT_BUDGETS set, the run only splits the setup paths through each group of slice pins
+# where they cross the slice's edge, into the delay on the top's side and the delay inside the
+# slice from the launching clock pin to the endpoint, each at its worst over all eight slices,
+# so that the slice's port budgets can be set between them. The edge is taken at the first cell
+# pin past it.
+if {[info exists ::env(FLAT_BUDGETS)]} {
+  set groups {
+    park_inputs in {park_*}
+    other_inputs in {write_* read_valid read_row* wake_* replay_take done_* rst_n}
+    outputs out {read_data* replay_valid replay_index* replay_dir replay_queue* replay_warp* replay_tag* replay_data* replay_ticket*}
+  }
+  puts [format "%-14s %8s %10s %10s %10s %10s" group paths top_ps slice_ps sum_ps slack_ps]
+  foreach {group direction patterns} $groups {
+    set pins {}
+    foreach slice $slices {
+      foreach pattern $patterns {
+        lappend pins {*}[get_pins -quiet $slice/$pattern]
+      }
+    }
+    set top_part 0.0
+    set slice_part 0.0
+    set longest 0.0
+    set worst_slack ""
+    set count 0
+    foreach path_end [find_timing_paths -path_delay max -through $pins -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set points [get_property $path_end points]
+      set launch [[lindex $points 0] arrival]
+      set arrival [[lindex $points end] arrival]
+      set first_inside [regexp {^u_slice[0-9]+/} [get_full_name [[lindex $points 0] pin]]]
+      set edge ""
+      foreach point $points {
+        set inside [regexp {^u_slice[0-9]+/} [get_full_name [$point pin]]]
+        if {$inside != $first_inside} {
+          set edge [$point arrival]
+          break
+        }
+      }
+      if {$edge eq ""} {
+        continue
+      }
+      if {$direction eq "in"} {
+        set top_part [expr {max($top_part, $edge - $launch)}]
+        set slice_part [expr {max($slice_part, $arrival - $edge)}]
+      } else {
+        set slice_part [expr {max($slice_part, $edge - $launch)}]
+        set top_part [expr {max($top_part, $arrival - $edge)}]
+      }
+      set slack [$path_end slack]
+      set longest [expr {max($longest, $arrival - $launch)}]
+      if {$worst_slack eq "" || $slack < $worst_slack} {
+        set worst_slack $slack
+      }
+      incr count
+    }
+    if {$count == 0} {
+      puts "flat timing: no setup path through the $group of the slices"
+      exit 1
+    }
+    puts [format "%-14s %8d %10.1f %10.1f %10.1f %10.1f" $group $count [expr {$top_part * 1e12}] \
+      [expr {$slice_part * 1e12}] [expr {$longest * 1e12}] [expr {$worst_slack * 1e12}]]
+  }
+  exit 0
+}
+
 # WHOLE DESIGN
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
