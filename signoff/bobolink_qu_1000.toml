@@ -1,8 +1,8 @@
 # Speed grade 1.0 GHz: release 1.1's RTL and bench, built afresh at a 1.0 ns core clock in
-# build/g1000. The bumps, macros other than the slice, crossings and goals are the releases'. The
-# bump map is the release's file, generated from release 1.0's grid, which the grade's grid
-# repeats. The fault cases are release 1.1's, planted in the same patched copy.
-include = ["signoff/bobolink_qu_1000.limits.toml", "signoff/bobolink_qu.bumps.toml", "signoff/bobolink_qu.shared.toml",
+# build/g1000. The macros other than the slice, the crossings and the goals are the releases'.
+# The supply feed points follow the grade's own grid on the same bump map. The fault cases are
+# release 1.1's, planted in the same patched copy.
+include = ["signoff/bobolink_qu_1000.limits.toml", "signoff/bobolink_qu_1000.bumps.toml", "signoff/bobolink_qu.shared.toml",
   "signoff/bobolink_qu_eco1.faults.toml"]
 design = "designs/bobolink_qu_1000.json"
 
