@@ -182,21 +182,33 @@ early: $(SLICE)/5_place.def $(BUILD)/synth/bobolink_qu/bobolink_qu.v
 $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 
 # SIGN-OFF
-# Both levels from synthesis to GDS, the slice first, and late change 1 as an ECO on the routed
-# top, with the project's own checks of each. The slice is signed off first, since the tops'
-# levels checks read its run, and then release 1.0's top and the ECO top side by side. The
-# configurations read the default build folder.
+# Every level of every release from synthesis to GDS, with the project's own checks of each:
+# release 1.0's slice and top, late change 1 as an ECO on that top (release 1.1), and the speed
+# grade's slice and top (release 2.0). The released DEFs must equal their digests. The slices
+# are signed off first, since the tops' levels checks read their runs, and then the three tops
+# side by side. The configurations read the default build folder.
 ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+RELEASE_SIGNOFF_INPUTS := slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources \
+  bump-sources-fault flat-timing flat-timing-fault check-floorplan slice-check-route top-check-route \
+  scan-shift-slice scan-shift-top four-state-slice four-state-top checks-faults eco1-gds eco1-final-timing \
+  eco1-checks lec-eco1-synth release-digests release-digests-fault
+
+# $(call signoff_start,FLAGS,CONFIGURATION,OUT): one sign-off in the background, its log beside OUT
+signoff_start = $(SIGNOFF) run $(1) signoff/$(2).toml --out $(BUILD)/$(3) > $(BUILD)/$(3).log 2>&1 &
+
 .PHONY: handoff
-signoff: slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources bump-sources-fault \
-  flat-timing flat-timing-fault check-floorplan slice-check-route top-check-route scan-shift-slice scan-shift-top \
-  four-state-slice four-state-top checks-faults eco1-gds eco1-final-timing eco1-checks lec-eco1-synth
-	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice.toml --out $(BUILD)/signoff_slice
+signoff: $(RELEASE_SIGNOFF_INPUTS) grade-signoff-inputs
 	@status=0; \
-	  $(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu.toml --out $(BUILD)/signoff_top > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
-	  $(SIGNOFF) run $(ECO1_SIGNOFF_FLAGS) signoff/bobolink_qu_eco1.toml --out $(BUILD)/signoff_eco1 > $(BUILD)/signoff_eco1.log 2>&1 & eco=$$!; \
-	  wait $$top || status=1; wait $$eco || status=1; \
-	  tail -n 1 $(BUILD)/signoff_top.log $(BUILD)/signoff_eco1.log; exit $$status
+	  $(call signoff_start,$(SIGNOFF_FLAGS),qu_slice,signoff_slice) slice=$$!; \
+	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),qu_slice_1000,signoff_slice_1000) grade_slice=$$!; \
+	  wait $$slice || status=1; wait $$grade_slice || status=1; \
+	  tail -n 1 $(BUILD)/signoff_slice.log $(BUILD)/signoff_slice_1000.log; \
+	  $(call signoff_start,$(SIGNOFF_FLAGS),bobolink_qu,signoff_top) top=$$!; \
+	  $(call signoff_start,$(ECO1_SIGNOFF_FLAGS),bobolink_qu_eco1,signoff_eco1) eco=$$!; \
+	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000,signoff_top_1000) grade_top=$$!; \
+	  wait $$top || status=1; wait $$eco || status=1; wait $$grade_top || status=1; \
+	  tail -n 1 $(BUILD)/signoff_top.log $(BUILD)/signoff_eco1.log $(BUILD)/signoff_top_1000.log; exit $$status
 
 # BUMP FEED POINTS
 # The sign-off's supply sources follow the top's power grid. The committed list must equal

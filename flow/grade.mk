@@ -21,3 +21,13 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) RTL="$(ECO1_RTL)" $(GRA
 
 grade-%: $(ECO1_SRC)/applied FORCE
 	$(GRADE_MAKE) $*
+
+# SIGN-OFF INPUTS
+# Both levels built and checked in one sub-make, since two sub-makes would share the stamps.
+GRADE_SIGNOFF_TARGETS := slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources \
+  flat-timing flat-timing-fault check-floorplan slice-check-route top-check-route top-check-route-fault scan-shift-slice \
+  scan-shift-top four-state-slice four-state-top
+
+.PHONY: grade-signoff-inputs
+grade-signoff-inputs: $(ECO1_SRC)/applied
+	$(GRADE_MAKE) $(GRADE_SIGNOFF_TARGETS)

@@ -109,6 +109,16 @@ $(TOP)/check_route.log: $(TOP)/route.odb scripts/check_floorplan.tcl
 	CHECK_ODB=$(TOP)/route.odb $(PNR_RUN) -log $@ scripts/check_floorplan.tcl > /dev/null
 	@grep -E '^(PASS|FAIL|N/A) |failed$$' $@
 
+# The routed top with the scan enable of one scan output gate inverted must fail the chain check.
+.PHONY: top-check-route-fault
+top-check-route-fault: $(TOP)/route.odb scripts/check_floorplan.tcl tests/cases/top_scan_enable_inverted.tcl
+	@mkdir -p $(FAULTS)/check_route
+	FAULT_IN=$(TOP)/route.odb FAULT_OUT=$(FAULTS)/check_route/route.odb $(PNR_RUN) \
+	  tests/cases/top_scan_enable_inverted.tcl > $(FAULTS)/check_route/case.log 2>&1
+	@if CHECK_ODB=$(FAULTS)/check_route/route.odb $(PNR_RUN) -log $(FAULTS)/check_route/check.log \
+	  scripts/check_floorplan.tcl > /dev/null; then echo "an inverted scan enable passed"; exit 1; fi
+	@grep -E '^FAIL  scan_chains .*chain 0 ends' $(FAULTS)/check_route/check.log
+
 # GDS
 # The slices' GDS goes in with the cells'. The sensor and the register file have no layout
 # and stay empty cells.

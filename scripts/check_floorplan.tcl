@@ -544,13 +544,14 @@ result macro_orientation [expr {[llength $faults] == 0}] [join [lrange $faults 0
 # SCAN CHAINS
 # Each chain is traced from scan_in[i] through SI and QN, buffers and inverters, and the
 # slices' own chains, to scan_out[i].
-# True where the net is scan_en or lies behind it through buffers and delay cells, which hold
-# repair puts on it.
+# True where the net is scan_en or lies behind it through buffers, delay cells and pairs of
+# inverters, which repair puts on it.
 proc from_scan_enable {net} {
+  set inverted 0
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "scan_en"} {
-        return 1
+        return [expr {!$inverted}]
       }
     }
     set driver ""
@@ -563,7 +564,9 @@ proc from_scan_enable {net} {
       return 0
     }
     set master [[$driver getMaster] getName]
-    if {![string match BUF* $master] && ![string match HB* $master]} {
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master] && ![string match HB* $master]} {
       return 0
     }
     set net [[lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet]
