@@ -742,3 +742,83 @@ Level                   Outline (um)         From
 
 The sign-off configurations hold both outlines as goals on the die's width and height, so that a
 run on a changed outline fails.
+
+Speed grade 1.0 GHz
+===================
+
+Release 2.0 is release 1.1's function at a 1.0 ns core clock, a drop-in replacement for release
+1.1 with the same outline, ports, pin order, sensor position and bump map. The RTL and bench are
+release 1.1's (``rtl/`` with ``eco/rtl.patch``, ``tb/`` with ``eco/tb.patch``), and the bench runs
+at ``+period_ns=1.0``. The grade builds in ``build/g1000`` with the release's scripts, its own
+constraints and the settings of ``flow/grade.mk``, each of which is off in the releases.
+
+Clocks and bounds
+-----------------
+
+======================================  ===================  ===================
+Item                                    Releases 1.0, 1.1    Release 2.0
+======================================  ===================  ===================
+``clk`` in func                         1.0666 ns            1.000 ns
+``ring_clk``, ``sensor_clk``, shift     10, 50, 10 ns        unchanged
+Uncertainty, setup and hold             32 and 8 ps          unchanged
+Core, network and ring port budgets     430, 580, 5,000 ps   unchanged
+Crossing and reset bound                1.0 ns               0.9 ns
+Throughput each way                     60 Gb/s              64 Gb/s
+======================================  ===================  ===================
+
+The port budgets stay absolute, since the cluster crossbar and the network interface keep their own
+delays in the faster bin, so our part of every port path loses the whole 67 ps. The crossing and
+reset bound stays under the core period, so that a held word has settled before its toggle can be
+seen. The grade's constraints set the period, the bound and the slice budgets and then read the
+release's. A register-to-register path in ``clk`` keeps about 1,000 - 32 - 95 - 40 = 833 ps for
+logic and wire at SS, and about 792 ps after the 5% OCV. Core ports keep 1,000 - 430 - 32 - 40 =
+498 ps from pin to flop.
+
+Slice port budgets at 1.0 ns
+----------------------------
+
+The budgets are derived from flat timing. ``FLAT_BUDGETS=1`` on ``scripts/flat_timing.tcl``
+splits every setup path through a group of slice pins at the slice's edge, and gives the worst
+delay on each side over all eight copies: from the launching clock pin to the edge for inputs and
+from the edge to the capturing register's D pin for outputs on the top's side, and the rest inside
+the slice. Func, SS, routed:
+
+================  ==============  ================  ==============  ================
+Group             Release 1.0     Release 1.0       Release 2.0     Release 2.0
+                  top side (ps)   slice side (ps)   top side (ps)   slice side (ps)
+================  ==============  ================  ==============  ================
+``park_*``        435             344               480             350
+other inputs      629             221               561             230
+outputs           695             210               606             200
+================  ==============  ================  ==============  ================
+
+An input budget b must cover the top's side, and leave the slice 1,000 - 32 - 20 - b ps, with
+about 20 ps of setup. The park inputs therefore take b between 480 and 598 ps, and the other
+inputs between 561 and 718 ps. We keep the release's proportions: 515 ps for the park inputs
+(0.55 ns scaled to the period), with 35 ps for the top and 83 ps for the slice in hand, and 650 ps
+(65%) for every other port, with 89 and 68 ps in hand. The outputs leave the slice 318 ps for 200
+ps of its own. The top times the slices by their views, not by these budgets, so the top's 606 ps
+after an output is met there (+121.6 ps flat through the outputs). One slice netlist closes in all
+eight placements, with flat setup of +15.9 ps or more through every copy's pins (run record
+``grade_1000_implementation``).
+
+Grid, spares and scan
+---------------------
+
+- The top's M8 straps are at a 12.25 um pitch and its M9 straps at 10.2 um, three pitches between
+  the VDDA straps, so that VDD and VSS each have 15 M8 straps and reach the top row of bumps, and a
+  20 um pad covers two M9 straps of its net almost everywhere. VSS then has 157 feed points and VDD
+  159, against 107 and 137 in release 1.0.
+- The top's M5 and M6 straps stop 0.2 um outside every slice. The grid generator ran them into the
+  slices up to the next M7 strap, where they broke the spacing rule against the slices' own shapes.
+- The top's place stage puts 16 spare clusters on the spine below the sensor's keep-out, 40 cells
+  each in release 1.1's mix with one tie cell for every eight, 1.1% of the placed cells.
+- Chain 19 takes the ``ring_clk`` flops and then the ``sensor_clk`` flops, each run along its
+  clock's tree, where release 1.0 left it as stitched.
+
+Open
+----
+
+- The slices' own tree stays at about 300 ps at SS, and the top's registers at about 776 ps, after
+  three attempts to shorten it (run record ``grade_1000_implementation``). The 5% derates on that
+  insertion cost every port path about 108 ps at SS and set the port-input hold buffers.
