@@ -241,3 +241,63 @@ Late change 1), got the same review. Rows L1 to L3 are serious and each has a te
      - A SENSOR_CFG write does not clear the peak, and software reads it once to start afresh.
      - bench run sensor_peak (three configurations in one interval), fault case
        eco1_peak_cfg_write_clears
+
+Speed grade 1.0 GHz
+===================
+
+The plan for release 2.0, release 1.1's function built afresh at 1.0 ns (Bobolink-QU plan, Speed
+grade 1.0 GHz), got the same review. Rows G1 to G3 are serious and each has a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - A grade change adds a clock-tree setting to a shared script with its default at the grade's
+       value. Release 1.0's slice and top change, and release 1.1's with them, while CI builds only
+       the grade's slice up to global placement and the sign-off builds two of the five
+       configurations.
+     - serious
+     - Every grade setting is off by default. ``make signoff`` rebuilds and signs off all five
+       configurations and compares the three released routed DEFs with the digests of
+       ``runs/release.sha256``. CI takes the released slice through global placement and compares
+       its DEF with a digest there too.
+     - ``make release-digests`` and ``release-digests-fault`` in ``make signoff``, CI step
+       ``released-slice-global-fault`` (a moved core period fails naming the placed DEF), run
+       records ``release_digests`` and the release run of release 2.0
+   * - G2
+     - Release 1.0's top route leaves three M6 spacing markers between VDD and slices 0, 4 and 6, and
+       release 1.1 keeps them. The sign-off leaves spacing between supply wires to its sampled DRC,
+       so they pass unjudged, while the documents claimed no markers.
+     - serious
+     - The documents of releases 1.0 and 1.1 list the markers with their places. The grade's top
+       cuts its M5 and M6 straps back 0.2 um from every slice, where the grid generator ran them in.
+     - the grade's route and hold ECO reports, 0 markers each (run record
+       ``grade_1000_implementation``)
+   * - G3
+     - Releases 1.1 and 2.0 share one RTL and bench, and the workload prints 64 / ``period_ns``
+       Gb/s, so one bench run either fails the grade's 64 Gb/s or passes release 1.1 on a figure
+       its clock never reaches.
+     - serious
+     - The bench runs at each period whose goals read it, and coverage and mutants run once for each
+       distinct RTL.
+     - CI steps ``bench-eco1`` (60.0 Gb/s) and ``bench-1000`` (64.0 Gb/s), both figures printed in
+       the CI log
+   * - G4
+     - CI ran the early checks on the grade's slice only, though the grade's top changes its
+       constraints, grid and spares.
+     - minor
+     - Early checks of every level, the grade's top included.
+     - CI step ``early-ci-1000``
+   * - G5
+     - Faster cells shorten minimum paths at FF, and hold buffers could pass 5% of a level's placed
+       cells (release 1.0's top has 2,891 of 63,421, 4.6%).
+     - minor
+     - Faster cells only on failing setup paths (none were needed), hold repaired with the kit's
+       hold cells, and the port-input group set by the insertion, which stays.
+     - cell accounting of the grade by role: top 2,594 of 64,190 (4.0%), slice 851 of 21,735 (3.9%)
