@@ -46,3 +46,18 @@ qu_slice,setup_slack_ns,0.029005
 qu_slice,synth_cells,18140
 qu_slice,timed_endpoints,34184
 qu_slice,wire_length_um,223366
+qu_slice_1000,bench_pop_gbps,64
+qu_slice_1000,bench_pop_latency_cycles,9
+qu_slice_1000,bench_push_gbps,64
+qu_slice_1000,cell_area_um2,4606.41
+qu_slice_1000,core_area_um2,9234.39
+qu_slice_1000,die_area_um2,9234.39
+qu_slice_1000,excepted_endpoints,0
+qu_slice_1000,exceptions,4
+qu_slice_1000,hold_slack_ns,0.010775
+qu_slice_1000,period_ns,1
+qu_slice_1000,power_mw,20.0148
+qu_slice_1000,setup_slack_ns,0.03089
+qu_slice_1000,synth_cells,18201
+qu_slice_1000,timed_endpoints,34184
+qu_slice_1000,wire_length_um,219544
