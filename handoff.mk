@@ -62,7 +62,7 @@ HANDOFF_SDC_CHECKS := $(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(HANDO
 handoff-sdc-fault: $(HANDOFF_TOP)/views/bobolink_qu_func.sdc $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE_VIEWS) scripts/check_sdc.tcl \
   tests/cases/top_sdc_unmatched.py
 	@mkdir -p $(HANDOFF_FAULTS)
-	@if $(call sdc_check_run,func,SS,constraints/bobolink_qu.sdc,$(HANDOFF_FAULTS)/sdc_sourced.log); then \
+	@if $(call sdc_check_run,func,SS,$(TOP_SDC),$(HANDOFF_FAULTS)/sdc_sourced.log); then \
 	  echo "the sdc check passed constraints that source other files"; exit 1; fi
 	@grep -E '^sdc check: .* sources other files' $(HANDOFF_FAULTS)/sdc_sourced.log
 	python3 tests/cases/top_sdc_unmatched.py $< $(HANDOFF_FAULTS)/bobolink_qu_func.sdc
@@ -112,27 +112,31 @@ handoff-gds-fault: $(HANDOFF_TOP)/bobolink_qu.gds scripts/check_gds.py tests/cas
 # the routed top with the slices' views in the layout tool, which times the top in the flow and
 # writes the model. The comparison fails beyond 2 ps or 2%. The open timer reads some input paths
 # of the routed top up to 8 ps faster than the layout tool does, so its own figures of the top
-# are compared apart (model-timing-open).
+# are compared apart (model-timing-open). The top is timed with its own constraints, and the
+# model with the port clocks of the top's written constraints in func.
 MODEL_TIMING := $(BUILD)/model_timing/$(HANDOFF_RELEASE)
+MODEL_CLOCKS := $(HANDOFF_TOP)/views/bobolink_qu_func.sdc
 
 # $(call model_top_figures,CORNER,RUN,STEM)
 define model_top_figures
 @mkdir -p $(MODEL_TIMING)
 @MODEL_SIDE=top MODEL_CORNER=$(1) MODEL_TOP_NETLIST=$(HANDOFF_TOP)/route.v MODEL_TOP_SPEF=$(HANDOFF_TOP)/route.spef \
-  MODEL_SLICE_LIB=$(SLICE)/views/qu_slice_$(1).lib $(2) scripts/model_timing.tcl > $(3).log 2>&1 \
+  MODEL_SLICE_LIB=$(SLICE)/views/qu_slice_$(1).lib MODEL_SDC=$(TOP_SDC) $(2) scripts/model_timing.tcl > $(3).log 2>&1 \
   || { grep '^model timing' $(3).log; tail -3 $(3).log; exit 1; }
 @grep '^figure ' $(3).log > $(3).txt
 endef
 
-$(MODEL_TIMING)/top_%.txt: $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE)/views/qu_slice_%.lib constraints/bobolink_qu.sdc scripts/model_timing.tcl
+$(MODEL_TIMING)/top_%.txt: $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE)/views/qu_slice_%.lib $(TOP_SDC) $(GRADE_SDC_SOURCES) \
+  scripts/model_timing.tcl
 	$(call model_top_figures,$*,$(PNR_RUN),$(MODEL_TIMING)/top_$*)
 
-$(MODEL_TIMING)/open_%.txt: $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE)/views/qu_slice_%.lib constraints/bobolink_qu.sdc scripts/model_timing.tcl
+$(MODEL_TIMING)/open_%.txt: $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE)/views/qu_slice_%.lib $(TOP_SDC) $(GRADE_SDC_SOURCES) \
+  scripts/model_timing.tcl
 	$(call model_top_figures,$*,$(STA) $(STA_FLAGS),$(MODEL_TIMING)/open_$*)
 
-$(MODEL_TIMING)/model_%.txt: $(HANDOFF_TOP)/views/bobolink_qu_%.lib $(HANDOFF_TOP)/route.v scripts/model_timing.tcl
+$(MODEL_TIMING)/model_%.txt: $(HANDOFF_TOP)/views/bobolink_qu_%.lib $(HANDOFF_TOP)/route.v $(MODEL_CLOCKS) scripts/model_timing.tcl
 	@mkdir -p $(@D)/$*
-	@MODEL_SIDE=model MODEL_CORNER=$* MODEL_TOP_NETLIST=$(HANDOFF_TOP)/route.v MODEL_LIB=$< MODEL_OUT=$(@D)/$* \
+	@MODEL_SIDE=model MODEL_CORNER=$* MODEL_TOP_NETLIST=$(HANDOFF_TOP)/route.v MODEL_LIB=$< MODEL_CLOCKS=$(MODEL_CLOCKS) MODEL_OUT=$(@D)/$* \
 	  $(STA) $(STA_FLAGS) scripts/model_timing.tcl > $(@D)/model_$*.log 2>&1 \
 	  || { grep '^model timing' $(@D)/model_$*.log; tail -3 $(@D)/model_$*.log; exit 1; }
 	@grep '^figure ' $(@D)/model_$*.log > $@
@@ -154,6 +158,18 @@ model-timing-open: $(foreach corner,SS FF,$(MODEL_TIMING)/open_$(corner).txt $(M
 	python3 scripts/compare_model.py $(MODEL_TIMING)/open.txt $(MODEL_TIMING)/model.txt "SS FF" > $(MODEL_TIMING)/compare_open.log; \
 	  status=$$?; tail -1 $(MODEL_TIMING)/compare_open.log; exit $$status
 
+# SLICE CONSTRAINTS
+# A grade's slice constraints set its clock and budgets and then source the release's file. The
+# delivered copy takes that file in place of the line that sources it, so that it needs no other
+# file of the project. The release's own file sources none and is delivered as it is.
+HANDOFF_SLICE_SDC := $(BUILD)/handoff_views/$(HANDOFF_RELEASE)/qu_slice.sdc
+
+$(HANDOFF_SLICE_SDC): $(SLICE_SDC) $(GRADE_SDC_SOURCES)
+	@mkdir -p $(@D)
+	@awk '/^source constraints\// { while ((status = (getline line < $$2)) > 0) print line; if (status < 0) exit 1; next } { print }' \
+	  $< > $@.new || { echo "$< sources a file that cannot be read"; exit 1; }
+	@mv $@.new $@
+
 # DELIVERY
 # $(call deliver,SOURCE,NAME,LEVEL,CORNER,CONTENT) copies one file and adds its row to the
 # manifest.
@@ -165,7 +181,7 @@ endef
 SENSOR_FILES := views/thermal_droop_sensor.lef $(foreach corner,ss tt ff,views/thermal_droop_sensor_$(corner).lib) \
   models/thermal_droop_sensor_model.sv rtl/thermal_droop_sensor.sv
 HANDOFF_INPUTS := $(HANDOFF_TOP)/bobolink_qu.gds $(HANDOFF_TOP)/views/bobolink_qu.lef $(HANDOFF_VIEWS) $(HANDOFF_SDCS) \
-  $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE)/9_route.v $(SLICE)/9_route.spef $(SLICE_VIEWS) constraints/qu_slice.sdc \
+  $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE)/9_route.v $(SLICE)/9_route.spef $(SLICE_VIEWS) $(HANDOFF_SLICE_SDC) \
   $(SENSOR_FILES) $(HANDOFF_CHECKS)/gds.log $(HANDOFF_CHECKS)/lef.log $(HANDOFF_SDC_CHECKS) $(MODEL_TIMING)/compare.log
 
 # Flat timing of the delivered top with its eight slices runs first; it fails on any negative
@@ -181,7 +197,7 @@ handoff: $(HANDOFF_INPUTS) $(HANDOFF_FLAT_TIMING)
 	$(call deliver,$(SLICE)/9_route.v,qu_slice.v,qu_slice,all,routed netlist)
 	$(call deliver,$(SLICE)/9_route.spef,qu_slice.spef,qu_slice,all,extracted parasitics)
 	$(foreach mode,$(TOP_MODES),$(call deliver,$(HANDOFF_TOP)/views/bobolink_qu_$(mode).sdc,bobolink_qu_$(mode).sdc,bobolink_qu,all,constraints of $(mode)$(comma) written out)$(newline))
-	$(call deliver,constraints/qu_slice.sdc,qu_slice.sdc,qu_slice,all,slice budgets and constraints (SDC_MODE picks the mode))
+	$(call deliver,$(HANDOFF_SLICE_SDC),qu_slice.sdc,qu_slice,all,slice budgets and constraints (SDC_MODE picks the mode))
 	$(foreach corner,SS TT FF,$(call deliver,$(SLICE)/views/qu_slice_$(corner).lib,qu_slice_$(corner).lib,qu_slice,$(corner),slice timing model)$(newline))
 	$(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(call deliver,$(HANDOFF_FLAT)/$(mode)_$(corner).log,flat_timing_$(mode)_$(corner).log,bobolink_qu with eight qu_slice,$(corner),flat timing of $(mode) behind the slice budgets)$(newline)))
 	$(call deliver,views/thermal_droop_sensor.lef,thermal_droop_sensor.lef,thermal_droop_sensor,all,sensor abstract)
@@ -201,17 +217,20 @@ define newline
 endef
 
 # MODEL TIMING FAULT
-# A copy of the SS model whose late clock-to-output arc of core3_rsp_valid is 5% slower must
-# fail the comparison with the routed top, on that figure.
+# A copy of the SS model whose latest clock-to-output arc of core 3 is 5% slower must fail the
+# comparison with the routed top, on that figure. The comparison sees only the latest output of
+# each group, which differs between layouts, so the damaged output is the one that the routed
+# top's figures name.
 MODEL_FAULT := $(MODEL_TIMING)/fault
 
 .PHONY: model-timing-fault
-model-timing-fault: $(MODEL_TIMING)/top_SS.txt $(HANDOFF_TOP)/views/bobolink_qu_SS.lib scripts/model_timing.tcl \
+model-timing-fault: $(MODEL_TIMING)/top_SS.txt $(HANDOFF_TOP)/views/bobolink_qu_SS.lib $(MODEL_CLOCKS) scripts/model_timing.tcl \
   scripts/compare_model.py tests/cases/top_model_arc_scaled.py
 	@rm -rf $(MODEL_FAULT) && mkdir -p $(MODEL_FAULT)
-	python3 tests/cases/top_model_arc_scaled.py $(HANDOFF_TOP)/views/bobolink_qu_SS.lib $(MODEL_FAULT)/bobolink_qu_SS.lib
+	python3 tests/cases/top_model_arc_scaled.py $(HANDOFF_TOP)/views/bobolink_qu_SS.lib $(MODEL_FAULT)/bobolink_qu_SS.lib \
+	  $$(awk '$$3 == "core3" && $$4 == "clock_to_output_max" { print $$6 }' $(MODEL_TIMING)/top_SS.txt)
 	@MODEL_SIDE=model MODEL_CORNER=SS MODEL_TOP_NETLIST=$(HANDOFF_TOP)/route.v MODEL_LIB=$(MODEL_FAULT)/bobolink_qu_SS.lib \
-	  MODEL_OUT=$(MODEL_FAULT) $(STA) $(STA_FLAGS) scripts/model_timing.tcl > $(MODEL_FAULT)/model_SS.log 2>&1
+	  MODEL_CLOCKS=$(MODEL_CLOCKS) MODEL_OUT=$(MODEL_FAULT) $(STA) $(STA_FLAGS) scripts/model_timing.tcl > $(MODEL_FAULT)/model_SS.log 2>&1
 	@if python3 scripts/compare_model.py $(MODEL_TIMING)/top_SS.txt $(MODEL_FAULT)/model_SS.log SS \
 	  > $(MODEL_FAULT)/compare.log; then echo "model timing passed a damaged model"; exit 1; fi
 	@grep -E '^SS +core3 +clock_to_output_max .*FAIL$$' $(MODEL_FAULT)/compare.log

@@ -3,11 +3,15 @@ source flow/common/kit.tcl
 set side $::env(MODEL_SIDE)
 set corner $::env(MODEL_CORNER)
 set top_netlist $::env(MODEL_TOP_NETLIST)
+set top_sdc constraints/bobolink_qu.sdc
+if {[info exists ::env(MODEL_SDC)]} {
+  set top_sdc $::env(MODEL_SDC)
+}
 set inputs [list $top_netlist]
 if {$side eq "top"} {
-  lappend inputs $::env(MODEL_TOP_SPEF) $::env(MODEL_SLICE_LIB)
+  lappend inputs $::env(MODEL_TOP_SPEF) $::env(MODEL_SLICE_LIB) $top_sdc
 } else {
-  lappend inputs $::env(MODEL_LIB)
+  lappend inputs $::env(MODEL_LIB) $::env(MODEL_CLOCKS)
 }
 foreach input $inputs {
   if {![file readable $input]} {
@@ -33,7 +37,7 @@ if {$side eq "top"} {
   set ::clock_tree_built 1
   set ::env(SDC_MODE) func
   set ::env(SDC_NO_DRIVERS) 1
-  read_sdc constraints/bobolink_qu.sdc
+  read_sdc $top_sdc
   set_propagated_clock [all_clocks]
 } else {
   read_liberty $::env(MODEL_LIB)
@@ -61,8 +65,20 @@ if {$side eq "top"} {
 
   # The top's settings that reach the model's pins. Its checks already hold the unit's
   # derate and its delay arcs do not, so the derate goes on cell delays alone, as at the chip.
-  create_clock -name clk -period 1066.6 [get_ports clk]
-  create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+  # The port clocks are those of the top's written constraints in func.
+  set file [open $::env(MODEL_CLOCKS)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^create_clock .*\[get_ports } $line]} {
+      eval $line
+    }
+  }
+  close $file
+  foreach clock {clk ring_clk} {
+    if {[get_clocks -quiet $clock] eq ""} {
+      puts "model timing: $::env(MODEL_CLOCKS) creates no $clock"
+      exit 1
+    }
+  }
   set_propagated_clock [all_clocks]
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]

@@ -1,14 +1,16 @@
-# Fault: in a copy of the top's timing model, the late clock-to-output arc of core3_rsp_valid
-# (its timing group without an sdf_cond) is made 5% slower, the slip of a model written in a
-# session at another corner or derate.
+# Fault: in a copy of the top's timing model, the late clock-to-output arc of one output (its
+# timing group without an sdf_cond) is made 5% slower, the slip of a model written in a session at
+# another corner or derate. The output is core3_rsp_valid unless a third argument names another,
+# such as the latest output of core 3 in another layout.
 import re
 import sys
 
 lib, out = sys.argv[1:3]
+port = sys.argv[3] if len(sys.argv) > 3 else "core3_rsp_valid"
 with open(lib) as handle:
     text = handle.read()
 
-pin = text.index('pin("core3_rsp_valid")')
+pin = text.index(f'pin("{port}")')
 end = text.index("\n    }", pin)
 block = text[pin:end]
 for group in re.finditer(r"\n      timing\(\) \{\n(.*?)\n      \}", block, re.S):
@@ -16,7 +18,7 @@ for group in re.finditer(r"\n      timing\(\) \{\n(.*?)\n      \}", block, re.S)
     if 'related_pin : "clk";' in body and "rising_edge" in body and "sdf_cond" not in body:
         break
 else:
-    sys.exit("no late clock-to-output arc of core3_rsp_valid")
+    sys.exit(f"no late clock-to-output arc of {port}")
 
 
 def scale(match):
