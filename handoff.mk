@@ -3,7 +3,8 @@
 # timing models, routed netlists, parasitics and constraints of both levels, the sensor's
 # views, and the slice budgets with the flat timing behind them. Each view is checked first.
 # HANDOFF_RELEASE picks the top: 1.1 is late change 1's ECO top, 1.0 the signed-off top of
-# release 1.0. The checks of each release keep their own folders.
+# release 1.0, and 2.0 the speed grade's top, which only the grade's sub-make builds (make
+# handoff-2.0). The checks of each release keep their own folders.
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_TOP := $(ECO1)
@@ -15,8 +16,19 @@ HANDOFF_TOP := $(TOP)
 HANDOFF_FLAT := $(FLAT)
 HANDOFF_FLAT_TIMING := flat-timing
 HANDOFF := $(BUILD)/handoff_1.0
+else ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF_TOP := $(TOP)
+HANDOFF_FLAT := $(FLAT)
+HANDOFF_FLAT_TIMING := flat-timing
+HANDOFF := $(BUILD)/handoff_2.0
+
+# Outside the grade's sub-make, TOP is release 1.0's top, which must not ship as release 2.0.
+HANDOFF_OUTSIDE_GRADE := $(if $(GRADE_SDC_SOURCES),,$(filter-out grade-% %-2.0,$(MAKECMDGOALS)))
+ifneq ($(HANDOFF_OUTSIDE_GRADE),)
+$(error release 2.0 is the speed grade's top, built by make handoff-2.0, not by $(HANDOFF_OUTSIDE_GRADE))
+endif
 else
-$(error HANDOFF_RELEASE is 1.1 or 1.0, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.1, 1.0 or 2.0, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_CHECKS := $(BUILD)/handoff_checks/$(HANDOFF_RELEASE)
 HANDOFF_FAULTS := $(FAULTS)/handoff/$(HANDOFF_RELEASE)
@@ -86,6 +98,31 @@ handoff-lef-fault: $(HANDOFF_TOP)/views/bobolink_qu.lef scripts/check_floorplan.
 	@if CHECK_LEF=$(HANDOFF_FAULTS)/bobolink_qu.lef $(PNR_RUN) -log $(HANDOFF_FAULTS)/lef.log \
 	  scripts/check_floorplan.tcl > /dev/null; then echo "the floorplan check passed swapped pins"; exit 1; fi
 	@grep -E '^FAIL  pin_order .*south pin [0-9]+ is core5_rsp_tag\[4\]' $(HANDOFF_FAULTS)/lef.log
+
+# DROP-IN ABSTRACT
+# Release 2.0 replaces release 1.1 in the chip, so its abstract must have release 1.1's outline,
+# obstructions and signal pins, shape for shape and in the same order. The supply pins carry the
+# block's own grid, which the chip reaches through the bumps. The grade's folder lies inside the
+# release build's, where make handoff-2.0 writes release 1.1's abstract first.
+ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF_DROP_IN ?= $(BUILD)/../eco1/views/bobolink_qu.lef
+HANDOFF_DROP_IN_CHECK := $(HANDOFF_CHECKS)/drop_in.log
+
+$(HANDOFF_DROP_IN_CHECK): $(HANDOFF_TOP)/views/bobolink_qu.lef $(HANDOFF_DROP_IN) scripts/compare_lef.py
+	@mkdir -p $(HANDOFF_CHECKS)
+	@python3 scripts/compare_lef.py $(HANDOFF_DROP_IN) $< > $@.new || { grep -E '^(FAIL|lef compare)' $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^lef compare' $@
+
+# A copy of the abstract with one pin moved along its edge must fail, naming that pin.
+.PHONY: handoff-drop-in-fault
+handoff-drop-in-fault: $(HANDOFF_TOP)/views/bobolink_qu.lef $(HANDOFF_DROP_IN) scripts/compare_lef.py tests/cases/top_lef_pin_moved.py
+	@mkdir -p $(HANDOFF_FAULTS)
+	python3 tests/cases/top_lef_pin_moved.py $< $(HANDOFF_FAULTS)/bobolink_qu_moved.lef
+	@if python3 scripts/compare_lef.py $(HANDOFF_DROP_IN) $(HANDOFF_FAULTS)/bobolink_qu_moved.lef > $(HANDOFF_FAULTS)/drop_in.log; then \
+	  echo "the abstract comparison passed a moved pin"; exit 1; fi
+	@grep -E '^FAIL  pin core3_rsp_valid: ' $(HANDOFF_FAULTS)/drop_in.log
+endif
 
 # MERGED GDS
 # Every slice placement must carry the slice's own layout. The sensor and the register file
@@ -182,7 +219,7 @@ SENSOR_FILES := views/thermal_droop_sensor.lef $(foreach corner,ss tt ff,views/t
   models/thermal_droop_sensor_model.sv rtl/thermal_droop_sensor.sv
 HANDOFF_INPUTS := $(HANDOFF_TOP)/bobolink_qu.gds $(HANDOFF_TOP)/views/bobolink_qu.lef $(HANDOFF_VIEWS) $(HANDOFF_SDCS) \
   $(HANDOFF_TOP)/route.v $(HANDOFF_TOP)/route.spef $(SLICE)/9_route.v $(SLICE)/9_route.spef $(SLICE_VIEWS) $(HANDOFF_SLICE_SDC) \
-  $(SENSOR_FILES) $(HANDOFF_CHECKS)/gds.log $(HANDOFF_CHECKS)/lef.log $(HANDOFF_SDC_CHECKS) $(MODEL_TIMING)/compare.log
+  $(SENSOR_FILES) $(HANDOFF_CHECKS)/gds.log $(HANDOFF_CHECKS)/lef.log $(HANDOFF_DROP_IN_CHECK) $(HANDOFF_SDC_CHECKS) $(MODEL_TIMING)/compare.log
 
 # Flat timing of the delivered top with its eight slices runs first; it fails on any negative
 # slack.
@@ -205,6 +242,7 @@ handoff: $(HANDOFF_INPUTS) $(HANDOFF_FLAT_TIMING)
 	$(call deliver,models/thermal_droop_sensor_model.sv,thermal_droop_sensor_model.sv,thermal_droop_sensor,all,sensor simulation model)
 	$(call deliver,rtl/thermal_droop_sensor.sv,thermal_droop_sensor.sv,thermal_droop_sensor,all,sensor stub)
 	$(call deliver,$(MODEL_TIMING)/compare.log,model_timing.txt,bobolink_qu,SS and FF,timing models against the routed top)
+	$(if $(HANDOFF_DROP_IN_CHECK),$(call deliver,$(HANDOFF_DROP_IN_CHECK),drop_in.txt,bobolink_qu,all,abstract compared with release 1.1))
 	@{ echo 'Bobolink-QU release $(HANDOFF_RELEASE)'; echo; column -t -s "$$(printf '\t')" $(HANDOFF)/manifest.tsv; } > $(HANDOFF)/MANIFEST
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/manifest.tsv) - 1)) files of release $(HANDOFF_RELEASE) in $(HANDOFF)"
 	@rm $(HANDOFF)/manifest.tsv
@@ -237,10 +275,17 @@ model-timing-fault: $(MODEL_TIMING)/top_SS.txt $(HANDOFF_TOP)/views/bobolink_qu_
 
 # Each check of the hand-off on its own bad input.
 .PHONY: handoff-faults
-handoff-faults: handoff-lef-fault handoff-gds-fault handoff-sdc-fault model-timing-fault
+handoff-faults: handoff-lef-fault handoff-gds-fault handoff-sdc-fault model-timing-fault $(if $(HANDOFF_DROP_IN_CHECK),handoff-drop-in-fault)
 
 # RELEASE 1.0
 # Release 1.0's signed-off top, delivered and checked as it was, beside release 1.1.
 .PHONY: handoff-1.0 handoff-faults-1.0
 handoff-1.0 handoff-faults-1.0: %-1.0:
 	$(MAKE) --no-print-directory HANDOFF_RELEASE=1.0 $*
+
+# RELEASE 2.0
+# The speed grade's top, delivered and checked in the grade's folder with its own constraints.
+# Release 1.1's abstract is built first, since the grade's must match it.
+.PHONY: handoff-2.0 handoff-faults-2.0
+handoff-2.0 handoff-faults-2.0: %-2.0: $(ECO1)/views/bobolink_qu.lef
+	$(MAKE) --no-print-directory HANDOFF_RELEASE=2.0 HANDOFF_DROP_IN=$(abspath $<) grade-$*
