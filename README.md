@@ -158,8 +158,8 @@ Other targets:
 | `make flat-timing flat-timing-fault` | flat timing of the routed top with its eight slices, each mode at SS and FF, and its fault case |
 | `make bump-sources` | checks the sign-off's supply feed points against the top's grid (`UPDATE=1` rewrites them) |
 | `make bench-seeds` | every bench test at seeds 1 to 30 from unknown and 1 to 10 from random register states |
-| `make model-timing-open` | the timing models against the open timer's own timing of the routed top (six misses on release 1.0, listed below; `HANDOFF_RELEASE=1.0` or `1.1` picks the top) |
-| `make handoff` | the hand-off views of release 1.1, the ECO top of late change 1 (GDS, LEF, Liberty, netlists, SPEF, SDC, sensor views, slice budgets), into `build/handoff/`, each checked, with a manifest; `make handoff-1.0` those of release 1.0 into `build/handoff_1.0/`; `make handoff-faults` and `handoff-faults-1.0` show each check failing on a damaged view |
+| `make model-timing-open` | the timing models against the open timer's own timing of the routed top (six misses on release 1.0, listed below; `HANDOFF_RELEASE=1.0` or `1.1` picks the top, and `make grade-model-timing-open HANDOFF_RELEASE=2.0` times the grade's) |
+| `make handoff` | the hand-off views of release 1.1, the ECO top of late change 1 (GDS, LEF, Liberty, netlists, SPEF, SDC, sensor views, slice budgets), into `build/handoff/`, each checked, with a manifest; `make handoff-1.0` those of release 1.0 into `build/handoff_1.0/`; `make handoff-2.0` those of the 1.0 GHz speed grade (release 2.0) into `build/g1000/handoff_2.0/`, with its abstract compared with release 1.1's for a drop-in; `make handoff-faults`, `handoff-faults-1.0` and `handoff-faults-2.0` show each check failing on a damaged view |
 | `make cell-accounting` | the cells that each stage of both levels adds, by role (`ACCOUNTING_FROM` names another build) |
 | `make eco1-src bench-eco1` | late change 1's patches (`eco/`) applied to a copy of the RTL, the interface and the bench, and the sign-off's design, bench and coverage checks on it |
 | `make eco1-synth lec-eco1-synth` | synthesis of the patched top and its proof against the patched RTL |
