@@ -235,7 +235,8 @@ Hand-off views
 
 ``make handoff`` builds the views of release 1.1 (see `Release 1.1`_) from a clean checkout
 (running the flow where needed) into ``build/handoff/``, or into the folder that ``HANDOFF`` names.
-``make handoff-1.0`` builds those of release 1.0 into ``build/handoff_1.0/`` with the same checks.
+``make handoff-1.0`` builds those of release 1.0 into ``build/handoff_1.0/`` with the same checks,
+and ``make handoff-2.0`` those of the speed grade (see `Release 2.0`_).
 Each folder has a ``MANIFEST`` that names the release and gives each file's content, level, corner
 and md5:
 
@@ -402,3 +403,179 @@ models against the routed top      80 of 80 agree             80 of 80 agree
 The slice boundary hold is that of scan_shift at FF. Every other slice boundary figure moves by
 3.7 ps or less, except the scan_shift setup at FF of slice 1 (+14.1 ps) and slice 3 (-7.2 ps), where
 the slack is above 5.5 ns.
+
+Release 2.0
+===========
+
+Release 2.0 is the speed grade of release 1.1. It has release 1.1's function, late change 1
+included, laid out afresh for a 1.0 ns core clock, where releases 1.0 and 1.1 run at 1.0666 ns. It
+replaces release 1.1 in the chip with the same outline, pins, pin order, sensor position and bump
+map. Inside the outline the cells, clock trees, wiring and power grid are its own. The sections
+above hold for release 2.0 except where this one says otherwise. Its figures come from the grade's
+build (run 3 of run record ``grade_1000_implementation``) and from ``make handoff-2.0`` on it.
+
+Clocks and budgets
+------------------
+
+``clk`` runs at 1.0 GHz (1.0 ns) in func, with the jitter allowance of `Clocks and resets`_. The
+bound on the crossings and on the resets is 0.9 ns, under the core period as before. ``ring_clk``,
+the sensor's clock, scan_shift, the clock uncertainty and the 5% OCV are unchanged. The port
+budgets keep their absolute values (430 ps on the core ports, 580 ps on the network ports, 5 ns on
+the ring ports), since the cluster crossbar and the network interface keep their own delays in the
+faster bin. Every port path inside the block therefore has 67 ps less than in release 1.1. The
+slice budgets are 0.65 ns (65% of the cycle) on every slice port and 0.515 ns on the ``park_*``
+inputs, derived from flat timing in the Bobolink-QU plan (Speed grade 1.0 GHz, Slice port budgets
+at 1.0 ns).
+
+Drop-in abstract
+----------------
+
+``make handoff-2.0`` compares the grade's abstract with release 1.1's (``scripts/compare_lef.py``)
+and fails on any difference in the outline, in the shapes of a signal pin, in the order of the pins
+in the file or along an edge, or in the obstructions. On this build they agree:
+
+============  ==========================================================================
+Item          Release 2.0 against release 1.1
+============  ==========================================================================
+outline       733.104 x 183.60 um, origin at 0 0, class BLOCK, the same
+signal pins   1,596, each with the same layer and shape
+pin order     the same in the file, along the south edge (1,484) and the west edge (112)
+obstructions  the same, the whole outline on 15 layers
+supply pins   VDD, VSS and VDDA on the same layers
+============  ==========================================================================
+
+The supply pins are the block's own grid, which differs in the grade. Its M8 straps are at a
+12.25 um pitch and its M9 straps at 10.2 um, and its M5 and M6 straps stop 0.2 um outside every
+slice. Of the pin shapes and vias, 74,614 of VDD's 76,763 and 74,430 of VSS's 76,808 are those of
+release 1.1, and all 27 of VDDA's. The chip reaches these pins only through the bumps, whose map is
+unchanged. The grade's feed points under those bumps are in ``signoff/bobolink_qu_1000.bumps.toml``,
+159 on VDD and 157 on VSS against 137 and 107. The sensor is placed at (351.504, 60.032) um in both
+releases, with the same keep-out. A copy of the grade's abstract with ``core3_rsp_valid`` moved
+0.2 um along the south edge fails the comparison on that pin (``make handoff-faults-2.0``).
+
+Timing models
+-------------
+
+We compared the SS models of both releases arc by arc, all 3,094 of each, at zero input slew and
+the lightest load, each arc at the worse of its rise and fall. The setup and hold arcs count from
+the clock at the block's pin, so they hold the insertion delay. The table gives the worst figure of
+each group and the largest change of any one arc in it:
+
+======================================  ===========  ===========  ======================================
+Arcs at SS (ps)                         Release 1.1  Release 2.0  Largest change of one arc
+======================================  ===========  ===========  ======================================
+core ports, setup                       -202.8       -223.1       -111.7 (``core5_req_data[40]``)
+core ports, hold                        597.6        604.5        +101.4 (``core1_req_data[49]``)
+core ports, clock to output, latest     1,093.4      1,077.5      +173.1 (``core2_rsp_data[14]``)
+core ports, clock to output, earliest   795.2        802.7        +164.3 (``core2_rsp_data[14]``)
+network, setup                          -355.6       -363.9       -38.3 (``net_in_flit[18]``)
+network, hold                           580.2        584.6        +38.8 (``net_in_flit[18]``)
+network, clock to output, latest        934.4        917.1        -56.8 (``net_out_flit[53]``)
+ring inputs, setup                      82.1         45.5         -136.1 (``ring_in_data[29]``)
+ring inputs, hold                       61.0         117.2        +114.4 (``ring_in_data[29]``)
+ring outputs, clock to output, latest   407.0        502.3        +157.1 (``ring_out_data[6]``)
+``ring_rst_n``, setup to ``ring_clk``   664.1        291.2        -373.0
+``rst_n`` to core outputs, latest       555.6        628.1        +189.1 (``core3_req_ready``)
+scan inputs, setup to ``clk``           762.6        987.2        +337.2 (``scan_in[14]``)
+``clk``, minimum period                 1,026.8      984.0
+``clk``, minimum pulse width            200.0        342.2
+======================================  ===========  ===========  ======================================
+
+Half the arcs moved by less than 28 ps and nine in ten by less than 91 ps, either way, with the new
+layout's paths and trees. The models of release 2.0 must therefore replace those of release 1.1 at
+the chip, and the chip's timing must be run again with them. The block meets its own budgets at
+1.0 ns (see `Hand-off of release 2.0`_).
+
+- ``ring_rst_n`` no longer reaches release 1.1's copied cones, and its setup arc is 291 ps, near
+  release 1.0's 244 ps.
+- The scan inputs' arcs lead to the slices' scan inputs, which func never captures and which the
+  written constraints of func leave untimed (``set_false_path``). The models still carry them, as
+  release 1.1's do.
+- The model's minimum period of ``clk`` is 984.0 ps, 16 ps under the grade's period. Its minimum
+  pulse width of 342.2 ps leaves 158 ps of the 500 ps half cycle. It grew from 200 ps, and we did
+  not trace what sets it.
+
+Clock insertion
+---------------
+
+The models' clock-tree paths, rising edge at zero input slew, as under `Clock insertion delay`_:
+
+======  ==================  ==================  ==================  ==================
+Corner  ``clk``, 1.1        ``clk``, 2.0        ``ring_clk``, 1.1   ``ring_clk``, 2.0
+======  ==================  ==================  ==================  ==================
+SS      651 to 717 ps       631 to 752 ps       93 to 113 ps        141 to 152 ps
+TT      477 to 527 ps       464 to 556 ps       66 to 80 ps         101 to 110 ps
+FF      373 to 417 ps       369 to 447 ps       51 to 62 ps         77 to 86 ps
+======  ==================  ==================  ==================  ==================
+
+The chip's tree must take ``clk`` early by up to 752 ps at SS, 35 ps more than for release 1.1, and
+``ring_clk`` by up to 152 ps, 39 ps more. The spread of ``clk`` grows from 66 to 121 ps at SS. The
+top's own final timing (``make grade-top-final-timing``, clock latency report, with the BUFx2 driver
+of the block's constraints) gives the registers' clock arrival in func:
+
+======  ==================  ==================  ==================  ==================
+Corner  ``clk``, 1.1        ``clk``, 2.0        ``ring_clk``, 1.1   ``ring_clk``, 2.0
+======  ==================  ==================  ==================  ==================
+SS      641 to 772 ps       621 to 818 ps       127 to 163 ps       141 to 170 ps
+FF      364 to 441 ps       360 to 481 ps       63 to 82 ps         77 to 95 ps
+======  ==================  ==================  ==================  ==================
+
+The top balances its registers at SS to 776 ps, with the slices' own trees at about 300 ps, which
+three attempts did not shorten (run record ``grade_1000_implementation``).
+
+Power
+-----
+
+The power of the block at 1.0 GHz is not yet measured. The grade's top sign-off had not written
+its report (``build/signoff_top_1000/report.json``) when these notes were written, so the supply
+currents of `Power and bumps`_ hold for releases 1.0 and 1.1 only. The grade's slice sign-off gives
+20.0 mW for one slice (runs table, ``qu_slice_1000``), against 18.8 mW at 1.0666 ns.
+
+Spare cells
+-----------
+
+Release 2.0 carries the same spare cells as release 1.1, placed by the top's own place stage where
+release 1.1 got them from the ECO. They are legalized with the rest of the top, and repair leaves them and
+their tie nets alone:
+
+===========  =====  ===================================================================
+Cells        Count  Names
+===========  =====  ===================================================================
+spare cells  640    ``spare_<cluster>_<index>``, 16 clusters of 40 in the mix of `Cells`_
+tie cells    80     ``spare_<cluster>_tie<k>``, 5 per cluster, one for every 8 spares
+===========  =====  ===================================================================
+
+Cluster k (0 to 15) is centred at x = (k + 0.5) x 45.82 um on the spine, with its cells placed
+between y = 29.2 and 31.9 um, below the sensor's keep-out, which starts at y = 55.0 um. Release
+1.1's lie between y = 28.6 and 31.6 um at the same centres. Every input pin of a spare is tied low
+through its cluster's tie nets (``spare_<cluster>_tied<k>``), the clock, scan and data pins of the
+spare flops included, and no spare pin shares a net with the design's logic.
+
+Hand-off of release 2.0
+-----------------------
+
+``make handoff-2.0`` builds the grade's views into ``build/g1000/handoff_2.0/`` with the checks of
+`Hand-off views`_, and ``make handoff-faults-2.0`` runs each check on a broken input. The written
+constraints and the flat timing use the grade's constraints, and the models are timed at the
+grade's clock. The slice constraints of the grade set its clock and budgets and then read the
+release's. The delivered ``qu_slice.sdc`` holds both in one file, so that it needs no other file of
+the project, and sources only the sign-off's helper, as the release's does. The folder also holds
+``drop_in.txt``, the comparison of the abstracts above. The checks pass on both releases:
+
+=================================  ==========================  ==========================
+Check                              Release 1.1                 Release 2.0
+=================================  ==========================  ==========================
+written constraints, func          +39.9 ps (SS), +7.5 (FF)    +15.4 ps (SS), +8.6 (FF)
+written constraints, scan_shift    +723.5 ps (SS), +10.3 (FF)  +616.1 ps (SS), +9.1 (FF)
+flat timing, worst setup           +33.0 ps (func, SS)         +8.2 ps (func, SS)
+flat timing, worst hold            +7.5 ps (func, FF)          +8.6 ps (func, FF)
+flat timing, slice boundary setup  +39.7 ps (slice 0)          +15.9 ps (slice 0)
+flat timing, slice boundary hold   +24.2 ps (slice 0)          +23.7 ps (slice 0)
+models against the routed top      80 of 80 agree              80 of 80 agree
+=================================  ==========================  ==========================
+
+The slice boundary setup is that of func at SS, and the hold that of scan_shift at FF. Against the
+open timer's own figures of the grade's routed top (``make grade-model-timing-open
+HANDOFF_RELEASE=2.0``), 79 of the 80 figures agree. The one that does not is the setup of
+``core7_rsp_ready`` at SS, where the model asks 5.7 ps more than the open timer finds (limit
+4.7 ps), on the safe side as in release 1.0 (see `Using the timing models`_).
