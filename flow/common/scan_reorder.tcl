@@ -270,10 +270,9 @@ proc scan_reorder_chain {chain} {
     return
   }
 
-  # Runs of flops on one clock, in chain order
+  # Flops of each clock, in the order in which the chain first reaches the clock
   set clocks {}
-  set runs {}
-  set run_clock ""
+  set runs [dict create]
   foreach inst $flops {
     set names {}
     foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
@@ -283,34 +282,25 @@ proc scan_reorder_chain {chain} {
         lappend clocks $name
       }
     }
-    if {$names ne $run_clock || ![llength $runs]} {
-      lappend runs [list $names [list $inst]]
-      set run_clock $names
-    } else {
-      lset runs end 1 [concat [lindex $runs end 1] [list $inst]]
-    }
+    dict lappend runs $names $inst
   }
 
-  # A chain on several clocks is reordered within each clock's run where SCAN_REORDER_CLOCKS
-  # is "each" and every clock has one run, so that it crosses between clocks as often as the
-  # stitched chain did.
-  set run_clocks [lmap run $runs {lindex $run 0}]
+  # A chain on several clocks is reordered only where SCAN_REORDER_CLOCKS is "each". It then
+  # takes each clock's flops as one run along that clock's tree, so that it crosses between
+  # clocks once for each clock, where the stitched chain crossed wherever the flops lay.
   if {[llength $clocks] == 1} {
-    set runs [list [list $clocks $flops]]
-  } else {
-    set each [expr {[info exists ::env(SCAN_REORDER_CLOCKS)] && $::env(SCAN_REORDER_CLOCKS) eq "each"}]
-    if {!$each || [llength [lsort -unique $run_clocks]] != [llength $run_clocks]} {
-      puts "scan reorder: chain $chain runs on [llength $clocks] clocks ([join $clocks {, }]), left as stitched"
-      return
-    }
+    set runs [dict create $clocks $flops]
+  } elseif {![info exists ::env(SCAN_REORDER_CLOCKS)] || $::env(SCAN_REORDER_CLOCKS) ne "each"} {
+    puts "scan reorder: chain $chain runs on [llength $clocks] clocks ([join $clocks {, }]), left as stitched"
+    return
   }
 
   # New order
   set ::scan_here [scan_point [lindex $flops 0]]
   set ::scan_order {}
   set leaves 0
-  foreach run $runs {
-    incr leaves [scan_tree_order [lindex $run 1]]
+  dict for {names members} $runs {
+    incr leaves [scan_tree_order $members]
   }
   set order $::scan_order
   if {[llength $order] != [llength $flops]} {

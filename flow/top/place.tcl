@@ -14,7 +14,7 @@ if {[info exists ::env(TOP_SPARE_CLUSTERS)]} {
       $inst setDoNotTouch 1
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm isSignal] && [$iterm getNet] ne "NULL"} {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
         [$iterm getNet] setDoNotTouch 1
       }
     }
