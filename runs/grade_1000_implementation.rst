@@ -64,7 +64,16 @@ Causes
   it (83 straps still inside), so the pdn stage now cuts every top M5 and M6 strap back to 0.2 um
   outside each slice and removes its vias there (209 straps, 462 vias). The pieces between slices
   keep their feed from the spine through M5. Release 1.0's three markers (slices 0, 4 and 6) also
-  lie inside slice outlines, on VDD M6, which fits the same cause.
+  lie inside slice outlines, on VDD M6, which fits the same cause. Run 3's top route and hold ECO
+  print::
+
+      route: 0 violations left
+      route: 0 antenna violations
+      eco: 0 violations left
+      eco: 0 antenna violations
+
+  and their marker reports (``route_drc.rpt``, ``eco_drc.rpt``) are empty, as is the slice's
+  (``9_route_drc.rpt``), whose route stage stops on any marker.
 - VSS feed. Release 1.0 has one VSS M8 strap fewer than VDD, so the VSS M9 straps end at y = 172.6
   um, below the top row of bumps, and a 20 um pad covers one or two M9 straps of its net at the
   12.24 um pitch. The grade's M8 pitch of 12.25 um gives both nets 15 straps, VSS up to y = 181.5
