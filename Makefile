@@ -197,8 +197,10 @@ RELEASE_SIGNOFF_INPUTS := slice-gds slice-views slice-final-timing top-gds top-f
 # $(call signoff_start,FLAGS,CONFIGURATION,OUT): one sign-off in the background, its log beside OUT
 signoff_start = $(SIGNOFF) run $(1) signoff/$(2).toml --out $(BUILD)/$(3) > $(BUILD)/$(3).log 2>&1 &
 
-.PHONY: handoff
-signoff: $(RELEASE_SIGNOFF_INPUTS) grade-signoff-inputs
+.PHONY: handoff signoff-inputs
+signoff-inputs: $(RELEASE_SIGNOFF_INPUTS) grade-signoff-inputs
+
+signoff: signoff-inputs
 	@status=0; \
 	  $(call signoff_start,$(SIGNOFF_FLAGS),qu_slice,signoff_slice) slice=$$!; \
 	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),qu_slice_1000,signoff_slice_1000) grade_slice=$$!; \
