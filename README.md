@@ -85,7 +85,7 @@ Release 1.1 adds late change 1. Its figures come from run record `signoff_releas
 | ECO top mutants and coverage | 85%, 90% | 29 of 30 (control 20 of 20), lines 100%, branches 98.7% with every new line and branch covered | `signoff_release_1_1`, `6c072ea` |
 | ECO top IR drop and power | 2.0%, none set | 1.87% (VSS), 168.8 mW | `signoff_release_1_1`, `6c072ea` |
 | Top timing audit against its time-out | within the time-out | 75 minutes beside the other top's sign-off, against 180 minutes with `patience = 3` | `signoff_release_1_1`, `6c072ea` |
-| CI | about 20 minutes | 12 passed, 0 failed, in 24.6 minutes alone, over the aim; the late change's steps add 2.7 minutes, and mutants of the top (8 minutes) and the bench sweep (4.1 minutes) take the most | `.ci/run` on a clean clone of `6da1e72` |
+| CI | about 20 minutes | 17 passed, 0 failed, in 38.7 minutes beside other runs (load average 8 to 23 on 15 cores), over the aim; the speed grade's steps and the mutants of release 1.1's top add 12.6 minutes, and the mutants of the two tops (8 minutes each), the bench sweep (6.4 minutes) and the early checks (3.2 minutes for each pair of levels) take the most | `.ci/run` on a clean clone of `67a0205` |
 
 Weaknesses that stay:
 
@@ -137,11 +137,14 @@ The test command, which CI runs on a clean checkout (`.ci/run`):
 
     make ci
 
-It runs the sign-off's design, bench, coverage and mutant checks of both levels, the design, bench and
-coverage checks of late change 1 with the proof of its synthesized netlist, the bench sweep over seeds
-and its fault case, the slice flow through global placement with its equivalence proof, the flow's
-fault cases, the early constraint checks of both levels and the floorplan check, and ends with a
-pass and fail count.
+It runs the sign-off's design, bench, coverage and mutant checks of both levels, the design, bench,
+coverage and mutant checks of late change 1 with the proof of its synthesized netlist, the bench sweep
+over seeds and its fault case, the slice flow through global placement with its equivalence proof, the
+flow's fault cases, the early constraint checks of both levels and the floorplan check. For the speed
+grade it runs the design checks of both levels and the bench at 1.0 ns, the slice through global
+placement with its proof and floorplan check, and the early checks of both levels. Each step's bench
+figures are printed, so the workload's throughput shows at both clock periods (60 and 64 Gb/s). It
+ends with a pass and fail count.
 
 Other targets:
 
