@@ -1,16 +1,17 @@
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step is a make target of its own; scripts/ci_steps.sh runs them
-# all, logs each under build/ci/ and ends with a pass and fail count.
+# in three lanes side by side (benches, mutants, flow), logs each under build/ci/ and ends with a
+# pass and fail count. The lanes share only the patched sources, which are made first.
+CI_FIRST := eco1-src
 CI_BENCH_STEPS := bench-top bench-slice bench-eco1 lec-eco1-synth bench-1000 bench-seeds bench-seeds-fault
-CI_MUTANT_STEPS := mutants-top mutants-slice mutants-eco1
-CI_FLOW_STEPS := ci-flow ci-flow-faults early-ci check-floorplan-ci
+CI_MUTANT_STEPS := mutants-top mutants-eco1 mutants-slice
+CI_FLOW_STEPS := ci-flow ci-flow-faults early-ci check-floorplan-ci released-slice-global released-slice-global-fault
 CI_GRADE_STEPS := grade-ci-flow grade-check-floorplan-ci early-ci-1000
-CI_STEPS := $(CI_BENCH_STEPS) $(CI_MUTANT_STEPS) $(CI_FLOW_STEPS) $(CI_GRADE_STEPS)
 
 .PHONY: ci bench-1000 bench-seeds bench-seeds-fault mutants-top mutants-slice mutants-eco1
 .PHONY: early-ci early-ci-1000 check-floorplan-ci slice-global-def
-ci:
-	scripts/ci_steps.sh $(CI_STEPS)
+ci: $(CI_FIRST)
+	scripts/ci_steps.sh "$(CI_BENCH_STEPS)" "$(CI_MUTANT_STEPS)" "$(CI_FLOW_STEPS) $(CI_GRADE_STEPS)"
 
 # Speed grade bench
 # The grade runs release 1.1's RTL and bench, whose coverage and mutants bench-eco1 and
