@@ -185,8 +185,9 @@ $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 # Every level of every release from synthesis to GDS, with the project's own checks of each:
 # release 1.0's slice and top, late change 1 as an ECO on that top (release 1.1), and the speed
 # grade's slice and top (release 2.0). The released DEFs must equal their digests. The slices
-# are signed off first, since the tops' levels checks read their runs, and then the three tops
-# side by side. The configurations read the default build folder.
+# are signed off first, since the tops' levels checks read their runs, then the two released tops
+# side by side and the grade's top last, since three top runs side by side need more memory than
+# the machine's 47 GB. The configurations read the default build folder.
 ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 RELEASE_SIGNOFF_INPUTS := slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources \
@@ -208,9 +209,11 @@ signoff: signoff-inputs
 	  tail -n 1 $(BUILD)/signoff_slice.log $(BUILD)/signoff_slice_1000.log; \
 	  $(call signoff_start,$(SIGNOFF_FLAGS),bobolink_qu,signoff_top) top=$$!; \
 	  $(call signoff_start,$(ECO1_SIGNOFF_FLAGS),bobolink_qu_eco1,signoff_eco1) eco=$$!; \
-	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000,signoff_top_1000) grade_top=$$!; \
-	  wait $$top || status=1; wait $$eco || status=1; wait $$grade_top || status=1; \
-	  tail -n 1 $(BUILD)/signoff_top.log $(BUILD)/signoff_eco1.log $(BUILD)/signoff_top_1000.log; exit $$status
+	  wait $$top || status=1; wait $$eco || status=1; \
+	  tail -n 1 $(BUILD)/signoff_top.log $(BUILD)/signoff_eco1.log; \
+	  $(SIGNOFF) run $(GRADE_SIGNOFF_FLAGS) signoff/bobolink_qu_1000.toml --out $(BUILD)/signoff_top_1000 \
+	    > $(BUILD)/signoff_top_1000.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/signoff_top_1000.log; exit $$status
 
 # BUMP FEED POINTS
 # The sign-off's supply sources follow the top's power grid. The committed list must equal
