@@ -15,6 +15,22 @@ bobolink_qu,setup_slack_ns,0.05246
 bobolink_qu,synth_cells,49992
 bobolink_qu,timed_endpoints,71136
 bobolink_qu,wire_length_um,983343
+bobolink_qu_1000,bench_pop_gbps,64
+bobolink_qu_1000,bench_pop_latency_cycles,9
+bobolink_qu_1000,bench_push_gbps,64
+bobolink_qu_1000,cell_area_um2,10487.5
+bobolink_qu_1000,core_area_um2,132622
+bobolink_qu_1000,die_area_um2,134598
+bobolink_qu_1000,excepted_endpoints,8962
+bobolink_qu_1000,exceptions,20
+bobolink_qu_1000,hold_slack_ns,0.00734
+bobolink_qu_1000,max_delays_ns,0.9
+bobolink_qu_1000,period_ns,1
+bobolink_qu_1000,power_mw,179.246
+bobolink_qu_1000,setup_slack_ns,0.013883
+bobolink_qu_1000,synth_cells,50382
+bobolink_qu_1000,timed_endpoints,71252
+bobolink_qu_1000,wire_length_um,1.00681e+06
 bobolink_qu_eco1,bench_pop_gbps,60.004
 bobolink_qu_eco1,bench_pop_latency_cycles,9
 bobolink_qu_eco1,bench_push_gbps,60.004
