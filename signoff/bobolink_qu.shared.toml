@@ -1,7 +1,7 @@
-# The timing audit of func at SS searches from each of the top's 1,594 port directions twice,
-# and each search visits every one of its 71,136 endpoints: 0.7 s on an idle machine and up to
-# 1.6 s beside four other timer sessions. It took 51.5 minutes here (run record
-# signoff_timeouts) and over 60 on a loaded machine, so every time-out is tripled (180 minutes).
+# Every time-out is tripled (180 minutes). The timing audit of func at SS searches from or to
+# each of the top's 1,594 ports that are not clocks, once without the path exceptions and once
+# with them. Its checks took 54 to 76 minutes on the release tops, and once ran past the
+# 60-minute limit on a loaded machine (run record signoff_timeouts).
 patience = 3
 
 [[macro]]
