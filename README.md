@@ -2,15 +2,86 @@
 
 Bobolink-QU is the hardware queue unit of one GPU processing cluster. It holds 32 ring queues of
 64 entries of 64 bits and lets warps on the cluster's eight cores push and pop them, one push and
-one pop per cycle across the unit, at 937.5 MHz on ASAP7. Eight hardened queue slices (`qu_slice`,
+one pop per cycle across the unit, at 1.0 GHz (release 2.0) or 937.5 MHz (releases 1.0 and 1.1)
+on ASAP7. Eight hardened queue slices (`qu_slice`,
 each with two 128x64 register-file macros and an 80-entry waiter table) sit in a row above a shared
 top (`bobolink_qu`), which holds the atomic sequencer, the push and pop crossbars, the full/empty
 notifier, the network ingress and the register-ring client. The thermal and droop sensor sits in a
 bay between slices 3 and 4.
 
-![Routed top level](doc/images/top_routed.png)
+![Routed top of release 2.0](doc/images/grade_routed.png)
 
-![Routed slice](doc/images/slice_routed.png)
+Release 2.0 is the speed grade for 1.0 GHz: release 1.1's function (release 1.0 with SENSOR_PEAK)
+built afresh from synthesis to GDS at a 1.0 ns core clock, as a drop-in replacement for release
+1.1 with the same outline, ports, pin order, sensor position and bump map. Its RTL and bench are
+release 1.1's, the bench run at `+period_ns=1.0`, and its configurations are `qu_slice_1000` and
+`bobolink_qu_1000`. It builds in `build/g1000` with the release's scripts, its own constraints
+(`constraints/*_1000.sdc`) and the settings of `flow/grade.mk`, each of which is off in the
+releases (plan, Speed grade 1.0 GHz; run record `grade_1000_implementation`). Releases 1.0 and 1.1
+keep rebuilding byte for byte: `make signoff` compares their routed DEFs with the digests of
+`runs/release.sha256`, and CI compares the released slice's placed DEF with its digest (run record
+`release_digests`).
+
+What is signed off: `qu_slice_1000` ended in SIGNOFF PASS with its first record (29 checks). The
+first whole run of `bobolink_qu_1000`, with its record, passed 28 checks and failed drc and lvs,
+because the GDS of that build had been merged from an earlier route of the top and not remade; the
+GDS now made from the same route passes lvs alone (`--only lvs`). The release bars of both, in a
+`make signoff` from a clean checkout that also signs off the three released configurations, are
+RELEASE_RUN_STATUS
+
+## Release 2.0: targets and results
+
+Figures come from the first sign-off runs of the grade (build of `839be32`, whose layouts a clean
+checkout rebuilt byte for byte), from the project's own checks on that build, or from the run named.
+
+| Target | Limit | Result | Run (record in `runs/`), commit |
+|---|---|---|---|
+| Core clock | 1.0 ns | 1.0 ns in func, `ring_clk` 10 ns, `sensor_clk` 50 ns, shift 10 ns | constraints of the grade |
+| Push and pop throughput | 64 Gb/s each way | 64.0 Gb/s push, 64.0 Gb/s pop | sign-off of both levels, bench run `workload`; CI step `bench-1000` |
+| Pop latency, uncontended | at most 12 cycles | 9 cycles | sign-off of both levels, bench run `basic+latency` |
+| Mutants caught | 85% (70% control) | slice 29 of 30 (control 19 of 20), top 29 of 30 (control 20 of 20) | sign-off of both levels |
+| Coverage | 90% of lines and branches | slice 100% and 97.4%, top 100% and 98.7% | sign-off of both levels |
+| Slice setup, func, SS / hold, FF, routed | 0 ps or more | +30.9 ps / +10.8 ps | `qu_slice_1000` sign-off |
+| Top setup, func, SS / hold, FF, routed | 0 ps or more | +13.9 ps / +7.3 ps func, +8.9 ps scan_shift | `bobolink_qu_1000` sign-off |
+| Flat timing, both levels, both modes, SS and FF | 0 ps or more | worst setup +8.2 ps (func, SS), worst hold +8.6 ps (func, FF); every slice copy +15.9 ps or more | `make grade-flat-timing`, `grade_1000_implementation` |
+| Slice port budgets | derived for 1.0 ns | 515 ps park inputs, 650 ps other ports, from flat timing split at the slice's edge | plan, Speed grade 1.0 GHz |
+| Crossing and reset bound | at most 0.9 ns | 0.9 ns (`set_max_delay`) | `bobolink_qu_1000` sign-off, sdc |
+| Sizes | none set | slice 18,201 cells at synthesis, 21,735 placed; top 50,382 and 64,190 | sign-off of both levels |
+| Hold buffers | at most 5% of each level's placed cells | top 2,594 (4.0%), slice 851 (3.9%) | `make grade-cell-accounting` |
+| SLVT share | at most 35% | slice 0.5%, top 3.7%, routed | `make grade-slice-check-route grade-top-check-route` |
+| Static IR drop, slice | 0.5% | 0.28% | `qu_slice_1000` sign-off |
+| Static IR drop, top | 2.0% | VDD 1.41% at `u_slice6`, VSS 1.41% at the spine's clock buffers, VDDA 0.12% (release 1.1: VSS 1.87%) | `bobolink_qu_1000` sign-off |
+| SRAM power for IR drop | 3.2 mW each | as the limits give | limits of both levels |
+| Power, workload at SS | none set | slice 20.0 mW, whole unit 179.3 mW | sign-off of both levels |
+| Router's own markers | none | 0 at the top (route and hold ECO), 0 at the slice | `grade_1000_implementation` |
+| Clock insertion, top's `clk` registers | as short as the slices' tree allows | mean 730 ps at SS and 426 ps at FF (sign-off); our own timing 734 to 818 ps at SS, 416 to 481 ps at FF; the slice's own tree 294 ps at SS | sign-off `clocks`, `make grade-top-final-timing` |
+| Port registers against their mean | 50 ps (sign-off) | 17.7 ps at SS | `bobolink_qu_1000` sign-off, clocks |
+| Spare cells | about 1% of the top's cells, placed by the flow | 640 spare cells and 80 tie cells in 16 clusters on the spine, below the keep-out | `make grade-cell-accounting`, `grade-top-check-route` |
+| Scan chains | along the clock tree | 20 chains, 16,520 flops; chain 19 along the trees of `ring_clk` and `sensor_clk` | `make grade-top-check-route grade-scan-shift-top` |
+| Outline, pins, sensor, bumps | as release 1.1 | equal to release 1.1's abstract in outline, obstructions and all 1,596 signal pins, in order | `make handoff-2.0` |
+| Top timing audit against its time-out | within the time-out | 48 minutes for the audit (3,290 s to its checks' end) against 180 minutes | `signoff_timeouts` |
+
+Weaknesses of release 2.0:
+
+- The slices' own clock tree stays at about 300 ps at SS, and the top's registers at about 730 to
+  760 ps, after three attempts to shorten it (moving and upsizing the clock gates, stronger cells
+  and larger clusters, a looser slew aim). The 5% derates on that insertion still cost every port
+  path about 108 ps at SS and set the port-input hold group (1,337 buffers, release 1.0 1,651).
+- The top's `clk` registers spread over 83 ps at SS in our own timing (734 to 818 ps), where
+  release 1.0's spread over 31 ps; a few registers at the taps beside the sensor bay arrive late.
+  The sign-off's port skew (17.7 ps against 50) and every slack pass, but the 40 ps that release 1.0
+  aimed at is missed and the late registers were not traced.
+- The top's setup margin at sign-off is +13.9 ps and the flat margin +8.2 ps, on the network input
+  `net_in_flit[20]`.
+- The grade's top supply pins differ from release 1.1's in shape (the grade's own grid), while the
+  outline and signal pins are equal.
+
+
+## Releases 1.0 and 1.1
+
+![Routed top level of release 1.0](doc/images/top_routed.png)
+
+![Routed slice of release 1.0](doc/images/slice_routed.png)
 
 Release 1.1 (tag `v1.1`, commit `6c072ea`) is release 1.0 with late change 1: SENSOR_PEAK, a
 clear-on-read peak register of the sensor readings at ring address 0x018, made as an ECO on release
@@ -36,7 +107,7 @@ goals. The list of open items, `tb/pending`, is empty.
 
 ![Patch area of late change 1](doc/images/eco1_patch.png)
 
-## Targets and results
+### Targets and results of releases 1.0 and 1.1
 
 Figures come from the run named in the last column (`runs/` holds each record) on the commit given
 there. Sensor and SRAM figures rest on models we wrote (`views/`, `models/`) or on the kit's
@@ -85,7 +156,7 @@ Release 1.1 adds late change 1. Its figures come from run record `signoff_releas
 | ECO top mutants and coverage | 85%, 90% | 29 of 30 (control 20 of 20), lines 100%, branches 98.7% with every new line and branch covered | `signoff_release_1_1`, `6c072ea` |
 | ECO top IR drop and power | 2.0%, none set | 1.87% (VSS), 168.8 mW | `signoff_release_1_1`, `6c072ea` |
 | Top timing audit against its time-out | within the time-out | 75 minutes beside the other top's sign-off, against 180 minutes with `patience = 3` | `signoff_release_1_1`, `6c072ea` |
-| CI | about 20 minutes | 17 passed, 0 failed, in 38.7 minutes beside other runs (load average 8 to 23 on 15 cores), over the aim; the speed grade's steps and the mutants of release 1.1's top add 12.6 minutes, and the mutants of the two tops (8 minutes each), the bench sweep (6.4 minutes) and the early checks (3.2 minutes for each pair of levels) take the most | `.ci/run` on a clean clone of `67a0205` |
+| CI | about 20 minutes | 19 passed, 0 failed, in 20.8 minutes (1,248 s for the steps) beside two sign-off runs, in three lanes; the mutants' lane (tops 9.6 and 9.1 minutes, slice 2.2) is the longest | `.ci/run` with an empty HOME on a clean clone of `9ec2192` |
 
 Weaknesses that stay:
 
@@ -143,8 +214,10 @@ over seeds and its fault case, the slice flow through global placement with its 
 flow's fault cases, the early constraint checks of both levels and the floorplan check. For the speed
 grade it runs the design checks of both levels and the bench at 1.0 ns, the slice through global
 placement with its proof and floorplan check, and the early checks of both levels. Each step's bench
-figures are printed, so the workload's throughput shows at both clock periods (60 and 64 Gb/s). It
-ends with a pass and fail count.
+figures are printed, so the workload's throughput shows at both clock periods (60 and 64 Gb/s). The
+released slice's placed DEF is compared with its digest, and the check is seen to fail on a moved
+core period. The steps run in three lanes side by side (benches, mutants, flow), and the run ends
+with a pass and fail count.
 
 Other targets:
 
@@ -169,7 +242,11 @@ Other targets:
 | `make eco1-gds eco1-final-timing` | the ECO on release 1.0's routed top (cones, sweep, spares, placement, repairs, routing), its GDS and its own final timing |
 | `make eco1-checks` | floorplan, scan shift, four-state and flat timing on the ECO top, and its frozen except list against `signoff/bobolink_qu_eco1.frozen.toml` (`UPDATE=1` rewrites it) |
 | `make cell-accounting-eco1 eco1-picture` | the ECO's cells by role, and a picture of its patch area |
-| `make signoff` | both levels from a clean checkout to GDS and the ECO on the routed top, the project's own checks of each, then the sign-off of the slice, and of release 1.0's top and the ECO top side by side |
+| `make grade-TARGET` | any target above for the 1.0 GHz speed grade, in `build/g1000` with its constraints and settings (`flow/grade.mk`), such as `make grade-top-gds grade-flat-timing grade-cell-accounting` |
+| `make release-digests release-digests-fault` | the released routed DEFs against `runs/release.sha256`, and the check failing on a swapped DEF |
+| `make released-slice-global released-slice-global-fault` | the released slice's placed DEF against its digest, and the check failing on a moved core period |
+| `make signoff-inputs` | every level of every release from a clean checkout to GDS (release 1.0's slice and top, release 1.1's ECO top, release 2.0's slice and top), the project's own checks of each, and the release digests |
+| `make signoff` | `signoff-inputs`, then the sign-off of both slices side by side, of release 1.0's top and the ECO top side by side, and of the grade's top |
 
 The project needs the sign-off command `signoff`, the four tools described in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), and the open tools on the machine: Verilator,
