@@ -27,7 +27,7 @@ first whole run of `bobolink_qu_1000`, with its record, passed 28 checks and fai
 because the GDS of that build had been merged from an earlier route of the top and not remade; the
 GDS now made from the same route passes lvs alone (`--only lvs`). The release bars of both, in a
 `make signoff` from a clean checkout that also signs off the three released configurations, are
-RELEASE_RUN_STATUS
+given in run record `signoff_release_2_0`.
 
 ## Release 2.0: targets and results
 
