@@ -526,10 +526,14 @@ three attempts did not shorten (run record ``grade_1000_implementation``).
 Power
 -----
 
-The power of the block at 1.0 GHz is not yet measured. The grade's top sign-off had not written
-its report (``build/signoff_top_1000/report.json``) when these notes were written, so the supply
-currents of `Power and bumps`_ hold for releases 1.0 and 1.1 only. The grade's slice sign-off gives
-20.0 mW for one slice (runs table, ``qu_slice_1000``), against 18.8 mW at 1.0666 ns.
+The whole unit draws 179.3 mW on the workload at SS and 1.0 GHz, against 168.8 mW for release 1.1,
+with each slice at 20.0 mW (18.8 mW at 1.0666 ns) and the two register files of each slice counted
+at 3.2 mW each (runs table, ``bobolink_qu_1000`` and ``qu_slice_1000``). The static drop at that
+power is 1.41% on VDD (at ``u_slice6``), 1.41% on VSS (at the spine's clock buffers below the
+sensor) and 0.12% on VDDA, against the 2.0% that the top may take. The grade's grid feeds VSS over
+the slices from 157 points and VDD from 159, where release 1.1 fed VSS from 107 and read 1.87% on
+VSS at ``u_slice6``. The bump map is unchanged, and the feed points are in
+``signoff/bobolink_qu_1000.bumps.toml``.
 
 Spare cells
 -----------
