@@ -68,9 +68,11 @@ Weaknesses of release 2.0:
   and larger clusters, a looser slew aim). The 5% derates on that insertion still cost every port
   path about 108 ps at SS and set the port-input hold group (1,337 buffers, release 1.0 1,651).
 - The top's `clk` registers spread over 83 ps at SS in our own timing (734 to 818 ps), where
-  release 1.0's spread over 31 ps; a few registers at the taps beside the sensor bay arrive late.
-  The sign-off's port skew (17.7 ps against 50) and every slack pass, but the 40 ps that release 1.0
-  aimed at is missed and the late registers were not traced.
+  release 1.0's spread over 31 ps. The late ones are 548 registers behind the sequencer's slot
+  clock gates at the taps beside the sensor bay (`u_sequencer.g_slot[2]` up to 818 ps), whose
+  gated branches come out late, and the clock balance only delays branches that are early. The
+  sign-off's port skew (17.7 ps against 50) and every slack pass, but the 40 ps that release 1.0
+  aimed at is missed at the top.
 - The top's setup margin at sign-off is +13.9 ps and the flat margin +8.2 ps, on the network input
   `net_in_flit[20]`.
 - The grade's top supply pins differ from release 1.1's in shape (the grade's own grid), while the
