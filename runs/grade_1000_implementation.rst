@@ -132,3 +132,7 @@ Not done
 
 - The shorter slice tree above, after the three attempts.
 - Flat timing of run 2, which run 3 replaced before it was run.
+- The top's ``clk`` registers spread over 83 ps at SS in our own timing of run 3 (734 to 818 ps,
+  release 1.0 31 ps). The late ones are 548 registers behind the sequencer's slot clock gates at
+  the taps beside the sensor bay, whose gated branches come out late; the clock balance delays only
+  early branches. Port skew and every slack pass at sign-off, so the branches were left.
