@@ -41,3 +41,8 @@ signoff_release,10f9e78,bobolink_qu,signoff,0.052,0.000,0.006,0,0,63421,134598
 signoff_release_1_1,6c072ea,qu_slice,signoff,0.029,0.000,0.009,0,0,21714,9234
 signoff_release_1_1,6c072ea,bobolink_qu,signoff,0.052,0.000,0.006,0,0,63421,134598
 signoff_release_1_1,6c072ea,bobolink_qu_eco1,signoff,0.055,0.000,0.007,0,0,64471,134598
+signoff_release_2_0,5805876,qu_slice,signoff,0.029,0.000,0.009,0,0,21714,9234
+signoff_release_2_0,5805876,bobolink_qu,signoff,0.052,0.000,0.006,0,0,63421,134598
+signoff_release_2_0,5805876,bobolink_qu_eco1,signoff,0.055,0.000,0.007,0,0,64471,134598
+signoff_release_2_0,5805876,qu_slice_1000,signoff,0.031,0.000,0.011,0,0,21735,9234
+signoff_release_2_0,5805876,bobolink_qu_1000,signoff,0.014,0.000,0.007,0,0,64190,134598

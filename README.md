@@ -22,17 +22,20 @@ keep rebuilding byte for byte: `make signoff` compares their routed DEFs with th
 `runs/release.sha256`, and CI compares the released slice's placed DEF with its digest (run record
 `release_digests`).
 
-What is signed off: `qu_slice_1000` ended in SIGNOFF PASS with its first record (29 checks). The
-first whole run of `bobolink_qu_1000`, with its record, passed 28 checks and failed drc and lvs,
-because the GDS of that build had been merged from an earlier route of the top and not remade; the
-GDS now made from the same route passes lvs alone (`--only lvs`). The release bars of both, in a
-`make signoff` from a clean checkout that also signs off the three released configurations, are
-given in run record `signoff_release_2_0`.
+All five configurations are signed off. `make signoff` from a clean checkout (built at
+`6eb57d9`, signed off at `5805876`, which adds only run figures and a comment) rebuilt every level
+of every release, matched the released DEFs to their digests, ran the project's own checks, and
+ended in SIGNOFF PASS with the release bars for `qu_slice`, `qu_slice_1000`, `bobolink_qu`,
+`bobolink_qu_eco1` and `bobolink_qu_1000` (run record `signoff_release_2_0`, tag `v2.0` on
+`5805876`). The grade's first whole top run, which wrote its record, had failed drc and lvs on a
+GDS merged from an earlier route and not remade; the release run's GDS, merged by make from the
+final route, passed both.
 
 ## Release 2.0: targets and results
 
-Figures come from the first sign-off runs of the grade (build of `839be32`, whose layouts a clean
-checkout rebuilt byte for byte), from the project's own checks on that build, or from the run named.
+Figures come from the grade's sign-off runs (the first, on the build of `839be32`, and the release
+run `signoff_release_2_0`, whose clean rebuild gave the same routed DEFs and figures within the
+record), from the project's own checks on that build, or from the run named.
 
 | Target | Limit | Result | Run (record in `runs/`), commit |
 |---|---|---|---|
@@ -59,7 +62,9 @@ checkout rebuilt byte for byte), from the project's own checks on that build, or
 | Spare cells | about 1% of the top's cells, placed by the flow | 640 spare cells and 80 tie cells in 16 clusters on the spine, below the keep-out | `make grade-cell-accounting`, `grade-top-check-route` |
 | Scan chains | along the clock tree | 20 chains, 16,520 flops; chain 19 along the trees of `ring_clk` and `sensor_clk` | `make grade-top-check-route grade-scan-shift-top` |
 | Outline, pins, sensor, bumps | as release 1.1 | equal to release 1.1's abstract in outline, obstructions and all 1,596 signal pins, in order | `make handoff-2.0` |
-| Top timing audit against its time-out | within the time-out | 48 minutes for the audit (3,290 s to its checks' end) against 180 minutes | `signoff_timeouts` |
+| Sign-off, `qu_slice_1000` and `bobolink_qu_1000` | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 and 30 checks passed, `levels`, `faults` (2 of 2, 19 of 19) and `record` among them | `signoff_release_2_0`, `5805876` |
+| Releases 1.0 and 1.1 in the same run | SIGNOFF PASS, DEFs byte for byte | SIGNOFF PASS for `qu_slice`, `bobolink_qu` and `bobolink_qu_eco1` with the release bars; the three routed DEFs equal their digests | `signoff_release_2_0`, `5805876` |
+| Top timing audit against its time-out | within the time-out | 61 minutes into the grade top's release run (73 for the ECO top, the longest) against 180 minutes | `signoff_release_2_0`, `signoff_timeouts` |
 
 Weaknesses of release 2.0:
 
