@@ -211,8 +211,8 @@ signoff: signoff-inputs
 	  $(call signoff_start,$(ECO1_SIGNOFF_FLAGS),bobolink_qu_eco1,signoff_eco1) eco=$$!; \
 	  wait $$top || status=1; wait $$eco || status=1; \
 	  tail -n 1 $(BUILD)/signoff_top.log $(BUILD)/signoff_eco1.log; \
-	  $(SIGNOFF) run $(GRADE_SIGNOFF_FLAGS) signoff/bobolink_qu_1000.toml --out $(BUILD)/signoff_top_1000 \
-	    > $(BUILD)/signoff_top_1000.log 2>&1 || status=1; \
+	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000,signoff_top_1000) grade_top=$$!; \
+	  wait $$grade_top || status=1; \
 	  tail -n 1 $(BUILD)/signoff_top_1000.log; exit $$status
 
 # BUMP FEED POINTS

@@ -24,6 +24,7 @@ run_lane() {
 }
 
 start=$(date +%s)
+rm -f build/ci/lane_*.out
 lane=0
 for steps in "$@"; do
   lane=$((lane + 1))
