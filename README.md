@@ -39,32 +39,32 @@ record), from the project's own checks on that build, or from the run named.
 
 | Target | Limit | Result | Run (record in `runs/`), commit |
 |---|---|---|---|
-| Core clock | 1.0 ns | 1.0 ns in func, `ring_clk` 10 ns, `sensor_clk` 50 ns, shift 10 ns | constraints of the grade |
-| Push and pop throughput | 64 Gb/s each way | 64.0 Gb/s push, 64.0 Gb/s pop | sign-off of both levels, bench run `workload`; CI step `bench-1000` |
-| Pop latency, uncontended | at most 12 cycles | 9 cycles | sign-off of both levels, bench run `basic+latency` |
-| Mutants caught | 85% (70% control) | slice 29 of 30 (control 19 of 20), top 29 of 30 (control 20 of 20) | sign-off of both levels |
-| Coverage | 90% of lines and branches | slice 100% and 97.4%, top 100% and 98.7% | sign-off of both levels |
-| Slice setup, func, SS / hold, FF, routed | 0 ps or more | +30.9 ps / +10.8 ps | `qu_slice_1000` sign-off |
-| Top setup, func, SS / hold, FF, routed | 0 ps or more | +13.9 ps / +7.3 ps func, +8.9 ps scan_shift | `bobolink_qu_1000` sign-off |
-| Flat timing, both levels, both modes, SS and FF | 0 ps or more | worst setup +8.2 ps (func, SS), worst hold +8.6 ps (func, FF); every slice copy +15.9 ps or more | `make grade-flat-timing`, `grade_1000_implementation` |
-| Slice port budgets | derived for 1.0 ns | 515 ps park inputs, 650 ps other ports, from flat timing split at the slice's edge | plan, Speed grade 1.0 GHz |
-| Crossing and reset bound | at most 0.9 ns | 0.9 ns (`set_max_delay`) | `bobolink_qu_1000` sign-off, sdc |
-| Sizes | none set | slice 18,201 cells at synthesis, 21,735 placed; top 50,382 and 64,190 | sign-off of both levels |
-| Hold buffers | at most 5% of each level's placed cells | top 2,594 (4.0%), slice 851 (3.9%) | `make grade-cell-accounting` |
-| SLVT share | at most 35% | slice 0.5%, top 3.7%, routed | `make grade-slice-check-route grade-top-check-route` |
-| Static IR drop, slice | 0.5% | 0.28% | `qu_slice_1000` sign-off |
-| Static IR drop, top | 2.0% | VDD 1.41% at `u_slice6`, VSS 1.41% at the spine's clock buffers, VDDA 0.12% (release 1.1: VSS 1.87%) | `bobolink_qu_1000` sign-off |
-| SRAM power for IR drop | 3.2 mW each | as the limits give | limits of both levels |
-| Power, workload at SS | none set | slice 20.0 mW, whole unit 179.3 mW | sign-off of both levels |
-| Router's own markers | none | 0 at the top (route and hold ECO), 0 at the slice | `grade_1000_implementation` |
-| Clock insertion, top's `clk` registers | as short as the slices' tree allows | mean 730 ps at SS and 426 ps at FF (sign-off); our own timing 734 to 818 ps at SS, 416 to 481 ps at FF; the slice's own tree 294 ps at SS | sign-off `clocks`, `make grade-top-final-timing` |
-| Port registers against their mean | 50 ps (sign-off) | 17.7 ps at SS | `bobolink_qu_1000` sign-off, clocks |
-| Spare cells | about 1% of the top's cells, placed by the flow | 640 spare cells and 80 tie cells in 16 clusters on the spine, below the keep-out | `make grade-cell-accounting`, `grade-top-check-route` |
-| Scan chains | along the clock tree | 20 chains, 16,520 flops; chain 19 along the trees of `ring_clk` and `sensor_clk` | `make grade-top-check-route grade-scan-shift-top` |
-| Outline, pins, sensor, bumps | as release 1.1 | equal to release 1.1's abstract in outline, obstructions and all 1,596 signal pins, in order | `make handoff-2.0` |
+| Core clock | 1.0 ns | 1.0 ns in func, `ring_clk` 10 ns, `sensor_clk` 50 ns, shift 10 ns | `signoff_release_2_0` (sdc), `5805876` |
+| Push and pop throughput | 64 Gb/s each way | 64.0 Gb/s push, 64.0 Gb/s pop | `signoff_release_2_0`, bench run `workload`, `5805876`; CI step `bench-1000` |
+| Pop latency, uncontended | at most 12 cycles | 9 cycles | `signoff_release_2_0`, bench run `basic+latency`, `5805876` |
+| Mutants caught | 85% (70% control) | slice 29 of 30 (control 19 of 20), top 29 of 30 (control 20 of 20) | `signoff_release_2_0`, `5805876` |
+| Coverage | 90% of lines and branches | slice 100% and 97.4%, top 100% and 98.7% | `signoff_release_2_0`, `5805876` |
+| Slice setup, func, SS / hold, FF, routed | 0 ps or more | +30.9 ps / +10.8 ps | `signoff_release_2_0`, `5805876` |
+| Top setup, func, SS / hold, FF, routed | 0 ps or more | +13.9 ps / +7.3 ps func, +8.9 ps scan_shift | `signoff_release_2_0`, `5805876` |
+| Flat timing, both levels, both modes, SS and FF | 0 ps or more | worst setup +8.2 ps (func, SS), worst hold +8.6 ps (func, FF); every slice copy +15.9 ps or more | `make grade-flat-timing` in `signoff_release_2_0` and `grade_1000_implementation`, `5805876` |
+| Slice port budgets | derived for 1.0 ns | 515 ps park inputs, 650 ps other ports, from flat timing split at the slice's edge | flat timing with `FLAT_BUDGETS=1` in `grade_1000_implementation` (plan, Speed grade 1.0 GHz), `d6c83d9` |
+| Crossing and reset bound | at most 0.9 ns | 0.9 ns (`set_max_delay`) | `signoff_release_2_0`, sdc, `5805876` |
+| Sizes | none set | slice 18,201 cells at synthesis, 21,735 placed; top 50,382 and 64,190 | `signoff_release_2_0`, `5805876` |
+| Hold buffers | at most 5% of each level's placed cells | top 2,594 (4.0%), slice 851 (3.9%) | `make grade-cell-accounting` in `grade_1000_implementation` (run 3), `5805876` |
+| SLVT share | at most 35% | slice 0.5%, top 3.7%, routed | `make grade-slice-check-route grade-top-check-route` in `signoff_release_2_0`, `5805876` |
+| Static IR drop, slice | 0.5% | 0.28% | `signoff_release_2_0`, `5805876` |
+| Static IR drop, top | 2.0% | VDD 1.41% at `u_slice6`, VSS 1.41% at the spine's clock buffers, VDDA 0.12% (release 1.1: VSS 1.87%) | `signoff_release_2_0`, `5805876` |
+| SRAM power for IR drop | 3.2 mW each | as the limits give | locked limits, `signoff_release_2_0`, `5805876` |
+| Power, workload at SS | none set | slice 20.0 mW, whole unit 179.3 mW | `signoff_release_2_0`, `5805876` |
+| Router's own markers | none | 0 at the top (route and hold ECO), 0 at the slice | `grade_1000_implementation` (run 3), `5805876` |
+| Clock insertion, top's `clk` registers | as short as the slices' tree allows | mean 730 ps at SS and 426 ps at FF (sign-off); our own timing 734 to 818 ps at SS, 416 to 481 ps at FF; the slice's own tree 294 ps at SS | `signoff_release_2_0` (clocks), `make grade-top-final-timing` in `grade_1000_implementation`, `5805876` |
+| Port registers against their mean | 50 ps (sign-off) | 17.7 ps at SS | `signoff_release_2_0`, clocks, `5805876` |
+| Spare cells | about 1% of the top's cells, placed by the flow | 640 spare cells and 80 tie cells in 16 clusters on the spine, below the keep-out | `make grade-cell-accounting grade-top-check-route` in `grade_1000_implementation`, `5805876` |
+| Scan chains | along the clock tree | 20 chains, 16,520 flops; chain 19 along the trees of `ring_clk` and `sensor_clk` | `make grade-top-check-route grade-scan-shift-top` in `signoff_release_2_0`, `5805876` |
+| Outline, pins, sensor, bumps | as release 1.1 | equal to release 1.1's abstract in outline, obstructions and all 1,596 signal pins, in order | `make handoff-2.0` on the build of the grade (integration notes, Release 2.0), `726bfbe` |
 | Sign-off, `qu_slice_1000` and `bobolink_qu_1000` | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 and 30 checks passed, `levels`, `faults` (2 of 2, 19 of 19) and `record` among them | `signoff_release_2_0`, `5805876` |
 | Releases 1.0 and 1.1 in the same run | SIGNOFF PASS, DEFs byte for byte | SIGNOFF PASS for `qu_slice`, `bobolink_qu` and `bobolink_qu_eco1` with the release bars; the three routed DEFs equal their digests | `signoff_release_2_0`, `5805876` |
-| Top timing audit against its time-out | within the time-out | 61 minutes into the grade top's release run (73 for the ECO top, the longest) against 180 minutes | `signoff_release_2_0`, `signoff_timeouts` |
+| Top timing audit against its time-out | within the time-out | 61 minutes into the grade top's release run (73 for the ECO top, the longest) against 180 minutes | `signoff_release_2_0`, `5805876`; `signoff_timeouts` |
 
 Weaknesses of release 2.0:
 
