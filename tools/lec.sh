@@ -21,7 +21,9 @@ TCL
 # crossings are left to the sign-off.
 clocks="'clk'"
 rules=""
+boxes=""
 if [ "$top" = bobolink_qu ]; then
+  boxes="--blackbox qu_slice --blackbox thermal_droop_sensor"
   libs="$libs views/thermal_droop_sensor_ss.lib"
   clocks="'clk', 'ring_clk'"
   rules="control_rule: off"
@@ -38,7 +40,7 @@ if [ "$scan" = scan ]; then
   for lib in $libs; do
     lib_flags="$lib_flags --lib $lib"
   done
-  gatesyn ref --top "$top" $lib_flags --remove-port scan_out --unit-per-file \
+  gatesyn ref --top "$top" $lib_flags $boxes --remove-port scan_out --unit-per-file \
     -o "$work/in/reference.v" $(cat "$synth/sources.txt") > "$work/reference.log" 2>&1
   # The netlist copy keeps the chain outputs as plain wires.
   python3 - "$netlist" "$work/in/netlist.v" <<'PY'
