@@ -72,6 +72,7 @@ include flow/slice.mk
 # LATE CHANGE 1
 include flow/eco1.mk
 include flow/grade.mk
+include flow/eco2.mk
 
 # FLOORPLAN CHECK
 # Both placed levels must pass, and the bad top floorplan and the all-SLVT slice of tests/cases
