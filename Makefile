@@ -185,22 +185,29 @@ $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 # SIGN-OFF
 # Every level of every release from synthesis to GDS, with the project's own checks of each:
 # release 1.0's slice and top, late change 1 as an ECO on that top (release 1.1), and the speed
-# grade's slice and top (release 2.0). The released DEFs must equal their digests. The slices
-# are signed off first, since the tops' levels checks read their runs, then the two released tops
-# side by side and the grade's top last, since three top runs side by side need more memory than
-# the machine's 47 GB. The configurations read the default build folder.
+# grade's slice and top (release 2.0), and late change 2 as a metal-only ECO on the grade's top
+# (release 2.1). The released DEFs must equal their digests. The slices are signed off first,
+# since the tops' levels checks read their runs, then the tops two at a time, since three top runs
+# side by side need more memory than the machine's 47 GB. The configurations read the default
+# build folder.
 ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 RELEASE_SIGNOFF_INPUTS := slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources \
   bump-sources-fault flat-timing flat-timing-fault check-floorplan slice-check-route top-check-route \
   scan-shift-slice scan-shift-top four-state-slice four-state-top checks-faults eco1-gds eco1-final-timing \
-  eco1-checks lec-eco1-synth release-digests release-digests-fault
+  eco1-checks lec-eco1-synth
+ECO2_SIGNOFF_INPUTS := eco2-gds eco2-final-timing eco2-views eco2-checks eco2-masks eco2-masks-fault lec-eco2-synth \
+  release-digests release-digests-fault
 
 # $(call signoff_start,FLAGS,CONFIGURATION,OUT): one sign-off in the background, its log beside OUT
 signoff_start = $(SIGNOFF) run $(1) signoff/$(2).toml --out $(BUILD)/$(3) > $(BUILD)/$(3).log 2>&1 &
 
 .PHONY: handoff signoff-inputs
-signoff-inputs: $(RELEASE_SIGNOFF_INPUTS) grade-signoff-inputs
+# Release 2.1 and the digests follow in a make of their own, once release 2.0 is built, because the
+# grade's sub-make must not run twice side by side.
+signoff-inputs:
+	$(MAKE) --no-print-directory $(RELEASE_SIGNOFF_INPUTS) grade-signoff-inputs
+	$(MAKE) --no-print-directory $(ECO2_SIGNOFF_INPUTS)
 
 signoff: signoff-inputs
 	@status=0; \
@@ -213,8 +220,9 @@ signoff: signoff-inputs
 	  wait $$top || status=1; wait $$eco || status=1; \
 	  tail -n 1 $(BUILD)/signoff_top.log $(BUILD)/signoff_eco1.log; \
 	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000,signoff_top_1000) grade_top=$$!; \
-	  wait $$grade_top || status=1; \
-	  tail -n 1 $(BUILD)/signoff_top_1000.log; exit $$status
+	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000_eco2,signoff_eco2) eco2=$$!; \
+	  wait $$grade_top || status=1; wait $$eco2 || status=1; \
+	  tail -n 1 $(BUILD)/signoff_top_1000.log $(BUILD)/signoff_eco2.log; exit $$status
 
 # BUMP FEED POINTS
 # The sign-off's supply sources follow the top's power grid. The committed list must equal

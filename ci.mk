@@ -2,13 +2,14 @@
 # The README's test command. Each step is a make target of its own; scripts/ci_steps.sh runs them
 # in three lanes side by side (benches, mutants, flow), logs each under build/ci/ and ends with a
 # pass and fail count. The lanes share only the patched sources, which are made first.
-CI_FIRST := eco1-src
-CI_BENCH_STEPS := bench-top bench-slice bench-eco1 lec-eco1-synth bench-1000 bench-seeds bench-seeds-fault
-CI_MUTANT_STEPS := mutants-top mutants-eco1 mutants-slice
+CI_FIRST := eco1-src eco2-src
+CI_BENCH_STEPS := bench-top bench-slice bench-eco1 lec-eco1-synth bench-1000 bench-eco2 lec-eco2-synth bench-seeds \
+  bench-seeds-fault
+CI_MUTANT_STEPS := mutants-top mutants-eco1 mutants-eco2 mutants-slice
 CI_FLOW_STEPS := ci-flow ci-flow-faults early-ci check-floorplan-ci released-slice-global released-slice-global-fault
 CI_GRADE_STEPS := grade-ci-flow grade-check-floorplan-ci early-ci-1000
 
-.PHONY: ci bench-1000 bench-seeds bench-seeds-fault mutants-top mutants-slice mutants-eco1
+.PHONY: ci bench-1000 bench-eco2 bench-seeds bench-seeds-fault mutants-top mutants-slice mutants-eco1 mutants-eco2
 .PHONY: early-ci early-ci-1000 check-floorplan-ci slice-global-def
 ci: $(CI_FIRST)
 	scripts/ci_steps.sh "$(CI_BENCH_STEPS)" "$(CI_MUTANT_STEPS)" "$(CI_FLOW_STEPS) $(CI_GRADE_STEPS)"
@@ -21,6 +22,12 @@ bench-1000: eco1-src
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice_1000.toml --only lock,design --out $(BUILD)/bench/qu_slice_1000
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu_1000.toml --only lock,design,bench --out $(BUILD)/bench/bobolink_qu_1000
 	@grep -E '^FIGURE (push|pop)_gbps ' '$(BUILD)/bench/bobolink_qu_1000/bench/run.test=workload.log'
+
+# Release 2.1's RTL and bench at 1.0 ns: the lock, the design files, the bench and coverage
+bench-eco2: eco2-src
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu_1000_eco2.toml --only lock,design,bench,coverage \
+	  --out $(BUILD)/bench/bobolink_qu_1000_eco2
+	@grep -E '^FIGURE (push|pop)_gbps ' '$(BUILD)/bench/bobolink_qu_1000_eco2/bench/run.test=workload.log'
 
 # Every bench test at more seeds than the sign-off's one, from unknown and from random register
 # states. The fault case breaks the find-first unit, and the sweep must fail on it. Its module is
@@ -40,7 +47,8 @@ bench-seeds-fault: tests/cases/find_first_not_one_hot.patch rtl/qu_find_first.sv
 	@grep -m1 '^bench seeds: .* [1-9][0-9]* failed' $(BUILD)/bench_seeds_fault.log
 
 # Mutants of each distinct RTL, on its own draw: release 1.0's top, release 1.1's top (which the
-# speed grade builds too) and the slice, which every release shares. They need most of the machine.
+# speed grade builds too), release 2.1's top and the slice, which every release shares. They need
+# most of the machine.
 MUTANT_FLAGS := -j 8
 mutants-top:
 	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu.toml --only mutants --out $(BUILD)/mutants/bobolink_qu
@@ -48,6 +56,8 @@ mutants-slice:
 	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/qu_slice.toml --only mutants --out $(BUILD)/mutants/qu_slice
 mutants-eco1: eco1-src
 	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu_eco1.toml --only mutants --out $(BUILD)/mutants/bobolink_qu_eco1
+mutants-eco2: eco2-src
+	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu_1000_eco2.toml --only mutants --out $(BUILD)/mutants/bobolink_qu_1000_eco2
 
 # Early constraint checks: the slice on the database that CI placed, the top on its netlist.
 $(SLICE)/4_global.def $(SLICE)/4_global.lef: $(SLICE)/4_global.odb

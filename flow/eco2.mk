@@ -121,6 +121,23 @@ eco2-final-timing: $(ECO2)/route.spef flow/top/final_timing.tcl
 	  grep -H -E '^(worst slack|tns)' $(ECO2)/final_$${mode}_$$corner.log; \
 	done; done
 
+# The two crossings and every sink of the touched clock leaf, at SS and FF, beside the same leaf
+# of release 2.0
+.PHONY: eco2-paths
+eco2-paths: $(ECO2)/route.spef flow/eco2/paths.tcl
+	@for corner in SS FF; do \
+	  REPORT_CORNER=$$corner $(ECO2_ENV) $(PNR_RUN) -log $(ECO2)/paths_$$corner.log flow/eco2/paths.tcl > /dev/null || exit 1; \
+	  REPORT_CORNER=$$corner $(ECO2_ENV) TOP_BUILD=$(GRADE)/top $(PNR_RUN) -log $(ECO2)/paths_released_$$corner.log \
+	    flow/eco2/paths.tcl > /dev/null || exit 1; \
+	  grep -H -E '^(crossing|leaf sink)' $(ECO2)/paths_$$corner.log $(ECO2)/paths_released_$$corner.log; \
+	done
+
+# Spares used and left in each cluster
+.PHONY: eco2-spares
+eco2-spares: $(ECO2)/route.odb flow/eco2/spares.tcl
+	ECO_BUILD=$(ECO2) $(PNR_RUN) -log $(ECO2)/spares.log flow/eco2/spares.tcl > /dev/null
+	@grep '^spares:' $(ECO2)/spares.log
+
 # PROJECT CHECKS OF THE ECO TOP
 # The release's checks, pointed at the ECO's database and netlists and at release 2.0's slice
 ECO2_FLAT_ENV := FLAT_SDC=$(ECO2_SDC) FLAT_TOP_NETLIST=$(ECO2)/route.v FLAT_TOP_SPEF=$(ECO2)/route.spef \
@@ -131,7 +148,7 @@ ECO2_CHECKS := TOP_SDC=$(ECO2_SDC) CHECK_TOP_NETLIST=$(ECO2)/route.v CHECK_SLICE
   FLAT_ENV="$(ECO2_FLAT_ENV)"
 
 .PHONY: eco2-checks eco2-check-route eco2-scan-shift eco2-four-state eco2-flat-timing
-eco2-checks: eco2-check-route eco2-scan-shift eco2-four-state eco2-flat-timing lec-eco2-route
+eco2-checks: eco2-check-route eco2-scan-shift eco2-four-state eco2-flat-timing lec-eco2-route eco2-paths eco2-spares
 
 eco2-check-route: $(ECO2)/route.odb scripts/check_floorplan.tcl
 	CHECK_ODB=$(ECO2)/route.odb $(PNR_RUN) -log $(ECO2)/check_route.log scripts/check_floorplan.tcl > /dev/null
@@ -139,3 +156,19 @@ eco2-check-route: $(ECO2)/route.odb scripts/check_floorplan.tcl
 
 eco2-scan-shift eco2-four-state eco2-flat-timing: eco2-%: $(ECO2)/route.spef
 	$(MAKE) --no-print-directory $(ECO2_CHECKS) $(subst scan-shift,scan-shift-top,$(subst four-state,four-state-top,$*))
+
+# MASKS
+# Release 2.1's GDS against release 2.0's, layer by layer. Only the metals and vias from M1 to M6
+# may change. The fault case moves one flop and must fail naming frozen layers.
+.PHONY: eco2-masks eco2-masks-fault
+eco2-masks: $(ECO2)/bobolink_qu.gds scripts/compare_gds.py
+	python3 scripts/compare_gds.py $(GRADE)/top/bobolink_qu.gds $< \
+	  --names $(KIT_DIR)/KLayout/asap7.lyp > $(ECO2)/masks.log || { cat $(ECO2)/masks.log; exit 1; }
+	@grep -E 'changed|FROZEN' $(ECO2)/masks.log
+
+eco2-masks-fault: $(ECO2)/bobolink_qu.gds scripts/compare_gds.py tests/cases/eco2_gds_cell_moved.py
+	@mkdir -p $(ECO2)/faults
+	python3 tests/cases/eco2_gds_cell_moved.py $< $(ECO2)/faults/cell_moved.gds
+	@if python3 scripts/compare_gds.py $(GRADE)/top/bobolink_qu.gds $(ECO2)/faults/cell_moved.gds \
+	  > $(ECO2)/faults/masks.log 2>&1; then echo "the mask comparison passed a moved cell"; exit 1; fi
+	@grep -m1 '^compare_gds: [0-9]* frozen layers changed' $(ECO2)/faults/masks.log
