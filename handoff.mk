@@ -289,3 +289,100 @@ handoff-1.0 handoff-faults-1.0: %-1.0:
 .PHONY: handoff-2.0 handoff-faults-2.0
 handoff-2.0 handoff-faults-2.0: %-2.0: $(ECO1)/views/bobolink_qu.lef
 	$(MAKE) --no-print-directory HANDOFF_RELEASE=2.0 HANDOFF_DROP_IN=$(abspath $<) grade-$*
+
+# RELEASE 2.1
+# Late change 2's ECO top on release 2.0's slice. Its abstract must equal release 2.0's in outline
+# and every pin shape, supply pins included. Its timing models must keep release 2.0's arcs, each
+# table the same shape; an arc that moves by more than 2 ps is listed in the delivered comparison. The list of changed masks comes from the GDS comparison. Release 2.0's views
+# are built by the grade's sub-make.
+HANDOFF_21 := $(BUILD)/handoff_2.1
+HANDOFF_21_CHECKS := $(BUILD)/handoff_checks/2.1
+HANDOFF_21_FAULTS := $(FAULTS)/handoff/2.1
+HANDOFF_21_RELEASED := $(GRADE)/top/views
+HANDOFF_21_SLICE_SDC := $(BUILD)/handoff_views/2.1/qu_slice.sdc
+$(eval $(call mode_sdc,$(ECO2),$(ECO2_ENV)))
+
+.PHONY: handoff-2.1-released handoff-2.1 handoff-faults-2.1
+handoff-2.1-released: eco2-grade
+	$(GRADE_MAKE) $(foreach corner,SS TT FF,$(HANDOFF_21_RELEASED)/bobolink_qu_$(corner).lib)
+
+$(HANDOFF_21_CHECKS)/lef.log: $(ECO2)/views/bobolink_qu.lef scripts/compare_lef.py | handoff-2.1-released
+	@mkdir -p $(@D)
+	@python3 scripts/compare_lef.py $(HANDOFF_21_RELEASED)/bobolink_qu.lef $< --supply-shapes > $@.new \
+	  || { grep -E '^(FAIL|lef compare)' $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^lef compare' $@
+
+$(HANDOFF_21_CHECKS)/liberty_%.log: $(ECO2)/views/bobolink_qu_%.lib scripts/compare_liberty.py | handoff-2.1-released
+	@mkdir -p $(@D)
+	@python3 scripts/compare_liberty.py $(HANDOFF_21_RELEASED)/bobolink_qu_$*.lib $< --report > $@.new \
+	  || { grep -E '^(FAIL|liberty compare)' $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^liberty compare: [0-9]' $@
+
+$(HANDOFF_21_CHECKS)/gds.log: $(ECO2)/bobolink_qu.gds scripts/check_gds.py
+	@mkdir -p $(@D)
+	@klayout -zz -r scripts/check_gds.py -rd gds=$< -rd slices=8 -rd allow_empty='$(GDS_EMPTY)' > $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(HANDOFF_21_SLICE_SDC): constraints/qu_slice_1000.sdc constraints/qu_slice.sdc
+	@mkdir -p $(@D)
+	@awk '/^source constraints\// { while ((status = (getline line < $$2)) > 0) print line; if (status < 0) exit 1; next } { print }' \
+	  $< > $@.new || { echo "$< sources a file that cannot be read"; exit 1; }
+	@mv $@.new $@
+
+HANDOFF_21_INPUTS := $(ECO2)/bobolink_qu.gds $(ECO2)/views/bobolink_qu.lef $(ECO2_VIEWS) \
+  $(foreach mode,$(TOP_MODES),$(ECO2)/views/bobolink_qu_$(mode).sdc) $(ECO2)/route.v $(ECO2)/route.spef $(HANDOFF_21_SLICE_SDC) \
+  $(SENSOR_FILES) $(HANDOFF_21_CHECKS)/gds.log $(HANDOFF_21_CHECKS)/lef.log \
+  $(foreach corner,SS TT FF,$(HANDOFF_21_CHECKS)/liberty_$(corner).log)
+
+# $(call deliver_21,SOURCE,NAME,LEVEL,CORNER,CONTENT)
+define deliver_21
+	@cp $(1) $(HANDOFF_21)/$(2)
+	@printf '%s\t%s\t%s\t%s\t%s\n' '$(2)' '$(5)' '$(3)' '$(4)' "$$(md5sum < $(HANDOFF_21)/$(2) | cut -d ' ' -f 1)" >> $(HANDOFF_21)/manifest.tsv
+endef
+
+# The mask list and the flat timing come from their own checks, which run first.
+handoff-2.1: $(HANDOFF_21_INPUTS) eco2-masks eco2-flat-timing
+	@rm -rf $(HANDOFF_21) && mkdir -p $(HANDOFF_21)
+	@printf 'file\tcontent\tlevel\tcorner\tmd5\n' > $(HANDOFF_21)/manifest.tsv
+	$(call deliver_21,$(ECO2)/bobolink_qu.gds,bobolink_qu.gds,bobolink_qu,all,layout with the eight slices merged)
+	$(call deliver_21,$(ECO2)/views/bobolink_qu.lef,bobolink_qu.lef,bobolink_qu,all,abstract)
+	$(foreach corner,SS TT FF,$(call deliver_21,$(ECO2)/views/bobolink_qu_$(corner).lib,bobolink_qu_$(corner).lib,bobolink_qu,$(corner),timing model)$(newline))
+	$(call deliver_21,$(ECO2)/route.v,bobolink_qu.v,bobolink_qu,all,routed netlist)
+	$(call deliver_21,$(ECO2)/route.spef,bobolink_qu.spef,bobolink_qu,all,extracted parasitics)
+	$(call deliver_21,$(GRADE)/slice/9_route.v,qu_slice.v,qu_slice,all,routed netlist of release 2.0)
+	$(call deliver_21,$(GRADE)/slice/9_route.spef,qu_slice.spef,qu_slice,all,extracted parasitics of release 2.0)
+	$(foreach mode,$(TOP_MODES),$(call deliver_21,$(ECO2)/views/bobolink_qu_$(mode).sdc,bobolink_qu_$(mode).sdc,bobolink_qu,all,constraints of $(mode)$(comma) written out)$(newline))
+	$(call deliver_21,$(HANDOFF_21_SLICE_SDC),qu_slice.sdc,qu_slice,all,slice budgets and constraints (SDC_MODE picks the mode))
+	$(foreach corner,SS TT FF,$(call deliver_21,$(GRADE)/slice/views/qu_slice_$(corner).lib,qu_slice_$(corner).lib,qu_slice,$(corner),slice timing model of release 2.0)$(newline))
+	$(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(call deliver_21,$(ECO2)/flat/$(mode)_$(corner).log,flat_timing_$(mode)_$(corner).log,bobolink_qu with eight qu_slice,$(corner),flat timing of $(mode))$(newline)))
+	$(call deliver_21,views/thermal_droop_sensor.lef,thermal_droop_sensor.lef,thermal_droop_sensor,all,sensor abstract)
+	$(foreach corner,SS TT FF,$(call deliver_21,views/thermal_droop_sensor_$(call lower,$(corner)).lib,thermal_droop_sensor_$(call lower,$(corner)).lib,thermal_droop_sensor,$(corner),sensor timing model from its datasheet)$(newline))
+	$(call deliver_21,models/thermal_droop_sensor_model.sv,thermal_droop_sensor_model.sv,thermal_droop_sensor,all,sensor simulation model)
+	$(call deliver_21,rtl/thermal_droop_sensor.sv,thermal_droop_sensor.sv,thermal_droop_sensor,all,sensor stub)
+	$(call deliver_21,$(ECO2)/masks.log,masks.txt,bobolink_qu,all,masks changed against release 2.0)
+	$(call deliver_21,$(HANDOFF_21_CHECKS)/lef.log,abstract_against_2.0.txt,bobolink_qu,all,abstract compared with release 2.0)
+	$(foreach corner,SS TT FF,$(call deliver_21,$(HANDOFF_21_CHECKS)/liberty_$(corner).log,arcs_against_2.0_$(corner).txt,bobolink_qu,$(corner),timing arcs compared with release 2.0)$(newline))
+	@{ echo 'Bobolink-QU release 2.1'; echo; column -t -s "$$(printf '\t')" $(HANDOFF_21)/manifest.tsv; } > $(HANDOFF_21)/MANIFEST
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF_21)/manifest.tsv) - 1)) files of release 2.1 in $(HANDOFF_21)"
+	@rm $(HANDOFF_21)/manifest.tsv
+
+# Each check of release 2.1's hand-off on a bad input: a moved pin, a slowed arc, a lost slice
+handoff-faults-2.1: $(ECO2)/views/bobolink_qu.lef $(ECO2)/views/bobolink_qu_SS.lib $(ECO2)/bobolink_qu.gds \
+  tests/cases/top_lef_pin_moved.py tests/cases/top_model_arc_scaled.py tests/cases/top_gds_slice_lost.py | handoff-2.1-released
+	@mkdir -p $(HANDOFF_21_FAULTS)
+	python3 tests/cases/top_lef_pin_moved.py $(ECO2)/views/bobolink_qu.lef $(HANDOFF_21_FAULTS)/bobolink_qu_moved.lef
+	@if python3 scripts/compare_lef.py $(HANDOFF_21_RELEASED)/bobolink_qu.lef $(HANDOFF_21_FAULTS)/bobolink_qu_moved.lef \
+	  --supply-shapes > $(HANDOFF_21_FAULTS)/lef.log; then echo "the abstract comparison passed a moved pin"; exit 1; fi
+	@grep -E '^FAIL  pin core3_rsp_valid: ' $(HANDOFF_21_FAULTS)/lef.log
+	python3 tests/cases/top_model_arc_scaled.py $(ECO2)/views/bobolink_qu_SS.lib $(HANDOFF_21_FAULTS)/bobolink_qu_SS.lib core3_rsp_valid
+	@if python3 scripts/compare_liberty.py $(HANDOFF_21_RELEASED)/bobolink_qu_SS.lib $(HANDOFF_21_FAULTS)/bobolink_qu_SS.lib \
+	  > $(HANDOFF_21_FAULTS)/liberty.log; then echo "the arc comparison passed a slowed arc"; exit 1; fi
+	@grep -m1 -E '^FAIL  arc core3_rsp_valid ' $(HANDOFF_21_FAULTS)/liberty.log
+	klayout -zz -r tests/cases/top_gds_slice_lost.py -rd gds=$(ECO2)/bobolink_qu.gds -rd out=$(HANDOFF_21_FAULTS)/bobolink_qu.gds
+	@if klayout -zz -r scripts/check_gds.py -rd gds=$(HANDOFF_21_FAULTS)/bobolink_qu.gds -rd slices=8 \
+	  -rd allow_empty='$(GDS_EMPTY)' > $(HANDOFF_21_FAULTS)/gds.log 2>&1; then echo "the GDS check passed a lost slice"; exit 1; fi
+	@grep -E '^gds check: 7 placements of qu_slice' $(HANDOFF_21_FAULTS)/gds.log

@@ -172,3 +172,12 @@ eco2-masks-fault: $(ECO2)/bobolink_qu.gds scripts/compare_gds.py tests/cases/eco
 	@if python3 scripts/compare_gds.py $(GRADE)/top/bobolink_qu.gds $(ECO2)/faults/cell_moved.gds \
 	  > $(ECO2)/faults/masks.log 2>&1; then echo "the mask comparison passed a moved cell"; exit 1; fi
 	@grep -m1 '^compare_gds: [0-9]* frozen layers changed' $(ECO2)/faults/masks.log
+
+# Picture of the patch area: the spares that took the change and the new nets
+$(ECO2)/patch.png: $(ECO2)/route.def flow/eco2/picture.tcl flow/eco2/edits.tcl
+	QT_QPA_PLATFORM=offscreen ECO_BUILD=$(ECO2) SLICE_LEF=$(GRADE)/slice/views/qu_slice.lef \
+	  openroad -gui -no_init -exit flow/eco2/picture.tcl > $(ECO2)/picture.log 2>&1
+	@grep '^patch area' $(ECO2)/picture.log
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2)/patch.png

@@ -1,7 +1,9 @@
 import re
 import sys
 
+# With --supply-shapes the supply pins must keep their shapes too, as after a metal-only change.
 reference_path, abstract_path = sys.argv[1:3]
+supply_shapes = "--supply-shapes" in sys.argv[3:]
 
 
 # READING
@@ -102,9 +104,18 @@ for name in sorted(names_before - names_after):
     result(False, f"pin {name} is missing")
 for name in sorted(names_after - names_before):
     result(False, f"pin {name} is not in the reference")
+# The supply pins follow the database's order of the supply nets, which a layout read back from
+# its DEF changes, so the file order is that of the signal pins.
 common = [name for name in abstract["order"] if name in names_before]
-result([name for name in reference["order"] if name in names_after] == common,
-       f"pin order in the file, {len(common)} pins in both")
+
+
+def signal_order(macro):
+    return [name for name in macro["order"] if name in names_before and name in names_after
+            and macro["pins"][name]["use"] not in ("POWER", "GROUND")]
+
+
+result(signal_order(reference) == signal_order(abstract),
+       f"signal pin order in the file, {len(signal_order(abstract))} pins in both")
 
 signal_pins = supply_pins = 0
 for name in common:
@@ -116,7 +127,8 @@ for name in common:
         supply_pins += 1
         layers_before = sorted({layer for layer, _, _ in before["shapes"] if layer != "via"})
         layers_after = sorted({layer for layer, _, _ in after["shapes"] if layer != "via"})
-        result(layers_before == layers_after, f"supply pin {name} on {' '.join(layers_after)}, "
+        same = sorted(before["shapes"]) == sorted(after["shapes"]) if supply_shapes else layers_before == layers_after
+        result(same, f"supply pin {name} on {' '.join(layers_after)}, "
                f"{len(after['shapes'])} shapes and vias ({len(before['shapes'])} in the reference, "
                f"{len(set(before['shapes']) & set(after['shapes']))} the same)")
         continue

@@ -1,0 +1,131 @@
+"""Compares the timing arcs of two Liberty models of one block.
+
+compare_liberty.py REFERENCE.lib MODEL.lib [TOLERANCE_PS] [--report]
+
+Every pin must have the same arcs (related pin, timing type, sense and condition) in both, and each
+table of each arc must agree within the tolerance (2 ps by default) at every point. The report lists
+each arc whose tables moved, with its largest change. With --report an arc beyond the tolerance is
+listed as FAIL but only a missing, added or reshaped arc ends the run with a failure.
+"""
+import re
+import sys
+
+
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
+
+
+def parse(text):
+    """The file as nested groups: (name, arguments, attributes, children)."""
+    text = re.sub(r'/\*.*?\*/', ' ', text, flags=re.S).replace('\\\n', ' ')
+    tokens = TOKEN.findall(text)
+    root = ('', [], {}, [])
+    stack = [root]
+    position = 0
+    while position < len(tokens):
+        token = tokens[position]
+        if token == '}':
+            stack.pop()
+            position += 1
+            continue
+        name = token
+        following = tokens[position + 1] if position + 1 < len(tokens) else ''
+        if following == ':':
+            end = tokens.index(';', position)
+            stack[-1][2][name] = ' '.join(tokens[position + 2:end]).strip('"')
+            position = end + 1
+        elif following == '(':
+            close = tokens.index(')', position)
+            arguments = [item.strip('"') for item in tokens[position + 2:close] if item != ',']
+            after = tokens[close + 1] if close + 1 < len(tokens) else ''
+            if after == '{':
+                group = (name, arguments, {}, [])
+                stack[-1][3].append(group)
+                stack.append(group)
+                position = close + 2
+            else:
+                stack[-1][2].setdefault(name, []).append(arguments)
+                position = close + 2 if after == ';' else close + 1
+        else:
+            sys.exit('compare_liberty: cannot read %r' % ' '.join(tokens[position:position + 5]))
+    return root
+
+
+def read_liberty(path):
+    """Arcs by (pin, related pin, timing type, sense, condition), each with its tables' values in ps."""
+    root = parse(open(path).read())
+    library = root[3][0]
+    unit = library[2].get('time_unit', '1ps')
+    scale = {'1ps': 1.0, '1ns': 1000.0}[unit]
+    arcs = {}
+
+    def pins(group):
+        for child in group[3]:
+            if child[0] in ('pin', 'bus'):
+                yield child
+                yield from pins(child)
+            elif child[0] == 'cell':
+                yield from pins(child)
+
+    for pin in pins(library):
+        for timing in (child for child in pin[3] if child[0] == 'timing'):
+            attributes = timing[2]
+            key = (pin[1][0], attributes.get('related_pin', ''), attributes.get('timing_type', 'combinational'),
+                   attributes.get('timing_sense', ''), attributes.get('sdf_cond', ''))
+            tables = {}
+            for table in timing[3]:
+                values = ' '.join(' '.join(row) for row in table[2].get('values', []))
+                tables[table[0]] = [float(value) * scale for value in re.findall(r'-?\d+(?:\.\d*)?(?:e-?\d+)?', values)]
+            if key in arcs:
+                sys.exit('compare_liberty: %s holds arc %s twice' % (path, key))
+            arcs[key] = tables
+    if not arcs:
+        sys.exit('compare_liberty: no timing arcs in %s' % path)
+    return arcs
+
+
+def main():
+    arguments = [argument for argument in sys.argv[1:] if argument != '--report']
+    report_only = '--report' in sys.argv[1:]
+    reference_path, model_path = arguments[:2]
+    tolerance = float(arguments[2]) if len(arguments) > 2 else 2.0
+    structural = 0
+    reference = read_liberty(reference_path)
+    model = read_liberty(model_path)
+    failures = 0
+    print('liberty compare: %s against %s, %d and %d arcs' % (model_path, reference_path, len(model), len(reference)))
+    for key in sorted(set(reference) - set(model)):
+        print('FAIL  arc %s missing' % (key,))
+        failures += 1
+        structural += 1
+    for key in sorted(set(model) - set(reference)):
+        print('FAIL  arc %s not in the reference' % (key,))
+        failures += 1
+        structural += 1
+    moved = 0
+    worst = 0.0
+    for key in sorted(set(reference) & set(model)):
+        before, after = reference[key], model[key]
+        if sorted(before) != sorted(after):
+            print('FAIL  arc %s: tables %s, %s in the reference' % (key, sorted(after), sorted(before)))
+            failures += 1
+            structural += 1
+            continue
+        change = max((abs(a - b) for name in before for a, b in zip(before[name], after[name])), default=0.0)
+        if any(len(before[name]) != len(after[name]) for name in before):
+            print('FAIL  arc %s: table sizes differ' % (key,))
+            failures += 1
+            structural += 1
+            continue
+        worst = max(worst, change)
+        if change > 0:
+            moved += 1
+            status = 'FAIL' if change > tolerance else 'moved'
+            failures += change > tolerance
+            print('%-5s arc %s %s %s (%s): %.2f ps' % (status, key[0], key[2], key[1], key[3], change))
+    print('liberty compare: %d arcs, %d moved, largest change %.2f ps, %d beyond %.0f ps, %d missing, added or reshaped'
+          % (len(model), moved, worst, failures - structural, tolerance, structural))
+    sys.exit(1 if structural or (failures and not report_only) else 0)
+
+
+if __name__ == '__main__':
+    main()
