@@ -18,7 +18,7 @@ python3 scripts/gate_bench.py four-state ${FOUR_STATE_FLAGS:-} --out "$work" "$1
 } > "$work/four_state.f"
 poppy sim -f "$work/four_state.f" --top tb -nospecify --threads 2 --seed 1 > "$work/four_state.log" 2>&1
 simulated=$?
-grep -E '^([a-z0-9_]+ \((control|data)|four-state:|not checked:|ERROR)' "$work/four_state.log"
+grep -E '^([a-z0-9_]+ \((control|data)|register |four-state:|not checked:|ERROR)' "$work/four_state.log"
 echo "four-state: $(( $(date +%s) - start )) s"
 
 [ "$simulated" -eq 0 ] && grep -q '^four-state: .* 0 with unknowns' "$work/four_state.log"
