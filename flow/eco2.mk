@@ -148,14 +148,26 @@ ECO2_CHECKS := TOP_SDC=$(ECO2_SDC) CHECK_TOP_NETLIST=$(ECO2)/route.v CHECK_SLICE
   FLAT_ENV="$(ECO2_FLAT_ENV)"
 
 .PHONY: eco2-checks eco2-check-route eco2-scan-shift eco2-four-state eco2-flat-timing
-eco2-checks: eco2-check-route eco2-scan-shift eco2-four-state eco2-flat-timing lec-eco2-route eco2-paths eco2-spares
+eco2-checks: eco2-check-route eco2-scan-shift eco2-four-state eco2-four-state-fault eco2-flat-timing lec-eco2-route eco2-paths \
+  eco2-spares
 
 eco2-check-route: $(ECO2)/route.odb scripts/check_floorplan.tcl
 	CHECK_ODB=$(ECO2)/route.odb $(PNR_RUN) -log $(ECO2)/check_route.log scripts/check_floorplan.tcl > /dev/null
 	@grep -E '^(PASS|FAIL|N/A) |failed$$' $(ECO2)/check_route.log
 
+# The four-state run also reads the EVENT_HOLD flop: set by reset (QN low) at the end of reset
+# and still set after the idle run. Its fault case expects the opposite and must fail.
+ECO2_HOLD_SET := spare_2_38/QN=0
 eco2-scan-shift eco2-four-state eco2-flat-timing: eco2-%: $(ECO2)/route.spef
-	$(MAKE) --no-print-directory $(ECO2_CHECKS) $(subst scan-shift,scan-shift-top,$(subst four-state,four-state-top,$*))
+	FOUR_STATE_FLAGS="--register $(ECO2_HOLD_SET)" $(MAKE) --no-print-directory $(ECO2_CHECKS) \
+	  $(subst scan-shift,scan-shift-top,$(subst four-state,four-state-top,$*))
+
+.PHONY: eco2-four-state-fault
+eco2-four-state-fault: $(ECO2)/route.v $(CHECK_SCRIPTS)
+	@if FOUR_STATE_FLAGS="--register spare_2_38/QN=1" $(CHECK_FOUR_STATE_RUN) $(ECO2)/faults/four_state $(ECO2)/route.v \
+	  $(GRADE)/slice/9_route.v > $(ECO2)/faults/four_state.log 2>&1; then \
+	  echo "the four-state run passed a hold flop that reset cleared"; exit 1; fi
+	@grep -m1 '^register spare_2_38/QN: 0 at cycle .*, 1 expected' $(ECO2)/faults/four_state.log
 
 # MASKS
 # Release 2.1's GDS against release 2.0's, layer by layer. Only the metals and vias from M1 to M6

@@ -468,7 +468,7 @@ def valid_of(port, outputs):
     return None
 
 
-def four_state_bench(module, out_path, reset_cycles, run_cycles, scan_out_gated):
+def four_state_bench(module, out_path, reset_cycles, run_cycles, scan_out_gated, registers=()):
     outputs = [port for port in module.ports if module.direction[port] == "output"]
     controls = [port for port in outputs if port.endswith(CONTROL_SUFFIXES)]
     data = [(port, valid_of(port, outputs)) for port in outputs if port not in controls]
@@ -496,6 +496,17 @@ def four_state_bench(module, out_path, reset_cycles, run_cycles, scan_out_gated)
         kind = "control" if valid == "1'b1" else "data of " + valid
         reports.append(f'    report("{port}", "{kind}", unknown[{index}], first[{index}], value[{index}]);')
     reports = "\n".join(reports)
+    # A register named by --register must hold its value at the end of reset and of the idle run.
+    register_checks = []
+    for entry in registers:
+        target, expected = entry.split("=")
+        inst, pin = target.rsplit("/", 1)
+        reference = f"dut.\\{inst} .{pin}" if not inst.isidentifier() else f"dut.{inst}.{pin}"
+        register_checks.append(f"      if ({reference} !== 1'b{expected}) begin\n"
+                               f"        $display(\"register {target}: %b at cycle %0d, {expected} expected\", {reference}, cycle);\n"
+                               f"        failed++;\n      end else\n"
+                               f"        $display(\"register {target}: %b at cycle %0d\", {reference}, cycle);")
+    register_checks = "\n".join(register_checks)
     text = f"""`timescale 1ns/1ps
 module tb;
 {declarations(module)}
@@ -537,6 +548,9 @@ module tb;
       end
       if (cycle >= 10) begin
 {chr(10).join(checks)}
+      end
+      if (cycle == RESET_CYCLES - 1 || cycle == CYCLES - 1) begin
+{register_checks}
       end
     end
 {reports}
@@ -584,6 +598,7 @@ def main():
     four.add_argument("--cycles", type=int, default=300)
     four.add_argument("--out", required=True)
     four.add_argument("--scan-out-gated", action="store_true")
+    four.add_argument("--register", action="append", default=[], help="INSTANCE/PIN=VALUE after reset")
     four.add_argument("netlist")
     arguments = parser.parse_args()
 
@@ -609,7 +624,7 @@ def main():
     elif arguments.command == "four-state":
         module = list(read_netlist([arguments.netlist]).values())[-1]
         four_state_bench(module, os.path.join(arguments.out, "four_state_tb.sv"),
-                         arguments.reset_cycles, arguments.cycles, arguments.scan_out_gated)
+                         arguments.reset_cycles, arguments.cycles, arguments.scan_out_gated, arguments.register)
 
 
 if __name__ == "__main__":
