@@ -301,3 +301,62 @@ grade 1.0 GHz), got the same review. Rows G1 to G3 are serious and each has a te
      - Faster cells only on failing setup paths (none were needed), hold repaired with the kit's
        hold cells, and the port-input group set by the insertion, which stays.
      - cell accounting of the grade by role: top 2,594 of 64,190 (4.0%), slice 851 of 21,735 (3.9%)
+
+Late change 2
+=============
+
+The plan for release 2.1, NET_CONTROL as a metal-only ECO on release 2.0's routed top (Bobolink-QU
+plan, Late change 2), got the same review. All five rows are serious and each has a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A hold that resets to 0 lets a push before software's first ring write send an event with
+       CLUSTER_ID 0, and no software order can close that window, since the register cannot be
+       written in reset.
+     - serious
+     - EVENT_HOLD is set by ``rst_n``, synchronously. Software that does not know NET_CONTROL gets
+       no event flits, and the interface specification and the integration notes say so.
+     - bench runs ``hold_reset`` and ``hold_waiting`` (a push in the first cycles after reset, one
+       merged event per queue after the release), the four-state reset run of the ECO top
+       (``make eco2-four-state``)
+   * - E2
+     - The ring side decodes 0x100 to 0x11C as counters and permits writes only at 0x014 and 0x100,
+       so 0x120 answers ERROR and never reaches the core side. Once it does, requests 1 to 7 ring
+       cycles later answer BUSY.
+     - serious
+     - The ring side takes exactly 0x120 as a core-domain access for reads and writes. Release
+       2.1 equals release 2.0 after the release of the hold except for 0x120 and the BUSY answers
+       after it.
+     - bench runs ``net_control_regs`` (0x120, 0x100, 0x11C, 0x124) and ``net_control_busy``
+   * - E3
+     - The west spares lie among clock-gated stores. On a gated leaf the set in reset and the
+       writes are lost, and scan shift hides it. A flop out of scan fails the floorplan check.
+     - serious
+     - The flop's clock joins the leaf of the CLUSTER_ID register, which has only buffers above it.
+       It joins chain 16 through SI, SE and QN; the chain grows to 5,363 flops and turns inverting.
+     - the frozen check's ``except`` entry naming ``spare_2_38``, ``make eco2-check-route`` and
+       ``eco2-scan-shift``, bench run ``net_control_quiet`` (a write with no request in flight)
+   * - E4
+     - The router lays again every net an edit touches, so M7 shapes of a touched net would be
+       lost, and a whole clock leaf laid again shifts every sink on it.
+     - serious
+     - Every untouched net is held as special wiring while the touched nets are routed on M2 to
+       M6, and their wiring is spliced into release 2.0's DEF. M7 and above never change.
+     - the frozen check (layers V6 to M9, 57 nets rerouted), ``make eco2-masks`` (M1 to M6 and V1
+       to V5 change), the hold of the leaf's sinks in run record ``eco2_event_hold``
+   * - E5
+     - EVENT_HOLD must reach the send decision and EVENT_WAITING the read data, each a single-cycle
+       path over 100 to 150 um with repeaters only at the spare clusters, and neither was budgeted.
+     - serious
+     - Both were budgeted on release 2.0's database before the edit, with inverters of the
+       clusters between as repeaters. Both fit in a cycle, so neither is registered.
+     - ``make eco2-paths`` (setup at SS +47.5 and +32.8 ps), flat timing of the ECO top in both
+       modes at SS and FF

@@ -583,3 +583,107 @@ open timer's own figures of the grade's routed top (``make grade-model-timing-op
 HANDOFF_RELEASE=2.0``), 79 of the 80 figures agree. The one that does not is the setup of
 ``core7_rsp_ready`` at SS, where the model asks 5.7 ps more than the open timer finds (limit
 4.7 ps), on the safe side as in release 1.0 (see `Using the timing models`_).
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with late change 2, NET_CONTROL, made in metal only on release 2.0's
+routed top with its spare cells. The base layers, the outline, the pins, the bump map and the
+slices are release 2.0's, and so is everything above M6. The sections above hold for release 2.1
+except where this one says otherwise. Its figures come from the ECO's build (run record
+``eco2_event_hold``) and from ``make handoff-2.1`` on it.
+
+NET_CONTROL and bring-up
+------------------------
+
+========  ===========  ======  ======  =====================================================
+Address   Name         Access  Domain  Content
+========  ===========  ======  ======  =====================================================
+0x120     NET_CONTROL  RW      core    bit 0 EVENT_HOLD, set by ``rst_n``; bit 1 EVENT_WAITING,
+                                       read-only; other bits read 0
+========  ===========  ======  ======  =====================================================
+
+While EVENT_HOLD is 1 no event flit leaves. Changes of a queue's full or empty state are recorded
+and merged as before, and they leave in the usual order once EVENT_HOLD is 0. Answer flits are
+never held and may take every ``net_out`` credit while events are held. EVENT_HOLD is 1 from every
+``rst_n``, so cluster software must, after each core reset:
+
+1. write CLUSTER_ID (0x100),
+2. configure the network partner,
+3. write NET_CONTROL with bit 0 clear.
+
+Software that does not know NET_CONTROL gets no event flits at all. ``ring_rst_n`` alone leaves
+EVENT_HOLD and the waiting events as they are.
+
+The ring side now takes 0x120 as a core-domain access for reads and writes, where release 2.0
+answered ERROR. As after any core-domain access, a request taken 1 to 7 ring cycles after a 0x120
+request answers BUSY. A chip-level test that wrote 0x120 and expected ERROR must change. Once
+EVENT_HOLD has been written 0, release 2.1 behaves as release 2.0 cycle for cycle, apart from
+requests to 0x120 and the BUSY answers after them.
+
+Masks
+-----
+
+The layer-by-layer comparison of release 2.1's GDS with release 2.0's (``masks.txt`` in the
+hand-off) finds eleven masks changed: M1 to M6 and V1 to V5. M1 changes only where new V1 vias land
+on cell pins. Every base layer, the threshold layers, V6, M7, V7, M8, V8 and M9 are unchanged, and
+no cell is added, removed, resized or moved, fill included (the sign-off's frozen check of
+``bobolink_qu_1000_eco2``: 0 cells added, removed, resized or moved, 57 nets rerouted).
+
+Scan
+----
+
+The EVENT_HOLD flop is a spare SDFHx1 on ``clk`` and joins chain 16 between ``cluster_id[0]`` and
+``cluster_id[2]``. Chain 16 grows from 5,362 to 5,363 flops and turns from straight to inverting
+(its output is the complement of what shifts in). The other nineteen chains are unchanged. The test
+program must take the new length and polarity of chain 16.
+
+Timing against release 2.0
+--------------------------
+
+The abstract equals release 2.0's in outline, obstructions and every pin shape, supply pins
+included (``abstract_against_2.0.txt``). The timing models keep every arc of release 2.0 with
+tables of the same shape; ``arcs_against_2.0_SS.txt`` and its TT and FF copies list the arcs that
+moved by more than 2 ps:
+
+- ``ring_clk``'s minimum period grows by 134.8 ps at SS (86.2 TT, 60.3 FF), through the two gates
+  that the ring decode gained, against a 10 ns period.
+- The setup and hold arcs of eight inputs of cores 0 and 1 move by 2 to 12.3 ps at SS, and the
+  clock-to-output arc of ``core7_rsp_tag[6]`` by 15.7 ps. The paths of the inputs run beside the
+  patch's new wires at the west end, whose coupling slows them (10.7 ps on ``core0_req_tag[5]`` in
+  our timing). We did not trace ``core7_rsp_tag[6]``.
+- ``clk``'s minimum period moves by 2.4 ps. Every other arc moves by less than 2 ps.
+
+The block's own timing at 1.0 GHz, on its extracted parasitics and flat with the eight slices:
+
+=====================================  ===============  ===============
+Worst slack (ps)                       Release 2.0      Release 2.1
+=====================================  ===============  ===============
+top, func, setup SS / hold FF          +15.3 / +6.8     +12.9 / +8.1
+flat, func, setup SS / hold FF         +8.2 / +8.6      +11.2 / +0.1
+flat, scan_shift, setup SS / hold FF   +601.1 / +9.4    +601.9 / +5.0
+=====================================  ===============  ===============
+
+The flat hold of +0.1 ps is that of the output ``net_in_credit``, whose path is unchanged: its
+budget counts from the register nearest the mean clock arrival, and the new sink moved that pick
+to a register whose FF clock is 9.3 ps later. The models of release 2.1 replace those of release
+2.0 at the chip.
+
+Spares left
+-----------
+
+Release 2.1 uses 26 of the 640 spares, all in clusters 2 to 5, and 614 stay tied for a next
+change:
+
+=======  ==========================================================================
+Cluster  Spares left
+=======  ==========================================================================
+0, 1     all 40 of the mix
+2        INVx2 8, BUFx2 6, NAND2x1 2, NOR2x1 4, AND2x2 2, OR2x2 2, AOI21x1 2, AO21x1 1,
+         OA21x2 2, SDFHx1 1 (no OAI21x1)
+3        INVx2 4, BUFx2 6, NAND2x1 4, NOR2x1 3, AND2x2 3, OR2x2 1, AOI21x1 1, OAI21x1 2,
+         AO21x1 1, OA21x2 2, SDFHx1 2
+4        all but two INVx2
+5        all but two INVx2 and one OR2x2
+6 to 15  all 40 of the mix
+=======  ==========================================================================

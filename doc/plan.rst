@@ -822,3 +822,53 @@ Open
 - The slices' own tree stays at about 300 ps at SS, and the top's registers at about 776 ps, after
   three attempts to shorten it (run record ``grade_1000_implementation``). The 5% derates on that
   insertion cost every port path about 108 ps at SS and set the port-input hold buffers.
+
+Late change 2: event hold (release 2.1)
+=======================================
+
+NET_CONTROL (0x120, core domain) holds event flits from reset until software has written
+CLUSTER_ID and then EVENT_HOLD 0, and its bit 1 shows whether any event is waiting (Bobolink-QU
+interface, NET_CONTROL). Release 2.0's base-layer masks are made, so release 2.1 makes the change
+on release 2.0's routed top in metal only, with the spares that release 2.0 placed on the spine.
+The patches of ``eco2/`` go over release 1.1's patched RTL, interface and bench, and make builds the
+ECO in ``build/eco2`` from release 2.0's routed top, which it rebuilds and checks against its
+digest.
+
+Function and where it lies
+--------------------------
+
+- The ring side takes exactly 0x120 as a core-domain access for reads and writes, so the requests
+  taken 1 to 7 ring cycles after it answer BUSY. The held address already carries byte address
+  bit 5 and the held data bit 0, so no crossing is added.
+- The core side tells 0x100 from 0x120 by that address bit, for writes and for the read data.
+- EVENT_HOLD is a flop set by ``rst_n`` (synchronously, since the spare flops have no reset pin)
+  beside the core-side registers at x = 115 um. The notifier's test for waiting events lies at
+  x = 247 um. EVENT_HOLD goes east through three inverters at the clusters between, and gates that
+  test before the buffer that carries it to the send decision, so held events count as absent in
+  both the send decision and the answer's turn. EVENT_WAITING, the same test ungated, comes back
+  west through three inverters.
+
+Budgets
+-------
+
+Both crossings are single-cycle ``clk`` paths. On release 2.0's database the test for waiting
+events had 72.4 ps of setup slack at SS, and EVENT_WAITING's destination, the read data, about
+450 ps from the test. A spare gate with 30 um of wire costs about 60 ps at SS, and a hop of 45 um
+through an INVx2 about 60 to 80 ps. Both fit without a register at the receiving end, so the
+specification's timing of the two bits is the RTL's: a write of EVENT_HOLD acts from the cycle
+after it, and EVENT_WAITING is read in the cycle of the access.
+
+Route and masks
+---------------
+
+The router lays again the whole wire of every net that an edit touches. The route stage therefore
+holds every other net as special wiring, routes the touched nets on M2 to M6, and splices their
+wiring into release 2.0's DEF, so every other line of the DEF stays. M7 and everything above never
+change, and a layer-by-layer comparison of the two GDS files lists the masks that did.
+
+Open
+----
+
+- The flat hold margin at FF is +0.1 ps on the output ``net_in_credit``, where release 2.0 had
+  +8.6 ps. The path is unchanged: the output's budget counts from the register nearest the mean
+  clock arrival, and the new sink moved that pick (run record ``eco2_event_hold``).
