@@ -164,6 +164,7 @@ eco2-scan-shift eco2-four-state eco2-flat-timing: eco2-%: $(ECO2)/route.spef
 
 .PHONY: eco2-four-state-fault
 eco2-four-state-fault: $(ECO2)/route.v $(CHECK_SCRIPTS)
+	@mkdir -p $(ECO2)/faults
 	@if FOUR_STATE_FLAGS="--register spare_2_38/QN=1" $(CHECK_FOUR_STATE_RUN) $(ECO2)/faults/four_state $(ECO2)/route.v \
 	  $(GRADE)/slice/9_route.v > $(ECO2)/faults/four_state.log 2>&1; then \
 	  echo "the four-state run passed a hold flop that reset cleared"; exit 1; fi
