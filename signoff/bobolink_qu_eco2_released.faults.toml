@@ -1,6 +1,7 @@
 # Release 2.0's fault cases (those of signoff/bobolink_qu_eco1.faults.toml), planted in release
 # 2.1's patched copy under build/eco2/src, where this configuration's bench reads the RTL. The
-# cases of late change 1 patch build/eco1/src, so their leading folders are stripped here.
+# cases of late change 1 patch build/eco1/src, so their leading folders are stripped here. Two of
+# them touch lines that release 2.1 changes, and have copies made on release 2.1's RTL.
 
 [[fault]]
 name = "eco1_peak_update_lost"
@@ -29,12 +30,12 @@ fails = "bench:run/test=sensor_peak"
 
 [[fault]]
 name = "eco1_peak_write_ok"
-build = "patch -p4 --batch -d build/eco2/src < tests/cases/eco1_peak_write_ok.patch"
+build = "patch -p1 --batch -d build/eco2/src < tests/cases/eco2_released_peak_write_ok.patch"
 fails = "bench:run/test=ring_sensor"
 
 [[fault]]
 name = "eco1_peak_read_error"
-build = "patch -p4 --batch -d build/eco2/src < tests/cases/eco1_peak_read_error.patch"
+build = "patch -p1 --batch -d build/eco2/src < tests/cases/eco2_released_peak_read_error.patch"
 fails = "bench:run/test=ring_sensor"
 
 [[fault]]
