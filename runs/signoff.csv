@@ -42,7 +42,7 @@ bobolink_qu_1000_eco2,exceptions,20
 bobolink_qu_1000_eco2,hold_slack_ns,0.007347
 bobolink_qu_1000_eco2,max_delays_ns,0.9
 bobolink_qu_1000_eco2,period_ns,1
-bobolink_qu_1000_eco2,power_mw,19.0618
+bobolink_qu_1000_eco2,power_mw,179.18
 bobolink_qu_1000_eco2,setup_slack_ns,0.013973
 bobolink_qu_1000_eco2,synth_cells,50243
 bobolink_qu_1000_eco2,timed_endpoints,71256
