@@ -46,7 +46,13 @@ Clock and scan of the new flop
 
 The EVENT_HOLD flop (``spare_2_38``) takes its clock from ``clknet_leaf_8_clk_trunk001_out_leaf_out``,
 the leaf of the CLUSTER_ID register, which has only buffers between it and the ``clk`` port (no
-clock gate). It joins chain 16 between ``cluster_id[0]`` and ``cluster_id[2]`` through SI, SE
+clock gate)::
+
+    clk -> clk_feed_0, clk_feed_1, clk_feed_2 -> clk_trunk -> clk_trunk0 -> clk_trunk00 -> clk_trunk001
+        -> clk_trunk001_out_leaf_out_delay0_0, _delay0_1, _delay0_2, _delay1_0 -> clk_trunk001_out_leaf
+        -> clkbuf_0_clk_trunk001_out_leaf_out -> clkbuf_3_0__f_clk_trunk001_out_leaf_out
+        -> clkbuf_leaf_8_clk_trunk001_out_leaf_out (BUFx8) -> spare_2_38/CLK
+ It joins chain 16 between ``cluster_id[0]`` and ``cluster_id[2]`` through SI, SE
 (``net7871``, that region's enable) and QN. Chain 16 grows from 5,362 to 5,363 flops and turns
 from straight to inverting; the floorplan check counts 16,521 chained flops and 31 spare flops left
 with a tied clock (``make eco2-check-route``).
