@@ -2,12 +2,77 @@
 
 Bobolink-QU is the hardware queue unit of one GPU processing cluster. It holds 32 ring queues of
 64 entries of 64 bits and lets warps on the cluster's eight cores push and pop them, one push and
-one pop per cycle across the unit, at 1.0 GHz (release 2.0) or 937.5 MHz (releases 1.0 and 1.1)
-on ASAP7. Eight hardened queue slices (`qu_slice`,
-each with two 128x64 register-file macros and an 80-entry waiter table) sit in a row above a shared
-top (`bobolink_qu`), which holds the atomic sequencer, the push and pop crossbars, the full/empty
-notifier, the network ingress and the register-ring client. The thermal and droop sensor sits in a
-bay between slices 3 and 4.
+one pop per cycle across the unit, at 1.0 GHz (releases 2.0 and 2.1) or 937.5 MHz (releases 1.0
+and 1.1) on ASAP7. Eight hardened queue slices (`qu_slice`, each with two 128x64 register-file
+macros and an 80-entry waiter table) sit in a row above a shared top (`bobolink_qu`), which holds
+the atomic sequencer, the push and pop crossbars, the full/empty notifier, the network ingress and
+the register-ring client. The thermal and droop sensor sits in a bay between slices 3 and 4.
+
+![Patch area of release 2.1: the new nets between the ring client and the notifier](doc/images/eco2_patch.png)
+
+Release 2.1 is release 2.0 with late change 2: NET_CONTROL (0x120), which holds event flits from
+reset until software has written CLUSTER_ID and released them, and shows whether any are waiting.
+Release 2.0's base-layer masks are made, so the change is made in metal only on release 2.0's routed
+top, with 26 of the 640 spare cells that release 2.0 placed on the spine: no cell is added, removed,
+resized or moved. The RTL, interface and bench changes are the patches of `eco2/`, applied over
+release 1.1's patched copy, and the configuration is `bobolink_qu_1000_eco2`. The ECO builds in
+`build/eco2` from release 2.0's routed top, which make rebuilds and checks against its digest, and
+the picture above shows its new wiring (plan, Late change 2; run record `eco2_event_hold`).
+
+Release 2.1 is not yet signed off. Its first whole sign-off run passed 29 checks, among them the
+frozen check (no cell added, removed, resized or moved), equivalence, timing, DRC and LVS, and
+failed `levels` and `faults` for reasons of that build and of the configuration, both mended
+since (run record `eco2_event_hold`). The release run, `make signoff` from a clean clone with the
+lock beside it, rebuilds and signs off all six configurations with the release bars; its result is
+in run record `signoff_release_2_1` once it ends. Releases 1.0, 1.1 and 2.0 stay signed off, and
+their routed DEFs, release 2.0's included, are checked against `runs/release.sha256`.
+
+## Release 2.1: targets and results
+
+Figures come from the ECO's build (`b35b181` and later commits, whose ECO databases are equal),
+from its first sign-off run with `--record` (run record `eco2_event_hold`) or from the run named. Release 2.0's
+figures are in the next section.
+
+| Target | Limit | Result | Run (record in `runs/`), commit |
+|---|---|---|---|
+| Metal-only change | no cell added, removed, resized or moved, fill included | 0, 0, 0, 0 (the sign-off's frozen check, with base layers, placement, pins, pin order, outline and the layers V6 to M9 kept); 57 nets rerouted; 26 spares used, 19 released pins moved | `eco2_event_hold` (frozen check of the first sign-off run), `a0b3d44` |
+| Masks changed against release 2.0 | fewer is better; M7 and above never | 11: M1 to M6 and V1 to V5; base layers, V6, M7, V7, M8, V8, M9 unchanged; the comparison fails on a GDS with one flop moved | `make eco2-masks eco2-masks-fault` in `eco2_event_hold`, `b35b181` |
+| Patched netlist against patched RTL | proved equal | synthesized netlist and routed ECO netlist (chains stitched, `scan_en` 0) both equivalent | `make lec-eco2-synth lec-eco2-route` in `eco2_event_hold`, `b35b181` |
+| Top setup, func, SS / hold, FF, routed, sign-off | 0 ps or more | +14.0 ps / +7.3 ps (release 2.0: +13.9 / +7.3) | `eco2_event_hold` (first sign-off run), `a0b3d44` |
+| Static IR drop, power, SLVT share | 2.0%; none set; at most 35% | VDD 1.41% at `u_slice6`, VSS 1.40%, VDDA 0.12%; 179.2 mW on the workload at SS (release 2.0: 179.2 mW); SLVT 3.7% of the top's cells | `eco2_event_hold` (power and IR renewed with the slice's run), `make eco2-check-route`, `20c3ee0` |
+| Top setup, func, SS / hold, FF, routed, own timing | 0 ps or more | +12.9 ps / +8.1 ps func, +9.4 ps scan_shift (release 2.0: +15.3 / +6.8 / +9.4) | `make eco2-final-timing` in `eco2_event_hold`, `b35b181` |
+| Flat timing, both levels, both modes, SS and FF | 0 ps or more | setup +11.2 ps (func, SS), +601.9 ps (scan_shift, SS); hold +0.1 ps (func, FF), +5.0 ps (scan_shift, FF) | `make eco2-flat-timing` in `eco2_event_hold`, `b35b181` |
+| EVENT_HOLD and EVENT_WAITING crossings | one cycle at 1.0 ns | setup +47.5 and +32.8 ps at SS, hold +202.3 and +163.4 ps at FF, neither registered | `make eco2-paths` in `eco2_event_hold`, `b35b181` |
+| Sinks of the touched clock leaf, hold at FF | 0 ps or more | new flop +61.1 ps, the other 21 sinks +22.7 ps or more | `make eco2-paths` in `eco2_event_hold`, `b35b181` |
+| New flop on an ungated leaf, in scan | leaf with no clock gate; chain check and shift pass | `clknet_leaf_8_clk_trunk001_out_leaf_out` (buffers only to `clk`); chain 16 5,363 flops, inverting; 20 chains shift with 0 mismatches; set by reset in the four-state run | `make eco2-check-route eco2-scan-shift eco2-four-state` in `eco2_event_hold`, `b35b181` |
+| Router's own markers on the ECO route | none of any real class | 0 counted; 23 uncounted, release 2.0's, of classes found not real | `eco2_event_hold`, `router_uncounted_markers`, `b35b181` |
+| Spares left for a next change | listed | 614 of 640, clusters 0, 1 and 6 to 15 whole | `make eco2-spares` in `eco2_event_hold`, `b35b181` |
+| Bench at 1.0 ns with NET_CONTROL | every run passes | 12 runs pass, three of them new (`hold_waiting+hold_reset+hold_ring_reset`, `hold_answers+hold_edges`, `net_control_regs+net_control_busy+net_control_quiet`); gate-level runs of the synthesized netlist pass from four start states | `eco2_event_hold` (first sign-off run: bench, gatesim), `a0b3d44` |
+| Throughput, pop latency | 64 Gb/s each way, at most 12 cycles | 64 Gb/s push and pop, 9 cycles | `eco2_event_hold` (first sign-off run: goals), `a0b3d44` |
+| Mutants, coverage | 85% (70% control), 90% of lines and branches | 29 of 30 (control 20 of 20), one mutant in the changed lines; lines 100%, branches 98.7% | `eco2_event_hold` (first sign-off run), `a0b3d44` |
+| Abstract and models against release 2.0 | equal outline and pin shapes; arcs listed | LEF equal in outline, obstructions and every pin shape, supply pins included; 3,094 arcs each corner, 18 beyond 2 ps at SS (`ring_clk` minimum period +134.8 ps, inputs of cores 0 and 1 up to 12.3 ps) | `make handoff-2.1 handoff-faults-2.1`, integration notes (Release 2.1), `b6a729f` |
+| CI | about 20 minutes | 22 passed, 0 failed, in 30.4 minutes (1,825 s) beside the release run's builds, in three lanes; the mutants' lane is the longest, now with four draws (top 9.0, release 1.1 10.6, release 2.1 8.1, slice 2.7 minutes), so release 2.1's draw costs about 8 minutes over the 20-minute aim | `.ci/run` with an empty HOME on a clean clone of `bc1ae2b` |
+| Sign-off, `bobolink_qu_1000_eco2` | SIGNOFF PASS with the release bars | first run (`--record`): 29 checks passed, `levels` and `faults` failed for reasons of the build and the configuration, both mended since; the release run: SIGNOFF_RELEASE_21 | `eco2_event_hold`, `a0b3d44`; SIGNOFF_RELEASE_21_RUN |
+
+Weaknesses of release 2.1:
+
+- The flat hold margin at FF is +0.1 ps (release 2.0: +8.6 ps) on the output `net_in_credit`, and
+  +5.0 ps in scan_shift. The path is unchanged: the output budgets count from the register nearest
+  the mean clock arrival, which the constraints pick as they are read, and the new sink and the
+  rerouted leaf moved that pick to a register whose FF clock is 9.3 ps later.
+- The setup margin of the top's own timing fell from +15.3 to +12.9 ps, on the notifier's test for
+  waiting events, which now passes the hold gate; three placements of that gate were timed and the
+  best taken.
+- The timing models' arcs of eight inputs of cores 0 and 1 moved by up to 12.3 ps at SS, through
+  coupling to the patch's new wires, and that of `core7_rsp_tag[6]` by 15.7 ps, which we did not
+  trace. The models of release 2.1 replace release 2.0's at the chip.
+- Chain 16 is one flop longer and inverting, which the test program must take.
+- Software that does not know NET_CONTROL gets no event flits, and a request 1 to 7 ring cycles
+  after a 0x120 access answers BUSY (interface specification, NET_CONTROL).
+- The weaknesses of release 2.0 below hold for release 2.1 too, since its cells, clock trees and
+  grid are release 2.0's.
+
+## Release 2.0
 
 ![Routed top of release 2.0](doc/images/grade_routed.png)
 
@@ -31,7 +96,7 @@ ended in SIGNOFF PASS with the release bars for `qu_slice`, `qu_slice_1000`, `bo
 GDS merged from an earlier route and not remade; the release run's GDS, merged by make from the
 final route, passed both.
 
-## Release 2.0: targets and results
+### Release 2.0: targets and results
 
 Figures come from the grade's sign-off runs (the first, on the build of `839be32`, and the release
 run `signoff_release_2_0`, whose clean rebuild gave the same routed DEFs and figures within the
@@ -82,6 +147,11 @@ Weaknesses of release 2.0:
   `net_in_flit[20]`.
 - The grade's top supply pins differ from release 1.1's in shape (the grade's own grid), while the
   outline and signal pins are equal.
+- The release run's clone had no lock beside it, so its lock checks read N/A; `signoff lock` passed
+  in the project's checkout. Release 2.1's release run ran beside the lock.
+- The grade's top route leaves 23 markers that the router does not count: VSS beside slice
+  blockage edges on M6 (22) and a VSS rail end at the sensor's keep-out on M2 (1). None is a spacing
+  or short in metal (run record `router_uncounted_markers`).
 
 
 ## Releases 1.0 and 1.1
@@ -189,7 +259,15 @@ Weaknesses that stay:
   keep the routed database for the sign-off to judge, where the slice's route stage stops on any
   marker. The sign-off's routing check leaves spacing between supply wires to its DRC, which checks
   a sample of windows, so these markers were never judged. They stay in releases 1.0 and 1.1, whose
-  layouts are kept byte for byte.
+  layouts are kept byte for byte. Two of them are real metal: at `u_slice0` and `u_slice6` the top's
+  0.288 um VDD strap ends 54 nm above the slice's M6 wire of `net2834`, under the router's 72 nm
+  rule for wide M6 and over the kit's 32 nm (M6.S.1). The one at `u_slice4` lies against the
+  slice abstract's bloated obstruction, 0.31 um from any slice metal (run record
+  `router_uncounted_markers`).
+- The same routes leave 289 markers that the router does not count, among supply wires, blockages
+  and the sensor's keep-out: top straps inside the slices' routing blockages on M5 and M6 (280), VSS
+  beside a blockage edge on M6 (8) and a VSS rail end at the sensor's keep-out on M2 (1). None is a
+  spacing or short in metal (run record `router_uncounted_markers`).
 - The sign-off runs the bench at one seed. CI also runs all twelve tests at seeds 1 to 30 from
   unknown register states and at seeds 1 to 10 from random ones (`make bench-seeds`).
 - Mutant 29 at the top and mutants 5 and 97 at the slice survive; the bench notes
@@ -220,7 +298,9 @@ coverage and mutant checks of late change 1 with the proof of its synthesized ne
 over seeds and its fault case, the slice flow through global placement with its equivalence proof, the
 flow's fault cases, the early constraint checks of both levels and the floorplan check. For the speed
 grade it runs the design checks of both levels and the bench at 1.0 ns, the slice through global
-placement with its proof and floorplan check, and the early checks of both levels. Each step's bench
+placement with its proof and floorplan check, and the early checks of both levels. For release
+2.1 it runs the design, bench, coverage and mutant checks of the patched RTL at 1.0 ns and the proof
+of its synthesized netlist. Each step's bench
 figures are printed, so the workload's throughput shows at both clock periods (60 and 64 Gb/s). The
 released slice's placed DEF is compared with its digest, and the check is seen to fail on a moved
 core period. The steps run in three lanes side by side (benches, mutants, flow), and the run ends
@@ -252,8 +332,13 @@ Other targets:
 | `make grade-TARGET` | any target above for the 1.0 GHz speed grade, in `build/g1000` with its constraints and settings (`flow/grade.mk`), such as `make grade-top-gds grade-flat-timing grade-cell-accounting` |
 | `make release-digests release-digests-fault` | the released routed DEFs against `runs/release.sha256`, and the check failing on a swapped DEF |
 | `make released-slice-global released-slice-global-fault` | the released slice's placed DEF against its digest, and the check failing on a moved core period |
-| `make signoff-inputs` | every level of every release from a clean checkout to GDS (release 1.0's slice and top, release 1.1's ECO top, release 2.0's slice and top), the project's own checks of each, and the release digests |
-| `make signoff` | `signoff-inputs`, then the sign-off of both slices side by side, of release 1.0's top and the ECO top side by side, and of the grade's top |
+| `make eco2-src eco2-synth lec-eco2-synth` | late change 2's patches (`eco2/`) over release 1.1's patched copy, synthesis of the patched top at 1.0 ns and its proof |
+| `make eco2-route eco2-gds eco2-final-timing` | the metal-only ECO on release 2.0's routed top (connections, route of the touched nets with every other net held, splice), its GDS and its own final timing |
+| `make eco2-checks` | floorplan, scan shift, four-state (with the hold flop set by reset, and its fault case), flat timing, the routed netlist's proof, the crossings and the touched clock leaf (`eco2-paths`) and the spares per cluster (`eco2-spares`) |
+| `make eco2-masks eco2-masks-fault eco2-picture` | release 2.1's GDS against release 2.0's layer by layer, the comparison failing on a moved cell, and a picture of the patch area |
+| `make handoff-2.1 handoff-faults-2.1` | release 2.1's views with release 2.0's slice into `build/handoff_2.1/`, its abstract and models compared with release 2.0's, the changed masks, and each comparison failing on a damaged view |
+| `make signoff-inputs` | every level of every release from a clean checkout to GDS (release 1.0's slice and top, release 1.1's ECO top, release 2.0's slice and top, release 2.1's ECO top), the project's own checks of each, and the release digests |
+| `make signoff` | `signoff-inputs`, then the sign-off of both slices side by side, of release 1.0's top and release 1.1's ECO top side by side, and of release 2.0's top and release 2.1's ECO top side by side |
 
 The project needs the sign-off command `signoff`, the four tools described in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), and the open tools on the machine: Verilator,
@@ -274,6 +359,7 @@ Yosys, OpenROAD, KLayout and, for the models, rumur. The ASAP7 kit is read from 
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the four tools |
 | `eco/` | late change 1 as patches to the RTL, the interface and the bench |
+| `eco2/` | late change 2 as patches over late change 1's |
 | `designs/` | the design files of the slice and of late change 1 |
 | `signoff/` | sign-off configurations; the limits files are locked copies |
 | `doc/` | the plan, the interface, the design review and the integration notes |
