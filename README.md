@@ -52,7 +52,7 @@ figures are in the next section.
 | Mutants, coverage | 85% (70% control), 90% of lines and branches | 29 of 30 (control 20 of 20), one mutant in the changed lines; lines 100%, branches 98.7% | `eco2_event_hold` (first sign-off run), `a0b3d44` |
 | Abstract and models against release 2.0 | equal outline and pin shapes; arcs listed | LEF equal in outline, obstructions and every pin shape, supply pins included; 3,094 arcs each corner, 18 beyond 2 ps at SS (`ring_clk` minimum period +134.8 ps, inputs of cores 0 and 1 up to 12.3 ps) | `make handoff-2.1 handoff-faults-2.1`, integration notes (Release 2.1), `b6a729f` |
 | CI | about 20 minutes | 22 passed, 0 failed, in 30.4 minutes (1,825 s) beside the release run's builds, in three lanes; the mutants' lane is the longest, now with four draws (top 9.0, release 1.1 10.6, release 2.1 8.1, slice 2.7 minutes), so release 2.1's draw costs about 8 minutes over the 20-minute aim | `.ci/run` with an empty HOME on a clean clone of `bc1ae2b` |
-| Sign-off, `bobolink_qu_1000_eco2` | SIGNOFF PASS with the release bars | first run (`--record`): 29 checks passed, `levels` and `faults` failed for reasons of the build and the configuration, both mended since; the release run: SIGNOFF_RELEASE_21 | `eco2_event_hold`, `a0b3d44`; SIGNOFF_RELEASE_21_RUN |
+| Sign-off, `bobolink_qu_1000_eco2` | SIGNOFF PASS with the release bars | first run (`--record`): 29 checks passed, `levels` and `faults` failed for reasons of the build and the configuration, both mended since; the release run with the release bars is not finished | `eco2_event_hold`, `a0b3d44` |
 
 Weaknesses of release 2.1:
 
