@@ -19,13 +19,13 @@ release 1.1's patched copy, and the configuration is `bobolink_qu_1000_eco2`. Th
 `build/eco2` from release 2.0's routed top, which make rebuilds and checks against its digest, and
 the picture above shows its new wiring (plan, Late change 2; run record `eco2_event_hold`).
 
-Release 2.1 is not yet signed off. Its first whole sign-off run passed 29 checks, among them the
-frozen check (no cell added, removed, resized or moved), equivalence, timing, DRC and LVS, and
-failed `levels` and `faults` for reasons of that build and of the configuration, both mended
-since (run record `eco2_event_hold`). The release run, `make signoff` from a clean clone with the
-lock beside it, rebuilds and signs off all six configurations with the release bars; its result is
-in run record `signoff_release_2_1` once it ends. Releases 1.0, 1.1 and 2.0 stay signed off, and
-their routed DEFs, release 2.0's included, are checked against `runs/release.sha256`.
+All six configurations are signed off. `make signoff` from a clean clone beside the lock (built
+at `941a68b`, signed off at `bc1ae2b`) rebuilt every level of every release, matched the released
+DEFs to their digests, and ended in SIGNOFF PASS with the release bars for `qu_slice`,
+`qu_slice_1000`, `bobolink_qu`, `bobolink_qu_eco1`, `bobolink_qu_1000` and
+`bobolink_qu_1000_eco2` (run record `signoff_release_2_1`, tag `v2.1` on `bc1ae2b`). The reports of
+the last two were lost after the run (the record says how); their figures here come from release
+2.1's first sign-off run.
 
 ## Release 2.1: targets and results
 
@@ -52,7 +52,7 @@ figures are in the next section.
 | Mutants, coverage | 85% (70% control), 90% of lines and branches | 29 of 30 (control 20 of 20), one mutant in the changed lines; lines 100%, branches 98.7% | `eco2_event_hold` (first sign-off run), `a0b3d44` |
 | Abstract and models against release 2.0 | equal outline and pin shapes; arcs listed | LEF equal in outline, obstructions and every pin shape, supply pins included; 3,094 arcs each corner, 18 beyond 2 ps at SS (`ring_clk` minimum period +134.8 ps, inputs of cores 0 and 1 up to 12.3 ps) | `make handoff-2.1 handoff-faults-2.1`, integration notes (Release 2.1), `b6a729f` |
 | CI | about 20 minutes | 22 passed, 0 failed, in 30.4 minutes (1,825 s) beside the release run's builds, in three lanes; the mutants' lane is the longest, now with four draws (top 9.0, release 1.1 10.6, release 2.1 8.1, slice 2.7 minutes), so release 2.1's draw costs about 8 minutes over the 20-minute aim | `.ci/run` with an empty HOME on a clean clone of `bc1ae2b` |
-| Sign-off, `bobolink_qu_1000_eco2` | SIGNOFF PASS with the release bars | first run (`--record`): 29 checks passed, `levels` and `faults` failed for reasons of the build and the configuration, both mended since; the release run with the release bars is not finished | `eco2_event_hold`, `a0b3d44` |
+| Sign-off, `bobolink_qu_1000_eco2` | SIGNOFF PASS with the release bars | first run (`--record`): 29 checks passed, `levels` and `faults` failed for reasons of the build and the configuration, both mended since; release run: SIGNOFF PASS with the release bars, 32 checks passed | `eco2_event_hold`, `a0b3d44`; `signoff_release_2_1`, `bc1ae2b` |
 
 Weaknesses of release 2.1:
 
