@@ -199,8 +199,11 @@ RELEASE_SIGNOFF_INPUTS := slice-gds slice-views slice-final-timing top-gds top-f
 ECO2_SIGNOFF_INPUTS := eco2-gds eco2-final-timing eco2-views eco2-checks eco2-masks eco2-masks-fault lec-eco2-synth \
   release-digests release-digests-fault
 
-# $(call signoff_start,FLAGS,CONFIGURATION,OUT): one sign-off in the background, its log beside OUT
-signoff_start = $(SIGNOFF) run $(1) signoff/$(2).toml --out $(BUILD)/$(3) > $(BUILD)/$(3).log 2>&1 &
+# $(call signoff_start,FLAGS,CONFIGURATION,OUT): one sign-off in the background, its log beside OUT.
+# A finished report already in OUT is first copied to build/reports (scripts/keep_report.sh),
+# since a run empties its folder; if that copy fails, nothing starts.
+signoff_start = scripts/keep_report.sh $(BUILD)/$(3) || exit 1; \
+  $(SIGNOFF) run $(1) signoff/$(2).toml --out $(BUILD)/$(3) > $(BUILD)/$(3).log 2>&1 &
 
 .PHONY: handoff signoff-inputs
 # Release 2.1 and the digests follow in a make of their own, once release 2.0 is built, because the
@@ -219,6 +222,18 @@ signoff: signoff-inputs
 	  $(call signoff_start,$(ECO1_SIGNOFF_FLAGS),bobolink_qu_eco1,signoff_eco1) eco=$$!; \
 	  wait $$top || status=1; wait $$eco || status=1; \
 	  tail -n 1 $(BUILD)/signoff_top.log $(BUILD)/signoff_eco1.log; \
+	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000,signoff_top_1000) grade_top=$$!; \
+	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000_eco2,signoff_eco2) eco2=$$!; \
+	  wait $$grade_top || status=1; wait $$eco2 || status=1; \
+	  tail -n 1 $(BUILD)/signoff_top_1000.log $(BUILD)/signoff_eco2.log; exit $$status
+
+# The speed grade's slice, then its two tops side by side (releases 2.0 and 2.1), from a build whose
+# inputs are made: a group of the release run that can run on its own from a kept build.
+.PHONY: signoff-grade
+signoff-grade:
+	@status=0; \
+	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),qu_slice_1000,signoff_slice_1000) grade_slice=$$!; \
+	  wait $$grade_slice || status=1; tail -n 1 $(BUILD)/signoff_slice_1000.log; \
 	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000,signoff_top_1000) grade_top=$$!; \
 	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000_eco2,signoff_eco2) eco2=$$!; \
 	  wait $$grade_top || status=1; wait $$eco2 || status=1; \
