@@ -1,0 +1,39 @@
+# POWER RECOVERY AT 1.0 GHZ (RELEASE 2.2)
+# Release 2.1's function built afresh for power, in build/lp. The patches of lp/ go onto release
+# 2.1's patched copy, and both levels run the release flow from synthesis with the grade's
+# constraints and the settings below. Every target of the release flow runs as lp-TARGET.
+LP := $(BUILD)/lp
+LP_SRC := $(LP)/src
+LP_PATCHES := $(sort $(wildcard lp/*.patch))
+
+$(eval $(call stamp,lp_src,cp rtl tb doc,$(ECO1_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES) $(ECO1_COPIED)))
+
+$(LP_SRC)/applied: $(ECO2_SRC)/applied $(STAMPS)/lp_src
+	@rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	@cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/doc $(LP_SRC)/
+	@for patch in $(LP_PATCHES); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_SRC) -i $(CURDIR)/$$patch > /dev/null \
+	    || { echo "$$patch does not apply"; rm -rf $(LP_SRC); exit 1; }; done
+	@echo $(LP_PATCHES) > $@
+
+.PHONY: lp-src
+lp-src: $(LP_SRC)/applied
+
+LP_RTL = $(RTL:rtl/%=$(LP_SRC)/rtl/%)
+
+# SETTINGS
+# The grade's top settings, and a recovery stage after route at both levels.
+LP_TOP_SETTINGS := TOP_SPARE_CLUSTERS=16 TOP_M8_PITCH=12.25 TOP_M9_PITCH=10.2 TOP_M9_SHIFT=0.8 \
+  TOP_SLICE_CLEARANCE=0.2 SCAN_REORDER_CLOCKS=each
+LP_SLICE_SETTINGS :=
+
+LP_SETTINGS := SLICE_SDC=constraints/qu_slice_1000.sdc TOP_SDC=constraints/bobolink_qu_1000.sdc \
+  SYNTH_SDC_qu_slice=constraints/qu_slice_1000.sdc SYNTH_SDC_bobolink_qu=constraints/bobolink_qu_1000.sdc \
+  GRADE_SDC_SOURCES="constraints/qu_slice.sdc constraints/bobolink_qu.sdc" \
+  BUMPS_FILE=signoff/bobolink_qu_1000.bumps.toml \
+  FLOW_SETTINGS_top="$(LP_TOP_SETTINGS)" FLOW_SETTINGS_slice="$(LP_SLICE_SETTINGS)" \
+  $(LP_TOP_SETTINGS) $(LP_SLICE_SETTINGS)
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) RTL="$(LP_RTL)" $(LP_SETTINGS)
+
+lp-%: $(LP_SRC)/applied FORCE
+	$(LP_MAKE) $*
