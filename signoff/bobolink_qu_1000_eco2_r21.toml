@@ -1,0 +1,62 @@
+# Release 2.1's baseline of power: bobolink_qu_1000_eco2 as released, with each slice at the power
+# of qu_slice_1000_r21, the same slice measured inside release 2.1's top RTL and bench. Only the
+# slice's report differs from bobolink_qu_1000_eco2.toml.
+#
+# Late change 2 (Bobolink-QU plan, Late change 2) as a metal-only ECO on release 2.0's
+# routed top: the grade's limits, bumps, modes, macros and crossings, with the patched RTL and
+# bench. The fault cases are release 2.0's and the change's, planted in its patched copy.
+include = ["signoff/bobolink_qu_1000.limits.toml", "signoff/bobolink_qu_1000.bumps.toml", "signoff/bobolink_qu.shared.toml",
+  "signoff/bobolink_qu_eco2_released.faults.toml", "signoff/bobolink_qu_eco2.faults.toml"]
+design = "designs/bobolink_qu_1000_eco2.json"
+
+[files]
+synth = "build/eco2/synth/bobolink_qu.v"
+def = "build/eco2/route.def"
+gds = "build/eco2/bobolink_qu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bobolink_qu_1000.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/bobolink_qu_1000.sdc"]
+
+# The grade's slice, bound to its own whole sign-off run
+[[macro]]
+name = "qu_slice"
+lef = "build/g1000/slice/views/qu_slice.lef"
+gds = "build/g1000/slice/qu_slice.gds"
+report = "build/signoff_slice_1000_r21/report.json"
+lib = { SS = "build/g1000/slice/views/qu_slice_SS.lib", TT = "build/g1000/slice/views/qu_slice_TT.lib", FF = "build/g1000/slice/views/qu_slice_FF.lib" }
+
+# FROZEN
+# Release 2.0's routed top, which make rebuilds from the unchanged scripts and checks against its
+# digest. The touched nets are routed on M2 to M6, so M7 and everything above it stay.
+[frozen]
+start = "build/g1000/top/route.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_2_38"]
+reason = """The change is made by connection alone on release 2.0's spare cells. The spare flop that holds
+EVENT_HOLD (spare_2_38) is a new sink of the clock tree: its clock pin leaves its tie net for the leaf
+clknet_leaf_8_clk_trunk001_out_leaf_out, which has only buffers between it and the clk port, as the
+CLUSTER_ID register on the same leaf has."""
+
+# GOALS OF THE CHANGE
+# Metal only: no cell added, removed, resized or moved, fill included.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
