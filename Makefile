@@ -74,6 +74,7 @@ include flow/eco1.mk
 include flow/grade.mk
 include flow/eco2.mk
 include flow/lp.mk
+-include lp/ports.mk lp/tests.mk guard.mk
 
 # FLOORPLAN CHECK
 # Both placed levels must pass, and the bad top floorplan and the all-SLVT slice of tests/cases
