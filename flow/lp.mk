@@ -27,7 +27,7 @@ LP_TOP_SETTINGS := TOP_SPARE_CLUSTERS=16 TOP_M8_PITCH=12.25 TOP_M9_PITCH=10.2 TO
   TOP_SLICE_CLEARANCE=0.2 SCAN_REORDER_CLOCKS=each
 LP_SLICE_SETTINGS :=
 
-LP_SETTINGS := SLICE_SDC=constraints/qu_slice_1000.sdc TOP_SDC=constraints/bobolink_qu_1000.sdc \
+LP_SETTINGS := SLICE_FINAL=10_recover TOP_FINAL=recover SLICE_SDC=constraints/qu_slice_1000.sdc TOP_SDC=constraints/bobolink_qu_1000.sdc \
   SYNTH_SDC_qu_slice=constraints/qu_slice_1000.sdc SYNTH_SDC_bobolink_qu=constraints/bobolink_qu_1000.sdc \
   GRADE_SDC_SOURCES="constraints/qu_slice.sdc constraints/bobolink_qu.sdc" \
   BUMPS_FILE=signoff/bobolink_qu_1000.bumps.toml \

@@ -5,6 +5,8 @@ SLICE_NETLIST := $(BUILD)/synth/qu_slice/qu_slice.v
 SLICE_SDC := constraints/qu_slice.sdc
 SLICE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/checks.tcl $(LAYOUT_HOOK) $(SLICE_SDC) $(GRADE_SDC_SOURCES)
 SLICE_RUN = SLICE_BUILD=$(SLICE) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK) $(PNR_RUN)
+# The stage that the GDS, the views and the checks read: the route, or the recovery after it
+SLICE_FINAL ?= 9_route
 
 # The floorplan's stamp holds the netlist's content, so that a synthesis that writes the same
 # netlist again redoes nothing.
@@ -20,6 +22,7 @@ $(eval $(call stamp,slice_fill,$(PNR_RUN),flow/slice/fill.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_route,$(PNR_RUN),flow/slice/route.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_extract,$(PNR_RUN),flow/slice/extract.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_views,$(PNR_RUN),flow/slice/views.tcl $(SLICE_COMMON)))
+$(eval $(call stamp,slice_recover,$(PNR_RUN),flow/slice/recover.tcl $(SLICE_COMMON)))
 
 $(SLICE)/1_floorplan.odb: $(STAMPS)/slice_floorplan
 	@mkdir -p $(SLICE)
@@ -55,6 +58,12 @@ $(SLICE)/9_route.def $(SLICE)/9_route.v: $(SLICE)/9_route.odb
 $(SLICE)/9_route.spef: $(SLICE)/9_route.odb $(STAMPS)/slice_extract
 	$(SLICE_RUN) -log $(SLICE)/9_extract.log flow/slice/extract.tcl
 
+# Power recovery on the routed slice, routed and extracted again
+$(SLICE)/10_recover.odb: $(SLICE)/9_route.spef $(STAMPS)/slice_recover
+	$(SLICE_RUN) -log $(SLICE)/10_recover.log flow/slice/recover.tcl
+
+$(SLICE)/10_recover.def $(SLICE)/10_recover.v $(SLICE)/10_recover.spef: $(SLICE)/10_recover.odb
+
 # GDS
 # The cells' layouts are merged into the routed DEF, which the route stage writes with its
 # database. The register file ships no layout and
@@ -64,21 +73,21 @@ SLICE_GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/l
   $(KIT_DIR)/lef/fakeregfile_128x64.lef
 SLICE_GDS_CELLS = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(SLICE)/qu_slice.gds: $(SLICE)/9_route.odb flow/common/merge_gds.py
-	klayout -zz -r flow/common/merge_gds.py -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=$(SLICE)/9_route.def \
+$(SLICE)/qu_slice.gds: $(SLICE)/$(SLICE_FINAL).odb flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=$(SLICE)/$(SLICE_FINAL).def \
 	  -rd lefs="$(SLICE_GDS_LEFS)" -rd cells="$(SLICE_GDS_CELLS)" -rd allow_empty='fakeregfile_.*' \
 	  -rd out=$@ > $(SLICE)/gds.log 2>&1 || { tail -5 $(SLICE)/gds.log; rm -f $@; exit 1; }
 	@grep '^merge:' $(SLICE)/gds.log
 
 # Views for the top, one corner a run
-SLICE_VIEW_STAGE := 9_route
+SLICE_VIEW_STAGE := $(SLICE_FINAL)
 SLICE_VIEWS := $(foreach corner,SS TT FF,$(SLICE)/views/qu_slice_$(corner).lib)
 
 $(SLICE)/views/qu_slice_%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE)/$(SLICE_VIEW_STAGE).spef $(STAMPS)/slice_views
 	VIEW_CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) $(SLICE_RUN) -log $(SLICE)/views_$*.log flow/slice/views.tcl
 
 .PHONY: slice-floorplan slice-scan slice-pdn slice-global slice-place slice-cts slice-global-route slice-fill
-.PHONY: slice-route slice-extract slice-gds slice-views
+.PHONY: slice-route slice-extract slice-recover slice-gds slice-views
 slice-floorplan: $(SLICE)/1_floorplan.odb
 slice-scan: $(SLICE)/2_scan.odb
 slice-pdn: $(SLICE)/3_pdn.odb
@@ -89,12 +98,13 @@ slice-global-route: $(SLICE)/7_global_route.odb
 slice-fill: $(SLICE)/8_fill.odb
 slice-route: $(SLICE)/9_route.odb
 slice-extract: $(SLICE)/9_route.spef
+slice-recover: $(SLICE)/10_recover.spef
 slice-gds: $(SLICE)/qu_slice.gds
 slice-views: $(SLICE_VIEWS)
 
 # Floorplan check of the routed slice
-$(SLICE)/check_route.log: $(SLICE)/9_route.odb scripts/check_floorplan.tcl
-	CHECK_ODB=$(SLICE)/9_route.odb $(PNR_RUN) -log $@ scripts/check_floorplan.tcl > /dev/null
+$(SLICE)/check_route.log: $(SLICE)/$(SLICE_FINAL).odb scripts/check_floorplan.tcl
+	CHECK_ODB=$(SLICE)/$(SLICE_FINAL).odb $(PNR_RUN) -log $@ scripts/check_floorplan.tcl > /dev/null
 	@grep -E '^(PASS|FAIL|N/A) |failed$$' $@
 
 .PHONY: slice-check-route
@@ -120,9 +130,9 @@ slice-timing: $(SLICE)/$(SLICE_REPORT_STAGE).odb
 
 # Final timing of the routed slice on its extracted parasitics, each mode at SS and FF
 .PHONY: slice-final-timing
-slice-final-timing: $(SLICE)/9_route.spef
+slice-final-timing: $(SLICE)/$(SLICE_FINAL).spef
 	@for corner in SS FF; do for mode in func scan_shift; do \
-	  REPORT_STAGE=9_route REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	  REPORT_STAGE=$(SLICE_FINAL) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
 	    $(SLICE_RUN) -log $(SLICE)/final_$${mode}_$$corner.log flow/slice/report_timing.tcl > /dev/null || exit 1; \
 	  grep -H -E '^(worst slack|tns)' $(SLICE)/final_$${mode}_$$corner.log; \
 	done; done

@@ -25,7 +25,7 @@ model = ["models/thermal_droop_sensor_model.sv"]
 
 [files]
 synth = "build/lp/synth/qu_slice/qu_slice.v"
-def = "build/lp/slice/9_route.def"
+def = "build/lp/slice/10_recover.def"
 gds = "build/lp/slice/qu_slice.gds"
 
 # Slice budgets: those of constraints/qu_slice_1000.sdc, 650 ps and 515 ps on the park inputs.
