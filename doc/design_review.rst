@@ -360,3 +360,60 @@ plan, Late change 2), got the same review. All five rows are serious and each ha
        clusters between as repeaters. Both fit in a cycle, so neither is registered.
      - ``make eco2-paths`` (setup at SS +47.5 and +32.8 ps), flat timing of the ECO top in both
        modes at SS and FF
+
+Power recovery at 1.0 GHz
+=========================
+
+The plan for release 2.2, release 2.1's function built afresh for at most 161 mW on the workload at
+SS (Bobolink-QU plan, Power recovery at 1.0 GHz), got the same review. All five rows are serious and
+each has a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The released slice's figure (20.0 mW) was taken inside release 1.1's top RTL and bench, so
+       the baseline mixes two workloads, and data held at the top would never show in a slice
+       figure taken with the old top.
+     - serious
+     - Release 2.1 is measured again with its slice inside release 2.1's top RTL and bench
+       (``qu_slice_1000_r21``, and ``bobolink_qu_1000_eco2_r21`` bound to it). Release 2.2's slice
+       runs inside release 2.2's top RTL, and its run is repeated whenever that RTL changes. The
+       goal stays at 161 mW.
+     - run record ``power_recovery`` (baseline table with both slice runs and their sources)
+   * - P2
+     - The configuration could choose the power run and its window, and a top run whose slice
+       report does not match counts no slice power.
+     - serious
+     - The locked limits fix ``test=workload`` from 0 ns. Neither lp configuration sets a window,
+       and a top figure is quoted only beside the ``levels`` line of the same run.
+     - ``signoff lock``, the lp configurations, run record ``power_recovery``
+   * - P3
+     - Gating or holding the registers that capture the core and network inputs puts a port on a
+       clock gate's enable or a hold multiplexer, on the paths that set the worst slack.
+     - serious
+     - No port-capture register changes. The only new clock gates sit in front of the register
+       files' clock pins, enabled by the slot store's registered enables, a whole cycle ahead.
+     - ``make lp-slice-final-timing``, flat timing of release 2.2, and the port registers' spread
+       at SS in run record ``power_recovery``
+   * - P4
+     - CI compared only the released slice's placed DEF, so a shared clock-tree, hold or recovery
+       script could change earlier releases' routed DEFs unseen.
+     - serious
+     - ``make stage-guard`` compares, for every stage of releases 1.0 to 2.1, the command, the
+       settings it receives and the digests of the files it reads with ``runs/stage_inputs.txt``,
+       which is renewed only once the routed DEFs are rebuilt equal.
+     - ``make stage-guard`` and ``make stage-guard-fault`` (three planted changes) in CI
+   * - P5
+     - A release run that signs off only the new configurations leaves releases 2.0 and 2.1
+       unchecked against a shared configuration or view that release 2.2 edits.
+     - serious
+     - ``make signoff`` signs off all eight configurations, each slice before its tops, from one
+       kept build, with each check's time recorded.
+     - the release run's record
