@@ -1,10 +1,10 @@
 # RELEASE DIGESTS
 # Shared scripts and constraints must leave the releases as they were built. Their routed DEFs
-# (releases 1.0, 1.1 and 2.0, whose top release 2.1 starts from), and the slice's placed DEF that
+# (releases 1.0, 1.1, 2.0 and 2.1), and the slice's placed DEF that
 # CI builds, must equal the digests of runs/release.sha256, which names each file under the build
 # folder.
 RELEASE_DIGESTS := runs/release.sha256
-RELEASE_ROUTED := slice/9_route.def top/route.def eco1/route.def g1000/slice/9_route.def g1000/top/route.def
+RELEASE_ROUTED := slice/9_route.def top/route.def eco1/route.def g1000/slice/9_route.def g1000/top/route.def eco2/route.def
 RELEASE_PLACED := slice/4_global.def
 RELEASE_CHECKS := $(BUILD)/release
 
@@ -19,6 +19,7 @@ endef
 .PHONY: release-digests release-digests-fault released-slice-global released-slice-global-fault
 
 release-digests: $(SLICE)/9_route.def $(TOP)/route.def $(ECO1)/route.def $(GRADE)/slice/9_route.def $(GRADE)/top/route.def \
+  $(ECO2)/route.def \
   $(RELEASE_DIGESTS)
 	@mkdir -p $(RELEASE_CHECKS)
 	@$(call release_digests,$(BUILD),$(RELEASE_ROUTED),$(RELEASE_CHECKS)/routed.sha256)
@@ -29,6 +30,7 @@ release-digests-fault: $(SLICE)/9_route.def $(TOP)/route.def $(RELEASE_DIGESTS)
 	@rm -rf $(RELEASE_FAULT) && mkdir -p $(RELEASE_FAULT)/slice $(RELEASE_FAULT)/top $(RELEASE_FAULT)/eco1 $(RELEASE_FAULT)/g1000
 	@ln -s $(abspath $(GRADE)/slice) $(RELEASE_FAULT)/g1000/slice
 	@ln -s $(abspath $(GRADE)/top) $(RELEASE_FAULT)/g1000/top
+	@ln -s $(abspath $(ECO2)) $(RELEASE_FAULT)/eco2
 	@ln -s $(abspath $(SLICE)/9_route.def) $(RELEASE_FAULT)/slice/9_route.def
 	@ln -s $(abspath $(TOP)/route.def) $(RELEASE_FAULT)/top/route.def
 	@ln -s $(abspath $(TOP)/route.def) $(RELEASE_FAULT)/eco1/route.def

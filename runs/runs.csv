@@ -46,3 +46,4 @@ signoff_release_2_0,5805876,bobolink_qu,signoff,0.052,0.000,0.006,0,3,0,63421,13
 signoff_release_2_0,5805876,bobolink_qu_eco1,signoff,0.055,0.000,0.007,0,3,0,64471,134598
 signoff_release_2_0,5805876,qu_slice_1000,signoff,0.031,0.000,0.011,0,0,0,21735,9234
 signoff_release_2_0,5805876,bobolink_qu_1000,signoff,0.014,0.000,0.007,0,0,0,64190,134598
+eco2_event_hold,bc1ae2b,bobolink_qu_1000_eco2,eco,0.0129,0.000,0.0081,0,0,,64190,134598
