@@ -370,9 +370,11 @@ handoff-2.1: $(HANDOFF_21_INPUTS) eco2-masks eco2-flat-timing
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF_21)/manifest.tsv) - 1)) files of release 2.1 in $(HANDOFF_21)"
 	@rm $(HANDOFF_21)/manifest.tsv
 
-# Each check of release 2.1's hand-off on a bad input: a moved pin, a slowed arc, a lost slice
+# Each check of release 2.1's hand-off on a bad input: a moved pin, a slowed arc, an arc's tables at
+# other loads, a lost slice
 handoff-faults-2.1: $(ECO2)/views/bobolink_qu.lef $(ECO2)/views/bobolink_qu_SS.lib $(ECO2)/bobolink_qu.gds \
-  tests/cases/top_lef_pin_moved.py tests/cases/top_model_arc_scaled.py tests/cases/top_gds_slice_lost.py | handoff-2.1-released
+  tests/cases/top_lef_pin_moved.py tests/cases/top_model_arc_scaled.py tests/cases/top_model_points_moved.py \
+  tests/cases/top_gds_slice_lost.py | handoff-2.1-released
 	@mkdir -p $(HANDOFF_21_FAULTS)
 	python3 tests/cases/top_lef_pin_moved.py $(ECO2)/views/bobolink_qu.lef $(HANDOFF_21_FAULTS)/bobolink_qu_moved.lef
 	@if python3 scripts/compare_lef.py $(HANDOFF_21_RELEASED)/bobolink_qu.lef $(HANDOFF_21_FAULTS)/bobolink_qu_moved.lef \
@@ -382,6 +384,10 @@ handoff-faults-2.1: $(ECO2)/views/bobolink_qu.lef $(ECO2)/views/bobolink_qu_SS.l
 	@if python3 scripts/compare_liberty.py $(HANDOFF_21_RELEASED)/bobolink_qu_SS.lib $(HANDOFF_21_FAULTS)/bobolink_qu_SS.lib \
 	  > $(HANDOFF_21_FAULTS)/liberty.log; then echo "the arc comparison passed a slowed arc"; exit 1; fi
 	@grep -m1 -E '^FAIL  arc core3_rsp_valid ' $(HANDOFF_21_FAULTS)/liberty.log
+	python3 tests/cases/top_model_points_moved.py $(ECO2)/views/bobolink_qu_SS.lib $(HANDOFF_21_FAULTS)/bobolink_qu_points.lib core3_rsp_valid
+	@if python3 scripts/compare_liberty.py $(HANDOFF_21_RELEASED)/bobolink_qu_SS.lib $(HANDOFF_21_FAULTS)/bobolink_qu_points.lib \
+	  > $(HANDOFF_21_FAULTS)/liberty_points.log; then echo "the arc comparison passed tables read at other loads"; exit 1; fi
+	@grep -m1 -E "^FAIL  arc core3_rsp_valid .*read at the reference's points" $(HANDOFF_21_FAULTS)/liberty_points.log
 	klayout -zz -r tests/cases/top_gds_slice_lost.py -rd gds=$(ECO2)/bobolink_qu.gds -rd out=$(HANDOFF_21_FAULTS)/bobolink_qu.gds
 	@if klayout -zz -r scripts/check_gds.py -rd gds=$(HANDOFF_21_FAULTS)/bobolink_qu.gds -rd slices=8 \
 	  -rd allow_empty='$(GDS_EMPTY)' > $(HANDOFF_21_FAULTS)/gds.log 2>&1; then echo "the GDS check passed a lost slice"; exit 1; fi

@@ -3,8 +3,10 @@
 compare_liberty.py REFERENCE.lib MODEL.lib [TOLERANCE_PS] [--report]
 
 Every pin must have the same arcs (related pin, timing type, sense and condition) in both, and each
-table of each arc must agree within the tolerance (2 ps by default) at every point. The report lists
-each arc whose tables moved, with its largest change. With --report an arc beyond the tolerance is
+table of each arc must agree within the tolerance (2 ps by default) at every point. Where the model
+writer chose a table's slew or load points anew, the model's table is read at the reference's
+points by linear interpolation, as a timer reads it. The report lists each arc whose tables moved,
+with its largest change. With --report an arc beyond the tolerance is
 listed as FAIL but only a missing, added or reshaped arc ends the run with a failure.
 """
 import re
@@ -50,6 +52,40 @@ def parse(text):
     return root
 
 
+NUMBER = re.compile(r'-?\d+(?:\.\d*)?(?:e-?\d+)?')
+
+
+def numbers(text):
+    return [float(value) for value in NUMBER.findall(text)]
+
+
+def interpolate(points, values, at):
+    """Linear in each index between the two nearest points, and beyond the ends along the last step."""
+    if not points:
+        return values[0]
+    first, rest = points[0], points[1:]
+    stride = len(values) // len(first)
+    rows = [values[position * stride:(position + 1) * stride] for position in range(len(first))]
+    if len(first) == 1:
+        return interpolate(rest, rows[0], at[1:])
+    low = max(0, min(len(first) - 2, sum(1 for point in first[1:-1] if point <= at[0])))
+    share = (at[0] - first[low]) / (first[low + 1] - first[low])
+    below, above = interpolate(rest, rows[low], at[1:]), interpolate(rest, rows[low + 1], at[1:])
+    return below + share * (above - below)
+
+
+def table_change(before, after):
+    """Largest difference of the model's table from the reference's, at the reference's points."""
+    (reference_points, reference_values), (model_points, model_values) = before, after
+    if reference_points == model_points:
+        return max((abs(a - b) for a, b in zip(reference_values, model_values)), default=0.0), False
+    grid = [[]]
+    for points in reference_points:
+        grid = [position + [point] for position in grid for point in points]
+    change = max(abs(interpolate(model_points, model_values, at) - value) for at, value in zip(grid, reference_values))
+    return change, True
+
+
 def read_liberty(path):
     """Arcs by (pin, related pin, timing type, sense, condition), each with its tables' values in ps."""
     root = parse(open(path).read())
@@ -57,6 +93,7 @@ def read_liberty(path):
     unit = library[2].get('time_unit', '1ps')
     scale = {'1ps': 1.0, '1ns': 1000.0}[unit]
     arcs = {}
+    templates = {child[1][0]: child[2] for child in library[3] if child[0].endswith('_template') and child[1]}
 
     def pins(group):
         for child in group[3]:
@@ -74,7 +111,10 @@ def read_liberty(path):
             tables = {}
             for table in timing[3]:
                 values = ' '.join(' '.join(row) for row in table[2].get('values', []))
-                tables[table[0]] = [float(value) * scale for value in re.findall(r'-?\d+(?:\.\d*)?(?:e-?\d+)?', values)]
+                template = templates.get(table[1][0], {}) if table[1] else {}
+                indexes = [numbers(' '.join((table[2].get(name) or template[name])[0]))
+                           for name in ('index_1', 'index_2') if name in table[2] or name in template]
+                tables[table[0]] = (indexes, [float(value) * scale for value in NUMBER.findall(values)])
             if key in arcs:
                 sys.exit('compare_liberty: %s holds arc %s twice' % (path, key))
             arcs[key] = tables
@@ -110,18 +150,21 @@ def main():
             failures += 1
             structural += 1
             continue
-        change = max((abs(a - b) for name in before for a, b in zip(before[name], after[name])), default=0.0)
-        if any(len(before[name]) != len(after[name]) for name in before):
+        if any(len(before[name][1]) != len(after[name][1]) or len(before[name][0]) != len(after[name][0]) for name in before):
             print('FAIL  arc %s: table sizes differ' % (key,))
             failures += 1
             structural += 1
             continue
+        changes = [table_change(before[name], after[name]) for name in before]
+        change = max((value for value, _ in changes), default=0.0)
+        reindexed = any(moved_points for _, moved_points in changes)
         worst = max(worst, change)
         if change > 0:
             moved += 1
             status = 'FAIL' if change > tolerance else 'moved'
             failures += change > tolerance
-            print('%-5s arc %s %s %s (%s): %.2f ps' % (status, key[0], key[2], key[1], key[3], change))
+            print('%-5s arc %s %s %s (%s): %.2f ps%s' % (status, key[0], key[2], key[1], key[3], change,
+                                                        ' (read at the reference\'s points)' if reindexed else ''))
     print('liberty compare: %d arcs, %d moved, largest change %.2f ps, %d beyond %.0f ps, %d missing, added or reshaped'
           % (len(model), moved, worst, failures - structural, tolerance, structural))
     sys.exit(1 if structural or (failures and not report_only) else 0)
