@@ -1,6 +1,7 @@
 # POWER BREAKDOWN
 # make power-breakdown POWER_RUN=<sign-off folder> [POWER_NETLIST=<flat .v or .def>] POWER_OUT=<file>
-# The netlist defaults to the one that the run exported from its layout (layout/final.v).
+# The netlist defaults to the one that the run exported from its layout (layout/final.v). A kept
+# copy of a run has none, so it needs the routed DEF or netlist that the run read.
 POWER_SCRIPT := scripts/power_breakdown.py
 POWER_RUN ?=
 POWER_NETLIST ?=
@@ -24,8 +25,8 @@ POWER_FAULT := $(BUILD)/power/fault
 power-breakdown-fault: $(POWER_SCRIPT) $(POWER_FAULT_CASE)
 	@test -f $(POWER_FAULT_RUN)/power/instances.tsv || { echo "power-breakdown-fault: $(POWER_FAULT_RUN) holds no power table"; exit 1; }
 	@rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)/power $(POWER_FAULT)/activity $(POWER_FAULT)/layout
-	@for file in report.json power/clocks.log power/power.tcl activity/activity.tcl layout/final.v; do \
-	  ln -s $(abspath $(POWER_FAULT_RUN))/$$file $(POWER_FAULT)/$$file; done
+	@for file in report.json activity/activity.tcl layout/final.v $(filter-out %/instances.tsv,$(wildcard $(POWER_FAULT_RUN)/power/*)); do \
+	  file=$${file#$(POWER_FAULT_RUN)/}; ln -s $(abspath $(POWER_FAULT_RUN))/$$file $(POWER_FAULT)/$$file; done
 	@cat $(POWER_FAULT_RUN)/power/instances.tsv $(POWER_FAULT_CASE) > $(POWER_FAULT)/power/instances.tsv
 	@instance=$$(cut -f 1 $(POWER_FAULT_CASE)); \
 	if python3 $(POWER_SCRIPT) $(POWER_FAULT) --out $(POWER_FAULT)/breakdown.txt > $(POWER_FAULT)/run.log 2>&1; then \

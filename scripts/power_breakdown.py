@@ -99,10 +99,16 @@ def read_libraries(run):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
     with open(path) as file:
-        match = re.search(r"set ::so::libs \[list (.*)\]", file.read())
-    if not match:
+        text = file.read()
+    match = re.search(r"set ::so::libs \[list (.*)\]", text)
+    here = re.search(r'set ::so::here "([^"]+)"', text)
+    if not match or not here:
         fail(f"{path} names no Liberty files")
-    return re.findall(r'"([^"]+)"', match.group(1))
+
+    # The run's own views are read from the folder given, which may be a kept copy of the run.
+    written = os.path.dirname(here.group(1)) + "/"
+    return [os.path.join(run, lib[len(written):]) if lib.startswith(written) else lib
+            for lib in re.findall(r'"([^"]+)"', match.group(1))]
 
 
 def read_activity(run):
@@ -640,6 +646,11 @@ def main():
 
     # NETLIST AND UNITS
     netlist_path = arguments.netlist or os.path.join(run, "layout", "final.v")
+    recorded = report.get("inputs", {}).get(os.path.relpath(os.path.abspath(netlist_path), ROOT))
+    if recorded and os.path.isfile(netlist_path):
+        with open(netlist_path, "rb") as file:
+            if hashlib.sha256(file.read()).hexdigest() != recorded:
+                fail(f"{netlist_path} has changed since the run read it")
     netlist = read_netlist(netlist_path, report["top"])
     cells = netlist[0]
     measured = {name: cell for name, cell, *_ in rows if roles[name][0] != "physical cells"}
