@@ -25,7 +25,9 @@ LP_RTL = $(RTL:rtl/%=$(LP_SRC)/rtl/%)
 # The grade's top settings, and a recovery stage after route at both levels.
 LP_TOP_SETTINGS := TOP_SPARE_CLUSTERS=16 TOP_M8_PITCH=12.25 TOP_M9_PITCH=10.2 TOP_M9_SHIFT=0.8 \
   TOP_SLICE_CLEARANCE=0.2 SCAN_REORDER_CLOCKS=each
-LP_SLICE_SETTINGS :=
+# The slice keeps release 2.0's pins, each in its place, so that their order and the top's wiring
+# near them stay as released.
+LP_SLICE_SETTINGS := SLICE_PIN_DEF=$(GRADE)/slice/9_route.def
 
 LP_SETTINGS := SLICE_FINAL=10_recover TOP_FINAL=recover SLICE_SDC=constraints/qu_slice_1000.sdc TOP_SDC=constraints/bobolink_qu_1000.sdc \
   SYNTH_SDC_qu_slice=constraints/qu_slice_1000.sdc SYNTH_SDC_bobolink_qu=constraints/bobolink_qu_1000.sdc \
