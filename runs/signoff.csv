@@ -93,3 +93,18 @@ qu_slice_1000,setup_slack_ns,0.03089
 qu_slice_1000,synth_cells,18201
 qu_slice_1000,timed_endpoints,34184
 qu_slice_1000,wire_length_um,219544
+qu_slice_1000_r21,bench_pop_gbps,64
+qu_slice_1000_r21,bench_pop_latency_cycles,9
+qu_slice_1000_r21,bench_push_gbps,64
+qu_slice_1000_r21,cell_area_um2,4606.41
+qu_slice_1000_r21,core_area_um2,9234.39
+qu_slice_1000_r21,die_area_um2,9234.39
+qu_slice_1000_r21,excepted_endpoints,0
+qu_slice_1000_r21,exceptions,4
+qu_slice_1000_r21,hold_slack_ns,0.010775
+qu_slice_1000_r21,period_ns,1
+qu_slice_1000_r21,power_mw,19.9619
+qu_slice_1000_r21,setup_slack_ns,0.03089
+qu_slice_1000_r21,synth_cells,18201
+qu_slice_1000_r21,timed_endpoints,34184
+qu_slice_1000_r21,wire_length_um,219544
