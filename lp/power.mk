@@ -18,12 +18,14 @@ power-breakdown: $(POWER_SCRIPT)
 # A copy of a finished run's instance table with the case's made-up instance added. The script
 # must stop on it and name it as an instance without a role, so that a crash or a missing file
 # does not count as a catch.
-POWER_FAULT_RUN ?= $(BUILD)/signoff_slice_1000
+# The first finished slice run, so that the case still runs while one of them is being rerun
+POWER_FAULT_RUNS := $(BUILD)/signoff_slice_1000 $(BUILD)/signoff_slice_1000_r21 $(sort $(wildcard $(BUILD)/reports/signoff_slice*/*))
+POWER_FAULT_RUN ?= $(firstword $(foreach run,$(POWER_FAULT_RUNS),$(if $(and $(wildcard $(run)/report.json),$(wildcard $(run)/power/instances.tsv)),$(run))))
 POWER_FAULT_CASE := tests/cases/power_unknown_instance.tsv
 POWER_FAULT := $(BUILD)/power/fault
 
 power-breakdown-fault: $(POWER_SCRIPT) $(POWER_FAULT_CASE)
-	@test -f $(POWER_FAULT_RUN)/power/instances.tsv || { echo "power-breakdown-fault: $(POWER_FAULT_RUN) holds no power table"; exit 1; }
+	@test -n "$(POWER_FAULT_RUN)" -a -f "$(POWER_FAULT_RUN)/power/instances.tsv" || { echo "power-breakdown-fault: no finished slice run holds a power table"; exit 1; }
 	@rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)/power $(POWER_FAULT)/activity $(POWER_FAULT)/layout
 	@for file in report.json activity/activity.tcl layout/final.v $(filter-out %/instances.tsv,$(wildcard $(POWER_FAULT_RUN)/power/*)); do \
 	  file=$${file#$(POWER_FAULT_RUN)/}; ln -s $(abspath $(POWER_FAULT_RUN))/$$file $(POWER_FAULT)/$$file; done
