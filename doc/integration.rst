@@ -643,15 +643,22 @@ Timing against release 2.0
 
 The abstract equals release 2.0's in outline, obstructions and every pin shape, supply pins
 included (``abstract_against_2.0.txt``). The timing models keep every arc of release 2.0 with
-tables of the same shape; ``arcs_against_2.0_SS.txt`` and its TT and FF copies list the arcs that
-moved by more than 2 ps:
+tables of the same size. In one table of each model the writer chose other load points (the early
+``cell_fall`` of ``core7_rsp_tag[6]`` at SS, of ``core0_rsp_status[0]`` at TT), so the comparison
+reads each model's tables at the reference's slew and load points, as a timer does.
+``arcs_against_2.0_SS.txt`` and its TT and FF copies list the arcs that moved by more than 2 ps:
 
 - ``ring_clk``'s minimum period grows by 134.8 ps at SS (86.2 TT, 60.3 FF), through the two gates
   that the ring decode gained, against a 10 ns period.
-- The setup and hold arcs of eight inputs of cores 0 and 1 move by 2 to 12.3 ps at SS, and the
-  clock-to-output arc of ``core7_rsp_tag[6]`` by 15.7 ps. The paths of the inputs run beside the
-  patch's new wires at the west end, whose coupling slows them (10.7 ps on ``core0_req_tag[5]`` in
-  our timing). We did not trace ``core7_rsp_tag[6]``.
+- The setup and hold arcs of eight inputs of cores 0 and 1 move by 2 to 12.3 ps at SS. The paths
+  of the inputs run beside the patch's new wires at the west end, whose coupling slows them
+  (10.7 ps on ``core0_req_tag[5]`` in our timing).
+- The clock-to-output arc of ``core7_rsp_tag[6]`` moves by 0.5 ps, like most outputs on ``clk``.
+  Its path runs through the same cells and nets in both releases. Only the first clock feed wire
+  (``clk_feed_0_out``) changed, from 14.07 to 14.22 fF, through 0.62 fF of coupling to the
+  rerouted net ``_013612_``, which makes every output 0.3 ps later. The 15.7 ps that the first
+  comparison listed compared the two columns of one table at 5.76 and 11.52 fF, because the
+  model writer chose that table's load points anew.
 - ``clk``'s minimum period moves by 2.4 ps. Every other arc moves by less than 2 ps.
 
 The block's own timing at 1.0 GHz, on its extracted parasitics and flat with the eight slices:

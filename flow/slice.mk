@@ -111,12 +111,12 @@ $(SLICE)/check_route.log: $(SLICE)/$(SLICE_FINAL).odb scripts/check_floorplan.tc
 slice-check-route: $(SLICE)/check_route.log
 
 # Pictures of the placed and the routed slice
-$(SLICE)/5_place.png $(SLICE)/9_route.png: $(SLICE)/%.png: $(SLICE)/%.def flow/slice/picture.tcl
+$(SLICE)/5_place.png $(SLICE)/9_route.png $(SLICE)/10_recover.png: $(SLICE)/%.png: $(SLICE)/%.def flow/slice/picture.tcl
 	QT_QPA_PLATFORM=offscreen SLICE_BUILD=$(SLICE) PICTURE_STAGE=$* \
 	  openroad -no_init -exit flow/slice/picture.tcl > $(SLICE)/picture_$*.log 2>&1
 
 .PHONY: slice-picture
-slice-picture: $(SLICE)/5_place.png $(SLICE)/9_route.png
+slice-picture: $(SLICE)/5_place.png $(SLICE)/$(SLICE_FINAL).png
 
 # Timing of a saved stage in each sign-off mode at SS
 SLICE_REPORT_STAGE := 6_cts

@@ -148,7 +148,7 @@ $(TOP)/bobolink_qu.gds: $(TOP)/$(TOP_FINAL).odb $(SLICE)/qu_slice.gds flow/commo
 $(TOP)/congestion.rpt: $(TOP)/place.odb flow/top/congestion.tcl
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/congestion.log flow/top/congestion.tcl
 
-$(TOP)/place.png $(TOP)/route.png: $(TOP)/%.png: $(TOP)/%.def flow/top/picture.tcl
+$(TOP)/place.png $(TOP)/route.png $(TOP)/recover.png: $(TOP)/%.png: $(TOP)/%.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP) SLICE_LEF=$(TOP_SLICE_LEF) PICTURE_STAGE=$* \
 	  openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture_$*.log 2>&1
 
@@ -179,5 +179,5 @@ top-gds: $(TOP)/bobolink_qu.gds
 top-views: $(TOP_VIEWS)
 top-check-route: $(TOP)/check_route.log
 top-congestion: $(TOP)/congestion.rpt
-top-picture: $(TOP)/place.png $(TOP)/route.png
+top-picture: $(TOP)/place.png $(TOP)/$(TOP_FINAL).png
 top-check: $(TOP)/check_floorplan.log

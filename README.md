@@ -64,8 +64,10 @@ Weaknesses of release 2.1:
   waiting events, which now passes the hold gate; three placements of that gate were timed and the
   best taken.
 - The timing models' arcs of eight inputs of cores 0 and 1 moved by up to 12.3 ps at SS, through
-  coupling to the patch's new wires, and that of `core7_rsp_tag[6]` by 15.7 ps, which we did not
-  trace. The models of release 2.1 replace release 2.0's at the chip.
+  coupling to the patch's new wires. The 15.7 ps first listed for `core7_rsp_tag[6]` was a
+  comparison of one table at two loads, because the model writer chose its load points anew; read
+  at the same loads the arc moves by 0.5 ps (integration notes, Release 2.1). The models of release
+  2.1 replace release 2.0's at the chip.
 - Chain 16 is one flop longer and inverting, which the test program must take.
 - Software that does not know NET_CONTROL gets no event flits, and a request 1 to 7 ring cycles
   after a 0x120 access answers BUSY (interface specification, NET_CONTROL).
