@@ -2,7 +2,7 @@
 # Scan shift through every chain and a four-state reset run, on the routed slice and top.
 CHECKS := $(BUILD)/checks
 CHECK_SLICE_NETLIST ?= $(SLICE)/$(SLICE_FINAL).v
-CHECK_TOP_NETLIST ?= $(TOP)/$(TOP_FINAL).v
+CHECK_TOP_NETLIST ?= $(TOP)/route.v
 CHECK_SCAN_RUN := sh tools/scan_shift.sh
 CHECK_FOUR_STATE_RUN := sh tools/four_state.sh
 CHECK_SCRIPTS := scripts/gate_bench.py tools/scan_shift.sh tools/four_state.sh
@@ -54,8 +54,8 @@ $(foreach case,$(CHECK_FAULT_CASES),$(eval $(call check_fault,$(case))))
 # The routed top and its eight slice copies as one design, each mode at SS and FF. The fault
 # case tightens the core clock, and the check must fail on it with a count of failures.
 FLAT := $(BUILD)/flat
-FLAT_INPUTS := $(TOP)/$(TOP_FINAL).v $(TOP)/$(TOP_FINAL).spef $(SLICE)/$(SLICE_FINAL).v $(SLICE)/$(SLICE_FINAL).spef
-FLAT_ENV := FLAT_SDC=$(TOP_SDC) FLAT_TOP_NETLIST=$(TOP)/$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP)/$(TOP_FINAL).spef \
+FLAT_INPUTS := $(TOP)/route.v $(TOP)/route.spef $(SLICE)/$(SLICE_FINAL).v $(SLICE)/$(SLICE_FINAL).spef
+FLAT_ENV := FLAT_SDC=$(TOP_SDC) FLAT_TOP_NETLIST=$(TOP)/route.v FLAT_TOP_SPEF=$(TOP)/route.spef \
   FLAT_SLICE_NETLIST=$(SLICE)/$(SLICE_FINAL).v FLAT_SLICE_SPEF=$(SLICE)/$(SLICE_FINAL).spef
 
 .PHONY: flat-timing flat-timing-fault

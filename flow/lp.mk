@@ -22,14 +22,15 @@ lp-src: $(LP_SRC)/applied
 LP_RTL = $(RTL:rtl/%=$(LP_SRC)/rtl/%)
 
 # SETTINGS
-# The grade's top settings, and a recovery stage after route at both levels.
+# The grade's top settings, and a recovery stage after route at both levels: at the top in the
+# place of the hold ECO.
 LP_TOP_SETTINGS := TOP_SPARE_CLUSTERS=16 TOP_M8_PITCH=12.25 TOP_M9_PITCH=10.2 TOP_M9_SHIFT=0.8 \
-  TOP_SLICE_CLEARANCE=0.2 SCAN_REORDER_CLOCKS=each
+  TOP_SLICE_CLEARANCE=0.2 SCAN_REORDER_CLOCKS=each TOP_ECO_SCRIPT=flow/top/recover.tcl
 # The slice keeps release 2.0's pins, each in its place, so that their order and the top's wiring
 # near them stay as released.
 LP_SLICE_SETTINGS := SLICE_PIN_DEF=$(GRADE)/slice/9_route.def
 
-LP_SETTINGS := SLICE_FINAL=10_recover TOP_FINAL=recover SLICE_SDC=constraints/qu_slice_1000.sdc TOP_SDC=constraints/bobolink_qu_1000.sdc \
+LP_SETTINGS := SLICE_FINAL=10_recover SLICE_SDC=constraints/qu_slice_1000.sdc TOP_SDC=constraints/bobolink_qu_1000.sdc \
   SYNTH_SDC_qu_slice=constraints/qu_slice_1000.sdc SYNTH_SDC_bobolink_qu=constraints/bobolink_qu_1000.sdc \
   GRADE_SDC_SOURCES="constraints/qu_slice.sdc constraints/bobolink_qu.sdc" \
   BUMPS_FILE=signoff/bobolink_qu_1000.bumps.toml \

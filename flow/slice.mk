@@ -13,7 +13,8 @@ SLICE_FINAL ?= 9_route
 $(eval $(call stamp,slice_floorplan,$(PNR_RUN),flow/slice/floorplan.tcl $(SLICE_NETLIST) $(SLICE_COMMON)))
 $(STAMPS)/slice_floorplan: $(SLICE_NETLIST)
 $(eval $(call stamp,slice_scan,$(PNR_RUN),flow/slice/scan.tcl flow/common/scan_swap.tcl $(SLICE_COMMON)))
-$(eval $(call stamp,slice_pdn,$(PNR_RUN),flow/slice/pdn.tcl $(SLICE_COMMON)))
+# SLICE_PIN_DEF names a released slice whose pins the grid stage takes over, in a script of its own.
+$(eval $(call stamp,slice_pdn,$(PNR_RUN),flow/slice/pdn.tcl $(if $(SLICE_PIN_DEF),flow/slice/pins.tcl $(SLICE_PIN_DEF)) $(SLICE_COMMON)))
 $(eval $(call stamp,slice_global_place,$(PNR_RUN),flow/slice/global_place.tcl flow/common/scan_stitch.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_place,$(PNR_RUN),flow/slice/place.tcl flow/common/report_stage.tcl $(SLICE_COMMON)))
 $(eval $(call stamp,slice_cts,$(PNR_RUN),flow/slice/cts.tcl flow/common/scan_reorder.tcl flow/common/report_stage.tcl $(SLICE_COMMON)))
@@ -33,6 +34,7 @@ $(SLICE)/2_scan.odb: $(SLICE)/1_floorplan.odb $(STAMPS)/slice_scan
 
 $(SLICE)/3_pdn.odb: $(SLICE)/2_scan.odb $(STAMPS)/slice_pdn
 	$(SLICE_RUN) -log $(SLICE)/3_pdn.log flow/slice/pdn.tcl
+	$(if $(SLICE_PIN_DEF),$(SLICE_RUN) -log $(SLICE)/3_pins.log flow/slice/pins.tcl)
 
 $(SLICE)/4_global.odb: $(SLICE)/3_pdn.odb $(STAMPS)/slice_global_place
 	$(SLICE_RUN) -log $(SLICE)/4_global.log flow/slice/global_place.tcl

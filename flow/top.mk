@@ -9,9 +9,6 @@ TOP_SENSOR_VIEWS := views/thermal_droop_sensor.lef views/thermal_droop_sensor_ss
 TOP_SDC := constraints/bobolink_qu.sdc
 TOP_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/top/load.tcl $(LAYOUT_HOOK) flow/top/outline.tcl $(TOP_SDC) $(TOP_SENSOR_VIEWS) \
   $(GRADE_SDC_SOURCES)
-# The stage that the GDS, the views and the checks read: the hold ECO, or the recovery after it
-TOP_FINAL ?= route
-TOP_FINAL_ENV := $(if $(filter-out route,$(TOP_FINAL)),TOP_FINAL=$(TOP_FINAL))
 TOP_ENV := TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) LAYOUT_HOOK=$(LAYOUT_HOOK)
 
@@ -29,10 +26,11 @@ $(eval $(call stamp,top_global_route,$(PNR_RUN),flow/top/global_route.tcl flow/t
 $(eval $(call stamp,top_fill,$(PNR_RUN),flow/top/fill.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_route,$(PNR_RUN),flow/top/route.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_extract,$(PNR_RUN),flow/top/extract.tcl $(TOP_COMMON)))
-$(eval $(call stamp,top_eco,$(PNR_RUN),flow/top/eco.tcl $(TOP_COMMON)))
+# The stage after detailed route: the hold ECO, or in its place the recovery stage
+TOP_ECO_SCRIPT ?= flow/top/eco.tcl
+$(eval $(call stamp,top_eco,$(PNR_RUN),$(TOP_ECO_SCRIPT) $(TOP_COMMON)))
 $(eval $(call stamp,top_cts,$(PNR_RUN),flow/top/cts.tcl flow/top/clock_balance.tcl flow/common/scan_reorder.tcl flow/common/report_stage.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_shift_hold,$(PNR_RUN),flow/top/shift_hold.tcl $(TOP_COMMON)))
-$(eval $(call stamp,top_recover,$(PNR_RUN),flow/top/recover.tcl $(TOP_COMMON)))
 
 $(TOP)/floorplan.odb: $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(SLICE_VIEWS) $(STAMPS)/top_floorplan
 	@mkdir -p $(TOP)
@@ -83,50 +81,41 @@ $(TOP)/detail.spef: $(TOP)/detail.odb $(STAMPS)/top_extract
 
 # Hold repair on the routed database, with the touched nets routed again
 $(TOP)/route.odb: $(TOP)/detail.odb $(TOP)/detail.spef $(STAMPS)/top_eco
-	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/eco.log flow/top/eco.tcl
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/eco.log $(TOP_ECO_SCRIPT)
 
 $(TOP)/route.def $(TOP)/route.v: $(TOP)/route.odb
 
 $(TOP)/route.spef: $(TOP)/route.odb $(STAMPS)/top_extract
 	EXTRACT_STAGE=route $(TOP_ENV) $(PNR_RUN) -log $(TOP)/extract.log flow/top/extract.tcl
 
-# Power recovery on the routed top, with the touched nets routed again
-$(TOP)/recover.odb: $(TOP)/route.odb $(TOP)/route.spef $(STAMPS)/top_recover
-	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/recover.log flow/top/recover.tcl
-
-$(TOP)/recover.def $(TOP)/recover.v: $(TOP)/recover.odb
-
-$(TOP)/recover.spef: $(TOP)/recover.odb $(STAMPS)/top_extract
-	EXTRACT_STAGE=recover $(TOP_ENV) $(PNR_RUN) -log $(TOP)/extract_recover.log flow/top/extract.tcl
-
 # Views of the routed top, one corner a run
 $(eval $(call stamp,top_views,$(PNR_RUN),flow/top/views.tcl $(TOP_COMMON)))
 TOP_VIEWS := $(foreach corner,SS TT FF,$(TOP)/views/bobolink_qu_$(corner).lib)
 
-$(TOP)/views/bobolink_qu_%.lib: $(TOP)/$(TOP_FINAL).odb $(TOP)/$(TOP_FINAL).spef $(STAMPS)/top_views
-	VIEW_CORNER=$* $(TOP_FINAL_ENV) $(TOP_ENV) $(PNR_RUN) -log $(TOP)/views_$*.log flow/top/views.tcl
+$(TOP)/views/bobolink_qu_%.lib: $(TOP)/route.odb $(TOP)/route.spef $(STAMPS)/top_views
+	VIEW_CORNER=$* $(TOP_ENV) $(PNR_RUN) -log $(TOP)/views_$*.log flow/top/views.tcl
 
 $(TOP)/views/bobolink_qu.lef $(TOP)/views/bobolink_qu_func.sdc: $(TOP)/views/bobolink_qu_SS.lib
 
 # Final timing on the extracted parasitics, each mode at SS and FF
 .PHONY: top-final-timing
-top-final-timing: $(TOP)/$(TOP_FINAL).spef flow/top/final_timing.tcl
+top-final-timing: $(TOP)/route.spef flow/top/final_timing.tcl
 	@for corner in SS FF; do for mode in func scan_shift; do \
-	  REPORT_MODE=$$mode REPORT_CORNER=$$corner $(TOP_FINAL_ENV) $(TOP_ENV) \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner $(TOP_ENV) \
 	    $(PNR_RUN) -log $(TOP)/final_$${mode}_$$corner.log flow/top/final_timing.tcl > /dev/null || exit 1; \
 	  grep -H -E '^(worst slack|tns)' $(TOP)/final_$${mode}_$$corner.log; \
 	done; done
 
 # Floorplan check of the routed top: keep-out, pins, outline and chains
-$(TOP)/check_route.log: $(TOP)/$(TOP_FINAL).odb scripts/check_floorplan.tcl
-	CHECK_ODB=$(TOP)/$(TOP_FINAL).odb $(PNR_RUN) -log $@ scripts/check_floorplan.tcl > /dev/null
+$(TOP)/check_route.log: $(TOP)/route.odb scripts/check_floorplan.tcl
+	CHECK_ODB=$(TOP)/route.odb $(PNR_RUN) -log $@ scripts/check_floorplan.tcl > /dev/null
 	@grep -E '^(PASS|FAIL|N/A) |failed$$' $@
 
 # The routed top with the scan enable of one scan output gate inverted must fail the chain check.
 .PHONY: top-check-route-fault
-top-check-route-fault: $(TOP)/$(TOP_FINAL).odb scripts/check_floorplan.tcl tests/cases/top_scan_enable_inverted.tcl
+top-check-route-fault: $(TOP)/route.odb scripts/check_floorplan.tcl tests/cases/top_scan_enable_inverted.tcl
 	@mkdir -p $(FAULTS)/check_route
-	FAULT_IN=$(TOP)/$(TOP_FINAL).odb FAULT_OUT=$(FAULTS)/check_route/route.odb $(PNR_RUN) \
+	FAULT_IN=$(TOP)/route.odb FAULT_OUT=$(FAULTS)/check_route/route.odb $(PNR_RUN) \
 	  tests/cases/top_scan_enable_inverted.tcl > $(FAULTS)/check_route/case.log 2>&1
 	@if CHECK_ODB=$(FAULTS)/check_route/route.odb $(PNR_RUN) -log $(FAULTS)/check_route/check.log \
 	  scripts/check_floorplan.tcl > /dev/null; then echo "an inverted scan enable passed"; exit 1; fi
@@ -137,8 +126,8 @@ top-check-route-fault: $(TOP)/$(TOP_FINAL).odb scripts/check_floorplan.tcl tests
 # and stay empty cells.
 TOP_GDS_LEFS = $(SLICE_GDS_LEFS) $(TOP_SLICE_LEF) views/thermal_droop_sensor.lef
 
-$(TOP)/bobolink_qu.gds: $(TOP)/$(TOP_FINAL).odb $(SLICE)/qu_slice.gds flow/common/merge_gds.py
-	klayout -zz -r flow/common/merge_gds.py -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=$(TOP)/$(TOP_FINAL).def \
+$(TOP)/bobolink_qu.gds: $(TOP)/route.odb $(SLICE)/qu_slice.gds flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=$(TOP)/route.def \
 	  -rd lefs="$(TOP_GDS_LEFS)" -rd blocks=$(SLICE)/qu_slice.gds -rd cells="$(SLICE_GDS_CELLS)" \
 	  -rd allow_empty='fakeregfile_.*|thermal_droop_sensor' \
 	  -rd out=$@ > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; rm -f $@; exit 1; }
@@ -148,7 +137,7 @@ $(TOP)/bobolink_qu.gds: $(TOP)/$(TOP_FINAL).odb $(SLICE)/qu_slice.gds flow/commo
 $(TOP)/congestion.rpt: $(TOP)/place.odb flow/top/congestion.tcl
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/congestion.log flow/top/congestion.tcl
 
-$(TOP)/place.png $(TOP)/route.png $(TOP)/recover.png: $(TOP)/%.png: $(TOP)/%.def flow/top/picture.tcl
+$(TOP)/place.png $(TOP)/route.png: $(TOP)/%.png: $(TOP)/%.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP) SLICE_LEF=$(TOP_SLICE_LEF) PICTURE_STAGE=$* \
 	  openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture_$*.log 2>&1
 
@@ -164,7 +153,7 @@ $(TOP)/check_floorplan.log: $(TOP)/place.def scripts/check_floorplan.tcl
 	CHECK_LEVEL=top CHECK_DEF=$(TOP)/place.def SLICE_LEF=$(TOP_SLICE_LEF) \
 	  $(PNR_RUN) -log $@ scripts/check_floorplan.tcl
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-global-route top-route top-extract top-recover top-gds top-views
+.PHONY: top-floorplan top-pdn top-place top-cts top-global-route top-route top-extract top-gds top-views
 .PHONY: top-check-route
 .PHONY: top-congestion top-picture top-check
 top-floorplan: $(TOP)/pins.odb
@@ -174,10 +163,9 @@ top-cts: $(TOP)/cts.odb
 top-global-route: $(TOP)/global_route.odb
 top-route: $(TOP)/route.odb
 top-extract: $(TOP)/route.spef
-top-recover: $(TOP)/recover.spef
 top-gds: $(TOP)/bobolink_qu.gds
 top-views: $(TOP_VIEWS)
 top-check-route: $(TOP)/check_route.log
 top-congestion: $(TOP)/congestion.rpt
-top-picture: $(TOP)/place.png $(TOP)/$(TOP_FINAL).png
+top-picture: $(TOP)/place.png $(TOP)/route.png
 top-check: $(TOP)/check_floorplan.log

@@ -54,33 +54,6 @@ set_io_pin_constraint -pin_names $centre_pins -region bottom:$pin_split-$pin_rig
 # Three M5 tracks between pins leave room for the top's via to M6 above each pin. Denser
 # clusters crowded the top's wiring, and the top's router found no access to M3 pins this
 # short, so M5 carries them all.
-if {![info exists ::env(SLICE_PIN_DEF)]} {
-  place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks
-} else {
-  # A released slice's pins, each where that slice's DEF has it, so that the top's wiring and
-  # the pins' order stay as released. A pin that the DEF lacks stops the run.
-  set def_file [open $::env(SLICE_PIN_DEF)]
-  set def_text [read $def_file]
-  close $def_file
-  regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $def_text -> def_pins
-  set placed [dict create]
-  foreach {-> name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
-    {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $def_pins] {
-    dict set placed $name [list $layer $x $y [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-  }
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in {VDD VSS}} {
-      continue
-    }
-    if {![dict exists $placed $name]} {
-      error "pins: $name has no place in $::env(SLICE_PIN_DEF)"
-    }
-    lassign [dict get $placed $name] layer x y width height
-    place_pin -pin_name $name -layer $layer -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -pin_size [list [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]]
-  }
-  puts "pins: [dict size $placed] pins placed as in $::env(SLICE_PIN_DEF)"
-}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks
 
 write_db $build/3_pdn.odb

@@ -14,14 +14,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # POWER RECOVERY
-# Cells on paths with slack are sized down or moved to a higher threshold, down to a setup
-# margin of 5 ps, which the repair raises by up to a percent of the period for the wires to
-# come. Hold is then mended only where recovery took it below what the route left, up to the
-# route stage's 10 ps.
+# Cells on the half of the paths with the most slack are sized down or moved to a higher
+# threshold, down to a setup margin of 5 ps, which the repair raises by up to a percent of the
+# period for the wires to come. Over all paths, two ends near the margin took every move back. Hold is then mended only at ends that recovery took below what the route left, up to
+# the route stage's 10 ps. Ends that still meet that get no padding, which added 291 buffers
+# here, 1.3% of the cells.
 set hold_keep [expr {min(10.0, [worst_slack -min])}]
 remove_fillers
-repair_timing -recover_power 100 -setup_margin 5
-repair_timing -hold -hold_margin $hold_keep
+repair_timing -recover_power 50 -setup_margin 5
+repair_timing -hold -hold_margin $hold_keep -hold_missed_only
 detailed_placement
 check_placement
 

@@ -1,7 +1,7 @@
 # VIEW_CORNER names the corner of a timing model, one a run, so that each model keeps its own
 # clock-to-output. VIEW_MODE names instead a mode whose constraints are written out whole.
 set ::clock_tree_built 1
-set top_stage_in [expr {[info exists ::env(TOP_FINAL)] ? $::env(TOP_FINAL) : "route"}]
+set top_stage_in route
 
 if {[info exists ::env(VIEW_MODE)]} {
   # The port budgets are written against the register that lies nearest the mean clock
@@ -10,7 +10,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   set top_corners {SS TT FF}
   set top_sdc_mode $::env(VIEW_MODE)
   source flow/top/load.tcl
-  read_spef $top_build/$top_stage_in.spef
+  read_spef $top_build/route.spef
   read_port_budgets
   file mkdir $top_build/views
   set sdc $top_build/views/bobolink_qu_$::env(VIEW_MODE).sdc
@@ -34,7 +34,7 @@ set top_corners [list $::env(VIEW_CORNER)]
 set top_sdc_mode func
 source flow/top/load.tcl
 
-read_spef $top_build/$top_stage_in.spef
+read_spef $top_build/route.spef
 read_port_budgets
 file mkdir $top_build/views
 write_timing_model -library_name bobolink_qu_$::env(VIEW_CORNER) $top_build/views/bobolink_qu_$::env(VIEW_CORNER).lib
