@@ -2,7 +2,7 @@
 # constraints, macros, crossings and supply feed points. The slices count with the power of
 # qu_slice_lp's own run. The fault cases are release 2.1's, planted in release 2.2's copy.
 include = ["signoff/bobolink_qu_lp.limits.toml", "signoff/bobolink_qu_1000.bumps.toml", "signoff/bobolink_qu.shared.toml",
-  "signoff/bobolink_qu_lp_released.faults.toml"]
+  "signoff/bobolink_qu_lp_released.faults.toml", "signoff/bobolink_qu_lp.faults.toml"]
 design = "designs/bobolink_qu_lp.json"
 
 [files]
