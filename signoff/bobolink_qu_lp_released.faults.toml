@@ -1,6 +1,10 @@
 # Release 2.1's fault cases, planted in release 2.2's patched copy under build/lp/src: release
 # 2.0's (signoff/bobolink_qu_eco2_released.faults.toml) and late change 2's
-# (signoff/bobolink_qu_eco2.faults.toml).
+# (signoff/bobolink_qu_eco2.faults.toml). Every case applies to release 2.2's copy as it stands,
+# since lp/rtl.patch touches none of their lines. The cases of late change 2 name build/eco2/src
+# in their paths, and taken as they are they would land in release 2.1's copy, which this bench
+# never reads, so their leading folders are stripped here. The comment above each of them names
+# the test that catches it.
 
 [[fault]]
 name = "eco1_peak_update_lost"
@@ -97,41 +101,50 @@ name = "ring_client_events_lost"
 build = "patch -p1 --batch -d build/lp/src < tests/cases/ring_client_events_lost.patch"
 fails = "bench:run/test=resets"
 
+# hold_reset
 [[fault]]
-patch = "tests/cases/eco2_hold_reset_clear.patch"
+name = "eco2_hold_reset_clear"
+build = "patch -p4 --batch -d build/lp/src < tests/cases/eco2_hold_reset_clear.patch"
 fails = "bench:run/test=hold_waiting+hold_reset+hold_ring_reset"
 
 # hold_waiting
 [[fault]]
-patch = "tests/cases/eco2_waiting_while_held_only.patch"
+name = "eco2_waiting_while_held_only"
+build = "patch -p4 --batch -d build/lp/src < tests/cases/eco2_waiting_while_held_only.patch"
 fails = "bench:run/test=hold_waiting+hold_reset+hold_ring_reset"
 
 # hold_ring_reset
 [[fault]]
-patch = "tests/cases/eco2_hold_set_by_ring_reset.patch"
+name = "eco2_hold_set_by_ring_reset"
+build = "patch -p4 --batch -d build/lp/src < tests/cases/eco2_hold_set_by_ring_reset.patch"
 fails = "bench:run/test=hold_waiting+hold_reset+hold_ring_reset"
 
 # hold_answers
 [[fault]]
-patch = "tests/cases/eco2_answers_short_of_credit.patch"
+name = "eco2_answers_short_of_credit"
+build = "patch -p4 --batch -d build/lp/src < tests/cases/eco2_answers_short_of_credit.patch"
 fails = "bench:run/test=hold_answers+hold_edges"
 
 # hold_edges
 [[fault]]
-patch = "tests/cases/eco2_hold_drops_chosen_event.patch"
+name = "eco2_hold_drops_chosen_event"
+build = "patch -p4 --batch -d build/lp/src < tests/cases/eco2_hold_drops_chosen_event.patch"
 fails = "bench:run/test=hold_answers+hold_edges"
 
 # net_control_regs
 [[fault]]
-patch = "tests/cases/eco2_cluster_id_every_write.patch"
+name = "eco2_cluster_id_every_write"
+build = "patch -p4 --batch -d build/lp/src < tests/cases/eco2_cluster_id_every_write.patch"
 fails = "bench:run/test=net_control_regs+net_control_busy+net_control_quiet"
 
 # net_control_busy
 [[fault]]
-patch = "tests/cases/eco2_net_control_not_busy.patch"
+name = "eco2_net_control_not_busy"
+build = "patch -p4 --batch -d build/lp/src < tests/cases/eco2_net_control_not_busy.patch"
 fails = "bench:run/test=net_control_regs+net_control_busy+net_control_quiet"
 
 # net_control_quiet
 [[fault]]
-patch = "tests/cases/eco2_hold_loads_with_traffic.patch"
+name = "eco2_hold_loads_with_traffic"
+build = "patch -p4 --batch -d build/lp/src < tests/cases/eco2_hold_loads_with_traffic.patch"
 fails = "bench:run/test=net_control_regs+net_control_busy+net_control_quiet"
