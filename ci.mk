@@ -1,15 +1,17 @@
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step is a make target of its own; scripts/ci_steps.sh runs them
 # in three lanes side by side (benches, mutants, flow), logs each under build/ci/ and ends with a
-# pass and fail count. The lanes share only the patched sources, which are made first.
-CI_FIRST := eco1-src eco2-src
-CI_BENCH_STEPS := bench-top bench-slice bench-eco1 lec-eco1-synth bench-1000 bench-eco2 lec-eco2-synth bench-seeds \
-  bench-seeds-fault
-CI_MUTANT_STEPS := mutants-top mutants-eco1 mutants-eco2 mutants-slice
+# pass and fail count. The lanes share only the patched sources, which are made first. The flow
+# lane's steps are short, so it takes two of the mutant runs after them.
+CI_FIRST := eco1-src eco2-src lp-src
+CI_BENCH_STEPS := stage-guard stage-guard-fault bench-top bench-slice bench-eco1 lec-eco1-synth bench-1000 bench-eco2 \
+  lec-eco2-synth bench-lp compare-ports-lp compare-ports-lp-fault bench-seeds bench-seeds-fault
+CI_MUTANT_STEPS := mutants-top mutants-eco2 mutants-lp
 CI_FLOW_STEPS := ci-flow ci-flow-faults early-ci check-floorplan-ci released-slice-global released-slice-global-fault
-CI_GRADE_STEPS := grade-ci-flow grade-check-floorplan-ci early-ci-1000
+CI_GRADE_STEPS := grade-ci-flow grade-check-floorplan-ci early-ci-1000 mutants-slice mutants-eco1
 
-.PHONY: ci bench-1000 bench-eco2 bench-seeds bench-seeds-fault mutants-top mutants-slice mutants-eco1 mutants-eco2
+.PHONY: ci bench-1000 bench-eco2 bench-lp bench-seeds bench-seeds-fault mutants-top mutants-slice mutants-eco1 mutants-eco2
+.PHONY: mutants-lp
 .PHONY: early-ci early-ci-1000 check-floorplan-ci slice-global-def
 ci: $(CI_FIRST)
 	scripts/ci_steps.sh "$(CI_BENCH_STEPS)" "$(CI_MUTANT_STEPS)" "$(CI_FLOW_STEPS) $(CI_GRADE_STEPS)"
@@ -29,6 +31,13 @@ bench-eco2: eco2-src
 	  --out $(BUILD)/bench/bobolink_qu_1000_eco2
 	@grep -E '^FIGURE (push|pop)_gbps ' '$(BUILD)/bench/bobolink_qu_1000_eco2/bench/run.test=workload.log'
 
+# Release 2.2's RTL and bench at 1.0 ns: the lock and design files of both levels, and the bench and
+# coverage of the whole unit, whose RTL now differs in the slice's register-file wrapper
+bench-lp: lp-src
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/qu_slice_lp.toml --only lock,design --out $(BUILD)/bench/qu_slice_lp
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu_lp.toml --only lock,design,bench,coverage --out $(BUILD)/bench/bobolink_qu_lp
+	@grep -E '^FIGURE (push|pop)_gbps ' '$(BUILD)/bench/bobolink_qu_lp/bench/run.test=workload.log'
+
 # Every bench test at more seeds than the sign-off's one, from unknown and from random register
 # states. The fault case breaks the find-first unit, and the sweep must fail on it. Its module is
 # made from the patch that the slice's faults check plants.
@@ -47,8 +56,8 @@ bench-seeds-fault: tests/cases/find_first_not_one_hot.patch rtl/qu_find_first.sv
 	@grep -m1 '^bench seeds: .* [1-9][0-9]* failed' $(BUILD)/bench_seeds_fault.log
 
 # Mutants of each distinct RTL, on its own draw: release 1.0's top, release 1.1's top (which the
-# speed grade builds too), release 2.1's top and the slice, which every release shares. They need
-# most of the machine.
+# speed grade builds too), release 2.1's top, the slice, which releases 1.0 to 2.1 share, and
+# release 2.2's slice, whose register-file wrapper changed. They need most of the machine.
 MUTANT_FLAGS := -j 8
 mutants-top:
 	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu.toml --only mutants --out $(BUILD)/mutants/bobolink_qu
@@ -58,6 +67,8 @@ mutants-eco1: eco1-src
 	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu_eco1.toml --only mutants --out $(BUILD)/mutants/bobolink_qu_eco1
 mutants-eco2: eco2-src
 	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu_1000_eco2.toml --only mutants --out $(BUILD)/mutants/bobolink_qu_1000_eco2
+mutants-lp: lp-src
+	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/qu_slice_lp.toml --only mutants --out $(BUILD)/mutants/qu_slice_lp
 
 # Early constraint checks: the slice on the database that CI placed, the top on its netlist.
 $(SLICE)/4_global.def $(SLICE)/4_global.lef: $(SLICE)/4_global.odb
