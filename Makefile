@@ -75,6 +75,7 @@ include flow/grade.mk
 include flow/eco2.mk
 include flow/lp.mk
 -include lp/ports.mk lp/tests.mk lp/power.mk guard.mk
+-include lp/markers.mk
 
 # FLOORPLAN CHECK
 # Both placed levels must pass, and the bad top floorplan and the all-SLVT slice of tests/cases
