@@ -30,7 +30,7 @@ LP_TOP_SETTINGS := TOP_SPARE_CLUSTERS=16 TOP_M8_PITCH=12.25 TOP_M9_PITCH=10.2 TO
 # near them stay as released.
 LP_SLICE_SETTINGS := SLICE_PIN_DEF=$(GRADE)/slice/9_route.def
 
-LP_SETTINGS := SLICE_FINAL=10_recover SLICE_SDC=constraints/qu_slice_1000.sdc TOP_SDC=constraints/bobolink_qu_1000.sdc \
+LP_SETTINGS := SLICE_FINAL=10_recover TOP_ECO_INPUTS=$(LP)/top/shift_keep.txt SLICE_SDC=constraints/qu_slice_1000.sdc TOP_SDC=constraints/bobolink_qu_1000.sdc \
   SYNTH_SDC_qu_slice=constraints/qu_slice_1000.sdc SYNTH_SDC_bobolink_qu=constraints/bobolink_qu_1000.sdc \
   GRADE_SDC_SOURCES="constraints/qu_slice.sdc constraints/bobolink_qu.sdc" \
   BUMPS_FILE=signoff/bobolink_qu_1000.bumps.toml \

@@ -26,8 +26,10 @@ $(eval $(call stamp,top_global_route,$(PNR_RUN),flow/top/global_route.tcl flow/t
 $(eval $(call stamp,top_fill,$(PNR_RUN),flow/top/fill.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_route,$(PNR_RUN),flow/top/route.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_extract,$(PNR_RUN),flow/top/extract.tcl $(TOP_COMMON)))
-# The stage after detailed route: the hold ECO, or in its place the recovery stage
+# The stage after detailed route: the hold ECO, or in its place the recovery stage, which reads
+# the hold buffers that shift needs from a run in the shift mode (TOP_ECO_INPUTS)
 TOP_ECO_SCRIPT ?= flow/top/eco.tcl
+TOP_ECO_INPUTS ?=
 $(eval $(call stamp,top_eco,$(PNR_RUN),$(TOP_ECO_SCRIPT) $(TOP_COMMON)))
 $(eval $(call stamp,top_cts,$(PNR_RUN),flow/top/cts.tcl flow/top/clock_balance.tcl flow/common/scan_reorder.tcl flow/common/report_stage.tcl $(TOP_COMMON)))
 $(eval $(call stamp,top_shift_hold,$(PNR_RUN),flow/top/shift_hold.tcl $(TOP_COMMON)))
@@ -80,8 +82,11 @@ $(TOP)/detail.spef: $(TOP)/detail.odb $(STAMPS)/top_extract
 	EXTRACT_STAGE=detail $(TOP_ENV) $(PNR_RUN) -log $(TOP)/extract_detail.log flow/top/extract.tcl
 
 # Hold repair on the routed database, with the touched nets routed again
-$(TOP)/route.odb: $(TOP)/detail.odb $(TOP)/detail.spef $(STAMPS)/top_eco
+$(TOP)/route.odb: $(TOP)/detail.odb $(TOP)/detail.spef $(STAMPS)/top_eco $(TOP_ECO_INPUTS)
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/eco.log $(TOP_ECO_SCRIPT)
+
+$(TOP)/shift_keep.txt: $(TOP)/detail.odb $(TOP)/detail.spef flow/top/shift_keep.tcl
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/shift_keep.log flow/top/shift_keep.tcl
 
 $(TOP)/route.def $(TOP)/route.v: $(TOP)/route.odb
 

@@ -28,6 +28,12 @@ check_placement
 
 # ROUTE AGAIN
 # Sizing moves pins, so every signal wire is laid again from new guides. Supply wiring stays.
+# The slice's own M6 wires keep 0.3 um clear of the pin edge while they are laid. The top
+# reaches a pin from M7 through a via stack whose M6 pad stands up to 0.05 um inside the edge,
+# and a slice M6 wire 0.064 um inside it left 14 nm there, under M6.S.1.
+set block [ord::get_db_block]
+set die_width [[$block getDieArea] dx]
+set edge_band [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] 0 0 $die_width [ord::microns_to_dbu 0.3]]
 filler_placement $kit_fillers
 connect_supplies
 foreach net [[ord::get_db_block] getNets] {
@@ -39,6 +45,8 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route
 detailed_route -output_drc $build/10_recover_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+
+odb::dbObstruction_destroy $edge_band
 
 # ROUTE CHECKS
 set markers [detailed_route_num_drvs]
