@@ -1,6 +1,6 @@
 """Compares the timing arcs of two Liberty models of one block.
 
-compare_liberty.py REFERENCE.lib MODEL.lib [TOLERANCE_PS] [--report]
+compare_liberty.py REFERENCE.lib MODEL.lib [TOLERANCE_PS] [--report] [--resized] [--tables]
 
 Every pin must have the same arcs (related pin, timing type, sense and condition) in both, and each
 table of each arc must agree within the tolerance (2 ps by default) at every point. Where the model
@@ -8,6 +8,11 @@ writer chose a table's slew or load points anew, the model's table is read at th
 points by linear interpolation, as a timer reads it. The report lists each arc whose tables moved,
 with its largest change. With --report an arc beyond the tolerance is
 listed as FAIL but only a missing, added or reshaped arc ends the run with a failure.
+
+Two options serve a model of another layout. With --resized a table whose writer chose another
+number of points is read at the reference's points too, and only other tables or indexes count as
+reshaped. With --tables each table that moved gets a line of its own, because an arc's largest
+change, often that of a transition table, can hide a delay table's.
 """
 import re
 import sys
@@ -124,8 +129,10 @@ def read_liberty(path):
 
 
 def main():
-    arguments = [argument for argument in sys.argv[1:] if argument != '--report']
+    arguments = [argument for argument in sys.argv[1:] if argument not in ('--report', '--resized', '--tables')]
     report_only = '--report' in sys.argv[1:]
+    resized = '--resized' in sys.argv[1:]
+    by_table = '--tables' in sys.argv[1:]
     reference_path, model_path = arguments[:2]
     tolerance = float(arguments[2]) if len(arguments) > 2 else 2.0
     structural = 0
@@ -150,7 +157,8 @@ def main():
             failures += 1
             structural += 1
             continue
-        if any(len(before[name][1]) != len(after[name][1]) or len(before[name][0]) != len(after[name][0]) for name in before):
+        if any(len(before[name][0]) != len(after[name][0]) or (len(before[name][1]) != len(after[name][1]) and not resized)
+               for name in before):
             print('FAIL  arc %s: table sizes differ' % (key,))
             failures += 1
             structural += 1
@@ -161,10 +169,13 @@ def main():
         worst = max(worst, change)
         if change > 0:
             moved += 1
-            status = 'FAIL' if change > tolerance else 'moved'
             failures += change > tolerance
-            print('%-5s arc %s %s %s (%s): %.2f ps%s' % (status, key[0], key[2], key[1], key[3], change,
-                                                        ' (read at the reference\'s points)' if reindexed else ''))
+            lines = [(' ' + name, value, moved_points) for name, (value, moved_points) in zip(before, changes) if value > 0] \
+                if by_table else [('', change, reindexed)]
+            for name, value, moved_points in lines:
+                print('%-5s arc %s %s %s (%s)%s: %.2f ps%s' % ('FAIL' if value > tolerance else 'moved', key[0], key[2], key[1],
+                                                             key[3], name, value,
+                                                             ' (read at the reference\'s points)' if moved_points else ''))
     print('liberty compare: %d arcs, %d moved, largest change %.2f ps, %d beyond %.0f ps, %d missing, added or reshaped'
           % (len(model), moved, worst, failures - structural, tolerance, structural))
     sys.exit(1 if structural or (failures and not report_only) else 0)
