@@ -392,3 +392,158 @@ handoff-faults-2.1: $(ECO2)/views/bobolink_qu.lef $(ECO2)/views/bobolink_qu_SS.l
 	@if klayout -zz -r scripts/check_gds.py -rd gds=$(HANDOFF_21_FAULTS)/bobolink_qu.gds -rd slices=8 \
 	  -rd allow_empty='$(GDS_EMPTY)' > $(HANDOFF_21_FAULTS)/gds.log 2>&1; then echo "the GDS check passed a lost slice"; exit 1; fi
 	@grep -E '^gds check: 7 placements of qu_slice' $(HANDOFF_21_FAULTS)/gds.log
+
+# RELEASE 2.2
+# Release 2.1's function rebuilt for power in build/lp, whose slice ends at the recovery stage. It
+# must drop into release 2.1's place, so its abstract must equal release 2.1's in outline,
+# obstructions and every pin shape, supply pins included. Its timing models must keep release
+# 2.1's arcs, and each table that moves by more than 2 ps is listed in the delivered comparison.
+# The model writer chose the number of slew and load points anew for many of release 2.2's tables,
+# and those are read at release 2.1's points too (--resized). The tables are listed one by one
+# (--tables), since an arc's transition tables, read at loads beyond release 2.2's own, often move
+# more than its delays.
+HANDOFF_22 := $(BUILD)/handoff_2.2
+HANDOFF_22_CHECKS := $(BUILD)/handoff_checks/2.2
+HANDOFF_22_FAULTS := $(FAULTS)/handoff/2.2
+HANDOFF_22_VIEWS := $(BUILD)/handoff_views/2.2
+HANDOFF_22_SLICE_SDC := $(HANDOFF_22_VIEWS)/qu_slice.sdc
+
+# Release 2.1's views are taken from its hand-off, each only if its md5 is the one in that
+# folder's manifest. The ECO's own views folder is not read, since its rules may write it again.
+HANDOFF_22_RELEASED := $(HANDOFF_22_VIEWS)/released
+HANDOFF_22_RELEASED_VIEWS := $(addprefix $(HANDOFF_22_RELEASED)/,bobolink_qu.lef $(foreach corner,SS TT FF,bobolink_qu_$(corner).lib))
+
+$(HANDOFF_22_RELEASED)/%: $(HANDOFF_21)/MANIFEST
+	@mkdir -p $(@D)
+	@md5=$$(awk '$$1 == "$*" { print $$NF }' $<); cp $(HANDOFF_21)/$* $@.new \
+	  && [ -n "$$md5" ] && [ "$$(md5sum < $@.new | cut -d ' ' -f 1)" = "$$md5" ] \
+	  || { echo "$(HANDOFF_21)/$* is not the file that its manifest lists"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+.PHONY: handoff-2.2-released handoff-2.2 handoff-faults-2.2 handoff-2.2-flat-timing
+handoff-2.2-released: $(HANDOFF_22_RELEASED_VIEWS)
+
+# CONSTRAINTS OF RELEASE 2.2
+# The modes' constraints are written as release 2.1's are, from links to the routed top, so that
+# nothing is written into the release's build.
+HANDOFF_22_TOP := $(HANDOFF_22_VIEWS)/top
+HANDOFF_22_ENV := TOP_BUILD=$(HANDOFF_22_TOP) TOP_SDC=constraints/bobolink_qu_1000.sdc \
+  SLICE_LEF=$(LP)/slice/views/qu_slice.lef SLICE_LIB=$(LP)/slice/views/qu_slice_SS.lib LAYOUT_HOOK=$(LAYOUT_HOOK)
+
+$(HANDOFF_22_TOP)/route.odb $(HANDOFF_22_TOP)/route.spef: $(HANDOFF_22_TOP)/%: $(LP)/top/%
+	@mkdir -p $(@D)
+	@ln -sfn $(abspath $<) $@
+$(eval $(call mode_sdc,$(HANDOFF_22_TOP),$(HANDOFF_22_ENV)))
+
+$(HANDOFF_22_SLICE_SDC): constraints/qu_slice_1000.sdc constraints/qu_slice.sdc
+	@mkdir -p $(@D)
+	@awk '/^source constraints\// { while ((status = (getline line < $$2)) > 0) print line; if (status < 0) exit 1; next } { print }' \
+	  $< > $@.new || { echo "$< sources a file that cannot be read"; exit 1; }
+	@mv $@.new $@
+
+# CHECKS AGAINST RELEASE 2.1
+$(HANDOFF_22_CHECKS)/lef.log: $(LP)/top/views/bobolink_qu.lef $(HANDOFF_22_RELEASED)/bobolink_qu.lef scripts/compare_lef.py
+	@mkdir -p $(@D)
+	@python3 scripts/compare_lef.py $(HANDOFF_22_RELEASED)/bobolink_qu.lef $< --supply-shapes > $@.new \
+	  || { grep -E '^(FAIL|lef compare)' $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^lef compare' $@
+
+$(HANDOFF_22_CHECKS)/liberty_%.log: $(LP)/top/views/bobolink_qu_%.lib $(HANDOFF_22_RELEASED)/bobolink_qu_%.lib scripts/compare_liberty.py
+	@mkdir -p $(@D)
+	@python3 scripts/compare_liberty.py $(HANDOFF_22_RELEASED)/bobolink_qu_$*.lib $< --report --resized --tables > $@.new \
+	  || { grep -E '^(FAIL  arc \(|liberty compare)' $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^liberty compare: [0-9]' $@
+
+$(HANDOFF_22_CHECKS)/gds.log: $(LP)/top/bobolink_qu.gds scripts/check_gds.py
+	@mkdir -p $(@D)
+	@klayout -zz -r scripts/check_gds.py -rd gds=$< -rd slices=8 -rd allow_empty='$(GDS_EMPTY)' > $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# Flat timing of the routed top with its eight recovered slices, each mode at SS and FF
+HANDOFF_22_FLAT := $(HANDOFF_22_CHECKS)/flat
+HANDOFF_22_FLAT_ENV := FLAT_SDC=constraints/bobolink_qu_1000.sdc FLAT_TOP_NETLIST=$(LP)/top/route.v \
+  FLAT_TOP_SPEF=$(LP)/top/route.spef FLAT_SLICE_NETLIST=$(LP)/slice/10_recover.v FLAT_SLICE_SPEF=$(LP)/slice/10_recover.spef
+
+handoff-2.2-flat-timing:
+	$(MAKE) --no-print-directory TOP_SDC=constraints/bobolink_qu_1000.sdc FLAT=$(HANDOFF_22_FLAT) \
+	  FLAT_INPUTS="$(LP)/top/route.v $(LP)/top/route.spef $(LP)/slice/10_recover.v $(LP)/slice/10_recover.spef" \
+	  FLAT_ENV="$(HANDOFF_22_FLAT_ENV)" flat-timing
+
+# DELIVERY OF RELEASE 2.2
+HANDOFF_22_INPUTS := $(LP)/top/bobolink_qu.gds $(LP)/top/views/bobolink_qu.lef \
+  $(foreach corner,SS TT FF,$(LP)/top/views/bobolink_qu_$(corner).lib $(LP)/slice/views/qu_slice_$(corner).lib) \
+  $(foreach mode,$(TOP_MODES),$(HANDOFF_22_TOP)/views/bobolink_qu_$(mode).sdc) $(LP)/top/route.v $(LP)/top/route.spef \
+  $(LP)/slice/10_recover.v $(LP)/slice/10_recover.spef $(HANDOFF_22_SLICE_SDC) $(SENSOR_FILES) \
+  $(HANDOFF_22_CHECKS)/gds.log $(HANDOFF_22_CHECKS)/lef.log $(foreach corner,SS TT FF,$(HANDOFF_22_CHECKS)/liberty_$(corner).log)
+
+# $(call deliver_22,SOURCE,NAME,LEVEL,CORNER,CONTENT)
+define deliver_22
+	@cp $(1) $(HANDOFF_22)/$(2)
+	@printf '%s\t%s\t%s\t%s\t%s\n' '$(2)' '$(5)' '$(3)' '$(4)' "$$(md5sum < $(HANDOFF_22)/$(2) | cut -d ' ' -f 1)" >> $(HANDOFF_22)/manifest.tsv
+endef
+
+handoff-2.2: $(HANDOFF_22_INPUTS) handoff-2.2-flat-timing
+	@rm -rf $(HANDOFF_22) && mkdir -p $(HANDOFF_22)
+	@printf 'file\tcontent\tlevel\tcorner\tmd5\n' > $(HANDOFF_22)/manifest.tsv
+	$(call deliver_22,$(LP)/top/bobolink_qu.gds,bobolink_qu.gds,bobolink_qu,all,layout with the eight slices merged)
+	$(call deliver_22,$(LP)/top/views/bobolink_qu.lef,bobolink_qu.lef,bobolink_qu,all,abstract)
+	$(foreach corner,SS TT FF,$(call deliver_22,$(LP)/top/views/bobolink_qu_$(corner).lib,bobolink_qu_$(corner).lib,bobolink_qu,$(corner),timing model)$(newline))
+	$(call deliver_22,$(LP)/top/route.v,bobolink_qu.v,bobolink_qu,all,routed netlist)
+	$(call deliver_22,$(LP)/top/route.spef,bobolink_qu.spef,bobolink_qu,all,extracted parasitics)
+	$(call deliver_22,$(LP)/slice/10_recover.v,qu_slice.v,qu_slice,all,routed netlist after power recovery)
+	$(call deliver_22,$(LP)/slice/10_recover.spef,qu_slice.spef,qu_slice,all,extracted parasitics after power recovery)
+	$(foreach mode,$(TOP_MODES),$(call deliver_22,$(HANDOFF_22_TOP)/views/bobolink_qu_$(mode).sdc,bobolink_qu_$(mode).sdc,bobolink_qu,all,constraints of $(mode)$(comma) written out)$(newline))
+	$(call deliver_22,$(HANDOFF_22_SLICE_SDC),qu_slice.sdc,qu_slice,all,slice budgets and constraints (SDC_MODE picks the mode))
+	$(foreach corner,SS TT FF,$(call deliver_22,$(LP)/slice/views/qu_slice_$(corner).lib,qu_slice_$(corner).lib,qu_slice,$(corner),slice timing model)$(newline))
+	$(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(call deliver_22,$(HANDOFF_22_FLAT)/$(mode)_$(corner).log,flat_timing_$(mode)_$(corner).log,bobolink_qu with eight qu_slice,$(corner),flat timing of $(mode))$(newline)))
+	$(call deliver_22,views/thermal_droop_sensor.lef,thermal_droop_sensor.lef,thermal_droop_sensor,all,sensor abstract)
+	$(foreach corner,SS TT FF,$(call deliver_22,views/thermal_droop_sensor_$(call lower,$(corner)).lib,thermal_droop_sensor_$(call lower,$(corner)).lib,thermal_droop_sensor,$(corner),sensor timing model from its datasheet)$(newline))
+	$(call deliver_22,models/thermal_droop_sensor_model.sv,thermal_droop_sensor_model.sv,thermal_droop_sensor,all,sensor simulation model)
+	$(call deliver_22,rtl/thermal_droop_sensor.sv,thermal_droop_sensor.sv,thermal_droop_sensor,all,sensor stub)
+	$(call deliver_22,$(HANDOFF_22_CHECKS)/lef.log,abstract_against_2.1.txt,bobolink_qu,all,abstract compared with release 2.1)
+	$(foreach corner,SS TT FF,$(call deliver_22,$(HANDOFF_22_CHECKS)/liberty_$(corner).log,arcs_against_2.1_$(corner).txt,bobolink_qu,$(corner),timing arcs compared with release 2.1)$(newline))
+	@{ echo 'Bobolink-QU release 2.2'; echo; column -t -s "$$(printf '\t')" $(HANDOFF_22)/manifest.tsv; } > $(HANDOFF_22)/MANIFEST
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF_22)/manifest.tsv) - 1)) files of release 2.2 in $(HANDOFF_22)"
+	@rm $(HANDOFF_22)/manifest.tsv
+
+# FAULTS OF RELEASE 2.2
+# Release 2.1's four cases on release 2.2's views: a moved pin, a slowed arc, an arc's tables at
+# other loads and a lost slice. Release 2.2's abstract and models already differ from release
+# 2.1's, so each comparison also runs on the unchanged view, and a case is caught only by a failure
+# line that the unchanged view's comparison does not print.
+# $(call caught_22,UNCHANGED_LOG,FAULT_LOG,PATTERN)
+caught_22 = diff $(1) $(2) | sed -n 's/^> //p' | grep -m1 -E "$(3)" || { echo "not caught: no new line like $(3) in $(2)"; exit 1; }
+
+# $(call compared_22,COMMAND,LOG,PATTERN): COMMAND must finish with its summary line, pass or fail
+define compared_22
+	@$(1) > $(2); grep -qE '$(3)' $(2) || { echo "no summary in $(2)"; tail -3 $(2); exit 1; }
+endef
+
+handoff-faults-2.2: $(LP)/top/views/bobolink_qu.lef $(LP)/top/views/bobolink_qu_SS.lib $(LP)/top/bobolink_qu.gds \
+  $(HANDOFF_22_RELEASED)/bobolink_qu.lef $(HANDOFF_22_RELEASED)/bobolink_qu_SS.lib scripts/compare_lef.py scripts/compare_liberty.py \
+  scripts/check_gds.py tests/cases/top_lef_pin_moved.py tests/cases/top_model_arc_scaled.py tests/cases/top_model_points_moved.py \
+  tests/cases/top_gds_slice_lost.py
+	@mkdir -p $(HANDOFF_22_FAULTS)
+	$(call compared_22,python3 scripts/compare_lef.py $(HANDOFF_22_RELEASED)/bobolink_qu.lef $(LP)/top/views/bobolink_qu.lef --supply-shapes,$(HANDOFF_22_FAULTS)/lef_unchanged.log,^lef compare: (pass|[0-9]+ failed))
+	python3 tests/cases/top_lef_pin_moved.py $(LP)/top/views/bobolink_qu.lef $(HANDOFF_22_FAULTS)/bobolink_qu_moved.lef
+	@if python3 scripts/compare_lef.py $(HANDOFF_22_RELEASED)/bobolink_qu.lef $(HANDOFF_22_FAULTS)/bobolink_qu_moved.lef \
+	  --supply-shapes > $(HANDOFF_22_FAULTS)/lef.log; then echo "the abstract comparison passed a moved pin"; exit 1; fi
+	@$(call caught_22,$(HANDOFF_22_FAULTS)/lef_unchanged.log,$(HANDOFF_22_FAULTS)/lef.log,^FAIL  pin core3_rsp_valid: )
+	$(call compared_22,python3 scripts/compare_liberty.py $(HANDOFF_22_RELEASED)/bobolink_qu_SS.lib $(LP)/top/views/bobolink_qu_SS.lib --resized --tables,$(HANDOFF_22_FAULTS)/liberty_unchanged.log,^liberty compare: [0-9]+ arcs)
+	python3 tests/cases/top_model_arc_scaled.py $(LP)/top/views/bobolink_qu_SS.lib $(HANDOFF_22_FAULTS)/bobolink_qu_SS.lib core3_rsp_valid
+	@if python3 scripts/compare_liberty.py $(HANDOFF_22_RELEASED)/bobolink_qu_SS.lib $(HANDOFF_22_FAULTS)/bobolink_qu_SS.lib \
+	  --resized --tables > $(HANDOFF_22_FAULTS)/liberty.log; then echo "the arc comparison passed a slowed arc"; exit 1; fi
+	@$(call caught_22,$(HANDOFF_22_FAULTS)/liberty_unchanged.log,$(HANDOFF_22_FAULTS)/liberty.log,^FAIL  arc core3_rsp_valid rising_edge clk \(\) cell_(rise|fall): )
+	python3 tests/cases/top_model_points_moved.py $(LP)/top/views/bobolink_qu_SS.lib $(HANDOFF_22_FAULTS)/bobolink_qu_points.lib core3_rsp_valid
+	@if python3 scripts/compare_liberty.py $(HANDOFF_22_RELEASED)/bobolink_qu_SS.lib $(HANDOFF_22_FAULTS)/bobolink_qu_points.lib \
+	  --resized --tables > $(HANDOFF_22_FAULTS)/liberty_points.log; then echo "the arc comparison passed tables read at other loads"; exit 1; fi
+	@$(call caught_22,$(HANDOFF_22_FAULTS)/liberty_unchanged.log,$(HANDOFF_22_FAULTS)/liberty_points.log,^FAIL  arc core3_rsp_valid rising_edge clk \(\) cell_rise: .*read at the reference's points)
+	klayout -zz -r tests/cases/top_gds_slice_lost.py -rd gds=$(LP)/top/bobolink_qu.gds -rd out=$(HANDOFF_22_FAULTS)/bobolink_qu.gds
+	@if klayout -zz -r scripts/check_gds.py -rd gds=$(HANDOFF_22_FAULTS)/bobolink_qu.gds -rd slices=8 \
+	  -rd allow_empty='$(GDS_EMPTY)' > $(HANDOFF_22_FAULTS)/gds.log 2>&1; then echo "the GDS check passed a lost slice"; exit 1; fi
+	@grep -E '^gds check: 7 placements of qu_slice' $(HANDOFF_22_FAULTS)/gds.log
+	@rm $(HANDOFF_22_FAULTS)/bobolink_qu.gds
