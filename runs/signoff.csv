@@ -108,3 +108,18 @@ qu_slice_1000_r21,setup_slack_ns,0.03089
 qu_slice_1000_r21,synth_cells,18201
 qu_slice_1000_r21,timed_endpoints,34184
 qu_slice_1000_r21,wire_length_um,219544
+qu_slice_lp,bench_pop_gbps,64
+qu_slice_lp,bench_pop_latency_cycles,9
+qu_slice_lp,bench_push_gbps,64
+qu_slice_lp,cell_area_um2,4641.35
+qu_slice_lp,core_area_um2,9234.39
+qu_slice_lp,die_area_um2,9234.39
+qu_slice_lp,excepted_endpoints,0
+qu_slice_lp,exceptions,4
+qu_slice_lp,hold_slack_ns,0.006452
+qu_slice_lp,period_ns,1
+qu_slice_lp,power_mw,9.68331
+qu_slice_lp,setup_slack_ns,0.035798
+qu_slice_lp,synth_cells,18123
+qu_slice_lp,timed_endpoints,34192
+qu_slice_lp,wire_length_um,222993
