@@ -1,14 +1,5 @@
 #!/bin/sh
 # tools/port_trace.sh WORK LABEL_A DESIGN_A SOURCE_A LABEL_B DESIGN_B SOURCE_B
-# Two copies of one design under one bench: every run of DESIGN_B's bench, in both copies, at the
-# same seed, with every output port of the top recorded at every rising edge of each of its clocks;
-# then the traces are compared edge by edge (scripts/compare_ports.py). DESIGN_A and DESIGN_B are
-# design files (designs/*.json), and SOURCE_A and SOURCE_B the folders that stand in for the
-# source folder that each lists (build/eco2/src, build/lp/src).
-#
-# Poppy runs each simulation on one thread, at most PORT_TRACE_JOBS (4) at once, at seed
-# PORT_TRACE_SEED (1, the sign-off's). The recorder is a module of its own, bound into the top; the
-# bench and the RTL are compiled as they are.
 set -u
 if [ $# -ne 7 ]; then
   echo "usage: tools/port_trace.sh WORK LABEL_A DESIGN_A SOURCE_A LABEL_B DESIGN_B SOURCE_B" >&2
