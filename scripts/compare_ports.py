@@ -1,23 +1,5 @@
 #!/usr/bin/env python3
-"""Output ports of two copies of one design, compared edge by edge under one bench.
-
-compare_ports.py prepare WORK LABEL DESIGN_JSON SOURCE_ROOT CELLS
-    Writes WORK/LABEL/files.f (cells, RTL, models, bench, recorder), WORK/LABEL/recorder.sv,
-    WORK/LABEL/bench_top and WORK/runs.LABEL, one line per bench run: its name and its plusargs.
-    DESIGN_JSON lists files under one source folder (build/lp/src); SOURCE_ROOT takes its place,
-    so that a copy elsewhere runs with the same list.
-compare_ports.py compare WORK LABEL_A LABEL_B
-    Reads each run's log and traces (WORK/LABEL/NAME.log, .rc, .trace.CLOCK) and fails on the first
-    difference, on a run that was not simulated or whose bench failed, and on a trace that is empty
-    or shorter than the other.
-
-The recorder is bound into the design's top. It samples every output port of the top, as the
-top's RTL declares them, at every rising edge of every clock of the design file (clk and ring_clk),
-with the values that the ports held just before the edge (a clocking block with #1step), and
-writes one trace a clock: a line an edge with its number, its time and the ports that changed
-since the clock's last edge. So the ring-domain outputs are also seen while the core clock is
-stopped, and the core-domain outputs at every ring edge as well.
-"""
+"""compare_ports.py prepare WORK LABEL DESIGN_JSON SOURCE_ROOT CELLS | compare WORK LABEL_A LABEL_B"""
 import hashlib
 import json
 import os
