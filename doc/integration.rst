@@ -694,3 +694,63 @@ Cluster  Spares left
 5        all but two INVx2 and one OR2x2
 6 to 15  all 40 of the mix
 =======  ==========================================================================
+
+Release 2.2
+===========
+
+Release 2.2 replaces release 2.1 as a drop-in, with release 2.1's function and interface. Its
+layout is new at both levels: the slices and the top are placed and routed afresh, and only the
+outline, the signal pins and their order, the sensor bay, the bump map and the clocks and budgets
+are release 2.1's. It must not be handed off until its abstract's supply shapes equal release
+2.1's (below).
+
+Power
+-----
+
+On the sign-off's workload at SS and 1.0 GHz:
+
+=============================  =============  =============
+Part                           Release 2.1    Release 2.2
+=============================  =============  =============
+Slice, each (VDD)              19.96 mW       9.68 mW
+Top's own cells (VDD)          18.2 mW        (sign-off run in progress)
+Sensor (VDDA)                  0.84 mW        0.84 mW
+=============================  =============  =============
+
+Release 2.1's figures are its baseline (``bobolink_qu_1000_eco2_r21``), with its slice measured on
+release 2.1's workload. In a slice, the register files' own power falls from 11.02 to 0.71 mW,
+and its standard cells draw 2.57 mW (2.56 mW in release 2.1).
+
+Every slice runs its register files' clocks only in the cycles that read or write them, so the
+register files' own power now follows the traffic (a read or write of a macro in 1.5% to 7% of the
+workload's cycles) and the unit's current varies more with the load than release 2.1's did.
+
+Timing against release 2.1
+--------------------------
+
+The timing models keep every arc of release 2.1, but almost every arc moves, as a new layout does
+(3,088 of 3,094 by more than 2 ps at SS, 3,080 at TT, 3,059 at FF). ``ring_clk``'s minimum period
+grows by 266 ps at SS against its 10 ns period. The chip's timing must read release 2.2's models,
+not release 2.1's.
+
+=====================================  ===============  ===============
+Worst slack (ps)                       Release 2.1      Release 2.2
+=====================================  ===============  ===============
+top, func, setup SS / hold FF          +12.9 / +8.1     +10.0 / +9.0
+flat, func, setup SS / hold FF         +11.2 / +0.1     +9.6 / +10.4
+flat, scan_shift, setup SS / hold FF   +601.9 / +5.0    +604.7 / +9.0
+=====================================  ===============  ===============
+
+Scan and spares
+---------------
+
+There are still 20 chains: 16 of 4,171 flops (inverting), three of 5,362 or 5,363 and one of 434.
+The chain that holds EVENT_HOLD, one flop longer and inverting, is now chain 18 (release 2.1:
+chain 16), and the order of the flops in every chain is new, so the test program must be
+generated again. The 640 spares stand in 16 clusters on the spine, as in release 2.0, all tied.
+
+What the chip must change
+-------------------------
+
+- The timing models and the scan patterns of release 2.2.
+- Nothing in floorplan, pins, bumps, clocks or resets, once the abstract's supply shapes are equal.

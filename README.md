@@ -2,11 +2,80 @@
 
 Bobolink-QU is the hardware queue unit of one GPU processing cluster. It holds 32 ring queues of
 64 entries of 64 bits and lets warps on the cluster's eight cores push and pop them, one push and
-one pop per cycle across the unit, at 1.0 GHz (releases 2.0 and 2.1) or 937.5 MHz (releases 1.0
+one pop per cycle across the unit, at 1.0 GHz (releases 2.0 to 2.2) or 937.5 MHz (releases 1.0
 and 1.1) on ASAP7. Eight hardened queue slices (`qu_slice`, each with two 128x64 register-file
 macros and an 80-entry waiter table) sit in a row above a shared top (`bobolink_qu`), which holds
 the atomic sequencer, the push and pop crossbars, the full/empty notifier, the network ingress and
 the register-ring client. The thermal and droop sensor sits in a bay between slices 3 and 4.
+
+![Routed top of release 2.2](doc/images/lp_routed.png)
+
+Release 2.2 is release 2.1's function, NET_CONTROL included, built afresh from synthesis to GDS for
+power at 1.0 GHz, as a drop-in for release 2.1: the same outline, ports, pin order, signal pin
+shapes, sensor bay, bump map, clocks and budgets. Its RTL is release 2.1's patched copy plus
+`lp/rtl.patch`, which gates each register-file port's clock with its registered enable, since the
+macros' clock pins drew 88 of the unit's 179 mW on every edge, enabled or not. It builds in
+`build/lp` (`flow/lp.mk`) with the grade's constraints, release 2.0's slice pins, and recovery
+stages after route at both levels. Its configurations are `qu_slice_lp` and `bobolink_qu_lp`
+(plan, Power recovery at 1.0 GHz; run record `power_recovery`).
+
+Release 2.2 is not signed off yet. Its slice is: `qu_slice_lp` ended in SIGNOFF PASS with
+`--record` at 9.68 mW a slice, against 19.96 mW for release 2.1's slice on the same workload. The
+top's first whole run passed every check it reached up to the IR drop, power included, and then
+failed on a full disk (gatesim); its second run, with `--record`, is in progress, so the whole
+unit's figure below is an estimate from the slice's run and the top's own cells, not the sign-off's.
+Release 2.1 remains the signed-off drop-in until that run ends in SIGNOFF PASS.
+
+## Release 2.2: targets and results
+
+Figures come from the build of `929f82c` and its sign-off runs with `--record`
+(`qu_slice_lp`, `bobolink_qu_lp`), or from the run named. The baseline is release 2.1 measured
+again with its slice inside release 2.1's top RTL and bench (`qu_slice_1000_r21`,
+`bobolink_qu_1000_eco2_r21`).
+
+| Target | Limit | Result | Run (record in `runs/`), commit |
+|---|---|---|---|
+| Whole unit, workload at SS, 1.0 GHz | at most 161 mW (locked goal) | about 97 mW (estimate: 8 x 9.68 mW slices, the top's own cells at release 2.1's 18.2 mW and the sensor's 0.84 mW); the sign-off's figure waits for its run | `power_recovery`, `929f82c` |
+| Baseline | measured | 178.76 mW, `levels` passing with the slices at 19.96 mW (release 2.1's released figure 179.2 mW, slices at 20.02 mW on release 1.1's bench) | `power_recovery`, `f825178` |
+| Slice, workload at SS | aim 18.0 mW | 9.68 mW (baseline 19.96): register files' Liberty power 0.71 mW (was 11.02), standard cells 2.57 mW, 2 x 3.2 mW added | `qu_slice_lp` with `--record`, `power_recovery`, `c5b1185` |
+| Output ports against release 2.1 | equal on every cycle of every bench run | 54 ports before every edge of `clk` and `ring_clk`, 12 runs at 1.0 ns, equal; the comparison fails on a planted change that every bench run passes | `make compare-ports-lp compare-ports-lp-fault`, `440ae30` |
+| Throughput, pop latency | 64 Gb/s each way, at most 12 cycles | 64 Gb/s push and pop, 9 cycles | `qu_slice_lp`, `bobolink_qu_lp` (bench) |
+| Mutants, coverage | 85% (70% control) with mutants in the changed lines; 90% of lines and branches | slice 30 of 30 (control 19 of 20), top 29 of 30 (20 of 20), one drawn mutant in the changed lines at each level, both caught, and four fault cases of the gates; lines 100%, branches 97.4% and 98.7% | `qu_slice_lp`, `bobolink_qu_lp`, `79e0a10` |
+| Slice timing, sign-off | 0 ps or more | setup +35.8 ps (SS), hold +6.5 ps (FF) | `qu_slice_lp` |
+| Top timing, sign-off | 0 ps or more | own timing of the routed top: setup +10.0 ps (func, SS), hold +9.0 ps (func and scan_shift, FF); sign-off run in progress | `bobolink_qu_lp` |
+| Flat timing, both modes, SS and FF | 0 ps or more, aim +5 ps | setup +9.6 ps func SS, +604.7 ps scan_shift SS; hold +10.4 ps func FF, +9.0 ps scan_shift FF (release 2.1: +11.2, +601.9, +0.1, +5.0) | `make lp-flat-timing` in `power_recovery` |
+| Clock | top's `clk` registers within 40 ps at SS (aim), port registers within 50 ps | slice tree 287.5 to 324.4 ps (release 2.0: 294.4 to 308.6), clock power 0.60 mW a slice (0.63); top registers 766.1 to 856.3 ps, 90.2 ps apart (aim missed; release 2.0: 92.7 ps); port registers 777.0 to 797.0 ps, 20 ps (release 2.0: 24.6 ps) | `power_recovery` (global-route balance), `lp-slice-cts` |
+| Hold buffers | at most 5% of each level's placed cells | slice 936 of 21,985 (4.3%; release 2.0: 3.9%); top 2,166 of 63,650 (3.4%; release 2.0: 4.0%), 489 taken out by the recovery stage | `power_recovery` |
+| IR drop, SLVT | 0.5% slice, 2.0% top; at most 35% | slice 0.18%; top waits for the sign-off run; SLVT 3.1% slice, 3.6% top | `qu_slice_lp`, `bobolink_qu_lp`, `make lp-check-floorplan` |
+| Router markers | none of any class found real | 0 at both levels' final routes; a first top route left 8 against the slices' abstract, two of them real M6 spacing (14 nm), cured by keeping the slice's M6 off its pin edge | `make lp-marker-drc lp-marker-drc-fault`, `power_recovery` |
+| Spares | about 1% of the top's cells, on the spine | 640 in 16 clusters, as release 2.0 | `make lp-top-check-route` |
+| Top abstract against release 2.1 | equal in outline, obstructions and every pin shape, supply pins included | outline, obstructions, 1,596 signal pins and their order equal; 86 of about 153,600 supply shapes differ (open, below) | `make handoff-2.2` (stops on it), `8121dd9` |
+| Earlier releases unchanged | routed DEFs byte for byte; CI guard on shared stages | release digests equal at this build; `make stage-guard` equal on 94 stages of releases 1.0 to 2.1, and failing on three planted changes | `make release-digests stage-guard stage-guard-fault` |
+| CI | about 20 minutes | 28 passed, 0 failed, in 26.8 minutes (1,605 s), beside three sign-off runs of tops; lanes 21.9, 24.8 and 26.7 minutes. Release 2.2 adds the stage guard (6 s), its bench and coverage (3.4 minutes), the port comparison (42 s) and its slice's mutants (3.3 minutes); the mutants of releases 1.0, 1.1 and 2.1 (10.7, 11.4 and 10.8 minutes) keep it over the 20-minute aim | `.ci/run` with an empty HOME on a clean clone of `7273b7c` |
+
+Open in release 2.2:
+
+- The top's abstract is not yet a drop-in in its supply shapes: 49 VDD and 37 VSS shapes differ from
+  release 2.1's, M6 strap pieces near the slices' west edges and an M7 pair at the east edge, where
+  the grid generator stops the top's M6 straps short of the new slice abstract's M6 obstructions.
+  Building release 2.2's grid against release 2.0's slice abstract gave release 2.0's grid exactly
+  on a copy, but the top has not been rebuilt with it, so `make handoff-2.2` stops and release
+  2.2's views are not handed off.
+- The release run of all eight configurations from one kept build has not been made. This build's
+  sign-off runs of the two new configurations, and the re-run of release 2.1's tops (run record
+  `signoff_release_2_1`), are what stands.
+- The recovery stages sized no cell down in the final build: at the slice two enables of the waiter
+  table's gates end at 4.9 ps against the 5 ps margin and every move is taken back, and at the top
+  the round gained too little and was undone. The saving beyond the register files is the 489
+  surplus hold buffers.
+- The top's `clk` registers spread over 90 ps at SS against the 40 ps aim; the trunk and balance
+  are release 2.0's, and no attempt at a tighter tree was made.
+- Two mutants survive (waiter table `pick_valid`, ring client `event_pulse` reset), both release 2.1's.
+- Release 2.2's timing models differ from release 2.1's in almost every arc (3,088 of 3,094 by more
+  than 2 ps at SS), as a new layout does; `ring_clk`'s minimum period grows by 266 ps at SS against
+  its 10 ns period.
+
+## Release 2.1
 
 ![Patch area of release 2.1: the new nets between the ring client and the notifier](doc/images/eco2_patch.png)
 
@@ -302,7 +371,9 @@ flow's fault cases, the early constraint checks of both levels and the floorplan
 grade it runs the design checks of both levels and the bench at 1.0 ns, the slice through global
 placement with its proof and floorplan check, and the early checks of both levels. For release
 2.1 it runs the design, bench, coverage and mutant checks of the patched RTL at 1.0 ns and the proof
-of its synthesized netlist. Each step's bench
+of its synthesized netlist. For release 2.2 it runs the design, bench and coverage checks of both
+levels, the mutants of its slice and the comparison of its output ports with release 2.1's, and for
+the earlier releases the stage guard with its fault cases. Each step's bench
 figures are printed, so the workload's throughput shows at both clock periods (60 and 64 Gb/s). The
 released slice's placed DEF is compared with its digest, and the check is seen to fail on a moved
 core period. The steps run in three lanes side by side (benches, mutants, flow), and the run ends
@@ -339,8 +410,16 @@ Other targets:
 | `make eco2-checks` | floorplan, scan shift, four-state (with the hold flop set by reset, and its fault case), flat timing, the routed netlist's proof, the crossings and the touched clock leaf (`eco2-paths`) and the spares per cluster (`eco2-spares`) |
 | `make eco2-masks eco2-masks-fault eco2-picture` | release 2.1's GDS against release 2.0's layer by layer, the comparison failing on a moved cell, and a picture of the patch area |
 | `make handoff-2.1 handoff-faults-2.1` | release 2.1's views with release 2.0's slice into `build/handoff_2.1/`, its abstract and models compared with release 2.0's, the changed masks, and each comparison failing on a damaged view |
+| `make lp-TARGET` | any release target for release 2.2, in `build/lp` with `flow/lp.mk`, such as `make lp-top-gds lp-flat-timing lp-scan-shift-top` |
+| `make compare-ports-lp compare-ports-lp-fault` | every output port of release 2.2 against release 2.1 on every edge of every bench run, and the comparison failing on a planted change |
+| `make stage-guard stage-guard-fault` | what every stage of releases 1.0 to 2.1 receives (command, settings, file digests) against `runs/stage_inputs.txt`, and three planted changes that it must catch |
+| `make power-breakdown POWER_RUN=... POWER_OUT=...` | a sign-off run's power by the sign-off's figures and by unit and role, with the widest buses' toggles (`power-breakdown-fault` sees it stop on an unknown instance) |
+| `make lp-marker-drc lp-marker-drc-fault` | the kit's DRC deck on a window of the merged GDS at each router marker that lies against a slice's abstract, and the check failing on a moved wire |
+| `make handoff-2.2 handoff-faults-2.2` | release 2.2's views into `build/handoff_2.2/`, compared with release 2.1's, and each comparison failing on a damaged view (stops today on the abstract's supply shapes) |
+| `make verify-lp` | lock, design, bench, coverage, mutants and fault cases of both release 2.2 configurations |
+| `make signoff-grade` | the speed grade's slice, then its two tops (releases 2.0 and 2.1), from a build whose inputs are made |
 | `make signoff-inputs` | every level of every release from a clean checkout to GDS (release 1.0's slice and top, release 1.1's ECO top, release 2.0's slice and top, release 2.1's ECO top), the project's own checks of each, and the release digests |
-| `make signoff` | `signoff-inputs`, then the sign-off of both slices side by side, of release 1.0's top and release 1.1's ECO top side by side, and of release 2.0's top and release 2.1's ECO top side by side |
+| `make signoff` | `signoff-inputs`, then the sign-off of the three slices side by side, of release 1.0's top and release 1.1's ECO top side by side, of release 2.0's top and release 2.1's ECO top side by side, and of release 2.2's top; a finished report in a run's folder is first copied to `build/reports` |
 
 The project needs the sign-off command `signoff`, the four tools described in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), and the open tools on the machine: Verilator,
@@ -362,6 +441,8 @@ Yosys, OpenROAD, KLayout and, for the models, rumur. The ASAP7 kit is read from 
 | `tools/` | everything that names the four tools |
 | `eco/` | late change 1 as patches to the RTL, the interface and the bench |
 | `eco2/` | late change 2 as patches over late change 1's |
+| `lp/` | release 2.2's RTL patch and its check targets |
+| `guard.mk` | the stage guard of the earlier releases |
 | `designs/` | the design files of the slice and of late change 1 |
 | `signoff/` | sign-off configurations; the limits files are locked copies |
 | `doc/` | the plan, the interface, the design review and the integration notes |
