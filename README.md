@@ -94,7 +94,9 @@ DEFs to their digests, and ended in SIGNOFF PASS with the release bars for `qu_s
 `qu_slice_1000`, `bobolink_qu`, `bobolink_qu_eco1`, `bobolink_qu_1000` and
 `bobolink_qu_1000_eco2` (run record `signoff_release_2_1`, tag `v2.1` on `bc1ae2b`). The reports of
 the last two were lost after the run (the record says how); their figures here come from release
-2.1's first sign-off run.
+2.1's first sign-off run. Signed off again from the release run's kept build, the grade's slice
+passed with the release bars, and both tops passed every check but faults, which stopped on a full
+disk; their second runs are in progress (run record `signoff_release_2_1`).
 
 ## Release 2.1: targets and results
 
