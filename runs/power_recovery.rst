@@ -126,7 +126,7 @@ Slice power, workload at SS (sign-off)         19.96 mW            9.68 mW
 Slice register files, Liberty power            11.02 mW            0.71 mW
 Slice standard cells                           2.56 mW             2.57 mW
 Slice clock power (sign-off's group)           0.63 mW             0.60 mW
-Whole unit (sign-off)                          178.76 mW           run in progress
+Whole unit (sign-off's power check)            178.76 mW           96.5 mW
 Slice setup SS / hold FF (sign-off)            +30.9 / +10.8 ps    +35.8 / +6.5 ps
 Slice tree, SS (layout)                        294.4 to 308.6 ps   287.5 to 324.4 ps
 Top own timing, setup SS / hold FF             +12.9 / +8.1 ps     +10.0 / +9.0 ps
@@ -150,7 +150,14 @@ the global-route stage. The slice's sign-off run (``qu_slice_lp``, ``--record``,
 The top's first whole run passed lock to IR drop, power among them, and then failed in gatesim on a
 full disk (``OSError(28, 'No space left on device')``), which also failed the fault checks of the
 two release 2.1 tops running beside it. Its second run, with ``--record``, was started on the same
-build after space was freed.
+build after space was freed, and its power check passed::
+
+    PASS  power        4 of 4 items passed, 1584 s
+            note: each qu_slice counts with the 9.683 mW of its own run
+
+Its instances give 18.19 mW, which with eight slices at 9.683 mW and the sensor's 0.84 mW makes
+96.5 mW, 82.3 mW below the baseline and 64.5 mW under the goal. The run had not ended when this
+record was written, so the figure has no ``levels`` line beside it yet.
 
 Open
 ----

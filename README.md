@@ -22,9 +22,10 @@ stages after route at both levels. Its configurations are `qu_slice_lp` and `bob
 Release 2.2 is not signed off yet. Its slice is: `qu_slice_lp` ended in SIGNOFF PASS with
 `--record` at 9.68 mW a slice, against 19.96 mW for release 2.1's slice on the same workload. The
 top's first whole run passed every check it reached up to the IR drop, power included, and then
-failed on a full disk (gatesim); its second run, with `--record`, is in progress, so the whole
-unit's figure below is an estimate from the slice's run and the top's own cells, not the sign-off's.
-Release 2.1 remains the signed-off drop-in until that run ends in SIGNOFF PASS.
+failed on a full disk (gatesim). Its second run, with `--record`, has passed its power check at
+96.5 mW for the whole unit (baseline 178.76 mW, goal 161 mW) and was still running at this
+commit, so the figure does not count until that run ends with `levels` passing. Release 2.1
+remains the signed-off drop-in until then.
 
 ## Release 2.2: targets and results
 
@@ -35,7 +36,7 @@ again with its slice inside release 2.1's top RTL and bench (`qu_slice_1000_r21`
 
 | Target | Limit | Result | Run (record in `runs/`), commit |
 |---|---|---|---|
-| Whole unit, workload at SS, 1.0 GHz | at most 161 mW (locked goal) | about 97 mW (estimate: 8 x 9.68 mW slices, the top's own cells at release 2.1's 18.2 mW and the sensor's 0.84 mW); the sign-off's figure waits for its run | `power_recovery`, `929f82c` |
+| Whole unit, workload at SS, 1.0 GHz | at most 161 mW (locked goal) | 96.5 mW by the power check of the running sign-off (PASS: the top's own cells 18.19 mW, 8 x 9.683 mW from `qu_slice_lp`'s run, the sensor's 0.84 mW); 82.3 mW below the baseline. It counts once that run ends with `levels` passing | `power_recovery`, `929f82c` |
 | Baseline | measured | 178.76 mW, `levels` passing with the slices at 19.96 mW (release 2.1's released figure 179.2 mW, slices at 20.02 mW on release 1.1's bench) | `power_recovery`, `f825178` |
 | Slice, workload at SS | aim 18.0 mW | 9.68 mW (baseline 19.96): register files' Liberty power 0.71 mW (was 11.02), standard cells 2.57 mW, 2 x 3.2 mW added | `qu_slice_lp` with `--record`, `power_recovery`, `c5b1185` |
 | Output ports against release 2.1 | equal on every cycle of every bench run | 54 ports before every edge of `clk` and `ring_clk`, 12 runs at 1.0 ns, equal; the comparison fails on a planted change that every bench run passes | `make compare-ports-lp compare-ports-lp-fault`, `440ae30` |
