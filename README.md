@@ -23,8 +23,11 @@ Release 2.2 is not signed off yet. Its slice is: `qu_slice_lp` ended in SIGNOFF 
 `--record` at 9.68 mW a slice, against 19.96 mW for release 2.1's slice on the same workload. The
 top's first whole run passed every check it reached up to the IR drop, power included, and then
 failed on a full disk (gatesim). Its second run, with `--record`, has passed its power check at
-96.5 mW for the whole unit (baseline 178.76 mW, goal 161 mW) and was still running at this
-commit, so the figure does not count until that run ends with `levels` passing. Release 2.1
+96.5 mW for the whole unit (baseline 178.76 mW, goal 161 mW). At this commit that run had passed
+22 checks with none failed (lock, size, placement, structure, grid, design, equiv, parasitics,
+electrical, slack, corners, rtl, crossings, lvs, bench, macros, coverage, routing, power, ir,
+gatesim, mutants); drc, the timing audits, faults, levels, goals and record were still running, so
+the figure does not count until that run ends with `levels` passing. Release 2.1
 remains the signed-off drop-in until then.
 
 ## Release 2.2: targets and results
