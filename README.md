@@ -43,21 +43,22 @@ again with its slice inside release 2.1's top RTL and bench (`qu_slice_1000_r21`
 | Baseline | measured | 178.76 mW, `levels` passing with the slices at 19.96 mW (release 2.1's released figure 179.2 mW, slices at 20.02 mW on release 1.1's bench) | `power_recovery`, `f825178` |
 | Slice, workload at SS | aim 18.0 mW | 9.68 mW (baseline 19.96): register files' Liberty power 0.71 mW (was 11.02), standard cells 2.57 mW, 2 x 3.2 mW added | `qu_slice_lp` with `--record`, `power_recovery`, `c5b1185` |
 | Output ports against release 2.1 | equal on every cycle of every bench run | 54 ports before every edge of `clk` and `ring_clk`, 12 runs at 1.0 ns, equal; the comparison fails on a planted change that every bench run passes | `make compare-ports-lp compare-ports-lp-fault`, `440ae30` |
-| Throughput, pop latency | 64 Gb/s each way, at most 12 cycles | 64 Gb/s push and pop, 9 cycles | `qu_slice_lp`, `bobolink_qu_lp` (bench) |
+| Throughput, pop latency | 64 Gb/s each way, at most 12 cycles | 64 Gb/s push and pop, 9 cycles | `qu_slice_lp`, `bobolink_qu_lp` (bench), `c5b1185` (slice), `929f82c` (build) |
 | Mutants, coverage | 85% (70% control) with mutants in the changed lines; 90% of lines and branches | slice 30 of 30 (control 19 of 20), top 29 of 30 (20 of 20), one drawn mutant in the changed lines at each level, both caught, and four fault cases of the gates; lines 100%, branches 97.4% and 98.7% | `qu_slice_lp`, `bobolink_qu_lp`, `79e0a10` |
-| Slice timing, sign-off | 0 ps or more | setup +35.8 ps (SS), hold +6.5 ps (FF) | `qu_slice_lp` |
-| Top timing, sign-off | 0 ps or more | own timing of the routed top: setup +10.0 ps (func, SS), hold +9.0 ps (func and scan_shift, FF); sign-off run in progress | `bobolink_qu_lp` |
-| Flat timing, both modes, SS and FF | 0 ps or more, aim +5 ps | setup +9.6 ps func SS, +604.7 ps scan_shift SS; hold +10.4 ps func FF, +9.0 ps scan_shift FF (release 2.1: +11.2, +601.9, +0.1, +5.0) | `make lp-flat-timing` in `power_recovery` |
-| Clock | top's `clk` registers within 40 ps at SS (aim), port registers within 50 ps | slice tree 287.5 to 324.4 ps (release 2.0: 294.4 to 308.6), clock power 0.60 mW a slice (0.63); top registers 766.1 to 856.3 ps, 90.2 ps apart (aim missed; release 2.0: 92.7 ps); port registers 777.0 to 797.0 ps, 20 ps (release 2.0: 24.6 ps) | `power_recovery` (global-route balance), `lp-slice-cts` |
-| Hold buffers | at most 5% of each level's placed cells | slice 936 of 21,985 (4.3%; release 2.0: 3.9%); top 2,166 of 63,650 (3.4%; release 2.0: 4.0%), 489 taken out by the recovery stage | `power_recovery` |
-| IR drop, SLVT | 0.5% slice, 2.0% top; at most 35% | slice 0.18%; top waits for the sign-off run; SLVT 3.1% slice, 3.6% top | `qu_slice_lp`, `bobolink_qu_lp`, `make lp-check-floorplan` |
-| Router markers | none of any class found real | 0 at both levels' final routes; a first top route left 8 against the slices' abstract, two of them real M6 spacing (14 nm), cured by keeping the slice's M6 off its pin edge | `make lp-marker-drc lp-marker-drc-fault`, `power_recovery` |
-| Spares | about 1% of the top's cells, on the spine | 640 in 16 clusters, as release 2.0 | `make lp-top-check-route` |
+| Slice timing, sign-off | 0 ps or more | setup +35.8 ps (SS), hold +6.5 ps (FF) | `qu_slice_lp`, `c5b1185` |
+| Top timing, sign-off | 0 ps or more | own timing of the routed top: setup +10.0 ps (func, SS), hold +9.0 ps (func and scan_shift, FF); sign-off run in progress | `bobolink_qu_lp`, `929f82c` |
+| Flat timing, both modes, SS and FF | 0 ps or more, aim +5 ps | setup +9.6 ps func SS, +604.7 ps scan_shift SS; hold +10.4 ps func FF, +9.0 ps scan_shift FF (release 2.1: +11.2, +601.9, +0.1, +5.0) | `make lp-flat-timing` in `power_recovery`, `929f82c` |
+| Clock | top's `clk` registers within 40 ps at SS (aim), port registers within 50 ps | slice tree 287.5 to 324.4 ps (release 2.0: 294.4 to 308.6), clock power 0.60 mW a slice (0.63); top registers 766.1 to 856.3 ps, 90.2 ps apart (aim missed; release 2.0: 92.7 ps); port registers 777.0 to 797.0 ps, 20 ps (release 2.0: 24.6 ps) | `power_recovery` (global-route balance), `lp-slice-cts`, `929f82c` |
+| Hold buffers | at most 5% of each level's placed cells | slice 936 of 21,985 (4.3%; release 2.0: 3.9%); top 2,166 of 63,650 (3.4%; release 2.0: 4.0%), 489 taken out by the recovery stage | `power_recovery`, `929f82c` |
+| IR drop, SLVT | 0.5% slice, 2.0% top; at most 35% | slice 0.18%; top waits for the sign-off run; SLVT 3.1% slice, 3.6% top | `qu_slice_lp`, `bobolink_qu_lp`, `make lp-check-floorplan`, `c5b1185` (slice), `929f82c` (build) |
+| Router markers | none of any class found real | 0 at both levels' final routes; a first top route left 8 against the slices' abstract, two of them real M6 spacing (14 nm), cured by keeping the slice's M6 off its pin edge | `make lp-marker-drc lp-marker-drc-fault`, `power_recovery`, `929f82c` |
+| Spares | about 1% of the top's cells, on the spine | 640 in 16 clusters, as release 2.0 | `make lp-top-check-route`, `929f82c` |
 | Top abstract against release 2.1 | equal in outline, obstructions and every pin shape, supply pins included | outline, obstructions, 1,596 signal pins and their order equal; 86 of about 153,600 supply shapes differ (open, below) | `make handoff-2.2` (stops on it), `8121dd9` |
-| Earlier releases unchanged | routed DEFs byte for byte; CI guard on shared stages | release digests equal at this build; `make stage-guard` equal on 94 stages of releases 1.0 to 2.1, and failing on three planted changes | `make release-digests stage-guard stage-guard-fault` |
+| Earlier releases unchanged | routed DEFs byte for byte; CI guard on shared stages | release digests equal at this build; `make stage-guard` equal on 94 stages of releases 1.0 to 2.1, and failing on three planted changes | `make release-digests stage-guard stage-guard-fault`, `929f82c` |
 | CI | about 20 minutes | 28 passed, 0 failed, in 26.8 minutes (1,605 s), beside three sign-off runs of tops; lanes 21.9, 24.8 and 26.7 minutes. Release 2.2 adds the stage guard (6 s), its bench and coverage (3.4 minutes), the port comparison (42 s) and its slice's mutants (3.3 minutes); the mutants of releases 1.0, 1.1 and 2.1 (10.7, 11.4 and 10.8 minutes) keep it over the 20-minute aim | `.ci/run` with an empty HOME on a clean clone of `7273b7c` |
 
-Open in release 2.2:
+Open in release 2.2 (`signoff/pending` is empty, because no sign-off check of the final builds has
+failed; the items below are not sign-off checks, and the top's run had not ended):
 
 - The top's abstract is not yet a drop-in in its supply shapes: 49 VDD and 37 VSS shapes differ from
   release 2.1's, M6 strap pieces near the slices' west edges and an M7 pair at the east edge, where
