@@ -6,7 +6,7 @@ set top_sdc_mode scan_shift
 source flow/top/load.tcl
 
 # SHIFT HOLD REPAIR
-# The layout mode leaves test_mode free, so the sensor branch of the clock mux is timed only
+# The layout mode holds test_mode at 0, so the sensor branch of the clock mux is timed only
 # from the sensor's clock there. In shift the chain hops from ring-domain flops into that
 # branch, which arrives about 200 ps late, and those hops get their hold buffers here.
 estimate_parasitics -placement
