@@ -168,13 +168,21 @@ if {$mode eq "func"} {
 if {$mode ne "scan_shift"} {
   # Both resets reach reset synchronizers and a few handshake flops, in their own domain and
   # in the other ones, so they carry no port budget. Their delay to those registers is
-  # bounded instead.
-  set_max_delay $crossing_bound -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
+  # bounded instead. Late change 3's constraints set reset_bound_ignores_insertion, and the
+  # bound then counts from the port to the register alone, as every other bound here does.
+  # Without it, as in the releases before, the capturing clock's insertion is added to the
+  # bound.
+  if {[info exists reset_bound_ignores_insertion]} {
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
+  } else {
+    set_max_delay $crossing_bound -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
+  }
   # The resets are asynchronous to every clock, so they have no hold relation.
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
   # The ring client samples each raw reset as data in the other domain, so that a running
-  # domain enters reset on one edge. These first stages get the same 1 ns bound.
+  # domain enters reset on one edge. The port bound above, which names both ends, outranks
+  # this one on these first stages and governs them; this one states the same bound.
   set foreign_reset_stages [get_pins {u_ring_client.u_core_reset_sync.stage1_q*/D u_ring_client.u_ring_reset_sync.stage1_q*/D}]
   set_max_delay $crossing_bound -ignore_clock_latency -to $foreign_reset_stages
   # A raw reset has no clock of its own, so these stages have no hold relation.
