@@ -61,7 +61,7 @@ $(STAMPS)/eco2_connect: eco2-grade
 
 $(ECO2)/connect.odb: $(STAMPS)/eco2_connect
 	@mkdir -p $(ECO2)
-	$(ECO2_ENV) TOP_BUILD=$(GRADE)/top $(PNR_RUN) -log $(ECO2)/connect.log flow/eco2/connect.tcl > /dev/null
+	$(ECO2_ENV) TOP_BUILD=$(GRADE)/top ECO_EDITS=flow/eco2/edits.tcl $(PNR_RUN) -log $(ECO2)/connect.log flow/eco2/connect.tcl > /dev/null
 	@grep '^eco2:' $(ECO2)/connect.log
 
 $(ECO2)/touched.txt $(ECO2)/connect.v: $(ECO2)/connect.odb

@@ -1,7 +1,7 @@
 # Each line connects one pin of a cell to a net: the spares of release 2.0's top take on the
 # change, and the released gates that read a changed signal move to the spare that now drives it.
 # Nets named eco2_* are new. Everything else is release 2.0's netlist.
-set eco2_edits {
+set eco_edits {
   spare_2_14 A  _038961_              spare_2_14 B  _038958_              spare_2_14 Y  eco2_decode_upper_n
   spare_2_15 A  _013610_              spare_2_15 B  _013612_              spare_2_15 Y  eco2_decode_lower_n
   spare_2_26 A  eco2_decode_upper_n   spare_2_26 B  eco2_decode_lower_n   spare_2_26 Y  eco2_decode_other

@@ -3,6 +3,7 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 set eco_build $::env(ECO_BUILD)
+set eco_tag [file tail $eco_build]
 
 read_lef -tech $kit_tech_lef
 foreach lef $kit_cell_lefs {
@@ -16,11 +17,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ROUTE CHECKS
 detailed_route -check_only -output_drc $eco_build/route_drc.rpt
 set markers [detailed_route_num_drvs]
-puts "eco2: $markers router markers"
+puts "$eco_tag: $markers router markers"
 set opens [check_wiring]
-puts "eco2: $opens wiring faults"
+puts "$eco_tag: $opens wiring faults"
 set antennas [check_antennas]
-puts "eco2: $antennas antenna violations"
+puts "$eco_tag: $antennas antenna violations"
 check_placement
 
 write_db $eco_build/route.odb

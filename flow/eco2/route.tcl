@@ -1,8 +1,9 @@
 # Lays the wiring of the touched nets again, below M7, while every other wire is held: each other
 # net is made special with its shapes as special wires, which the router neither moves nor routes.
-# The touched nets' wiring is then spliced into release 2.0's DEF by scripts/eco2_splice.py.
+# The touched nets' wiring is then spliced into the released DEF by scripts/eco2_splice.py.
 set ::clock_tree_built 1
 set eco_build $::env(ECO_BUILD)
+set eco_tag [file tail $eco_build]
 set top_build $eco_build
 set top_stage_in connect
 set top_sdc_mode func
@@ -47,7 +48,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco2: $held nets held as special wiring"
+puts "$eco_tag: $held nets held as special wiring"
 
 # TOUCHED NETS
 foreach name [dict keys $touched] {
@@ -62,5 +63,5 @@ global_route
 detailed_route -output_drc $eco_build/route_drc.rpt -bottom_routing_layer M2 -verbose 1
 
 set markers [detailed_route_num_drvs]
-puts "eco2: $markers violations left"
+puts "$eco_tag: $markers violations left"
 write_def $eco_build/route_touched.def
