@@ -73,6 +73,7 @@ include flow/slice.mk
 include flow/eco1.mk
 include flow/grade.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include flow/lp.mk
 -include lp/ports.mk lp/tests.mk lp/power.mk guard.mk
 -include lp/markers.mk
