@@ -112,7 +112,8 @@ Input           Requirement
 ``clk``         937.5 MHz (1.0666 ns) in func and 100 MHz in scan_shift, jitter within 32 ps of
                 setup and 8 ps of hold uncertainty
 ``ring_clk``    100 MHz, asynchronous to ``clk``
-``rst_n``       active low, asserted and released at any time, held low for at least 100 ns
+``rst_n``       active low, asserted and released at any time while no remote push to the unit is
+                unanswered (interface specification, Network links), held low for at least 100 ns
 ``ring_rst_n``  active low, asserted and released at any time, held low for at least 100 ns
 ``test_mode``   0 in func, 1 in scan_shift, constant within a mode
 ``scan_en``     0 in func, 1 in scan_shift

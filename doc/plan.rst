@@ -253,7 +253,7 @@ Slices         one row of eight above the spine, R0, slice ``k`` above core ``k`
                78.624 x 117.45 um
 Channels       6 um between slices (5.9 to 6.05 um on the placement grid), except the sensor bay
 Sensor bay     60 um wide between slices 3 and 4, with 10 um lanes beside the keep-out
-Sensor         centre at (366.5, 75.0) um, 17.4 um from the block's centre, keep-out crossing the
+Sensor         centre at (366.5, 75.0) um, 16.8 um from the block's centre, keep-out crossing the
                spine's north edge
 Centre         sequencer, notifier and ingress in the spine beside and below the sensor, and above
                it in the bay, network pins below it
@@ -424,7 +424,7 @@ their whole range. The run record ``top_route_first`` has the steps and their fi
 
 The sensor's body spans x = 351.5 to 381.5 um and y = 60 to 90 um, and its keep-out y = 55 to 95 um,
 so the keep-out crosses the spine's north edge at 65.07 um and leaves M4 55 um beneath it. Its centre
-is 17.4 um from the block's centre at (366.6, 91.8), within the 40 um that the die's thermal plan
+is 16.8 um from the block's centre at (366.6, 91.8), within the 40 um that the die's thermal plan
 allows.
 
 Top area
