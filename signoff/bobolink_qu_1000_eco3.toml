@@ -55,3 +55,12 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Late change 2's EVENT_HOLD flop, a spare on the spine, is set by the core reset through its
+# synchronizer as every core-domain register is.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["spare_2_38"]
+modes = ["func"]
+reason = "asynchronous assertion through the core reset synchronizer into the EVENT_HOLD flop's synchronous set"
