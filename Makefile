@@ -189,12 +189,12 @@ $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 # SIGN-OFF
 # Every level of every release from synthesis to GDS, with the project's own checks of each:
 # release 1.0's slice and top, late change 1 as an ECO on that top (release 1.1), and the speed
-# grade's slice and top (release 2.0), and late change 2 as a metal-only ECO on the grade's top
-# (release 2.1), and release 2.2 built afresh for power. The released DEFs must equal their
-# digests. The three slices are signed off first, since the tops' levels checks read their runs,
-# then the tops two at a time, since three top runs side by side need more memory than the
-# machine's 47 GB, and release 2.2's top last. The configurations read the default
-# build folder.
+# grade's slice and top (release 2.0), late change 2 as a metal-only ECO on the grade's top
+# (release 2.1), late change 3 as a metal-only ECO on release 2.1's top, and release 2.2 built
+# afresh for power. The released DEFs must equal their digests. The three slices are signed off
+# first, since the tops' levels checks read their runs, then the tops two at a time, since three
+# top runs side by side need more memory than the machine's 47 GB. The configurations read the
+# default build folder.
 ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 RELEASE_SIGNOFF_INPUTS := slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources \
@@ -203,6 +203,7 @@ RELEASE_SIGNOFF_INPUTS := slice-gds slice-views slice-final-timing top-gds top-f
   eco1-checks lec-eco1-synth
 ECO2_SIGNOFF_INPUTS := eco2-gds eco2-final-timing eco2-views eco2-checks eco2-masks eco2-masks-fault lec-eco2-synth \
   release-digests release-digests-fault
+ECO3_SIGNOFF_INPUTS := eco3-gds eco3-final-timing eco3-views eco3-checks eco3-masks lec-eco3-synth
 # Release 2.2 in its own sub-make, after the released levels, since it reads release 2.0's slice pins
 LP_SIGNOFF_TARGETS := slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources \
   flat-timing flat-timing-fault check-floorplan slice-check-route top-check-route scan-shift-slice \
@@ -221,6 +222,7 @@ signoff_start = scripts/keep_report.sh $(BUILD)/$(3) || exit 1; \
 signoff-inputs:
 	$(MAKE) --no-print-directory $(RELEASE_SIGNOFF_INPUTS) grade-signoff-inputs
 	$(MAKE) --no-print-directory $(ECO2_SIGNOFF_INPUTS)
+	$(MAKE) --no-print-directory $(ECO3_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory $(LP_SIGNOFF_INPUTS)
 
 .PHONY: lp-signoff-inputs
@@ -242,11 +244,14 @@ signoff: signoff-inputs
 	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000_eco2,signoff_eco2) eco2=$$!; \
 	  wait $$grade_top || status=1; wait $$eco2 || status=1; \
 	  tail -n 1 $(BUILD)/signoff_top_1000.log $(BUILD)/signoff_eco2.log; \
+	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000_eco3,signoff_eco3) eco3=$$!; \
 	  $(call signoff_start,$(SIGNOFF_FLAGS),bobolink_qu_lp,signoff_top_lp) lp_top=$$!; \
-	  wait $$lp_top || status=1; tail -n 1 $(BUILD)/signoff_top_lp.log; exit $$status
+	  wait $$eco3 || status=1; wait $$lp_top || status=1; \
+	  tail -n 1 $(BUILD)/signoff_eco3.log $(BUILD)/signoff_top_lp.log; exit $$status
 
-# The speed grade's slice, then its two tops side by side (releases 2.0 and 2.1), from a build whose
-# inputs are made: a group of the release run that can run on its own from a kept build.
+# The speed grade's slice, then its two tops side by side (releases 2.0 and 2.1), then late change
+# 3's top, from a build whose inputs are made: a group of the release run that can run on its own
+# from a kept build.
 .PHONY: signoff-grade
 signoff-grade:
 	@status=0; \
@@ -255,7 +260,9 @@ signoff-grade:
 	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000,signoff_top_1000) grade_top=$$!; \
 	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000_eco2,signoff_eco2) eco2=$$!; \
 	  wait $$grade_top || status=1; wait $$eco2 || status=1; \
-	  tail -n 1 $(BUILD)/signoff_top_1000.log $(BUILD)/signoff_eco2.log; exit $$status
+	  tail -n 1 $(BUILD)/signoff_top_1000.log $(BUILD)/signoff_eco2.log; \
+	  $(call signoff_start,$(GRADE_SIGNOFF_FLAGS),bobolink_qu_1000_eco3,signoff_eco3) eco3=$$!; \
+	  wait $$eco3 || status=1; tail -n 1 $(BUILD)/signoff_eco3.log; exit $$status
 
 # BUMP FEED POINTS
 # The sign-off's supply sources follow the top's power grid. The committed list must equal

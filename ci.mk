@@ -3,15 +3,15 @@
 # in three lanes side by side (benches, mutants, flow), logs each under build/ci/ and ends with a
 # pass and fail count. The lanes share only the patched sources, which are made first. The flow
 # lane's steps are short, so it takes two of the mutant runs after them.
-CI_FIRST := eco1-src eco2-src lp-src
+CI_FIRST := eco1-src eco2-src eco3-src lp-src
 CI_BENCH_STEPS := stage-guard stage-guard-fault bench-top bench-slice bench-eco1 lec-eco1-synth bench-1000 bench-eco2 \
-  lec-eco2-synth bench-lp compare-ports-lp compare-ports-lp-fault bench-seeds bench-seeds-fault
-CI_MUTANT_STEPS := mutants-top mutants-eco2 mutants-lp
+  lec-eco2-synth bench-eco3 lec-eco3-synth bench-lp compare-ports-lp compare-ports-lp-fault bench-seeds bench-seeds-fault
+CI_MUTANT_STEPS := mutants-top mutants-eco3 mutants-lp
 CI_FLOW_STEPS := ci-flow ci-flow-faults early-ci check-floorplan-ci released-slice-global released-slice-global-fault
 CI_GRADE_STEPS := grade-ci-flow grade-check-floorplan-ci early-ci-1000 mutants-slice mutants-eco1
 
-.PHONY: ci bench-1000 bench-eco2 bench-lp bench-seeds bench-seeds-fault mutants-top mutants-slice mutants-eco1 mutants-eco2
-.PHONY: mutants-lp
+.PHONY: ci bench-1000 bench-eco2 bench-eco3 bench-lp bench-seeds bench-seeds-fault mutants-top mutants-slice mutants-eco1 mutants-eco2
+.PHONY: mutants-eco3 mutants-lp
 .PHONY: early-ci early-ci-1000 check-floorplan-ci slice-global-def
 ci: $(CI_FIRST)
 	scripts/ci_steps.sh "$(CI_BENCH_STEPS)" "$(CI_MUTANT_STEPS)" "$(CI_FLOW_STEPS) $(CI_GRADE_STEPS)"
@@ -30,6 +30,12 @@ bench-eco2: eco2-src
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu_1000_eco2.toml --only lock,design,bench,coverage \
 	  --out $(BUILD)/bench/bobolink_qu_1000_eco2
 	@grep -E '^FIGURE (push|pop)_gbps ' '$(BUILD)/bench/bobolink_qu_1000_eco2/bench/run.test=workload.log'
+
+# Release 2.1's RTL and bench with late change 3, the same checks
+bench-eco3: eco3-src
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bobolink_qu_1000_eco3.toml --only lock,design,bench,coverage \
+	  --out $(BUILD)/bench/bobolink_qu_1000_eco3
+	@grep -E '^FIGURE (push|pop)_gbps ' '$(BUILD)/bench/bobolink_qu_1000_eco3/bench/run.test=workload.log'
 
 # Release 2.2's RTL and bench at 1.0 ns: the lock and design files of both levels, and the bench and
 # coverage of the whole unit, whose RTL now differs in the slice's register-file wrapper
@@ -56,8 +62,9 @@ bench-seeds-fault: tests/cases/find_first_not_one_hot.patch rtl/qu_find_first.sv
 	@grep -m1 '^bench seeds: .* [1-9][0-9]* failed' $(BUILD)/bench_seeds_fault.log
 
 # Mutants of each distinct RTL, on its own draw: release 1.0's top, release 1.1's top (which the
-# speed grade builds too), release 2.1's top, the slice, which releases 1.0 to 2.1 share, and
-# release 2.2's slice, whose register-file wrapper changed. They need most of the machine.
+# speed grade builds too), release 2.1's top before and with late change 3 (CI runs the latter),
+# the slice, which releases 1.0 to 2.1 share, and release 2.2's slice, whose register-file wrapper
+# changed. They need most of the machine.
 MUTANT_FLAGS := -j 8
 mutants-top:
 	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu.toml --only mutants --out $(BUILD)/mutants/bobolink_qu
@@ -67,6 +74,8 @@ mutants-eco1: eco1-src
 	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu_eco1.toml --only mutants --out $(BUILD)/mutants/bobolink_qu_eco1
 mutants-eco2: eco2-src
 	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu_1000_eco2.toml --only mutants --out $(BUILD)/mutants/bobolink_qu_1000_eco2
+mutants-eco3: eco3-src
+	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/bobolink_qu_1000_eco3.toml --only mutants --out $(BUILD)/mutants/bobolink_qu_1000_eco3
 mutants-lp: lp-src
 	$(SIGNOFF) run $(MUTANT_FLAGS) signoff/qu_slice_lp.toml --only mutants --out $(BUILD)/mutants/qu_slice_lp
 
