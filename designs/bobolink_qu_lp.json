@@ -69,7 +69,7 @@
    "+test=basic+full_empty+latency",
    "+test=park_wake",
    "+test=back_to_back",
-   "+test=events+ordering+remote",
+   "+test=events+ordering+remote+event_once",
    "+test=retry_room",
    "+test=ring_sensor",
    "+test=resets",
@@ -92,7 +92,7 @@
  "flow": {
   "config": "flow/lp.mk",
   "sdc": [
-   "constraints/bobolink_qu_1000.sdc"
+   "constraints/bobolink_qu_1000_eco3.sdc"
   ]
  },
  "goal": {

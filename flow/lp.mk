@@ -1,16 +1,16 @@
 # POWER RECOVERY AT 1.0 GHZ (RELEASE 2.2)
 # Release 2.1's function built afresh for power, in build/lp. The patches of lp/ go onto release
-# 2.1's patched copy, and both levels run the release flow from synthesis with the grade's
+# 2.1's patched copy with late change 3, and both levels run the release flow from synthesis with the grade's
 # constraints and the settings below. Every target of the release flow runs as lp-TARGET.
 LP := $(BUILD)/lp
 LP_SRC := $(LP)/src
 LP_PATCHES := $(sort $(wildcard lp/*.patch))
 
-$(eval $(call stamp,lp_src,cp rtl tb doc,$(ECO1_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES) $(ECO1_COPIED)))
+$(eval $(call stamp,lp_src,cp rtl tb doc,$(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(LP_PATCHES) $(ECO1_COPIED)))
 
-$(LP_SRC)/applied: $(ECO2_SRC)/applied $(STAMPS)/lp_src
+$(LP_SRC)/applied: $(ECO3_SRC)/applied $(STAMPS)/lp_src
 	@rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
-	@cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/doc $(LP_SRC)/
+	@cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(ECO3_SRC)/doc $(LP_SRC)/
 	@for patch in $(LP_PATCHES); do \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_SRC) -i $(CURDIR)/$$patch > /dev/null \
 	    || { echo "$$patch does not apply"; rm -rf $(LP_SRC); exit 1; }; done
@@ -30,9 +30,9 @@ LP_TOP_SETTINGS := TOP_SPARE_CLUSTERS=16 TOP_M8_PITCH=12.25 TOP_M9_PITCH=10.2 TO
 # near them stay as released.
 LP_SLICE_SETTINGS := SLICE_PIN_DEF=$(GRADE)/slice/9_route.def
 
-LP_SETTINGS := SLICE_FINAL=10_recover TOP_ECO_INPUTS=$(LP)/top/shift_keep.txt SLICE_SDC=constraints/qu_slice_1000.sdc TOP_SDC=constraints/bobolink_qu_1000.sdc \
-  SYNTH_SDC_qu_slice=constraints/qu_slice_1000.sdc SYNTH_SDC_bobolink_qu=constraints/bobolink_qu_1000.sdc \
-  GRADE_SDC_SOURCES="constraints/qu_slice.sdc constraints/bobolink_qu.sdc" \
+LP_SETTINGS := SLICE_FINAL=10_recover TOP_ECO_INPUTS=$(LP)/top/shift_keep.txt SLICE_SDC=constraints/qu_slice_1000.sdc TOP_SDC=constraints/bobolink_qu_1000_eco3.sdc \
+  SYNTH_SDC_qu_slice=constraints/qu_slice_1000.sdc SYNTH_SDC_bobolink_qu=constraints/bobolink_qu_1000_eco3.sdc \
+  GRADE_SDC_SOURCES="constraints/qu_slice.sdc constraints/bobolink_qu.sdc constraints/bobolink_qu_1000.sdc" \
   BUMPS_FILE=signoff/bobolink_qu_1000.bumps.toml \
   FLOW_SETTINGS_top="$(LP_TOP_SETTINGS)" FLOW_SETTINGS_slice="$(LP_SLICE_SETTINGS)" \
   $(LP_TOP_SETTINGS) $(LP_SLICE_SETTINGS)

@@ -1,20 +1,20 @@
 # RELEASE 2.2 KEEPS RELEASE 2.1'S PORTS
 # Every run of release 2.2's bench (designs/bobolink_qu_lp.json, at the first clock's period, 1.0 ns,
-# and seed 1), simulated with release 2.1's RTL (build/eco2/src) and with release 2.2's
-# (build/lp/src). A recorder bound into bobolink_qu takes every output port that the top's RTL
-# declares, just before every rising edge of clk and of ring_clk, and the two copies' traces must
-# agree edge by edge (tools/port_trace.sh, scripts/compare_ports.py). The comparison fails on the
+# and seed 1), simulated with release 2.1's RTL with late change 3 (build/eco3/src) and with
+# release 2.2's (build/lp/src). A recorder bound into bobolink_qu takes every output port that the
+# top's RTL declares, just before every rising edge of clk and of ring_clk, and the two copies'
+# traces must agree edge by edge (tools/port_trace.sh, scripts/compare_ports.py). The comparison fails on the
 # first difference (run, clock, edge, time, port), on a run that was not simulated or whose bench
 # failed in either copy, and on a trace that is empty or shorter than the other. At most 4
 # simulations run at once, each on one thread (PORT_TRACE_JOBS), so run these two targets one
 # after the other, not under one make -j.
 PORTS := $(BUILD)/ports
 PORTS_RUN := sh tools/port_trace.sh
-PORTS_RELEASED := 2.1 designs/bobolink_qu_1000_eco2.json $(ECO2_SRC)
+PORTS_RELEASED := 2.1 designs/bobolink_qu_1000_eco3.json $(ECO3_SRC)
 PORTS_LP_DESIGN := designs/bobolink_qu_lp.json
 
 .PHONY: compare-ports-lp compare-ports-lp-fault
-compare-ports-lp: eco2-src lp-src
+compare-ports-lp: eco3-src lp-src
 	$(PORTS_RUN) $(PORTS)/lp $(PORTS_RELEASED) 2.2 $(PORTS_LP_DESIGN) $(LP_SRC)
 
 # The planted change goes onto a copy of release 2.2's source in build/ports, never into
@@ -33,7 +33,7 @@ PORTS_FAULT_VALUES := 2\.1 $(PORTS_FAULT_VALUE), 2\.2-planted $(PORTS_FAULT_VALU
 PORTS_FAULT_ALSO := (; also $(PORTS_FAULT_PORT)(, $(PORTS_FAULT_PORT))*)?
 PORTS_FAULT_OTHER := (; [a-z_]+ first differs at edge [0-9]+, [0-9.]+ ns \($(PORTS_FAULT_PORT)\))*
 PORTS_FAULT_ONLY := ^FAIL run [^:]+: $(PORTS_FAULT_FIRST) $(PORTS_FAULT_VALUES)$(PORTS_FAULT_ALSO)$(PORTS_FAULT_OTHER)$$
-compare-ports-lp-fault: eco2-src lp-src $(PORTS_FAULT_CASE)
+compare-ports-lp-fault: eco3-src lp-src $(PORTS_FAULT_CASE)
 	@rm -rf $(PORTS_FAULT) && mkdir -p $(PORTS_FAULT)
 	@cp -r $(LP_SRC) $(PORTS_FAULT)/src
 	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(PORTS_FAULT)/src -i $(CURDIR)/$(PORTS_FAULT_CASE) > /dev/null \

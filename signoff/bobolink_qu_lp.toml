@@ -12,11 +12,11 @@ gds = "build/lp/top/bobolink_qu.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/bobolink_qu_1000.sdc"]
+sdc = ["constraints/bobolink_qu_1000_eco3.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["constraints/bobolink_qu_1000.sdc"]
+sdc = ["constraints/bobolink_qu_1000_eco3.sdc"]
 
 # The grade's slice, bound to its own whole sign-off run
 [[macro]]

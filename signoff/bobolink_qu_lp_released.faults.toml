@@ -1,6 +1,6 @@
 # Release 2.1's fault cases, planted in release 2.2's patched copy under build/lp/src: release
-# 2.0's (signoff/bobolink_qu_eco2_released.faults.toml) and late change 2's
-# (signoff/bobolink_qu_eco2.faults.toml). Every case applies to release 2.2's copy as it stands,
+# 2.0's (signoff/bobolink_qu_eco2_released.faults.toml), late change 2's
+# (signoff/bobolink_qu_eco2.faults.toml) and late change 3's. Every case applies to release 2.2's copy as it stands,
 # since lp/rtl.patch touches none of their lines. The cases of late change 2 name build/eco2/src
 # in their paths, and taken as they are they would land in release 2.1's copy, which this bench
 # never reads, so their leading folders are stripped here. The comment above each of them names
@@ -148,3 +148,10 @@ fails = "bench:run/test=net_control_regs+net_control_busy+net_control_quiet"
 name = "eco2_hold_loads_with_traffic"
 build = "patch -p4 --batch -d build/lp/src < tests/cases/eco2_hold_loads_with_traffic.patch"
 fails = "bench:run/test=net_control_regs+net_control_busy+net_control_quiet"
+
+# Late change 3's case, planted in release 2.2's copy
+# event_once
+[[fault]]
+name = "eco3_event_repeat"
+build = "patch -p1 --batch -d build/lp/src < tests/cases/eco3_event_repeat.patch"
+fails = "bench:run/test=events+ordering+remote+event_once"
