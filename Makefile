@@ -203,7 +203,7 @@ RELEASE_SIGNOFF_INPUTS := slice-gds slice-views slice-final-timing top-gds top-f
   eco1-checks lec-eco1-synth
 ECO2_SIGNOFF_INPUTS := eco2-gds eco2-final-timing eco2-views eco2-checks eco2-masks eco2-masks-fault lec-eco2-synth \
   release-digests release-digests-fault
-ECO3_SIGNOFF_INPUTS := eco3-gds eco3-final-timing eco3-views eco3-checks eco3-masks lec-eco3-synth
+ECO3_SIGNOFF_INPUTS := eco3-gds eco3-final-timing eco3-views eco3-checks eco3-masks eco3-abstract lec-eco3-synth
 # Release 2.2 in its own sub-make, after the released levels, since it reads release 2.0's slice pins
 LP_SIGNOFF_TARGETS := slice-gds slice-views slice-final-timing top-gds top-final-timing bump-sources \
   flat-timing flat-timing-fault check-floorplan slice-check-route top-check-route scan-shift-slice \

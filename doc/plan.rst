@@ -872,3 +872,46 @@ Open
 - The flat hold margin at FF is +0.1 ps on the output ``net_in_credit``, where release 2.0 had
   +8.6 ps. The path is unchanged: the output's budget counts from the register nearest the mean
   clock arrival, and the new sink moved that pick (run record ``eco2_event_hold``).
+
+Late change 3: event flit mend and reset bound (release 2.1.1)
+==============================================================
+
+Release 2.1's notifier can send a second event flit with the state that the first one already
+carried. The flit chosen in a cycle carries that cycle's full and empty flags, a change seen in the
+same cycle included, but that change set the queue's pending bit again. The interface asks for one
+flit (Bobolink-QU interface, Meeting requests). The mend clears the pending bit whenever its flit
+is sent, ``(changed | event_pending) & ~event_sent``. Release 2.1's base layers are made, so release
+2.1.1 makes the mend on release 2.1's routed top in metal only, and release 2.2 takes it in its
+sources. The patches of ``eco3/`` go over release 2.1's patched RTL, interface and bench, and make
+builds the ECO in ``build/eco3`` from release 2.1's routed top.
+
+Edits
+-----
+
+- 31 pending bits take their next state from one OA331 gate,
+  ``(changed | pending | pending) & (changed | not_sent_a | not_sent_b) & reset_n``. In 30 of them
+  B1 leaves the change for the net at B3, which gives ``(changed | pending) & not_sent & reset_n``.
+- Queue 14's change net climbs to M7, and a touched net is laid again below M7, so its gate stays
+  as it is. Its flop takes ``(not_sent_a | not_sent_b) & next`` from an OA21 spare, 12 um away.
+- Queue 0's gate is an AO32, ``(reset_n & not_sent & pending) | (reset_n & changed)``. Its change
+  term takes ``not_sent`` through the nearest free AND2 spare, 16 um away on the spine.
+
+The edit script finds each gate from its flop and checks it against the form that its edit expects,
+so a different netlist stops the stage. Late change 2's connect, route and splice stages run the
+edits, and the equivalence check proves the routed netlist against the patched RTL.
+
+Reset bound
+-----------
+
+The constraints bound the raw resets to the registers by 0.9 ns, but counted the bound from the
+capturing clock's arrival, which adds its insertion (about 730 to 850 ps at SS on ``clk``). Release
+2.1.1's constraints count it from the port, as every other bound is counted. The core reset reaches
+4,248 registers, most of them through the synchronizer's asynchronous clear and its scan bypass into
+the synchronous resets of the core domain. On release 2.1's routed top the latest of them is reached
+1,011 ps after ``rst_n`` at SS, and 419 endpoints, most of them in the sequencer, miss the bound by up to
+129 ps. The first 258 ps are the repeater chain from the pin to the synchronizer's bypass gate, and
+the rest is the synchronized reset's tree. Both are cells, which a metal-only change can neither
+resize nor add to, and the spares on the spine are no stronger than the repeaters. Moving the bypass
+gate's reset input to an earlier repeater would gain nothing, since the path through the
+synchronizer's clear arrives about 40 ps after it. The miss stays open for release 2.1.1.
+``ring_rst_n`` meets the bound. Release 2.2, laid out afresh with these constraints, meets it.

@@ -120,7 +120,7 @@ ECO3_CHECKS := TOP_SDC=$(ECO3_SDC) CHECK_TOP_NETLIST=$(ECO3)/route.v CHECK_SLICE
   FLAT_ENV="$(ECO3_FLAT_ENV)"
 
 .PHONY: eco3-checks eco3-check-route eco3-scan-shift eco3-four-state eco3-flat-timing
-eco3-checks: eco3-check-route eco3-scan-shift eco3-four-state eco3-flat-timing lec-eco3-route eco3-resets
+eco3-checks: eco3-check-route eco3-scan-shift eco3-four-state eco3-flat-timing lec-eco3-route eco3-resets eco3-spares
 
 eco3-check-route: $(ECO3)/route.odb scripts/check_floorplan.tcl
 	CHECK_ODB=$(ECO3)/route.odb $(PNR_RUN) -log $(ECO3)/check_route.log scripts/check_floorplan.tcl > /dev/null
@@ -147,3 +147,22 @@ eco3-resets: $(ECO3)/route.spef $(ECO2)/route.spef flow/eco3/resets.tcl
 	$(ECO3_ENV) $(PNR_RUN) -log $(ECO3)/resets.log flow/eco3/resets.tcl > /dev/null
 	$(ECO2_ENV) TOP_BUILD=$(ECO2) $(PNR_RUN) -log $(ECO3)/resets_released.log flow/eco3/resets.tcl > /dev/null
 	@grep -H '^reset ' $(ECO3)/resets.log $(ECO3)/resets_released.log
+
+# ABSTRACT AND MODELS
+# Late change 3's abstract against release 2.1's, supply shapes included, and its timing models
+# arc by arc within 2 ps at each corner.
+.PHONY: eco3-abstract
+eco3-abstract: $(ECO3_VIEWS) $(ECO2_VIEWS) $(ECO3)/views/bobolink_qu.lef $(ECO2)/views/bobolink_qu.lef
+	python3 scripts/compare_lef.py $(ECO2)/views/bobolink_qu.lef $(ECO3)/views/bobolink_qu.lef --supply-shapes \
+	  > $(ECO3)/abstract.txt || { cat $(ECO3)/abstract.txt; exit 1; }
+	@tail -n 1 $(ECO3)/abstract.txt
+	@for corner in SS TT FF; do \
+	  python3 scripts/compare_liberty.py $(ECO2)/views/bobolink_qu_$$corner.lib $(ECO3)/views/bobolink_qu_$$corner.lib 2 \
+	    > $(ECO3)/arcs_$$corner.txt || { tail -20 $(ECO3)/arcs_$$corner.txt; exit 1; }; \
+	  tail -n 1 $(ECO3)/arcs_$$corner.txt; done
+
+# Spares used and left in each cluster
+.PHONY: eco3-spares
+eco3-spares: $(ECO3)/route.odb flow/eco2/spares.tcl
+	ECO_BUILD=$(ECO3) $(PNR_RUN) -log $(ECO3)/spares.log flow/eco2/spares.tcl > /dev/null
+	@grep '^spares:' $(ECO3)/spares.log
