@@ -166,3 +166,14 @@ eco3-abstract: $(ECO3_VIEWS) $(ECO2_VIEWS) $(ECO3)/views/bobolink_qu.lef $(ECO2)
 eco3-spares: $(ECO3)/route.odb flow/eco2/spares.tcl
 	ECO_BUILD=$(ECO3) $(PNR_RUN) -log $(ECO3)/spares.log flow/eco2/spares.tcl > /dev/null
 	@grep '^spares:' $(ECO3)/spares.log
+
+# Picture of the patch area: the spares that took the change and the new nets
+$(ECO3)/edits.txt: $(ECO3)/connect.odb
+
+$(ECO3)/patch.png: $(ECO3)/route.def $(ECO3)/edits.txt flow/eco2/picture.tcl
+	QT_QPA_PLATFORM=offscreen ECO_BUILD=$(ECO3) SLICE_LEF=$(GRADE)/slice/views/qu_slice.lef \
+	  openroad -gui -no_init -exit flow/eco2/picture.tcl > $(ECO3)/picture.log 2>&1
+	@grep '^patch area' $(ECO3)/picture.log
+
+.PHONY: eco3-picture
+eco3-picture: $(ECO3)/patch.png

@@ -1,6 +1,16 @@
 source flow/common/kit.tcl
-source flow/eco2/edits.tcl
 set eco_build $::env(ECO_BUILD)
+set eco_tag [file tail $eco_build]
+
+# Late change 2's edits are a fixed list. Late change 3 finds its own on the routed top before the
+# change and writes them beside its database.
+if {[file exists $eco_build/edits.txt]} {
+  set file [open $eco_build/edits.txt]
+  set eco_edits [string trim [read $file]]
+  close $file
+} else {
+  source flow/eco2/edits.tcl
+}
 
 read_lef $kit_tech_lef
 foreach lef $kit_cell_lefs {
@@ -16,7 +26,7 @@ set block [ord::get_db_block]
 # 5 um around it
 set xs {}
 set ys {}
-foreach {name pin net} $eco2_edits {
+foreach {name pin net} $eco_edits {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
@@ -27,7 +37,7 @@ foreach {name pin net} $eco2_edits {
   if {[string match spare_* $name]} {
     select -type Inst -name $name -highlight 0
   }
-  if {[string match eco2_* $net]} {
+  if {[string match ${eco_tag}_* $net]} {
     select -type Net -name $net -highlight 1
   }
 }

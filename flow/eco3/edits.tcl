@@ -152,3 +152,8 @@ foreach {inst_name pin_name net_name} $eco_edits {
   }
 }
 puts "$eco_tag: [llength $eco_edits] edit words, [expr {[llength $eco_edits] / 3}] pins moved"
+set file [open $eco_build/edits.txt w]
+foreach {inst_name pin_name net_name} $eco_edits {
+  puts $file [list $inst_name $pin_name $net_name]
+}
+close $file
