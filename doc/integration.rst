@@ -384,8 +384,9 @@ new flops lengthen the latest ``ring_clk`` branch, so the chip's tree takes ``ri
 up to 113 ps at SS. The reset synchronizer that launches ``ring_out_valid`` now also drives the new
 logic, which adds about 18 ps at SS. The release's 5 ns budget on the ring ports still leaves
 4.62 ns of slack on ``ring_out_valid`` at SS. ``ring_rst_n`` now reaches the new flops through the
-copied cones, at 764 ps at SS against its 1 ns bound (+327 ps of slack, where release 1.0 had
-+748 ps). The reset is asynchronous at the chip, so the larger setup arc asks nothing more of it.
+copied cones, at 764 ps at SS against its 1 ns bound, which release 1.1's constraints count from
+the capturing clock's arrival and so lengthen by about 91 ps of ``ring_clk`` insertion (+327 ps of
+slack, where release 1.0 had +748 ps). The reset is asynchronous at the chip, so the larger setup arc asks nothing more of it.
 The arcs of ``clk`` moved by less than 0.1 ps.
 
 The checks of ``make handoff`` pass on release 1.1:
@@ -419,7 +420,10 @@ Clocks and budgets
 ------------------
 
 ``clk`` runs at 1.0 GHz (1.0 ns) in func, with the jitter allowance of `Clocks and resets`_. The
-bound on the crossings and on the resets is 0.9 ns, under the core period as before. ``ring_clk``,
+bound on the crossings is 0.9 ns, under the core period as before. The resets have the same 0.9 ns
+bound, but releases 2.0 and 2.1 count it from the capturing clock's arrival, which adds its
+insertion (about 730 to 850 ps at SS on ``clk``). Release 2.1.1 counts it from the port (see
+`Release 2.1.1`_). ``ring_clk``,
 the sensor's clock, scan_shift, the clock uncertainty and the 5% OCV are unchanged. The port
 budgets keep their absolute values (430 ps on the core ports, 580 ps on the network ports, 5 ns on
 the ring ports), since the cluster crossbar and the network interface keep their own delays in the
@@ -695,6 +699,51 @@ Cluster  Spares left
 5        all but two INVx2 and one OR2x2
 6 to 15  all 40 of the mix
 =======  ==========================================================================
+
+Release 2.1.1
+=============
+
+Release 2.1.1 is release 2.1 with late change 3, made in metal only on release 2.1's routed top.
+The notifier now clears a queue's pending event whenever its flit is sent, so two changes of one
+queue give one event flit, or two flits with different states, and never two with the same state
+(Bobolink-QU interface, Meeting requests). Release 2.1 could repeat the flit when the second change
+fell in the cycle in which the first flit was chosen, which cost a ``net_out`` credit and an
+EVENT_COUNT step. Nothing else changes at the ports, and the sections above hold for release 2.1.1
+except where this one says otherwise. Its figures come from the ECO's build and its sign-off run
+(run record ``eco3_event_mend``).
+
+- The abstract is release 2.1's, byte for byte. The timing models keep every arc, and none moves
+  by more than 1.31 ps at SS (0.87 TT, 1.09 FF), so release 2.1's models serve too.
+- The masks that change against release 2.1 are M1 to M6 and V1 to V5. No cell is added, removed,
+  resized or moved. Two spares are used (an AND2x2 and an OA21x2 in cluster 5), and 612 stay tied.
+  Cluster 5 now holds all of its mix but two INVx2, one AND2x2, one OR2x2 and one OA21x2.
+- The scan chains are release 2.1's.
+
+Reset bound
+-----------
+
+Release 2.1.1's constraints count the 0.9 ns bound on the raw resets from the port to the
+register, without the capturing clock's insertion, as every other bound is counted. ``ring_rst_n``
+meets it, with 459 ps to spare at SS. ``rst_n`` reaches 4,248 registers, most of them through the
+core reset synchronizer's clear and its scan bypass into the synchronous resets of the core domain,
+and the latest at 1,011 ps at SS. 419 of them miss the bound, by up to 129 ps. Release 2.1 reaches
+them at the same times, within its looser bound (+496 ps). The reset is held for at least 100 ns,
+so every register is still cleared, but the chip must allow for core-domain registers that take the
+assertion of ``rst_n`` one ``clk`` edge later than a 0.9 ns bound gives.
+
+=====================================  ===============  ===============
+Worst slack (ps)                       Release 2.1      Release 2.1.1
+=====================================  ===============  ===============
+top, func, setup SS / hold FF          +12.9 / +8.1     +12.5 / +6.6
+``rst_n`` to registers, SS             +496.4           -128.9
+``ring_rst_n`` to registers, SS        +570.9           +458.9
+flat, func, hold FF                    +0.1             +0.3
+flat, scan_shift, setup SS / hold FF   +601.9 / +5.0    +601.9 / +5.3
+=====================================  ===============  ===============
+
+The top's func setup is that of ``clk``'s own paths, and each reset row is timed under its own
+release's constraints. The flat func setup at SS is the ``rst_n`` miss itself (-128.9 ps), and the
+slices' boundaries keep +9.1 ps or more.
 
 Release 2.2
 ===========

@@ -47,6 +47,22 @@ bobolink_qu_1000_eco2,setup_slack_ns,0.013973
 bobolink_qu_1000_eco2,synth_cells,50243
 bobolink_qu_1000_eco2,timed_endpoints,71256
 bobolink_qu_1000_eco2,wire_length_um,1.00776e+06
+bobolink_qu_1000_eco3,bench_pop_gbps,64
+bobolink_qu_1000_eco3,bench_pop_latency_cycles,9
+bobolink_qu_1000_eco3,bench_push_gbps,64
+bobolink_qu_1000_eco3,cell_area_um2,10487.5
+bobolink_qu_1000_eco3,core_area_um2,132622
+bobolink_qu_1000_eco3,die_area_um2,134598
+bobolink_qu_1000_eco3,excepted_endpoints,8964
+bobolink_qu_1000_eco3,exceptions,20
+bobolink_qu_1000_eco3,hold_slack_ns,0.007347
+bobolink_qu_1000_eco3,max_delays_ns,0.9
+bobolink_qu_1000_eco3,period_ns,1
+bobolink_qu_1000_eco3,power_mw,179.181
+bobolink_qu_1000_eco3,setup_slack_ns,-0.109619
+bobolink_qu_1000_eco3,synth_cells,50284
+bobolink_qu_1000_eco3,timed_endpoints,71256
+bobolink_qu_1000_eco3,wire_length_um,1.00784e+06
 bobolink_qu_eco1,bench_pop_gbps,60.004
 bobolink_qu_eco1,bench_pop_latency_cycles,9
 bobolink_qu_eco1,bench_push_gbps,60.004
