@@ -93,3 +93,23 @@ Waivers
 
 ``--only structure,crossings`` passes on releases 1.0, 1.1, 2.0, 2.1 and 2.1.1 with the narrowed
 entries (2 verified synchronizers, 4,343 crossings under the assertion entry on release 2.1.1).
+
+Sign-off
+--------
+
+The grade's slice was signed off again with the release bars on this build
+(``SIGNOFF PASS qu_slice_1000: 30 passed``), and late change 3's top with ``--record``::
+
+    OPEN  slack        38 of 39 items passed, 294 s
+            fail setup/func/SS: -0.10962 ns (at least 0), rst_n to
+            u_sequencer.u_pop_arbiter.priority_mask[3]$_SDFFE_PP0P_/D; 134 of 34909 endpoints miss,
+            by 2.857 ns in all [open: ...]
+    PASS  frozen       13 of 13 items passed
+    PASS  faults       28 of 28 items passed
+    PASS  mutants      2 of 2 items passed (survivor 29, release 2.1's)
+    SIGNOFF OPEN bobolink_qu_1000_eco3 (not signed off): 30 passed; open: slack; not applicable:
+    antenna, rebuilt, record
+
+The sign-off's own extraction puts the miss at 110 ps on 134 endpoints, against 129 ps on 419 in
+ours. Every other timing item passes: hold +7.3 ps at FF, as release 2.1. Power on the workload is
+179.18 mW, as release 2.1, and the IR drop check passes.

@@ -80,6 +80,46 @@ failed; the items below are not sign-off checks, and the top's run had not ended
   than 2 ps at SS), as a new layout does; `ring_clk`'s minimum period grows by 266 ps at SS against
   its 10 ns period.
 
+## Release 2.1.1
+
+![Patch area of release 2.1.1: the two spares and their new nets](doc/images/eco3_patch.png)
+
+Release 2.1.1 is release 2.1 with late change 3, made in metal only on release 2.1's routed top.
+Release 2.1's notifier could send a second event flit with the state that the first one already
+carried, when a queue's full or empty flag changed in the cycle in which its flit was chosen. The
+notifier now clears a queue's pending event whenever its flit is sent. The change is 32 pin moves
+and two spares (an AND2 and an OA21 in cluster 5): no cell is added, removed, resized or moved,
+and the abstract is release 2.1's byte for byte. Its RTL, interface and bench changes are the
+patches of `eco3/` over release 2.1's patched copy, its configuration is `bobolink_qu_1000_eco3`,
+and it builds in `build/eco3` from release 2.1's routed top (plan, Late change 3; run record
+`eco3_event_mend`).
+
+Its constraints also count the 0.9 ns bound on the raw resets from the port, as every other bound
+is counted. Releases 2.0 and 2.1 counted it from the capturing clock's arrival, which added its
+insertion (about 730 to 850 ps at SS). On release 2.1's layout `rst_n` reaches the core domain's
+registers up to 1,011 ps after the pin, so release 2.1.1 misses the restored bound, and its
+sign-off ends OPEN on that one item. Release 2.1 stays the signed-off release until a layout meets
+the bound.
+
+## Release 2.1.1: targets and results
+
+Figures come from the build of `c21fa11` (whose routed DEF the later commits rebuild unchanged)
+and its sign-off run with `--record` (run record `eco3_event_mend`), or from the run named.
+
+| Target | Limit | Result | Run (record in `runs/`), commit |
+|---|---|---|---|
+| One event flit per change window | a repeat of a queue's state never sent | `event_once` passes on the mend and fails on release 2.1's notifier (each of its three parts alone); bench 16 of 16, 64 Gb/s each way, 9 cycles | `make bench-eco3`, `eco3_event_mend`, `1e673c8` |
+| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0 (the sign-off's frozen check against release 2.1, base layers, placement, clock tree and V6 to M9 kept); 2 spares used, 32 released pins moved, 69 nets touched | `eco3_event_mend` (frozen), `c21fa11` |
+| Masks changed against release 2.1 | fewer is better; M7 and above never | 11: M1 to M6 and V1 to V5 | `make eco3-masks`, `5e9ddf1` |
+| Patched netlist against patched RTL | proved equal | synthesized and routed ECO netlists both equivalent | `make lec-eco3-synth lec-eco3-route`, `c21fa11` |
+| Abstract and models against release 2.1 | equal pins; arcs listed | LEF equal byte for byte; 3,094 arcs, largest change 1.31 ps at SS, 0.87 TT, 1.09 FF | `make eco3-abstract`, `c21fa11` |
+| Raw reset bound from the port | 0.9 ns | missed: sign-off -109.6 ps on 134 endpoints at SS (our timing -128.9 ps on 419, latest at 1,011 ps); `ring_rst_n` +458.9 ps; open in `tb/pending` | `eco3_event_mend`, `make eco3-resets`, `c21fa11` |
+| Top setup, func, SS / hold, FF | 0 ps or more | `clk` paths +12.5 ps / +6.6 ps in our own timing (release 2.1: +12.9 / +8.1); sign-off hold +7.3 ps | `make eco3-final-timing`, `eco3_event_mend`, `c21fa11` |
+| Flat timing, both modes, SS and FF | 0 ps or more | func setup SS -128.9 ps (the reset miss; the slices' boundaries +9.1 ps or more), func hold FF +0.3 ps, scan_shift +601.9 / +5.3 ps | `make eco3-flat-timing`, `c21fa11` |
+| Mutants, faults, coverage | 85%; each fault caught; 90% | mutants pass (survivor 29, release 2.1's); faults 28 of 28 with the released notifier; lines 100%, branches 98.7% | `eco3_event_mend`, `c21fa11` |
+| Power, IR drop | none set; 2.0% | 179.18 mW, as release 2.1; IR passes | `eco3_event_mend`, `c21fa11` |
+| Sign-off, `bobolink_qu_1000_eco3` | SIGNOFF PASS with the release bars | SIGNOFF OPEN with `--record`: 30 passed, open slack (the reset bound) | `eco3_event_mend`, `c21fa11` |
+
 ## Release 2.1
 
 ![Patch area of release 2.1: the new nets between the ring client and the notifier](doc/images/eco2_patch.png)
@@ -191,7 +231,7 @@ record), from the project's own checks on that build, or from the run named.
 | Top setup, func, SS / hold, FF, routed | 0 ps or more | +13.9 ps / +7.3 ps func, +8.9 ps scan_shift | `signoff_release_2_0`, `5805876` |
 | Flat timing, both levels, both modes, SS and FF | 0 ps or more | worst setup +8.2 ps (func, SS), worst hold +8.6 ps (func, FF); every slice copy +15.9 ps or more | `make grade-flat-timing` in `signoff_release_2_0` and `grade_1000_implementation`, `5805876` |
 | Slice port budgets | derived for 1.0 ns | 515 ps park inputs, 650 ps other ports, from flat timing split at the slice's edge | flat timing with `FLAT_BUDGETS=1` in `grade_1000_implementation` (plan, Speed grade 1.0 GHz), `d6c83d9` |
-| Crossing and reset bound | at most 0.9 ns | 0.9 ns (`set_max_delay`) | `signoff_release_2_0`, sdc, `5805876` |
+| Crossing and reset bound | at most 0.9 ns | crossings 0.9 ns (`set_max_delay -ignore_clock_latency`); resets 0.9 ns counted from the capturing clock's arrival, so their bound is longer by its insertion (about 730 to 850 ps at SS); release 2.1.1 restores the stated bound | `signoff_release_2_0`, sdc, `5805876`; `eco3_event_mend` |
 | Sizes | none set | slice 18,201 cells at synthesis, 21,735 placed; top 50,382 and 64,190 | `signoff_release_2_0`, `5805876` |
 | Hold buffers | at most 5% of each level's placed cells | top 2,594 (4.0%), slice 851 (3.9%) | `make grade-cell-accounting` in `grade_1000_implementation` (run 3), `5805876` |
 | SLVT share | at most 35% | slice 0.5%, top 3.7%, routed | `make grade-slice-check-route grade-top-check-route` in `signoff_release_2_0`, `5805876` |
@@ -323,8 +363,9 @@ Weaknesses that stay:
   untried. The 29 new flops sit in chain 19 after `last_code[0]` in the order of their names, not
   along the clock tree; chain 19 is now 434 flops and straight, where it was 405 and inverting.
 - `ring_rst_n` now reaches the new count flops through the copied reset logic, and its setup to
-  `ring_clk` in the timing model grew from 244 to 664 ps at SS, within its 1 ns bound (integration
-  notes, Release 1.1).
+  `ring_clk` in the timing model grew from 244 to 664 ps at SS, within its 1 ns bound, which
+  release 1.1 counts from the capturing clock's arrival and so lengthens by about 91 ps of
+  insertion (integration notes, Release 1.1).
 - The ECO script repeats the route checks of the release's hold ECO, and the GDS rule of the ECO
   top repeats the release's, since release 1.0's scripts stay as they are.
 - The ECO top keeps release 1.0's three M6 spacing markers (below), since the ECO routes only its
