@@ -418,9 +418,10 @@ over seeds and its fault case, the slice flow through global placement with its 
 flow's fault cases, the early constraint checks of both levels and the floorplan check. For the speed
 grade it runs the design checks of both levels and the bench at 1.0 ns, the slice through global
 placement with its proof and floorplan check, and the early checks of both levels. For release
-2.1 it runs the design, bench, coverage and mutant checks of the patched RTL at 1.0 ns and the proof
-of its synthesized netlist. For release 2.2 it runs the design, bench and coverage checks of both
-levels, the mutants of its slice and the comparison of its output ports with release 2.1's, and for
+2.1 it runs the design, bench and coverage checks of the patched RTL at 1.0 ns and the proof of its
+synthesized netlist, and for release 2.1.1 the same with the mutants of its top. For release 2.2 it
+runs the design, bench and coverage checks of both levels, the mutants of its slice and the
+comparison of its output ports with release 2.1.1's, and for
 the earlier releases the stage guard with its fault cases. Each step's bench
 figures are printed, so the workload's throughput shows at both clock periods (60 and 64 Gb/s). The
 released slice's placed DEF is compared with its digest, and the check is seen to fail on a moved
@@ -458,16 +459,19 @@ Other targets:
 | `make eco2-checks` | floorplan, scan shift, four-state (with the hold flop set by reset, and its fault case), flat timing, the routed netlist's proof, the crossings and the touched clock leaf (`eco2-paths`) and the spares per cluster (`eco2-spares`) |
 | `make eco2-masks eco2-masks-fault eco2-picture` | release 2.1's GDS against release 2.0's layer by layer, the comparison failing on a moved cell, and a picture of the patch area |
 | `make handoff-2.1 handoff-faults-2.1` | release 2.1's views with release 2.0's slice into `build/handoff_2.1/`, its abstract and models compared with release 2.0's, the changed masks, and each comparison failing on a damaged view |
+| `make eco3-src eco3-synth lec-eco3-synth bench-eco3` | late change 3's patches (`eco3/`) over release 2.1's patched copy, synthesis of the patched top and its proof, and its bench and coverage |
+| `make eco3-route eco3-gds eco3-final-timing eco3-views` | the metal-only ECO on release 2.1's routed top (edits found and checked by `flow/eco3/edits.tcl`, then late change 2's connect, route and splice stages), its GDS, views and own final timing |
+| `make eco3-checks eco3-masks eco3-abstract eco3-picture` | floorplan, scan shift, four-state, flat timing, the routed netlist's proof, the reset paths under both releases' constraints (`eco3-resets`) and the spares; the masks against release 2.1; the abstract and models against release 2.1's; a picture of the patch area |
 | `make lp-TARGET` | any release target for release 2.2, in `build/lp` with `flow/lp.mk`, such as `make lp-top-gds lp-flat-timing lp-scan-shift-top` |
-| `make compare-ports-lp compare-ports-lp-fault` | every output port of release 2.2 against release 2.1 on every edge of every bench run, and the comparison failing on a planted change |
+| `make compare-ports-lp compare-ports-lp-fault` | every output port of release 2.2 against release 2.1.1 on every edge of every bench run, and the comparison failing on a planted change |
 | `make stage-guard stage-guard-fault` | what every stage of releases 1.0 to 2.1 receives (command, settings, file digests) against `runs/stage_inputs.txt`, and three planted changes that it must catch |
 | `make power-breakdown POWER_RUN=... POWER_OUT=...` | a sign-off run's power by the sign-off's figures and by unit and role, with the widest buses' toggles (`power-breakdown-fault` sees it stop on an unknown instance) |
 | `make lp-marker-drc lp-marker-drc-fault` | the kit's DRC deck on a window of the merged GDS at each router marker that lies against a slice's abstract, and the check failing on a moved wire |
 | `make handoff-2.2 handoff-faults-2.2` | release 2.2's views into `build/handoff_2.2/`, compared with release 2.1's, and each comparison failing on a damaged view (stops today on the abstract's supply shapes) |
 | `make verify-lp` | lock, design, bench, coverage, mutants and fault cases of both release 2.2 configurations |
-| `make signoff-grade` | the speed grade's slice, then its two tops (releases 2.0 and 2.1), from a build whose inputs are made |
-| `make signoff-inputs` | every level of every release from a clean checkout to GDS (release 1.0's slice and top, release 1.1's ECO top, release 2.0's slice and top, release 2.1's ECO top), the project's own checks of each, and the release digests |
-| `make signoff` | `signoff-inputs`, then the sign-off of the three slices side by side, of release 1.0's top and release 1.1's ECO top side by side, of release 2.0's top and release 2.1's ECO top side by side, and of release 2.2's top; a finished report in a run's folder is first copied to `build/reports` |
+| `make signoff-grade` | the speed grade's slice, then its two tops (releases 2.0 and 2.1), then release 2.1.1's top, from a build whose inputs are made |
+| `make signoff-inputs` | every level of every release from a clean checkout to GDS (release 1.0's slice and top, release 1.1's ECO top, release 2.0's slice and top, release 2.1's and release 2.1.1's ECO tops, release 2.2's slice and top), the project's own checks of each, and the release digests |
+| `make signoff` | `signoff-inputs`, then the sign-off of the three slices side by side, of release 1.0's top and release 1.1's ECO top side by side, of release 2.0's top and release 2.1's ECO top side by side, and of release 2.1.1's and release 2.2's tops side by side; a finished report in a run's folder is first copied to `build/reports` |
 
 The project needs the sign-off command `signoff`, the four tools described in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), and the open tools on the machine: Verilator,
@@ -489,6 +493,7 @@ Yosys, OpenROAD, KLayout and, for the models, rumur. The ASAP7 kit is read from 
 | `tools/` | everything that names the four tools |
 | `eco/` | late change 1 as patches to the RTL, the interface and the bench |
 | `eco2/` | late change 2 as patches over late change 1's |
+| `eco3/` | late change 3 as patches over late change 2's |
 | `lp/` | release 2.2's RTL patch and its check targets |
 | `guard.mk` | the stage guard of the earlier releases |
 | `designs/` | the design files of the slice and of late change 1 |
