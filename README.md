@@ -8,27 +8,41 @@ macros and an 80-entry waiter table) sit in a row above a shared top (`bobolink_
 the atomic sequencer, the push and pop crossbars, the full/empty notifier, the network ingress and
 the register-ring client. The thermal and droop sensor sits in a bay between slices 3 and 4.
 
-![Routed top of release 2.2](doc/images/lp_routed.png)
+## Status
+
+| Release | Configurations | State |
+|---|---|---|
+| 1.0 | `qu_slice`, `bobolink_qu` | signed off (tag `v1.0`) |
+| 1.1 | `bobolink_qu_eco1` | signed off (tag `v1.1`) |
+| 2.0 | `qu_slice_1000`, `bobolink_qu_1000` | signed off (tag `v2.0`); the slice signed off again with the release bars on this build (`eco3_event_mend`) |
+| 2.1 | `bobolink_qu_1000_eco2` | signed off (tag `v2.1`), the release to use at 1.0 GHz |
+| 2.1.1 | `bobolink_qu_1000_eco3` | not signed off: SIGNOFF OPEN, every check passing but the restored reset bound, which release 2.1's layout misses by 110 ps (below) |
+| 2.2 | `qu_slice_lp`, `bobolink_qu_lp` | not signed off: the slice passes with the release bars; the top, rebuilt with late change 3, misses hold at FF by 1.8 ps in its sign-off (below) |
+
+Every release rebuilds from committed files. On a new machine make rebuilt releases 1.0 to 2.1, and
+`make release-digests` found all six routed DEFs equal to `runs/release.sha256`.
+
+## Release 2.2
+
+![Routed top of release 2.2, build of 929f82c](doc/images/lp_routed.png)
 
 Release 2.2 is release 2.1's function, NET_CONTROL included, built afresh from synthesis to GDS for
 power at 1.0 GHz, as a drop-in for release 2.1: the same outline, ports, pin order, signal pin
-shapes, sensor bay, bump map, clocks and budgets. Its RTL is release 2.1's patched copy plus
-`lp/rtl.patch`, which gates each register-file port's clock with its registered enable, since the
-macros' clock pins drew 88 of the unit's 179 mW on every edge, enabled or not. It builds in
-`build/lp` (`flow/lp.mk`) with the grade's constraints, release 2.0's slice pins, and recovery
-stages after route at both levels. Its configurations are `qu_slice_lp` and `bobolink_qu_lp`
-(plan, Power recovery at 1.0 GHz; run record `power_recovery`).
+shapes, sensor bay, bump map, clocks and budgets. Its RTL is release 2.1's patched copy with late
+change 3, plus `lp/rtl.patch`, which gates each register-file port's clock with its registered
+enable, since the macros' clock pins drew 88 of the unit's 179 mW on every edge, enabled or not. It
+builds in `build/lp` (`flow/lp.mk`) with late change 3's constraints, release 2.0's slice pins, and
+recovery stages after route at both levels. Its configurations are `qu_slice_lp` and
+`bobolink_qu_lp` (run record `power_recovery`).
 
-Release 2.2 is not signed off yet. Its slice is: `qu_slice_lp` ended in SIGNOFF PASS with
-`--record` at 9.68 mW a slice, against 19.96 mW for release 2.1's slice on the same workload. The
-top's first whole run passed every check it reached up to the IR drop, power included, and then
-failed on a full disk (gatesim). Its second run, with `--record`, has passed its power check at
-96.5 mW for the whole unit (baseline 178.76 mW, goal 161 mW). At this commit that run had passed
-22 checks with none failed (lock, size, placement, structure, grid, design, equiv, parasitics,
-electrical, slack, corners, rtl, crossings, lvs, bench, macros, coverage, routing, power, ir,
-gatesim, mutants); drc, the timing audits, faults, levels, goals and record were still running, so
-the figure does not count until that run ends with `levels` passing. Release 2.1
-remains the signed-off drop-in until then.
+Release 2.2 is not signed off. The table below comes from its first layout, built at `929f82c`
+before late change 3. That layout's slice ended in SIGNOFF PASS at 9.68 mW; its top's sign-off
+run had passed 22 checks, power among them at 96.5 mW for the whole unit, when the machine that
+ran it was replaced, and its verdict was never read. With late change 3 in its sources and the reset
+bound counted from the port, make now builds a second layout (`power_recovery`, Rebuilt with late
+change 3). Its slice is the first one's and signs off again with the release bars. Its top meets
+the reset bound (+118.9 ps at SS), but its sign-off finds hold at FF 1.8 ps short on
+`net_out_credit` into the notifier's credit count, where our own timing read +3.1 ps.
 
 ## Release 2.2: targets and results
 
@@ -39,37 +53,38 @@ again with its slice inside release 2.1's top RTL and bench (`qu_slice_1000_r21`
 
 | Target | Limit | Result | Run (record in `runs/`), commit |
 |---|---|---|---|
-| Whole unit, workload at SS, 1.0 GHz | at most 161 mW (locked goal) | 96.5 mW by the power check of the running sign-off (PASS: the top's own cells 18.19 mW, 8 x 9.683 mW from `qu_slice_lp`'s run, the sensor's 0.84 mW); 82.3 mW below the baseline. It counts once that run ends with `levels` passing | `power_recovery`, `929f82c` |
+| Whole unit, workload at SS, 1.0 GHz | at most 161 mW (locked goal) | 96.5 mW by the power check of the top's sign-off run on that layout (PASS: the top's own cells 18.19 mW, 8 x 9.683 mW from `qu_slice_lp`'s run, the sensor's 0.84 mW); 82.3 mW below the baseline. That run's verdict was never read, so the figure is not signed off | `power_recovery`, `929f82c` |
 | Baseline | measured | 178.76 mW, `levels` passing with the slices at 19.96 mW (release 2.1's released figure 179.2 mW, slices at 20.02 mW on release 1.1's bench) | `power_recovery`, `f825178` |
 | Slice, workload at SS | aim 18.0 mW | 9.68 mW (baseline 19.96): register files' Liberty power 0.71 mW (was 11.02), standard cells 2.57 mW, 2 x 3.2 mW added | `qu_slice_lp` with `--record`, `power_recovery`, `c5b1185` |
 | Output ports against release 2.1 | equal on every cycle of every bench run | 54 ports before every edge of `clk` and `ring_clk`, 12 runs at 1.0 ns, equal; the comparison fails on a planted change that every bench run passes | `make compare-ports-lp compare-ports-lp-fault`, `440ae30` |
 | Throughput, pop latency | 64 Gb/s each way, at most 12 cycles | 64 Gb/s push and pop, 9 cycles | `qu_slice_lp`, `bobolink_qu_lp` (bench), `c5b1185` (slice), `929f82c` (build) |
 | Mutants, coverage | 85% (70% control) with mutants in the changed lines; 90% of lines and branches | slice 30 of 30 (control 19 of 20), top 29 of 30 (20 of 20), one drawn mutant in the changed lines at each level, both caught, and four fault cases of the gates; lines 100%, branches 97.4% and 98.7% | `qu_slice_lp`, `bobolink_qu_lp`, `79e0a10` |
 | Slice timing, sign-off | 0 ps or more | setup +35.8 ps (SS), hold +6.5 ps (FF) | `qu_slice_lp`, `c5b1185` |
-| Top timing, sign-off | 0 ps or more | own timing of the routed top: setup +10.0 ps (func, SS), hold +9.0 ps (func and scan_shift, FF); sign-off run in progress | `bobolink_qu_lp`, `929f82c` |
+| Top timing, sign-off | 0 ps or more | own timing of the routed top: setup +10.0 ps (func, SS), hold +9.0 ps (func and scan_shift, FF); that layout's sign-off verdict was never read | `bobolink_qu_lp`, `929f82c` |
 | Flat timing, both modes, SS and FF | 0 ps or more, aim +5 ps | setup +9.6 ps func SS, +604.7 ps scan_shift SS; hold +10.4 ps func FF, +9.0 ps scan_shift FF (release 2.1: +11.2, +601.9, +0.1, +5.0) | `make lp-flat-timing` in `power_recovery`, `929f82c` |
 | Clock | top's `clk` registers within 40 ps at SS (aim), port registers within 50 ps | slice tree 287.5 to 324.4 ps (release 2.0: 294.4 to 308.6), clock power 0.60 mW a slice (0.63); top registers 766.1 to 856.3 ps, 90.2 ps apart (aim missed; release 2.0: 92.7 ps); port registers 777.0 to 797.0 ps, 20 ps (release 2.0: 24.6 ps) | `power_recovery` (global-route balance), `lp-slice-cts`, `929f82c` |
 | Hold buffers | at most 5% of each level's placed cells | slice 936 of 21,985 (4.3%; release 2.0: 3.9%); top 2,166 of 63,650 (3.4%; release 2.0: 4.0%), 489 taken out by the recovery stage | `power_recovery`, `929f82c` |
-| IR drop, SLVT | 0.5% slice, 2.0% top; at most 35% | slice 0.18%; top waits for the sign-off run; SLVT 3.1% slice, 3.6% top | `qu_slice_lp`, `bobolink_qu_lp`, `make lp-check-floorplan`, `c5b1185` (slice), `929f82c` (build) |
+| IR drop, SLVT | 0.5% slice, 2.0% top; at most 35% | slice 0.18%; top passed in that run; SLVT 3.1% slice, 3.6% top | `qu_slice_lp`, `bobolink_qu_lp`, `make lp-check-floorplan`, `c5b1185` (slice), `929f82c` (build) |
 | Router markers | none of any class found real | 0 at both levels' final routes; a first top route left 8 against the slices' abstract, two of them real M6 spacing (14 nm), cured by keeping the slice's M6 off its pin edge | `make lp-marker-drc lp-marker-drc-fault`, `power_recovery`, `929f82c` |
 | Spares | about 1% of the top's cells, on the spine | 640 in 16 clusters, as release 2.0 | `make lp-top-check-route`, `929f82c` |
 | Top abstract against release 2.1 | equal in outline, obstructions and every pin shape, supply pins included | outline, obstructions, 1,596 signal pins and their order equal; 86 of about 153,600 supply shapes differ (open, below) | `make handoff-2.2` (stops on it), `8121dd9` |
 | Earlier releases unchanged | routed DEFs byte for byte; CI guard on shared stages | release digests equal at this build; `make stage-guard` equal on 94 stages of releases 1.0 to 2.1, and failing on three planted changes | `make release-digests stage-guard stage-guard-fault`, `929f82c` |
 | CI | about 20 minutes | 28 passed, 0 failed, in 26.8 minutes (1,605 s), beside three sign-off runs of tops; lanes 21.9, 24.8 and 26.7 minutes. Release 2.2 adds the stage guard (6 s), its bench and coverage (3.4 minutes), the port comparison (42 s) and its slice's mutants (3.3 minutes); the mutants of releases 1.0, 1.1 and 2.1 (10.7, 11.4 and 10.8 minutes) keep it over the 20-minute aim | `.ci/run` with an empty HOME on a clean clone of `7273b7c` |
 
-Open in release 2.2 (`signoff/pending` is empty, because no sign-off check of the final builds has
-failed; the items below are not sign-off checks, and the top's run had not ended):
+Open in release 2.2:
 
+- The rebuilt top's hold at FF: the sign-off finds 1.8 ps short on `net_out_credit` into
+  `u_notifier.credits[1]`, where the recovery stage left +3.1 ps in our timing. Raising that stage's
+  hold margin to 8 ps made it worse (+1.2 ps), since setup binds the same port path, and was taken
+  back (run record `power_recovery`).
 - The top's abstract is not yet a drop-in in its supply shapes: 49 VDD and 37 VSS shapes differ from
   release 2.1's, M6 strap pieces near the slices' west edges and an M7 pair at the east edge, where
   the grid generator stops the top's M6 straps short of the new slice abstract's M6 obstructions.
   Building release 2.2's grid against release 2.0's slice abstract gave release 2.0's grid exactly
   on a copy, but the top has not been rebuilt with it, so `make handoff-2.2` stops and release
   2.2's views are not handed off.
-- The release run of all eight configurations from one kept build has not been made. This build's
-  sign-off runs of the two new configurations, and the re-run of release 2.1's tops (run record
-  `signoff_release_2_1`), are what stands.
-- The recovery stages sized no cell down in the final build: at the slice two enables of the waiter
+- The release run of all nine configurations from one kept build has not been made.
+- The recovery stages sized no cell down in the first layout: at the slice two enables of the waiter
   table's gates end at 4.9 ps against the 5 ps margin and every move is taken back, and at the top
   the round gained too little and was undone. The saving beyond the register files is the 489
   surplus hold buffers.
