@@ -751,8 +751,10 @@ Release 2.2
 Release 2.2 replaces release 2.1 as a drop-in, with release 2.1's function and interface. Its
 layout is new at both levels: the slices and the top are placed and routed afresh, and only the
 outline, the signal pins and their order, the sensor bay, the bump map and the clocks and budgets
-are release 2.1's. It must not be handed off until its abstract's supply shapes equal release
-2.1's (below).
+are release 2.1's. It carries late change 3 and counts the reset bound from the port, which its
+layout meets. It must not be handed off until its top is signed off and its abstract's supply
+shapes equal release 2.1's (below). The figures below are those of its first layout, built before
+late change 3; the layout that make now builds keeps that slice and has a new top.
 
 Power
 -----
