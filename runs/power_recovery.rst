@@ -156,8 +156,28 @@ build after space was freed, and its power check passed::
             note: each qu_slice counts with the 9.683 mW of its own run
 
 Its instances give 18.19 mW, which with eight slices at 9.683 mW and the sensor's 0.84 mW makes
-96.5 mW, 82.3 mW below the baseline and 64.5 mW under the goal. The run had not ended when this
-record was written, so the figure has no ``levels`` line beside it yet.
+96.5 mW, 82.3 mW below the baseline and 64.5 mW under the goal. The run was lost with the
+machine that ran it before it ended, so the figure has no ``levels`` line beside it.
+
+Rebuilt with late change 3
+--------------------------
+
+Release 2.2's sources now carry late change 3, and its constraints count the reset bound from the
+port (run record ``eco3_event_mend``). The first layout's top run above was lost with the machine
+that ran it, and its verdict was never read. make rebuilt both levels on a new machine. The slice
+came out as before (the same figures, ``SIGNOFF PASS qu_slice_lp: 30 passed`` with the release
+bars, record passing). The top is new: its own timing after the recovery stage reads setup +3.9 ps
+at SS and hold +3.1 ps at FF, the reset paths +118.9 ps, and the stage took out 934 surplus hold
+buffers. Its sign-off with ``--record`` found hold short at FF::
+
+    FAIL  slack        37 of 39 items passed
+            fail hold/func/FF: -0.001847 ns (at least 0), net_out_credit to
+            u_notifier.credits[1]$_SDFFE_PP0P_/D; 2 of 34899 endpoints miss
+
+The sign-off's extraction reads that port path 4.9 ps shorter than ours. A second build with the
+recovery stage's hold margin at 8 ps instead of 3 ended at +1.2 ps in our timing, because setup
+binds the same path (the stage reports that more hold there would cost the setup margin, and keeps
+1.44 ps), so the margin went back to 3 ps. The miss stays open.
 
 Open
 ----
@@ -171,4 +191,5 @@ Open
 - The top's ``clk`` registers spread over 90 ps at SS against the 40 ps aim; the trunk and the
   balance are release 2.0's, unchanged, and nothing was tried for a tighter tree.
 - Recovery by sizing gave nothing in the final build (above).
-- The release run of all eight configurations has not been made.
+- The release run of all nine configurations has not been made.
+- The rebuilt top misses hold at FF by 1.8 ps in its sign-off (above).
