@@ -113,3 +113,14 @@ The grade's slice was signed off again with the release bars on this build
 The sign-off's own extraction puts the miss at 110 ps on 134 endpoints, against 129 ps on 419 in
 ours. Every other timing item passes: hold +7.3 ps at FF, as release 2.1. Power on the workload is
 179.18 mW, as release 2.1, and the IR drop check passes.
+
+A second run with the release bars, on the same layout rebuilt at ``a65ff72`` (its routed DEF
+unchanged), passed every other check, the record among them, and failed on the open item, since
+the release bars allow none::
+
+    PASS  faults       28 of 28 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF FAIL bobolink_qu_1000_eco3 (not signed off): 31 passed; failed: slack; not applicable:
+    antenna, rebuilt
+
+Release 2.1.1 is therefore not signed off, and release 2.1 stays the signed-off release.

@@ -16,7 +16,7 @@ the register-ring client. The thermal and droop sensor sits in a bay between sli
 | 1.1 | `bobolink_qu_eco1` | signed off (tag `v1.1`) |
 | 2.0 | `qu_slice_1000`, `bobolink_qu_1000` | signed off (tag `v2.0`); the slice signed off again with the release bars on this build (`eco3_event_mend`) |
 | 2.1 | `bobolink_qu_1000_eco2` | signed off (tag `v2.1`), the release to use at 1.0 GHz |
-| 2.1.1 | `bobolink_qu_1000_eco3` | not signed off: SIGNOFF OPEN, every check passing but the restored reset bound, which release 2.1's layout misses by 110 ps (below) |
+| 2.1.1 | `bobolink_qu_1000_eco3` | not signed off: every check passes but the restored reset bound, which release 2.1's layout misses by 110 ps, so its runs end OPEN (`--record`) and FAIL (release bars) (below) |
 | 2.2 | `qu_slice_lp`, `bobolink_qu_lp` | not signed off: the slice passes with the release bars; the top, rebuilt with late change 3, misses hold at FF by 1.8 ps in its sign-off (below) |
 
 Every release rebuilds from committed files. On a new machine make rebuilt releases 1.0 to 2.1, and
@@ -133,7 +133,7 @@ and its sign-off run with `--record` (run record `eco3_event_mend`), or from the
 | Flat timing, both modes, SS and FF | 0 ps or more | func setup SS -128.9 ps (the reset miss; the slices' boundaries +9.1 ps or more), func hold FF +0.3 ps, scan_shift +601.9 / +5.3 ps | `make eco3-flat-timing`, `c21fa11` |
 | Mutants, faults, coverage | 85%; each fault caught; 90% | mutants pass (survivor 29, release 2.1's); faults 28 of 28 with the released notifier; lines 100%, branches 98.7% | `eco3_event_mend`, `c21fa11` |
 | Power, IR drop | none set; 2.0% | 179.18 mW, as release 2.1; IR passes | `eco3_event_mend`, `c21fa11` |
-| Sign-off, `bobolink_qu_1000_eco3` | SIGNOFF PASS with the release bars | SIGNOFF OPEN with `--record`: 30 passed, open slack (the reset bound) | `eco3_event_mend`, `c21fa11` |
+| Sign-off, `bobolink_qu_1000_eco3` | SIGNOFF PASS with the release bars | with `--record`: SIGNOFF OPEN, 30 passed, open slack (the reset bound); with the release bars: SIGNOFF FAIL, 31 passed (record among them), failed slack, the same open item, which the release bars do not allow | `eco3_event_mend`, `c21fa11` (record), `a65ff72` (release bars) |
 
 ## Release 2.1
 
