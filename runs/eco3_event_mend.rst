@@ -114,7 +114,7 @@ The sign-off's own extraction puts the miss at 110 ps on 134 endpoints, against 
 ours. Every other timing item passes: hold +7.3 ps at FF, as release 2.1. Power on the workload is
 179.18 mW, as release 2.1, and the IR drop check passes.
 
-A second run with the release bars, on the same layout rebuilt at ``a65ff72`` (its routed DEF
+A second run with the release bars, on the same layout rebuilt at ``5df8ccb`` (its routed DEF
 unchanged), passed every other check, the record among them, and failed on the open item, since
 the release bars allow none::
 

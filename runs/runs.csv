@@ -51,4 +51,4 @@ power_recovery,929f82c,qu_slice_lp,recovery,0.0242,0.000,0.0099,0,0,,21985,9234
 power_recovery,929f82c,bobolink_qu_lp,recovery,0.0100,0.000,0.0090,0,0,,63650,134598
 signoff_release_2_1,1370957,qu_slice_1000,signoff,0.031,0.000,0.011,0,0,0,21735,9234
 eco3_event_mend,c21fa11,bobolink_qu_1000_eco3,signoff,-0.110,-2.857,0.007,0,0,0,64190,134598
-eco3_event_mend,a65ff72,bobolink_qu_1000_eco3,signoff_release_bars,-0.110,-2.857,0.007,0,0,0,64190,134598
+eco3_event_mend,5df8ccb,bobolink_qu_1000_eco3,signoff_release_bars,-0.110,-2.857,0.007,0,0,0,64190,134598
