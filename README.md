@@ -133,6 +133,7 @@ and its sign-off run with `--record` (run record `eco3_event_mend`), or from the
 | Flat timing, both modes, SS and FF | 0 ps or more | func setup SS -128.9 ps (the reset miss; the slices' boundaries +9.1 ps or more), func hold FF +0.3 ps, scan_shift +601.9 / +5.3 ps | `make eco3-flat-timing`, `c21fa11` |
 | Mutants, faults, coverage | 85%; each fault caught; 90% | mutants pass (survivor 29, release 2.1's); faults 28 of 28 with the released notifier; lines 100%, branches 98.7% | `eco3_event_mend`, `c21fa11` |
 | Power, IR drop | none set; 2.0% | 179.18 mW, as release 2.1; IR passes | `eco3_event_mend`, `c21fa11` |
+| CI | about 20 minutes | 30 passed, 0 failed, in 26.9 minutes (1,615 s) beside a top's sign-off run; late change 3 adds its bench and coverage (2.8 minutes) and synthesis proof (29 s), and its mutants (9.4 minutes) take the place of release 2.1's; the mutant lanes keep it over the 20-minute aim | `.ci/run` with an empty HOME on a clean clone of `b2f04d5` |
 | Sign-off, `bobolink_qu_1000_eco3` | SIGNOFF PASS with the release bars | with `--record`: SIGNOFF OPEN, 30 passed, open slack (the reset bound); with the release bars: SIGNOFF FAIL, 31 passed (record among them), failed slack, the same open item, which the release bars do not allow | `eco3_event_mend`, `c21fa11` (record), `5df8ccb` (release bars) |
 
 ## Release 2.1
