@@ -174,7 +174,10 @@ buffers. Its sign-off with ``--record`` found hold short at FF::
             fail hold/func/FF: -0.001847 ns (at least 0), net_out_credit to
             u_notifier.credits[1]$_SDFFE_PP0P_/D; 2 of 34899 endpoints miss
 
-The sign-off's extraction reads that port path 4.9 ps shorter than ours. A second build with the
+The other checks that the run had ended when this record was written passed (28, with crossings
+under the narrowed shared entries, power, ir, drc, mutants, levels and goals among them); faults
+and record were still running. The sign-off's extraction reads that port path 4.9 ps shorter than
+ours. A second build with the
 recovery stage's hold margin at 8 ps instead of 3 ended at +1.2 ps in our timing, because setup
 binds the same path (the stage reports that more hold there would cost the setup margin, and keeps
 1.44 ps), so the margin went back to 3 ps. The miss stays open.
