@@ -106,6 +106,101 @@ repair_routed_timing -setup_margin 10 -hold_margin 3 -recover -hold_args -hold_m
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 set_dont_use $hold_delay_cells
 
+# HOLD AT THE INPUTS
+# A path from an input counts from the port budgets' reference register, with no common clock
+# path to give back, so both whole clock paths count, and the sign-off reads them on its own
+# extraction: on release 2.2's first top with late change 3 it read the hold of two
+# net_out_credit ends 6.6 and 6.8 ps shorter than this stage did. An end fed from an input
+# that keeps less than 10 ps of hold (3 ps and 7) gets a buffer ahead of its pin, and keeps it
+# only while its setup from that input keeps the 10 ps margin. The new nets are routed with
+# the fillers' check below.
+set input_hold_margin 10.0
+set input_setup_margin 10.0
+proc input_end_slack {from pin type} {
+  set path [lindex [find_timing_paths -from $from -to $pin -path_delay $type -group_path_count 1] 0]
+  return [expr {[$path slack] * 1e12}]
+}
+set block [ord::get_db_block]
+set pads {}
+global_route -start_incremental
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max $input_hold_margin] {
+  set pin [$path pin]
+  set from [[$path startpoint] pin]
+  set name [get_full_name $pin]
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    puts "recover: $name is a port, left as it is"
+    continue
+  }
+  set hold_before [input_end_slack $from $pin min]
+  set setup_before [input_end_slack $from $pin max]
+  lassign [$iterm getAvgXY] found x y
+  set pad [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name input_hold -net_name input_hold]
+  set hold_after [input_end_slack $from $pin min]
+  set setup_after [input_end_slack $from $pin max]
+  set line [format "%s from %s: hold %.1f to %.1f ps, setup %.1f to %.1f ps" $name \
+    [get_full_name $from] $hold_before $hold_after $setup_before $setup_after]
+  if {$setup_after < $input_setup_margin} {
+    set before [llength [$block getInsts]]
+    remove_buffers [get_cells [$pad getName]]
+    if {[llength [$block getInsts]] != $before - 1} {
+      error "recover: [$pad getName] was not removed alone"
+    }
+    puts "recover: no input hold buffer at $line"
+    continue
+  }
+  lappend pads $pad
+  puts "recover: input hold buffer at $line"
+}
+set pad_names [lmap pad $pads {$pad getName}]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] ni $pad_names && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# The buffers' nets are routed again, and so are the nets of every cell within 1 um of a buffer,
+# whose wires can shut a new pin in (DRT-0073 at a ring input's buffer).
+set halo [ord::microns_to_dbu 1.0]
+set near {}
+foreach pad $pads {
+  set box [$pad getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
+      lappend near $inst
+    }
+  }
+}
+set rerouted [dict create]
+foreach inst $near {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "recover: [llength $pads] input hold buffers, [dict size $rerouted] nets around them routed again"
+
 # FILLERS
 # Fillers go back into the gaps, and the router checks the wiring beside them.
 filler_placement $kit_fillers
