@@ -873,6 +873,34 @@ Open
   +8.6 ps. The path is unchanged: the output's budget counts from the register nearest the mean
   clock arrival, and the new sink moved that pick (run record ``eco2_event_hold``).
 
+Power recovery at 1.0 GHz
+=========================
+
+Release 2.2 is release 2.1's function, built afresh for power: at most 161 mW for the whole unit on
+the workload at SS and 1.0 GHz, 10% below release 2.1, as a drop-in for release 2.1 with the same
+outline, ports, pin order, signal pin shapes, sensor bay, bump map, clocks and budgets. It builds in
+``build/lp`` (``flow/lp.mk``) from release 2.1's patched sources with late change 3 and
+``lp/rtl.patch``, under late change 3's constraints.
+
+- Baseline: release 2.1 measured again with its slice inside release 2.1's top RTL and bench
+  (``qu_slice_1000_r21``, ``bobolink_qu_1000_eco2_r21``), split by unit and role from the sign-off's
+  own per-instance figures (``scripts/power_breakdown.py``). The register files' clock pins draw on
+  every edge, enabled or not, and lead the ranking.
+- Change: each register-file port's clock is gated by its registered enable, a whole cycle ahead of
+  the edge that it opens, and ``scan_en`` keeps both clocks running in shift. No register that
+  captures a port changes, so the port paths keep their timing, and the output ports must equal
+  release 2.1.1's on every edge of every bench run (``make compare-ports-lp``).
+- Layout: the slice keeps release 2.0's signal pins, each in its place (``SLICE_PIN_DEF``). At both
+  levels a recovery stage after detailed route takes the place of the hold ECO: surplus hold buffers
+  come out, repair and recovery run in rounds on extracted wires, and at the top the ends fed from
+  an input keep 10 ps of hold, since their paths share no clock path with the port budgets'
+  reference register. Each change stays out of the released stages, which ``make stage-guard``
+  holds to releases 1.0 to 2.1.
+- Release: the release run signs off every configuration of every release from one kept build,
+  each slice before its tops.
+
+The measured figures and what is open are in run record ``power_recovery``.
+
 Late change 3: event flit mend and reset bound (release 2.1.1)
 ==============================================================
 
