@@ -226,7 +226,7 @@ signoff-inputs:
 	$(MAKE) --no-print-directory $(LP_SIGNOFF_INPUTS)
 
 .PHONY: lp-signoff-inputs
-lp-signoff-inputs: $(LP_SRC)/applied
+lp-signoff-inputs: $(LP_SRC)/applied $(LP_GRID_SLICE_LEF)
 	$(LP_MAKE) $(LP_SIGNOFF_TARGETS)
 
 signoff: signoff-inputs

@@ -149,6 +149,14 @@ if {$mode eq "layout"} {
   # core clock.
   set scan_enable_ends [concat [get_pins u_slice*/scan_en] [all_registers -clock {ring_clk sensor_clk}]]
   set_max_delay 2000 -from [get_ports scan_en] -to $scan_enable_ends
+  # scan_en reaches scan_out[19], a ring clock port, through its output gate, so the crossing
+  # bound below takes that path too, counted from the port budgets' reference register: about
+  # 95 ps from pin to pin, which the repair then spends the scan enable tree on. No sign-off mode
+  # times the path, since scan_en is constant in both. Where the layout's settings give
+  # TOP_SCAN_OUT_FREE (release 2.2), the path gets the 2 ns of the other enable ends.
+  if {[info exists ::env(TOP_SCAN_OUT_FREE)]} {
+    set_max_delay 2000 -from [get_ports scan_en] -to [get_ports {scan_out[19]}]
+  }
 }
 
 # SLICE SCAN INPUTS

@@ -24,8 +24,12 @@ LP_RTL = $(RTL:rtl/%=$(LP_SRC)/rtl/%)
 # SETTINGS
 # The grade's top settings, and a recovery stage after route at both levels: at the top in the
 # place of the hold ECO.
+# The top's grid is laid against release 2.0's slice abstract, copied under a name of its own,
+# so that the top's supply shapes stay release 2.1's where the new slice's obstructions differ.
+LP_GRID_SLICE_LEF := $(LP)/grid/qu_slice_release_2_0.lef
 LP_TOP_SETTINGS := TOP_SPARE_CLUSTERS=16 TOP_M8_PITCH=12.25 TOP_M9_PITCH=10.2 TOP_M9_SHIFT=0.8 \
-  TOP_SLICE_CLEARANCE=0.2 SCAN_REORDER_CLOCKS=each TOP_ECO_SCRIPT=flow/top/recover.tcl
+  TOP_SLICE_CLEARANCE=0.2 SCAN_REORDER_CLOCKS=each TOP_ECO_SCRIPT=flow/top/recover.tcl \
+  TOP_PDN_SLICE_LEF=$(LP_GRID_SLICE_LEF) TOP_SCAN_OUT_FREE=1
 # The slice keeps release 2.0's pins, each in its place, so that their order and the top's wiring
 # near them stay as released.
 LP_SLICE_SETTINGS := SLICE_PIN_DEF=$(GRADE)/slice/9_route.def
@@ -38,5 +42,8 @@ LP_SETTINGS := SLICE_FINAL=10_recover TOP_ECO_INPUTS=$(LP)/top/shift_keep.txt SL
   $(LP_TOP_SETTINGS) $(LP_SLICE_SETTINGS)
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) RTL="$(LP_RTL)" $(LP_SETTINGS)
 
-lp-%: $(LP_SRC)/applied FORCE
+$(LP_GRID_SLICE_LEF): $(GRADE)/slice/views/qu_slice.lef
+	@mkdir -p $(@D) && cp $< $@
+
+lp-%: $(LP_SRC)/applied $(LP_GRID_SLICE_LEF) FORCE
 	$(LP_MAKE) $*

@@ -89,7 +89,43 @@ foreach centre [list $vdda_west $vdda_east] {
 define_pdn_grid -existing -name vdda_straps
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# With TOP_PDN_SLICE_LEF, the grid is laid against that abstract of the slice, whose obstructions
+# end the grid generator's straps, and the slices take their own abstract back once it is laid.
+# Release 2.2 lays its grid against release 2.0's slice abstract, whose supply pins it shares,
+# so that its supply shapes stay release 2.1's. The file's name, which names its library, must
+# differ from the slice's own; that library stays in the database, with no instance.
+set grid_slices {}
+if {[info exists ::env(TOP_PDN_SLICE_LEF)]} {
+  set libs_before [lmap lib [[ord::get_db] getLibs] {$lib getName}]
+  read_lef -library $::env(TOP_PDN_SLICE_LEF)
+  set grid_lib {}
+  foreach lib [[ord::get_db] getLibs] {
+    if {[$lib getName] ni $libs_before} {
+      set grid_lib $lib
+    }
+  }
+  if {$grid_lib eq "" || [$grid_lib findMaster qu_slice] eq "NULL"} {
+    error "grid: $::env(TOP_PDN_SLICE_LEF) gave no new library with qu_slice"
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "qu_slice"} {
+      lappend grid_slices [list $inst [$inst getMaster]]
+      if {![$inst swapMaster [$grid_lib findMaster qu_slice]]} {
+        error "grid: [$inst getName] did not take $::env(TOP_PDN_SLICE_LEF)"
+      }
+    }
+  }
+  puts "grid: laid against $::env(TOP_PDN_SLICE_LEF) at [llength $grid_slices] slices"
+}
+
 pdngen
+
+foreach entry $grid_slices {
+  lassign $entry inst master
+  if {![$inst swapMaster $master]} {
+    error "grid: [$inst getName] did not take its own abstract back"
+  }
+}
 
 # M7 AT THE SLICES' PINS
 # Every slice pin is reached by a via up to M6 and on to M7. Where a supply strap on M7 crossed
