@@ -425,9 +425,11 @@ handoff-2.2-released: $(HANDOFF_22_RELEASED_VIEWS)
 
 # CONSTRAINTS OF RELEASE 2.2
 # The modes' constraints are written as release 2.1's are, from links to the routed top, so that
-# nothing is written into the release's build.
+# nothing is written into the release's build. They are late change 3's, with which release 2.2
+# is laid out and signed off: the raw resets' bound counts from the port.
+HANDOFF_22_SDC := constraints/bobolink_qu_1000_eco3.sdc
 HANDOFF_22_TOP := $(HANDOFF_22_VIEWS)/top
-HANDOFF_22_ENV := TOP_BUILD=$(HANDOFF_22_TOP) TOP_SDC=constraints/bobolink_qu_1000.sdc \
+HANDOFF_22_ENV := TOP_BUILD=$(HANDOFF_22_TOP) TOP_SDC=$(HANDOFF_22_SDC) \
   SLICE_LEF=$(LP)/slice/views/qu_slice.lef SLICE_LIB=$(LP)/slice/views/qu_slice_SS.lib LAYOUT_HOOK=$(LAYOUT_HOOK)
 
 $(HANDOFF_22_TOP)/route.odb $(HANDOFF_22_TOP)/route.spef: $(HANDOFF_22_TOP)/%: $(LP)/top/%
@@ -465,11 +467,11 @@ $(HANDOFF_22_CHECKS)/gds.log: $(LP)/top/bobolink_qu.gds scripts/check_gds.py
 
 # Flat timing of the routed top with its eight recovered slices, each mode at SS and FF
 HANDOFF_22_FLAT := $(HANDOFF_22_CHECKS)/flat
-HANDOFF_22_FLAT_ENV := FLAT_SDC=constraints/bobolink_qu_1000.sdc FLAT_TOP_NETLIST=$(LP)/top/route.v \
+HANDOFF_22_FLAT_ENV := FLAT_SDC=$(HANDOFF_22_SDC) FLAT_TOP_NETLIST=$(LP)/top/route.v \
   FLAT_TOP_SPEF=$(LP)/top/route.spef FLAT_SLICE_NETLIST=$(LP)/slice/10_recover.v FLAT_SLICE_SPEF=$(LP)/slice/10_recover.spef
 
 handoff-2.2-flat-timing:
-	$(MAKE) --no-print-directory TOP_SDC=constraints/bobolink_qu_1000.sdc FLAT=$(HANDOFF_22_FLAT) \
+	$(MAKE) --no-print-directory TOP_SDC=$(HANDOFF_22_SDC) FLAT=$(HANDOFF_22_FLAT) \
 	  FLAT_INPUTS="$(LP)/top/route.v $(LP)/top/route.spef $(LP)/slice/10_recover.v $(LP)/slice/10_recover.spef" \
 	  FLAT_ENV="$(HANDOFF_22_FLAT_ENV)" flat-timing
 
