@@ -171,7 +171,7 @@ eco3-spares: $(ECO3)/route.odb flow/eco2/spares.tcl
 $(ECO3)/edits.txt: $(ECO3)/connect.odb
 
 $(ECO3)/patch.png: $(ECO3)/route.def $(ECO3)/edits.txt flow/eco2/picture.tcl
-	QT_QPA_PLATFORM=offscreen ECO_BUILD=$(ECO3) SLICE_LEF=$(GRADE)/slice/views/qu_slice.lef \
+	QT_QPA_PLATFORM=offscreen ECO_BUILD=$(ECO3) ECO_EDIT_LIST=$(ECO3)/edits.txt SLICE_LEF=$(GRADE)/slice/views/qu_slice.lef \
 	  openroad -gui -no_init -exit flow/eco2/picture.tcl > $(ECO3)/picture.log 2>&1
 	@grep '^patch area' $(ECO3)/picture.log
 

@@ -3,9 +3,9 @@ set eco_build $::env(ECO_BUILD)
 set eco_tag [file tail $eco_build]
 
 # Late change 2's edits are a fixed list. Late change 3 finds its own on the routed top before the
-# change and writes them beside its database.
-if {[file exists $eco_build/edits.txt]} {
-  set file [open $eco_build/edits.txt]
+# change and writes them beside its database, and its rule names that file in ECO_EDIT_LIST.
+if {[info exists ::env(ECO_EDIT_LIST)]} {
+  set file [open $::env(ECO_EDIT_LIST)]
   set eco_edits [string trim [read $file]]
   close $file
 } else {

@@ -142,18 +142,20 @@ for {set queue 0} {$queue < 32} {incr queue} {
     [$gate getName]]
 }
 
-# Every net that an edit touches is laid again below M7.
+# Every net that an edit touches is laid again below M7, so none may reach M7. The list is written
+# as it is checked, and a stop leaves no list.
+set file [open $eco_build/edits.txt.new w]
 foreach {inst_name pin_name net_name} $eco_edits {
   set nets [list [[[$block findInst $inst_name] findITerm $pin_name] getNet] [$block findNet $net_name]]
   foreach net $nets {
     if {$net ne "NULL" && [eco3_reaches_m7 $net]} {
+      close $file
+      file delete $eco_build/edits.txt.new
       error "$eco_tag: $inst_name/$pin_name touches [$net getName], which reaches M7"
     }
   }
-}
-puts "$eco_tag: [llength $eco_edits] edit words, [expr {[llength $eco_edits] / 3}] pins moved"
-set file [open $eco_build/edits.txt w]
-foreach {inst_name pin_name net_name} $eco_edits {
   puts $file [list $inst_name $pin_name $net_name]
 }
 close $file
+file rename -force $eco_build/edits.txt.new $eco_build/edits.txt
+puts "$eco_tag: [llength $eco_edits] edit words, [expr {[llength $eco_edits] / 3}] pins moved"
