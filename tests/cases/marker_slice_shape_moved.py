@@ -3,8 +3,18 @@ import sys
 
 import klayout.db as db
 
+# An optional sixth argument names a file of 'NUMBER x1 y1 x2 y2' lines (um): the shape to move at
+# marker NUMBER is then the one at that box, not the nearest across the gap.
 window_path, list_path, number, gap, out_path = sys.argv[1:6]
 number, gap = int(number), float(gap)
+hint = None
+if len(sys.argv) > 6:
+    for hint_line in open(sys.argv[6]).read().splitlines():
+        fields = hint_line.split()
+        if fields and int(fields[0]) == number:
+            hint = db.DBox(*(float(value) for value in fields[1:5]))
+    if hint is None:
+        sys.exit(f"marker case: {sys.argv[6]} names no shape for marker {number}")
 
 line = open(list_path).read().splitlines()[number - 1]
 match = re.search(r"\((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer M(\d)$", line)
@@ -30,7 +40,12 @@ near = top_shape.bbox()
 # Only a shape that faces the top's shape along one axis is taken, so that the moved
 # pair breaks a plain spacing rule rather than a corner rule.
 best = None
-for polygon in region.not_interacting(top_shape.sized(1)).each():
+candidates = region.not_interacting(top_shape.sized(1))
+if hint is not None:
+    candidates = candidates.interacting(db.Region(hint.to_itype(dbu)))
+    if candidates.count() != 1:
+        sys.exit(f"marker case: {candidates.count()} shapes at the named box {hint}, not one")
+for polygon in candidates.each():
     box = polygon.bbox()
     if box.left < near.right and near.left < box.right:
         distance, axis = max(box.bottom - near.top, near.bottom - box.top), "y"
