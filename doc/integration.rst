@@ -751,10 +751,10 @@ Release 2.2
 Release 2.2 replaces release 2.1 as a drop-in, with release 2.1's function and interface. Its
 layout is new at both levels: the slices and the top are placed and routed afresh, and only the
 outline, the signal pins and their order, the sensor bay, the bump map and the clocks and budgets
-are release 2.1's. It carries late change 3 and counts the reset bound from the port, which its
-layout meets. It must not be handed off until its top is signed off and its abstract's supply
-shapes equal release 2.1's (below). The figures below are those of its first layout, built before
-late change 3; the layout that make now builds keeps that slice and has a new top.
+are release 2.1's. Its abstract equals release 2.1's in every shape, supply pins included, since
+its top's grid is laid against release 2.0's slice abstract. It carries late change 3 and counts the
+reset bound from the port, which its layout meets, and the constraints in its hand-off are late
+change 3's. ``make handoff-2.2`` delivers it into ``build/handoff_2.2/``.
 
 Power
 -----
@@ -783,17 +783,21 @@ Timing against release 2.1
 --------------------------
 
 The timing models keep every arc of release 2.1, but almost every arc moves, as a new layout does
-(3,088 of 3,094 by more than 2 ps at SS, 3,080 at TT, 3,059 at FF). ``ring_clk``'s minimum period
-grows by 266 ps at SS against its 10 ns period. The chip's timing must read release 2.2's models,
-not release 2.1's.
+(3,088 of 3,094 by more than 2 ps at SS, 3,080 at TT, 3,063 at FF). The chip's timing must read
+release 2.2's models, not release 2.1's.
 
 =====================================  ===============  ===============
 Worst slack (ps)                       Release 2.1      Release 2.2
 =====================================  ===============  ===============
-top, func, setup SS / hold FF          +12.9 / +8.1     +10.0 / +9.0
-flat, func, setup SS / hold FF         +11.2 / +0.1     +9.6 / +10.4
-flat, scan_shift, setup SS / hold FF   +601.9 / +5.0    +604.7 / +9.0
+top, func, setup SS / hold FF          +12.9 / +8.1     +6.9 / +7.1
+flat, func, setup SS / hold FF         +11.2 / +0.1     +6.8 / +7.7
+flat, scan_shift, setup SS / hold FF   +601.9 / +5.0    +612.0 / +7.8
 =====================================  ===============  ===============
+
+Release 2.2's figures are its own final timing and the hand-off's flat timing of the layout that
+make builds (routed top ``3be149ae``). Ends fed from an input keep 10 ps of hold in that timing
+where their setup allows, since the chip's timing picks the port budgets' reference register and
+extracts both clock paths on its own.
 
 Scan and spares
 ---------------
@@ -807,4 +811,4 @@ What the chip must change
 -------------------------
 
 - The timing models and the scan patterns of release 2.2.
-- Nothing in floorplan, pins, bumps, clocks or resets, once the abstract's supply shapes are equal.
+- Nothing in floorplan, pins, bumps, clocks or resets.

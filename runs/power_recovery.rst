@@ -180,19 +180,61 @@ and record were still running. The sign-off's extraction reads that port path 4.
 ours. A second build with the
 recovery stage's hold margin at 8 ps instead of 3 ended at +1.2 ps in our timing, because setup
 binds the same path (the stage reports that more hold there would cost the setup margin, and keeps
-1.44 ps), so the margin went back to 3 ps. The miss stays open.
+1.44 ps), so the margin went back to 3 ps. That run was cut off with the session before faults and
+record; every other check that it ended passed.
+
+Hold at the inputs, and release 2.1's grid
+------------------------------------------
+
+The two misses are paths from the input ``net_out_credit``. A port's budget counts from the
+register nearest the mean clock arrival, which shares no clock path with the capturing register,
+so both whole clock paths count, and the sign-off picks that register and extracts both trees on
+its own. On that top it read the two ends 6.8 and 6.6 ps shorter than the recovery stage did
+(own +5.0 and +6.2 ps with SS and FF loaded, sign-off -1.8 and -0.4 ps); the ends of
+``net_out_credit`` at ``credits[3]`` and ``credits[4]`` differed by under 1 ps.
+
+- The recovery stage now keeps 10 ps of hold (3 and 7) at every end fed from an input
+  (``flow/top/recover.tcl``, HOLD AT THE INPUTS). Each end below it gets a BUFx2 (SLVT) ahead of its
+  pin, kept only while that input's setup to the end keeps the 10 ps margin at SS. On that top:
+  ``credits[1]`` and ``credits[2]`` took one (hold +5.1 to +13.7 and +6.3 to +14.8 ps, setup +33.1
+  to +17.3 and +28.2 to +12.4 ps), three ring data ends took one, and ``credits[3]`` and
+  ``credits[4]`` none, since their setup would fall to +7.7 and -1.8 ps. A first form locked the
+  new buffers with the rest, so the legalizer did not move them (``DRT-0073``, no access point); the
+  buffers are now left free, and the nets of every cell within 1 um are routed again.
+  ``signoff run --only slack`` on that layout (route.def ``c8490b06``, commit ``401d4ac``): PASS,
+  setup +4.2 ps, hold +2.3 ps.
+- The abstract's supply shapes (Open, below): the grid stage takes ``TOP_PDN_SLICE_LEF``, swaps the
+  slices to that abstract for the grid generator and back after it, and release 2.2 gives it a
+  copy of release 2.0's slice abstract, whose supply pins equal release 2.2's slice's. The grid
+  then equals release 2.0's in all 153,598 supply shapes and vias.
+- The first top built on that grid missed setup by 117 ps at SS on core port paths
+  (``core5_rsp_ready`` to ``u_port5.queue_fill[2]``, eight hold buffers in series). Its tree stage
+  had spent its setup repair on one layout-mode path, ``scan_en`` through ``scan_out_gate_19`` to
+  the ring clock port ``scan_out[19]``, -146 ps after 26 rounds that resized 48,235 cells: the
+  clk to ring_clk crossing bound (900 ps) took that path, counted from the reference register's
+  insertion (about 805 ps), which left about 95 ps from pin to pin, and the repair moved the output
+  gate deep into the scan enable tree. The first layout had met the same path by 7.5 ps. No
+  sign-off mode times it (``scan_en`` is constant in both), so with ``TOP_SCAN_OUT_FREE``, which
+  release 2.2 alone sets, the layout mode gives it the 2 ns of the other scan enable ends.
+- The rebuilt top (route.def ``3be149ae``, commit ``1daa42d``): setup +0.8 ps after the tree
+  stage and -43.2 ps at global route on estimated wires; the recovery stage ended at setup +5.5 ps
+  and hold +6.3 ps with SS and FF loaded, and final timing, one corner a run, reads setup +6.9 ps
+  at SS and hold +7.1 ps at FF (func and scan_shift). ``credits[3]`` and ``credits[4]`` took no
+  buffer (their setup, +13.0 and +13.4 ps, would fall below 0), and two ring data ends took one. ``signoff run --only slack``: PASS, setup +9.0 ps,
+  hold +3.5 ps. Its abstract equals release 2.1's in every shape, and ``make handoff-2.2``
+  completes (below).
+- Releases 1.0 to 2.1 set neither setting. ``make release-digests`` rebuilt their six routed DEFs
+  from the changed scripts equal to ``runs/release.sha256``, late change 3's routed DEF came out
+  unchanged, and the stage guard was renewed (``19bf91f``).
+- The rebuilt slice stages wrote the slice's GDS again (the merge stamps its time), so the slice's
+  sign-off report no longer matched its GDS, and a top run started then counted the slices at their
+  Liberty power. The slice was signed off again with the release bars on the same DEF
+  (``e590b5ae``) and GDS: ``SIGNOFF PASS qu_slice_lp: 30 passed``, record passing.
 
 Open
 ----
 
-- The top's abstract differs from release 2.1's in 86 of about 153,600 supply shapes (M6 strap
-  pieces near the slices' west edges, an M7 pair and the ends of seven M8 straps at the east
-  edge). The grid generator stops the top's M6 straps 0.104 um short of the first slice M6
-  obstruction in their row, and the new slice's obstructions end elsewhere. On a copy, building
-  release 2.2's grid against release 2.0's slice abstract gave release 2.0's grid in every one of
-  the 153,571 supply shapes; the top has not been rebuilt with it, so ``make handoff-2.2`` stops.
 - The top's ``clk`` registers spread over 90 ps at SS against the 40 ps aim; the trunk and the
   balance are release 2.0's, unchanged, and nothing was tried for a tighter tree.
 - Recovery by sizing gave nothing in the final build (above).
 - The release run of all nine configurations has not been made.
-- The rebuilt top misses hold at FF by 1.8 ps in its sign-off (above).
