@@ -765,14 +765,14 @@ On the sign-off's workload at SS and 1.0 GHz:
 Part                           Release 2.1    Release 2.2
 =============================  =============  =============
 Slice, each (VDD)              19.96 mW       9.68 mW
-Top's own cells (VDD)          18.22 mW       18.19 mW
-Whole unit                     178.76 mW      96.5 mW
+Top's own cells (VDD)          18.22 mW       18.55 mW
+Whole unit                     178.76 mW      96.86 mW
 Sensor (VDDA)                  0.84 mW        0.84 mW
 =============================  =============  =============
 
 Release 2.1's figures are its baseline (``bobolink_qu_1000_eco2_r21``), with its slice measured on
-release 2.1's workload. Release 2.2's top figures come from the power check of its sign-off run,
-which had not ended at this writing. In a slice, the register files' own power falls from 11.02 to 0.71 mW,
+release 2.1's workload. Release 2.2's top figures come from the power check of its sign-off run
+(``bobolink_qu_lp``, SIGNOFF PASS with the release bars), with each slice at its own run's power. In a slice, the register files' own power falls from 11.02 to 0.71 mW,
 and its standard cells draw 2.57 mW (2.56 mW in release 2.1).
 
 Every slice runs its register files' clocks only in the cycles that read or write them, so the

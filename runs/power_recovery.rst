@@ -231,10 +231,44 @@ its own. On that top it read the two ends 6.8 and 6.6 ps shorter than the recove
   Liberty power. The slice was signed off again with the release bars on the same DEF
   (``e590b5ae``) and GDS: ``SIGNOFF PASS qu_slice_lp: 30 passed``, record passing.
 
+Sign-off of the rebuilt top
+---------------------------
+
+Both runs read the build of ``1daa42d`` (top route.def ``3be149ae``) from the tree of ``f574b06``,
+side by side, with the slice's release-bar run beside them in ``levels``. With ``--record``::
+
+    PASS  power        4 of 4 items passed
+            note: each qu_slice counts with the 9.683 mW of its own run
+    PASS  slack        39 of 39 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 29 (all): ... u_ring_client.event_pulse (release 2.1's)
+    PASS  faults       32 of 32 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=96.856 period_ns=1 setup_slack_ns=0.009024 hold_slack_ns=0.003515 ...
+    SIGNOFF PASS bobolink_qu_lp: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Power 96.86 mW for the whole unit (the top's own cells 18.55 mW, eight slices at 9.683 mW, the
+sensor 0.84 mW), 81.9 mW below the baseline and 64.1 mW under the goal. IR drop 1.29% (8.2 mV),
+lines 100%, branches 98.7%, mutants 29 of 30 (control 20 of 20), 0 DRC violations in the sampled
+windows, 63,199 placed cells. With the release bars, started 12 minutes later, its
+record check read the figures that the first run had just written::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS bobolink_qu_lp: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The slice's run with the release bars on the same slice (``2d291ca``)::
+
+    SIGNOFF PASS qu_slice_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 2.2 is signed off at both levels.
+
+
 Open
 ----
 
-- The top's ``clk`` registers spread over 90 ps at SS against the 40 ps aim; the trunk and the
-  balance are release 2.0's, unchanged, and nothing was tried for a tighter tree.
-- Recovery by sizing gave nothing in the final build (above).
-- The release run of all nine configurations has not been made.
+- Recovery by sizing gave little: the top's rounds resized 29 cells for setup, and the slice's were
+  taken back (above).
+- The release run of all nine configurations from one kept build has not been made; release 2.2
+  was signed off level by level from the build kept here.
+- The top's ``clk`` registers now spread over 38.2 ps at SS in final timing (40.0 ps at global
+  route), within the 40 ps aim; the trunk and the balance are release 2.0's, unchanged.

@@ -52,3 +52,6 @@ power_recovery,929f82c,bobolink_qu_lp,recovery,0.0100,0.000,0.0090,0,0,,63650,13
 signoff_release_2_1,1370957,qu_slice_1000,signoff,0.031,0.000,0.011,0,0,0,21735,9234
 eco3_event_mend,c21fa11,bobolink_qu_1000_eco3,signoff,-0.110,-2.857,0.007,0,0,0,64190,134598
 eco3_event_mend,5df8ccb,bobolink_qu_1000_eco3,signoff_release_bars,-0.110,-2.857,0.007,0,0,0,64190,134598
+power_recovery,401d4ac,bobolink_qu_lp,signoff_slack_only,0.0042,0.000,0.0023,0,0,,,
+power_recovery,1daa42d,bobolink_qu_lp,recovery,0.0069,0.000,0.0071,0,0,,63199,134598
+power_recovery,f574b06,bobolink_qu_lp,signoff,0.009,0.000,0.0035,0,0,0,63199,134598

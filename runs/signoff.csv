@@ -79,6 +79,22 @@ bobolink_qu_eco1,setup_slack_ns,0.054715
 bobolink_qu_eco1,synth_cells,50189
 bobolink_qu_eco1,timed_endpoints,71252
 bobolink_qu_eco1,wire_length_um,986146
+bobolink_qu_lp,bench_pop_gbps,64
+bobolink_qu_lp,bench_pop_latency_cycles,9
+bobolink_qu_lp,bench_push_gbps,64
+bobolink_qu_lp,cell_area_um2,10630.6
+bobolink_qu_lp,core_area_um2,132622
+bobolink_qu_lp,die_area_um2,134598
+bobolink_qu_lp,excepted_endpoints,8964
+bobolink_qu_lp,exceptions,20
+bobolink_qu_lp,hold_slack_ns,0.003515
+bobolink_qu_lp,max_delays_ns,0.9
+bobolink_qu_lp,period_ns,1
+bobolink_qu_lp,power_mw,96.8562
+bobolink_qu_lp,setup_slack_ns,0.009024
+bobolink_qu_lp,synth_cells,50284
+bobolink_qu_lp,timed_endpoints,71256
+bobolink_qu_lp,wire_length_um,968429
 qu_slice,bench_pop_gbps,60.004
 qu_slice,bench_pop_latency_cycles,9
 qu_slice,bench_push_gbps,60.004

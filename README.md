@@ -15,85 +15,78 @@ the register-ring client. The thermal and droop sensor sits in a bay between sli
 | 1.0 | `qu_slice`, `bobolink_qu` | signed off (tag `v1.0`) |
 | 1.1 | `bobolink_qu_eco1` | signed off (tag `v1.1`) |
 | 2.0 | `qu_slice_1000`, `bobolink_qu_1000` | signed off (tag `v2.0`); the slice signed off again with the release bars on this build (`eco3_event_mend`) |
-| 2.1 | `bobolink_qu_1000_eco2` | signed off (tag `v2.1`), the release to use at 1.0 GHz |
+| 2.1 | `bobolink_qu_1000_eco2` | signed off (tag `v2.1`); release 2.2 replaces it as a drop-in |
 | 2.1.1 | `bobolink_qu_1000_eco3` | not signed off: every check passes but the restored reset bound, which release 2.1's layout misses by 110 ps, so its runs end OPEN (`--record`) and FAIL (release bars) (below) |
-| 2.2 | `qu_slice_lp`, `bobolink_qu_lp` | not signed off: the slice passes with the release bars; the top, rebuilt with late change 3, misses hold at FF by 1.8 ps in its sign-off (below) |
+| 2.2 | `qu_slice_lp`, `bobolink_qu_lp` | signed off with the release bars (tree of `f574b06`, tag `v2.2`), the release to use at 1.0 GHz: release 2.1's function with late change 3, at 96.9 mW (below) |
 
 Every release rebuilds from committed files. On a new machine make rebuilt releases 1.0 to 2.1, and
 `make release-digests` found all six routed DEFs equal to `runs/release.sha256`.
 
 ## Release 2.2
 
-![Routed top of release 2.2, build of 929f82c](doc/images/lp_routed.png)
+![Routed top of release 2.2, build of 1daa42d](doc/images/lp_routed.png)
 
 Release 2.2 is release 2.1's function, NET_CONTROL included, built afresh from synthesis to GDS for
-power at 1.0 GHz, as a drop-in for release 2.1: the same outline, ports, pin order, signal pin
-shapes, sensor bay, bump map, clocks and budgets. Its RTL is release 2.1's patched copy with late
-change 3, plus `lp/rtl.patch`, which gates each register-file port's clock with its registered
-enable, since the macros' clock pins drew 88 of the unit's 179 mW on every edge, enabled or not. It
-builds in `build/lp` (`flow/lp.mk`) with late change 3's constraints, release 2.0's slice pins, and
-recovery stages after route at both levels. Its configurations are `qu_slice_lp` and
-`bobolink_qu_lp` (run record `power_recovery`).
+power at 1.0 GHz, as a drop-in for release 2.1: the same outline, ports, pin order, pin shapes
+(supply pins included), sensor bay, bump map, clocks and budgets. Its RTL is release 2.1's patched
+copy with late change 3, plus `lp/rtl.patch`, which gates each register-file port's clock with its
+registered enable, since the macros' clock pins drew 88 of the unit's 179 mW on every edge, enabled
+or not. It builds in `build/lp` (`flow/lp.mk`) with late change 3's constraints, release 2.0's slice
+pins, a top grid laid against release 2.0's slice abstract, and recovery stages after route at both
+levels. Its configurations are `qu_slice_lp` and `bobolink_qu_lp` (plan, Power recovery at 1.0 GHz;
+run record `power_recovery`).
 
-Release 2.2 is not signed off. The table below comes from its first layout, built at `929f82c`
-before late change 3. That layout's slice ended in SIGNOFF PASS at 9.68 mW; its top's sign-off
-run had passed 22 checks, power among them at 96.5 mW for the whole unit, when the machine that
-ran it was replaced, and its verdict was never read. With late change 3 in its sources and the reset
-bound counted from the port, make now builds a second layout (`power_recovery`, Rebuilt with late
-change 3). Its slice is the first one's and signs off again with the release bars. Its top meets
-the reset bound (+118.9 ps at SS), but its sign-off finds hold at FF 1.8 ps short on
-`net_out_credit` into the notifier's credit count, where our own timing read +3.1 ps.
+Release 2.2 is signed off: `qu_slice_lp` and `bobolink_qu_lp` both end in SIGNOFF PASS with the
+release bars (30 and 31 checks passed, record passing), on the build of `1daa42d` from the tree of
+`f574b06` (tag `v2.2`). The whole unit draws 96.86 mW on the workload at SS, 64.1 mW under the 161 mW
+goal. An earlier top with late change 3 missed hold at FF by 1.8 ps in its sign-off. In the top
+that make now builds, ends fed from an input keep 10 ps of hold where their setup allows, and the
+grid is laid against release 2.0's slice abstract, so that the abstract equals release 2.1's in
+every shape and `make handoff-2.2` delivers it (run record `power_recovery`, Hold at the inputs, and
+release 2.1's grid).
 
 ## Release 2.2: targets and results
 
-Figures come from the build of `929f82c` and its sign-off runs with `--record`
-(`qu_slice_lp`, `bobolink_qu_lp`), or from the run named. The baseline is release 2.1 measured
-again with its slice inside release 2.1's top RTL and bench (`qu_slice_1000_r21`,
+Figures come from the layout that make builds from `1daa42d` on (slice route.def `e590b5ae`, as
+in the first layout; top route.def `3be149ae`), its own checks, and its sign-off runs:
+`qu_slice_lp` with the release bars (`2d291ca`), `bobolink_qu_lp` with `--record` and with the
+release bars (both `f574b06`), or from the run named. The baseline is release 2.1 measured again
+with its slice inside release 2.1's top RTL and bench (`qu_slice_1000_r21`,
 `bobolink_qu_1000_eco2_r21`).
 
 | Target | Limit | Result | Run (record in `runs/`), commit |
 |---|---|---|---|
-| Whole unit, workload at SS, 1.0 GHz | at most 161 mW (locked goal) | 96.5 mW by the power check of the top's sign-off run on that layout (PASS: the top's own cells 18.19 mW, 8 x 9.683 mW from `qu_slice_lp`'s run, the sensor's 0.84 mW); 82.3 mW below the baseline. That run's verdict was never read, so the figure is not signed off | `power_recovery`, `929f82c` |
+| Whole unit, workload at SS, 1.0 GHz | at most 161 mW (locked goal) | 96.86 mW by the power check of the top's sign-off (PASS: the top's own cells 18.55 mW, 8 x 9.683 mW from `qu_slice_lp`'s run, the sensor's 0.84 mW, `levels` passing in the same run); 81.9 mW below the baseline | `power_recovery`, `f574b06` |
 | Baseline | measured | 178.76 mW, `levels` passing with the slices at 19.96 mW (release 2.1's released figure 179.2 mW, slices at 20.02 mW on release 1.1's bench) | `power_recovery`, `f825178` |
-| Slice, workload at SS | aim 18.0 mW | 9.68 mW (baseline 19.96): register files' Liberty power 0.71 mW (was 11.02), standard cells 2.57 mW, 2 x 3.2 mW added | `qu_slice_lp` with `--record`, `power_recovery`, `c5b1185` |
-| Output ports against release 2.1 | equal on every cycle of every bench run | 54 ports before every edge of `clk` and `ring_clk`, 12 runs at 1.0 ns, equal; the comparison fails on a planted change that every bench run passes | `make compare-ports-lp compare-ports-lp-fault`, `440ae30` |
-| Throughput, pop latency | 64 Gb/s each way, at most 12 cycles | 64 Gb/s push and pop, 9 cycles | `qu_slice_lp`, `bobolink_qu_lp` (bench), `c5b1185` (slice), `929f82c` (build) |
+| Slice, workload at SS | aim 18.0 mW | 9.68 mW (baseline 19.96): register files' Liberty power 0.71 mW (was 11.02), standard cells 2.57 mW, 2 x 3.2 mW added; signed off again with the release bars on the same DEF (SIGNOFF PASS, 30 passed, record passing) | `qu_slice_lp`, `power_recovery`, `c5b1185` (record), `2d291ca` (release bars) |
+| Output ports against release 2.1 | equal on every cycle of every bench run | 54 ports before every edge of `clk` and `ring_clk`, 12 runs at 1.0 ns, equal to release 2.1.1's; the comparison fails on a planted change that every bench run passes | `make compare-ports-lp compare-ports-lp-fault` (in CI), `f574b06` |
+| Throughput, pop latency | 64 Gb/s each way, at most 12 cycles | 64 Gb/s push and pop, 9 cycles | `qu_slice_lp`, `bobolink_qu_lp` (bench), `f574b06` |
 | Mutants, coverage | 85% (70% control) with mutants in the changed lines; 90% of lines and branches | slice 30 of 30 (control 19 of 20), top 29 of 30 (20 of 20), one drawn mutant in the changed lines at each level, both caught, and four fault cases of the gates; lines 100%, branches 97.4% and 98.7% | `qu_slice_lp`, `bobolink_qu_lp`, `79e0a10` |
-| Slice timing, sign-off | 0 ps or more | setup +35.8 ps (SS), hold +6.5 ps (FF) | `qu_slice_lp`, `c5b1185` |
-| Top timing, sign-off | 0 ps or more | own timing of the routed top: setup +10.0 ps (func, SS), hold +9.0 ps (func and scan_shift, FF); that layout's sign-off verdict was never read | `bobolink_qu_lp`, `929f82c` |
-| Flat timing, both modes, SS and FF | 0 ps or more, aim +5 ps | setup +9.6 ps func SS, +604.7 ps scan_shift SS; hold +10.4 ps func FF, +9.0 ps scan_shift FF (release 2.1: +11.2, +601.9, +0.1, +5.0) | `make lp-flat-timing` in `power_recovery`, `929f82c` |
-| Clock | top's `clk` registers within 40 ps at SS (aim), port registers within 50 ps | slice tree 287.5 to 324.4 ps (release 2.0: 294.4 to 308.6), clock power 0.60 mW a slice (0.63); top registers 766.1 to 856.3 ps, 90.2 ps apart (aim missed; release 2.0: 92.7 ps); port registers 777.0 to 797.0 ps, 20 ps (release 2.0: 24.6 ps) | `power_recovery` (global-route balance), `lp-slice-cts`, `929f82c` |
-| Hold buffers | at most 5% of each level's placed cells | slice 936 of 21,985 (4.3%; release 2.0: 3.9%); top 2,166 of 63,650 (3.4%; release 2.0: 4.0%), 489 taken out by the recovery stage | `power_recovery`, `929f82c` |
-| IR drop, SLVT | 0.5% slice, 2.0% top; at most 35% | slice 0.18%; top passed in that run; SLVT 3.1% slice, 3.6% top | `qu_slice_lp`, `bobolink_qu_lp`, `make lp-check-floorplan`, `c5b1185` (slice), `929f82c` (build) |
-| Router markers | none of any class found real | 0 at both levels' final routes; a first top route left 8 against the slices' abstract, two of them real M6 spacing (14 nm), cured by keeping the slice's M6 off its pin edge | `make lp-marker-drc lp-marker-drc-fault`, `power_recovery`, `929f82c` |
-| Spares | about 1% of the top's cells, on the spine | 640 in 16 clusters, as release 2.0 | `make lp-top-check-route`, `929f82c` |
-| Top abstract against release 2.1 | equal in outline, obstructions and every pin shape, supply pins included | outline, obstructions, 1,596 signal pins and their order equal; 86 of about 153,600 supply shapes differ (open, below) | `make handoff-2.2` (stops on it), `8121dd9` |
-| Earlier releases unchanged | routed DEFs byte for byte; CI guard on shared stages | release digests equal at this build; `make stage-guard` equal on 94 stages of releases 1.0 to 2.1, and failing on three planted changes | `make release-digests stage-guard stage-guard-fault`, `929f82c` |
-| CI | about 20 minutes | 28 passed, 0 failed, in 26.8 minutes (1,605 s), beside three sign-off runs of tops; lanes 21.9, 24.8 and 26.7 minutes. Release 2.2 adds the stage guard (6 s), its bench and coverage (3.4 minutes), the port comparison (42 s) and its slice's mutants (3.3 minutes); the mutants of releases 1.0, 1.1 and 2.1 (10.7, 11.4 and 10.8 minutes) keep it over the 20-minute aim | `.ci/run` with an empty HOME on a clean clone of `7273b7c` |
+| Slice timing, sign-off | 0 ps or more | setup +35.8 ps (SS), hold +6.5 ps (FF) | `qu_slice_lp`, `2d291ca` |
+| Top timing, sign-off | 0 ps or more | setup +9.0 ps (func, SS), hold +3.5 ps (func and scan_shift, FF); SIGNOFF PASS with `--record` (30 passed) and with the release bars (31 passed, record passing); our own final timing +6.9 / +7.1 ps | `bobolink_qu_lp`, `power_recovery`, `f574b06` |
+| Hold at the inputs | every end fed from an input at 10 ps or more in our timing, where setup keeps 10 ps | two ring data ends took a buffer; `credits[3]` and `credits[4]` took none, since their setup (+13.0 and +13.4 ps) would fall below 0; a sign-off run of the slack check alone on the first top with the rule passed (setup +4.2, hold +2.3 ps) where that top had missed hold by 1.8 ps | `flow/top/recover.tcl`, `power_recovery`, `401d4ac` |
+| Flat timing, both modes, SS and FF | 0 ps or more, aim +5 ps | setup +6.8 ps func SS, +612.0 ps scan_shift SS; hold +7.7 ps func FF, +7.8 ps scan_shift FF (release 2.1: +11.2, +601.9, +0.1, +5.0) | `make handoff-2.2` (flat timing with late change 3's constraints), `adc542f` |
+| Clock | top's `clk` registers within 40 ps at SS (aim), port registers within 50 ps | top registers 760.8 to 799.0 ps in final timing at SS, 38.2 ps apart (40.0 ps at global route; the first layout 90.2 ps); port registers 767.8 to 790.6 ps, 22.8 ps; slice tree 287.5 to 324.4 ps, as the first layout | `make lp-top-final-timing` (balance), `power_recovery`, `1daa42d` |
+| Hold buffers | at most 5% of each level's placed cells | slice 936 of 21,985 (4.3%); top 2,196 of 63,199 placed cells other than fillers, taps and end caps (3.5%), 616 taken out by the recovery stage | `power_recovery`, `1daa42d` |
+| IR drop, SLVT | 0.5% slice, 2.0% top; at most 35% | slice 0.18%; top 1.29% (8.2 mV); SLVT of the routed levels' logic cells 1.1% slice, 4.5% top (placed: 3.1% and 6.5%) | `qu_slice_lp`, `bobolink_qu_lp`, `make lp-slice-check-route lp-top-check-route lp-check-floorplan`, `1daa42d` |
+| Router markers | none of any class found real | 0 at both levels' final routes, so the marker check has nothing to judge; its fault case makes its own markers at the slices' edges and fails on a slice shape moved to 20 nm (M4.S.1) | `make lp-marker-drc lp-marker-drc-fault`, `f574b06` |
+| Spares | about 1% of the top's cells, on the spine | 640 in 16 clusters, as release 2.0 | `make lp-top-check-route`, `1daa42d` |
+| Top abstract against release 2.1 | equal in outline, obstructions and every pin shape, supply pins included | equal: outline, obstructions on 15 layers, 1,596 signal pins and their order, and all 76,763 VDD, 76,808 VSS and 27 VDDA shapes; the grid is laid against release 2.0's slice abstract | `make handoff-2.2 handoff-faults-2.2`, `adc542f` |
+| Earlier releases unchanged | routed DEFs byte for byte; CI guard on shared stages | all six released routed DEFs rebuilt equal after the grid and constraint changes, late change 3's routed DEF unchanged; `make stage-guard` renewed on 94 stages and failing on three planted changes | `make release-digests stage-guard stage-guard-fault`, `19bf91f` |
+| CI | about 20 minutes | 30 passed, 0 failed, in 28.9 minutes (1,735 s) beside two sign-off runs of tops; lanes 28.9, 27.6 and 28.9 minutes; the mutant draws (release 1.1 14.4, late change 3 11.0, top 8.9 and release 2.2 7.8 minutes) keep it over the 20-minute aim | `.ci/run` with an empty HOME on a clean clone of `f574b06` |
 
 Open in release 2.2:
 
-- The rebuilt top's hold at FF: the sign-off finds 1.8 ps short on `net_out_credit` into
-  `u_notifier.credits[1]`, where the recovery stage left +3.1 ps in our timing. Raising that stage's
-  hold margin to 8 ps made it worse (+1.2 ps), since setup binds the same port path, and was taken
-  back (run record `power_recovery`).
-- The top's abstract is not yet a drop-in in its supply shapes: 49 VDD and 37 VSS shapes differ from
-  release 2.1's, M6 strap pieces near the slices' west edges and an M7 pair at the east edge, where
-  the grid generator stops the top's M6 straps short of the new slice abstract's M6 obstructions.
-  Building release 2.2's grid against release 2.0's slice abstract gave release 2.0's grid exactly
-  on a copy, but the top has not been rebuilt with it, so `make handoff-2.2` stops and release
-  2.2's views are not handed off.
-- The release run of all nine configurations from one kept build has not been made.
-- The recovery stages sized no cell down in the first layout: at the slice two enables of the waiter
-  table's gates end at 4.9 ps against the 5 ps margin and every move is taken back, and at the top
-  the round gained too little and was undone. The saving beyond the register files is the 489
-  surplus hold buffers.
-- The top's `clk` registers spread over 90 ps at SS against the 40 ps aim; the trunk and balance
-  are release 2.0's, and no attempt at a tighter tree was made.
+- The release run of all nine configurations from one kept build has not been made: release 2.2
+  was signed off from the build that this session kept, level by level.
+- The recovery stages sized little: at the slice every move was taken back (two enables of the
+  waiter table's gates end at 4.9 ps against the 5 ps margin), and at the top its rounds resized 29
+  cells for setup. The saving beyond the register files is the surplus hold buffers.
 - Two mutants survive (waiter table `pick_valid`, ring client `event_pulse` reset), both release 2.1's.
 - Release 2.2's timing models differ from release 2.1's in almost every arc (3,088 of 3,094 by more
-  than 2 ps at SS), as a new layout does; `ring_clk`'s minimum period grows by 266 ps at SS against
-  its 10 ns period.
+  than 2 ps at SS), as a new layout does.
+- The GDS merge writes its time into the file, so a rebuilt slice GDS no longer matches its sign-off
+  report, though its DEF is unchanged; the slice was signed off again for that reason.
 
 ## Release 2.1.1
 
@@ -113,8 +106,8 @@ Its constraints also count the 0.9 ns bound on the raw resets from the port, as 
 is counted. Releases 2.0 and 2.1 counted it from the capturing clock's arrival, which added its
 insertion (about 730 to 850 ps at SS). On release 2.1's layout `rst_n` reaches the core domain's
 registers up to 1,011 ps after the pin, so release 2.1.1 misses the restored bound, and its
-sign-off ends OPEN on that one item. Release 2.1 stays the signed-off release until a layout meets
-the bound.
+sign-off ends OPEN on that one item. Release 2.2, laid out afresh with the same constraints and
+late change 3, meets the bound and is signed off.
 
 ## Release 2.1.1: targets and results
 
@@ -482,8 +475,8 @@ Other targets:
 | `make compare-ports-lp compare-ports-lp-fault` | every output port of release 2.2 against release 2.1.1 on every edge of every bench run, and the comparison failing on a planted change |
 | `make stage-guard stage-guard-fault` | what every stage of releases 1.0 to 2.1 receives (command, settings, file digests) against `runs/stage_inputs.txt`, and three planted changes that it must catch |
 | `make power-breakdown POWER_RUN=... POWER_OUT=...` | a sign-off run's power by the sign-off's figures and by unit and role, with the widest buses' toggles (`power-breakdown-fault` sees it stop on an unknown instance) |
-| `make lp-marker-drc lp-marker-drc-fault` | the kit's DRC deck on a window of the merged GDS at each router marker that lies against a slice's abstract, and the check failing on a moved wire |
-| `make handoff-2.2 handoff-faults-2.2` | release 2.2's views into `build/handoff_2.2/`, compared with release 2.1's, and each comparison failing on a damaged view (stops today on the abstract's supply shapes) |
+| `make lp-marker-drc lp-marker-drc-fault` | the kit's DRC deck on a window of the merged GDS at each router marker that lies against a slice's abstract, and the check failing at a marker that the fault case makes, on a slice shape moved to 20 nm |
+| `make handoff-2.2 handoff-faults-2.2` | release 2.2's views into `build/handoff_2.2/`, compared with release 2.1's, and each comparison failing on a damaged view |
 | `make verify-lp` | lock, design, bench, coverage, mutants and fault cases of both release 2.2 configurations |
 | `make signoff-grade` | the speed grade's slice, then its two tops (releases 2.0 and 2.1), then release 2.1.1's top, from a build whose inputs are made |
 | `make signoff-inputs` | every level of every release from a clean checkout to GDS (release 1.0's slice and top, release 1.1's ECO top, release 2.0's slice and top, release 2.1's and release 2.1.1's ECO tops, release 2.2's slice and top), the project's own checks of each, and the release digests |
