@@ -167,8 +167,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-# The buffers' nets are routed again, and so are the nets of every cell within 1 um of a buffer,
-# whose wires can shut a new pin in (DRT-0073 at a ring input's buffer).
+# The buffers are legalized alone (a first form locked them too, and the router then found no
+# access to a pin left off the rows, DRT-0073). Their nets are routed again, and so are the nets of
+# every cell within 1 um of a buffer, so that the router may also move the wires beside it.
 set halo [ord::microns_to_dbu 1.0]
 set near {}
 foreach pad $pads {
