@@ -50,7 +50,8 @@ release 2.1's grid).
 Figures come from the layout that make builds from `1daa42d` on (slice route.def `e590b5ae`, as
 in the first layout; top route.def `3be149ae`), its own checks, and its sign-off runs:
 `qu_slice_lp` with the release bars (`2d291ca`), `bobolink_qu_lp` with `--record` and with the
-release bars (both `f574b06`), or from the run named. The baseline is release 2.1 measured again
+release bars (both `f574b06`; later commits change documents and one comment of the recovery
+stage, which rebuilt the same routed DEF), or from the run named. The baseline is release 2.1 measured again
 with its slice inside release 2.1's top RTL and bench (`qu_slice_1000_r21`,
 `bobolink_qu_1000_eco2_r21`).
 
