@@ -180,8 +180,8 @@ and record were still running. The sign-off's extraction reads that port path 4.
 ours. A second build with the
 recovery stage's hold margin at 8 ps instead of 3 ended at +1.2 ps in our timing, because setup
 binds the same path (the stage reports that more hold there would cost the setup margin, and keeps
-1.44 ps), so the margin went back to 3 ps. That run was cut off with the session before faults and
-record; every other check that it ended passed.
+1.44 ps), so the margin went back to 3 ps. That run was cut off when its machine stopped, before
+faults and record; every other check that it ended passed.
 
 Hold at the inputs, and release 2.1's grid
 ------------------------------------------

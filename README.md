@@ -79,7 +79,7 @@ with its slice inside release 2.1's top RTL and bench (`qu_slice_1000_r21`,
 Open in release 2.2:
 
 - The release run of all nine configurations from one kept build has not been made: release 2.2
-  was signed off from the build that this session kept, level by level.
+  was signed off level by level, slice first, from the kept build.
 - The recovery stages sized little: at the slice every move was taken back (two enables of the
   waiter table's gates end at 4.9 ps against the 5 ps margin), and at the top its rounds resized 29
   cells for setup. The saving beyond the register files is the surplus hold buffers.
