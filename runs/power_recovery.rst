@@ -250,7 +250,9 @@ side by side, with the slice's release-bar run beside them in ``levels``. With `
 Power 96.86 mW for the whole unit (the top's own cells 18.55 mW, eight slices at 9.683 mW, the
 sensor 0.84 mW), 81.9 mW below the baseline and 64.1 mW under the goal. IR drop 1.29% (8.2 mV),
 lines 100%, branches 98.7%, mutants 29 of 30 (control 20 of 20), 0 DRC violations in the sampled
-windows, 63,199 placed cells. With the release bars, started 12 minutes later, its
+windows, 63,199 placed cells. The top's ``clk`` registers spread over 38.2 ps at SS in final
+timing (40.0 ps at global route), within the 40 ps aim that the first layout missed (90 ps), with
+release 2.0's trunk and balance unchanged. With the release bars, started 12 minutes later, its
 record check read the figures that the first run had just written::
 
     PASS  record       18 of 18 items passed
@@ -270,5 +272,3 @@ Open
   taken back (above).
 - The release run of all nine configurations from one kept build has not been made; release 2.2
   was signed off level by level from the build kept here.
-- The top's ``clk`` registers now spread over 38.2 ps at SS in final timing (40.0 ps at global
-  route), within the 40 ps aim; the trunk and the balance are release 2.0's, unchanged.
