@@ -21,9 +21,8 @@ lp-marker-drc: $(MARKER_DRC) $(MARKER_LIST) $(MARKER_GDS)
 # The router's final pass may leave no marker against a slice, so the case makes its own markers:
 # at each slice, on the top's M4 shape that faces a slice's own M4 shape closest across the slice's
 # edge (tests/cases/marker_synthetic.py), with a routing log that counts them and a list of the
-# slice shapes. The list
-# takes the routed DEF's time, since the check refuses a list newer than the GDS. The first marker
-# whose window passes as cropped is taken. In a copy of that window the slice's M4 shape that faces
+# slice shapes. The list takes the routed DEF's time, since the check refuses a list newer than the
+# GDS. The first marker whose window passes as cropped is taken. In a copy of that window the slice's M4 shape that faces
 # the top's shape is moved to 20 nm from it, and the check on that copy must fail with an M4
 # spacing rule at the marker, so that a crash or a missing report does not count as a catch.
 MARKER_FAULT := $(MARKERS)/fault

@@ -1,7 +1,8 @@
 """Makes a marker list for the fault case of the marker check, on a layout whose router left no
-marker against a slice's abstract. The marker lies on a top M4 shape whose
-nearest M4 neighbour, facing it along one axis, is a slice's own shape across the slice's edge,
-at a gap that the deck allows; of those, the closest pair at the first slice that has one. It writes the list and a routing log that counts the one marker.
+marker against a slice's abstract. At each slice one marker lies on the top M4 shape that faces a
+slice's own M4 shape along one axis across the slice's edge, closest of those pairs at a gap that
+the deck allows; up to CANDIDATES markers, closest first. It writes the list and a routing log that
+counts its markers. The fault case takes the first of them whose window passes the deck as cropped.
 
 usage: marker_synthetic.py GDS DEF SLICE_GDS LIST LOG SHAPES
 
@@ -37,6 +38,7 @@ top_layer = layout.find_layer(M4, 0)
 if top_layer is None:
     sys.exit(f"marker synthetic: {gds_path} has no M4")
 
+
 def facing(near, box):
     """The gap and axis between two boxes that face each other along one axis, or None."""
     if box.left < near.right and near.left < box.right:
@@ -71,8 +73,8 @@ if not found_pairs:
     sys.exit(f"marker synthetic: no top M4 shape faces a slice's M4 shape within {GAP_MAX} um")
 found_pairs.sort(key=lambda pair: pair[0])
 
-# Each marker is a strip 2 nm deep along the top shape's edge that faces the slice's shape, over
-# the span that the two share, so that it touches the top's shape alone.
+# Each marker is a strip two database units deep (0.5 nm) along the top shape's edge that faces the
+# slice's shape, over the span that the two share, so that it touches the top's shape alone.
 def strip(axis, near, box, depth=2):
     if axis == "y":
         left, right = max(near.left, box.left), min(near.right, box.right)
